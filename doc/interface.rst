@@ -1,0 +1,418 @@
+Shader program cache: interface
+===============================
+
+The cache has five interfaces in the ``clk`` domain (handle, dispatch, retire,
+AXI4 read and upload), a register-ring port in the ``ring_clk`` domain, and
+clock, reset and scan pins. This document gives what you see at every port and in every
+register, fully enough to verify the block from its pins. The design itself is
+described in *Shader program cache: specification*.
+
+Conventions
+-----------
+
+Core ports are sampled at the rising edge of ``clk`` and ring ports at the
+rising edge of ``ring_clk``. A transfer takes place in every cycle in which a
+port's valid and ready are both high, and the block does not require you to
+hold an input payload steady while its ready is low. Every input goes into a
+register first and every output comes from a register, so no output depends on
+an input in the same cycle. Once ``dsp_valid`` or ``axi_arvalid`` is high, it
+stays high with a stable payload until the transfer. A payload output is
+undefined while its valid is low, except for the constant AXI fields.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 20
+
+   * - Interface
+     - Edge
+     - Signals
+     - Clock
+   * - Handle
+     - West
+     - ``hdl_valid``, ``hdl_ready``, ``hdl_addr[39:8]``, ``hdl_prefetch``
+     - ``clk``
+   * - Dispatch
+     - East
+     - ``dsp_valid``, ``dsp_ready``, ``dsp_data[255:0]``, ``dsp_header[63:0]``,
+       ``dsp_entry[7:0]``, ``dsp_last``, ``dsp_error``
+     - ``clk``
+   * - Retire
+     - East
+     - ``ret_valid``, ``ret_ready``, ``ret_entry[7:0]``
+     - ``clk``
+   * - AXI4 read
+     - North
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arid[2:0]``,
+       ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
+       ``axi_rvalid``, ``axi_rready``, ``axi_rdata[255:0]``, ``axi_rid[2:0]``,
+       ``axi_rresp[1:0]``, ``axi_rlast``
+     - ``clk``
+   * - Upload
+     - North
+     - ``upl_req_valid``, ``upl_req_ready``, ``upl_req_addr[39:8]``,
+       ``upl_ack_valid``, ``upl_ack_ready``, ``upl_ack_addr[39:8]``
+     - ``clk``
+   * - Ring
+     - South
+     - ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
+       ``ring_out_data[47:0]``, ``ring_node_id[5:0]`` (static strap)
+     - ``ring_clk``
+   * - Clock and reset
+     - South
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - resets asynchronous
+   * - Scan
+     - South
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - both, in ``shift`` mode
+
+Timing budgets
+--------------
+
+Each budget binds both the inputs and the outputs of its interface. It is the
+part of the cycle used outside the block, measured from the mean clock arrival
+at the block's registers, with minimum delays of zero. The block's part is the
+period less the budget and the 35 ps setup uncertainty. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
+
+================================== ============== ================
+Ports                              Outside        Inside
+================================== ============== ================
+``hdl_*``                          400 ps         676 ps
+``dsp_*``                          450 ps         626 ps
+``ret_*``                          500 ps         576 ps
+``axi_*``, ``upl_*``               600 ps         476 ps
+``ring_in_*``, ``ring_out_*``      2.0 ns         2.965 ns
+================================== ============== ================
+
+``ring_node_id`` is a static strap, ``rst_n`` and ``ring_rst_n`` are
+asynchronous, and the scan ports are timed in ``shift`` mode only. ``scan_en``
+must be low in ``func`` mode. ``scan_out`` is tied low in the RTL and carries the
+last flop of each chain once the chains are stitched.
+
+Handle port
+-----------
+
+A transfer with ``hdl_prefetch`` low is a draw, and with it high a prefetch
+hint. The program address is ``{hdl_addr[39:8], 8'h00}``, the set is
+``hdl_addr[13:8]`` and the tag is ``hdl_addr[39:14]``. A hint never produces a
+program on the dispatch port.
+
+After the reset walk, ``hdl_ready`` is low only in these cycles:
+
+* a cycle in which a tag write takes the tag port (cycle 3 of a lookup that
+  allocates, cycle 3 of an upload lookup, or the stale write of an error fill),
+* the cycle in which an upload lookup reads the tags,
+* from a replay until the replayed draw passes its compare stage.
+
+Every accepted handle takes effect exactly once, in the order of acceptance,
+however often it is replayed.
+
+Dispatch port
+-------------
+
+Each draw produces one program of four beats, in handle order. No beat of
+another program comes between them.
+
+================ ============================================================
+Signal           Beat k (k = 0 to 3)
+================ ============================================================
+``dsp_data``     Instruction beat k, the program's bytes 32 + 32k to 63 + 32k
+                 (byte j in bits [8j+7:8j], as on ``axi_rdata``)
+``dsp_header``   Decoded header, the same on all four beats
+``dsp_entry``    Entry number ``{set, way}``, the same on all four beats
+``dsp_last``     1 on beat 3 only
+``dsp_error``    1 on all four beats if the entry's last fill was an error
+                 fill. ``dsp_data`` and ``dsp_header`` are then undefined
+================ ============================================================
+
+A draw that hits on an idle cache has ``dsp_valid`` high with beat 0 in cycle 6,
+where cycle 0 is its handle transfer. Idle means that no program is queued or
+in the output pipeline and that the tag port is free in cycle 1. With
+``dsp_ready`` held high, back-to-back hits give one program every four cycles.
+A miss is dispatched once its fill has completed, and the draws behind it wait.
+
+Retire port
+-----------
+
+The dispatcher returns ``dsp_entry`` on ``ret_entry`` once for each program,
+after that program's ``dsp_last`` beat has transferred. ``ret_ready`` is high in
+every cycle after the reset walk. A retire lowers the entry's count by one and
+is counted in ``RETIRES``. A retire that finds the count at zero is dropped and
+sets ``STATUS.STRAY_RETIRE``.
+
+Program header
+--------------
+
+The first 32 bytes of a program are its raw header (AXI beat 0, little-endian,
+byte j in ``axi_rdata[8j+7:8j]``).
+
+============ ================================================================
+Bits         Raw field
+============ ================================================================
+[7:0]        Magic, ``8'hA5`` for a valid header
+[11:8]       Stage: 0 vertex, 1 hull, 2 domain, 3 geometry, 4 pixel,
+             5 compute, 6 to 15 invalid
+[15:12]      Reserved, ignored
+[31:16]      Instruction count in 32-bit words
+[39:32]      General register count (0 to 255)
+[47:40]      Uniform count
+[55:48]      Sampler count (0 to 255, more than 16 invalid)
+[63:56]      Flags
+[95:64]      Entry offset in bytes
+[255:96]     Ignored
+============ ================================================================
+
+============ ================================================================
+Bits         ``dsp_header`` field
+============ ================================================================
+[63]         Bad: magic not ``8'hA5``, stage above 5, or sampler count above 16
+[62:60]      Stage, the low 3 bits of the raw stage
+[59:53]      Register blocks, (register count + 3) >> 2 (0 to 64)
+[52:45]      Uniform count
+[44:40]      Sampler count, saturated to 16
+[39:32]      Flags
+[31:16]      Instruction count
+[15:14]      Reserved, 0
+[13]         Fits: instruction count at most 32, so the four cached beats
+             hold the whole program
+[12:0]       Entry offset bits [14:2] (word offset)
+============ ================================================================
+
+A bad header is still cached and streamed. Only bit 63 reports it.
+
+AXI4 read master
+----------------
+
+============================ ============================================================
+Signal                       Value
+============================ ============================================================
+``axi_araddr[39:8]``         Handle address of the fetch
+``axi_araddr[7:0]``          Constant ``8'h00``
+``axi_arid[2:0]``            Fetch slot number
+``axi_arlen[7:0]``           Constant 4 (five beats)
+``axi_arsize[2:0]``          Constant 5 (32 bytes)
+``axi_arburst[1:0]``         Constant 1 (INCR)
+``axi_rdata[255:0]``         Beat data, byte j in bits [8j+7:8j]
+``axi_rid[2:0]``             Fetch slot of the beat
+``axi_rresp[1:0]``           Response of the beat
+``axi_rlast``                Last beat of the burst
+============================ ============================================================
+
+Each fetch is one burst: the raw header, then instruction beats 0 to 3. At most
+eight bursts are outstanding, and at most one for each ID. Beats of different
+IDs may interleave, and the block expects ``axi_rlast`` on the fifth beat of
+each burst. ``axi_rready`` is low in any cycle in which a fill write has to wait
+for the read sequencer. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat
+makes the fill an error fill and sets ``STATUS.AXI_ERROR``. EXOKAY counts as
+OKAY. A beat for an ID with no burst outstanding is a protocol error that the
+block does not check.
+
+Upload port
+-----------
+
+The upload source sends ``upl_req`` with a program's handle address before it
+writes the program, and ``upl_ack`` with the same address once every write is
+visible to reads on the block's AXI master. The transfer of ``upl_req`` is the
+upload start. It takes a window entry, and ``upl_req_ready`` is low while all
+``UPLOAD_WINDOW_ENTRIES`` entries are taken. Two addresses overlap when
+``addr[39:8]`` is equal.
+
+An acknowledgement frees the oldest entry with its address whose upload lookup
+has run. It does not transfer while entries with its address exist and none of
+them has run its lookup. An acknowledgement that matches no entry transfers, is
+dropped and sets ``STATUS.STRAY_ACK``.
+
+Where requests meet
+-------------------
+
+U is the cycle of an upload start for address X, and cycle 0 of a handle is its
+transfer. Where the table says that the order is free, the testbench must accept
+either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A hit and a retire of one entry update its count in the same cycle
+     - The count is unchanged. The entry stays pinned, because the hit's own
+       program is not yet retired.
+   * - A retire finds the count at zero, with or without a raise of that entry
+       in the same cycle
+     - The retire is dropped and sets ``STATUS.STRAY_RETIRE``. The raise takes
+       effect, and ``RETIRES`` does not count the retire.
+   * - A draw would raise a count that is already 63, the raises of the two
+       older lookups included
+     - The draw is replayed, with ``hdl_ready`` low, until a retire of that
+       entry lowers the count. At most 63 programs of one entry are unretired.
+       The dispatcher must therefore retire without waiting for handles.
+   * - A fill write and a read sequencer read want one bank, or the header
+       macro, in the same cycle
+     - The read goes first, and the write waits, with ``axi_rready`` lowered if
+       needed. No beat is lost and hit timing is unchanged. An entry is never
+       read before its fill has completed.
+   * - Two draws with different tags miss in one set within three cycles
+     - The second sees the first allocation and takes another way. Each issues
+       its own burst, and the programs leave in handle order. If no victim is
+       left, the second is replayed until a way is free.
+   * - Two draws of the same uncached program within three cycles
+     - The second hits the way that the first allocated and waits for its fill.
+       There is one burst. Two ways of a set never hold one address valid and
+       not stale.
+   * - Upload start for X, and a fetch of X whose ``axi_arvalid`` was not high
+       in cycle U or before
+     - ``axi_arvalid`` for X is not raised while any window entry holds X. The
+       burst is issued after the acknowledgement that frees the last of them.
+   * - Upload start for X, and a fetch of X whose ``axi_arvalid`` was high in
+       cycle U or earlier, accepted or not
+     - ``axi_arvalid`` stays high until accepted. All five beats of that burst
+       are taken and discarded, their ``axi_rresp`` included. After the window
+       no longer holds X, a second burst for X with the same ID is issued, and
+       only it fills the entry. ``REFETCHES`` counts it.
+   * - Upload start for X after the fill of X has completed
+     - No burst. The upload lookup marks the way stale.
+   * - A draw for X accepted before cycle U
+     - It is served the old or the new program. The order is free.
+   * - A draw for X accepted in cycle U or later, while the window holds X
+     - It misses the stale way and allocates a new one, or hits the new pending
+       way. It is served the program of a burst issued after the acknowledgement
+       that freed the last window entry for X.
+   * - A hint for X while the window holds X
+     - Dropped and counted in ``HINT_DROPS``.
+   * - An acknowledgement for X offered before the lookup of its upload has run
+     - ``upl_ack_ready`` stays low until the lookup has written its stale marks.
+       With no older entry for X, the earliest transfer is in cycle U + 4.
+   * - Two uploads of X outstanding
+     - Each acknowledgement frees the oldest entry for X. Fetches of X wait
+       until both are freed.
+   * - An acknowledgement that matches no window entry
+     - It transfers, is dropped and sets ``STATUS.STRAY_ACK``.
+   * - A counter is cleared by a write and counts an event in the same cycle
+     - It reads 0 or 1 afterwards. The order is free.
+   * - A ``STATUS`` bit is written 1 and set by an error in the same cycle
+     - The bit stays 1.
+   * - A second READ or WRITE for this node while one access is open
+     - Answered with ERROR code 1 in its own slot, one ring cycle later.
+
+Within one class of victims (invalid ways, or stale ways) the way taken is
+free, so a testbench must not predict ``dsp_entry`` there. The choice does not
+change which programs stay cached, so hits and misses remain predictable.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` must each be low for at least two cycles of their
+own clock. A shorter pulse either has no effect or acts as a full reset.
+
+================================= ============================== =======================
+Port                              Core reset and walk            Ring reset
+================================= ============================== =======================
+``hdl_ready``, ``ret_ready``,     0                              unchanged
+``upl_req_ready``,
+``upl_ack_ready``, ``axi_rready``
+``dsp_valid``, ``axi_arvalid``    0                              unchanged
+``ring_out_valid``                ring traffic continues         0
+Own READ or WRITE                 ERROR code 2                   lost
+================================= ============================== =======================
+
+The core logic enters reset at most four ``clk`` cycles after ``rst_n`` falls. A
+transfer in those cycles may be accepted and then lost. After ``rst_n`` rises,
+the walk writes every tag word invalid in 64 cycles, and the core ports become
+ready no earlier than 64 and no later than 72 ``clk`` cycles after the rise.
+
+**A core reset alone** clears every tag, count, pending flag, window entry,
+fetch slot, queue entry and output beat, and the registers return to their reset
+values. The ring node keeps forwarding. The first handle after the walk
+transfers in the first cycle in which ``hdl_ready`` is high and misses, since
+every way is invalid. A retire or an acknowledgement after the reset finds no
+count or entry, so it is dropped and sets its sticky error. The first register
+access after the core-reset status clears gets a normal response.
+
+**A ring reset alone** clears the ring node only. The ring node is in reset from
+at most four ``ring_clk`` cycles after ``ring_rst_n`` falls until at most four
+cycles after it rises. Packets arriving then are neither forwarded nor answered.
+The cache, the registers and the counters keep running. An access open at the
+ring reset gets no response, and its WRITE may or may not have been applied.
+The first access after the reset is taken at once. Its request is raised when
+the node sees the core's acknowledge low, so its response can come later than
+usual.
+
+**A short core reset during a register access** does not hang the node. The
+open access gets exactly one answer: its normal response if the core had
+acknowledged it before the reset reached the crossing, or else ERROR code 2.
+The core-reset status stays asserted until the walk has ended and the core sees
+the request low. Until then every own READ or WRITE gets ERROR code 2.
+
+Register ring
+-------------
+
+A ring slot is one ``ring_clk`` cycle. A slot is empty when its valid is low, and
+its data is then ignored.
+
+============ =========== ==========================================================
+Bits         Field       Meaning
+============ =========== ==========================================================
+[47:46]      ``op``      0 READ, 1 WRITE, 2 RESPONSE, 3 ERROR
+[45:40]      ``node``    Target node of a request, or answering node
+[39:32]      ``addr``    Register number
+[31:0]       ``data``    Write data, read data, echoed write data or error code
+============ =========== ==========================================================
+
+Every packet that is not a READ or WRITE with ``node`` equal to
+``ring_node_id`` goes out unchanged one ring cycle later. A READ or WRITE for
+this node is taken off the ring, and its slot goes out empty. Forwarded packets
+are never delayed or dropped.
+
+A response has ``node`` = ``ring_node_id`` and the request's ``addr``. RESPONSE
+carries the read data, or echoes the write data. It leaves in the first output
+slot whose input slot one cycle earlier was empty. Its data is ready at most
+eight ring cycles after the request's slot. An access is open from its slot
+until its response has left and the crossing has returned to idle, at most
+twelve ring cycles after the request when the ring has empty slots.
+
+=========== ==================================================================
+ERROR code  Cause
+=========== ==================================================================
+1           Another access is open. Answered at once in the request's slot
+2           The core is in reset or in its walk. Answered at once
+3           No register at this address
+=========== ==================================================================
+
+Register map
+------------
+
+Registers are 32 bits wide, at ``addr`` = register number. A write to a
+read-only register has no effect and gets a RESPONSE. Unused bits read 0.
+Writing 1 to a ``STATUS`` bit in [2:0] clears it. The counters are 32 bits,
+wrap, and are cleared by any write.
+
+======== ============== ============ =========================================================
+Addr     Name           Access       Content
+======== ============== ============ =========================================================
+0x00     ``ID``         RO           ``32'h5350_4301``
+0x01     ``CONFIG``     RO           [15:8] ``UPLOAD_WINDOW_ENTRIES``, [7:0] fetch slots (8)
+0x02     ``STATUS``     RW1C [2:0]   [0] ``STRAY_RETIRE``, [1] ``STRAY_ACK``,
+                        RO [8]       [2] ``AXI_ERROR``, all sticky. [8] walk busy, which
+                                     reads 0 because accesses during the walk get ERROR 2
+0x03     ``CONTROL``    RW           [0] ``hint_enable``, reset 1. When 0, hints are dropped
+                                     and counted
+0x10     ``DRAWS``      counter      Draws transferred
+0x11     ``HINTS``      counter      Hints transferred
+0x12     ``HITS``       counter      Draws that hit, counted once when they pass
+0x13     ``MISSES``     counter      Draws that missed, counted once when they pass
+0x14     ``HINT_DROPS`` counter      Hints dropped
+0x15     ``REPLAYS``    counter      Replays started
+0x16     ``FETCHES``    counter      AR transfers, refetches included
+0x17     ``REFETCHES``  counter      Bursts issued again after a refetch mark
+0x18     ``UPLOADS``    counter      Upload starts
+0x19     ``PROGRAMS``   counter      ``dsp_last`` transfers
+0x1A     ``RETIRES``    counter      Retires applied
+======== ============== ============ =========================================================
+
+A core reset returns ``STATUS`` and the counters to 0 and ``CONTROL`` to 1. A
+ring reset leaves every register as it is.

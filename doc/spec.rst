@@ -1,0 +1,378 @@
+Shader program cache: specification
+===================================
+
+The shader program cache (``spc``) sits between the command parser and the
+shader dispatcher of one graphics front end. The parser sends program handles,
+which are 256-byte-aligned 40-bit addresses, and prefetch hints. The cache
+looks each handle up in a 4-way, 64-set tag store. On a hit it streams the
+program's 64-bit decoded header and its first four 256-bit instruction beats to
+the dispatcher. On a miss it fetches the program over an AXI4 read master and
+fills the entry first. Uploads that rewrite programs in memory are announced on
+an upload port, and the cache keeps fetches and cached copies in order with
+them. A register-ring node gives software access to control and status
+registers. The GPU instantiates the block twice, once per front end.
+
+The block is one flat level with top module ``spc``, built on ASAP7 and signed
+off at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC. Every
+signal, packet and register that you can see from outside is defined in
+*Shader program cache: interface*.
+
+Units
+-----
+
+=============================== ======================= ===========================================================
+Unit                            Module                  Function
+=============================== ======================= ===========================================================
+Lookup pipeline                 ``spc_lookup``          Handle register, tag read, 26-bit compare, hit-way select,
+                                                        victim select, allocation, replay, pending flag per entry
+Reference counts                ``spc_refcount``        256 six-bit counters and the pinned flags
+Upload ordering window          ``spc_upload``          In-flight upload addresses, fetch hold, stale marking
+Miss engine                     ``spc_miss``            Eight fetch slots, AXI4 read master, header decode, fills
+Program queue and output        ``spc_output``          In-order draw queue, read sequencer, bank registers,
+                                                        beat merge, output buffer
+Register-ring node              ``spc_ring``            Ring node, clock-domain crossing, registers, event counters
+Wrappers                        ``spc_sram_*``,         SRAM macros, ICG cells and two-flop synchronizers
+                                ``spc_clock_gate``,
+                                ``spc_sync``
+=============================== ======================= ===========================================================
+
+``spc_refcount`` and ``spc_upload`` are instantiated inside ``spc_lookup``.
+The logic was estimated at about 44,000 cells before scan, repair and clock-tree
+buffers (lookup 4,000, reference counts 13,000, miss engine 8,000, upload window
+5,000 at 16 entries, queue and sequencer 2,000, output pipeline 8,000, ring node
+4,000). The measured cell count is set at the first synthesis.
+
+The window's entry count, ``UPLOAD_WINDOW_ENTRIES``, is the sizing parameter.
+It is 16 as planned and may be set from 8 to 32, which is how many uploads can
+be outstanding without stalling draws. After the first synthesis you set it
+within that range to come nearest 50,000 instances. If no setting reaches that
+figure, the planned size in this specification is corrected. The design is
+never padded or cut to meet a count.
+
+Memories
+--------
+
+================= ===================== ===== ===================== ==========================================
+Use               Macro                 Count Size (um)             Organization
+================= ===================== ===== ===================== ==========================================
+Tags              ``fakeram7_64x28``    4     14.63 x 6.0           One per way, word = set.
+                                                                    Word: valid [27], stale [26], tag [25:0]
+Decoded headers   ``fakeram_256x64``    1     16.72 x 42.0          Word = entry number
+Program data      ``fakeram_256x128``   8     16.72 x 84.0          Four banks of 256 x 256 bits, each a pair
+                                                                    (bits 255:128 and 127:0). Bank k holds
+                                                                    instruction beat k of every entry
+================= ===================== ===== ===================== ==========================================
+
+The entry number is ``{set[5:0], way[1:0]}``. The set is handle bits [13:8] and
+the tag is bits [39:14]. Each macro has one read-write port and sits behind its
+wrapper (``spc_sram_tag``, ``spc_sram_header``, ``spc_sram_bank``). A read
+returns the word addressed at one clock edge in the following cycle. A read
+and a write of one macro never share a cycle.
+
+The withdrawn shape ``fakeram7_256x256`` must never appear. A script builds the
+memory set-up (LEF, Liberty and model lists) from the installed platform
+without it, so any build that instantiates it fails at link. The macros have
+typical Liberty views only. Sign-off derates them by 10%, and every figure that
+rests on them is an estimate.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which ``hdl_valid`` and ``hdl_ready`` are both high. A
+hit on an idle cache reaches the dispatcher in six cycles.
+
+===== ===========================================================================
+Cycle Work
+===== ===========================================================================
+0     Handle transfer into the handle register beside the west pins
+1     Tag address to all four tag macros. Pinned and pending flags and the
+      counts of the set are read from flops
+2     Tag data, 26-bit compare on four ways, hit-way select, victim select,
+      forwarding from the two older operations. Result register
+3     Bank 0 and header address from the read sequencer. Count raised. Tag write
+      of an allocation. Queue and fetch pushes
+4     Bank 0 data into its channel register. Header into its register
+5     Beat merge into the output register at the east edge
+6     ``dsp_valid`` with beat 0 and the header
+===== ===========================================================================
+
+Banks 1 to 3 are read in cycles 4 to 6, so the four beats leave on consecutive
+cycles and the next program starts in cycle 7. Hits therefore stream one
+program every four cycles. The lookup accepts one handle per cycle.
+
+A hit needs valid, not stale and a tag match. Pending ways hit too, and the
+draw then waits in the queue for the fill. The tag macros have one port. A tag
+write (allocation, stale mark, error stale mark or the reset walk) takes it for
+one cycle, and the handle lookup that would read in that cycle waits in the
+handle register. A lookup reads its flags in cycle 1, while the two older
+operations update theirs in cycle 3. The compare stage therefore forwards from
+both of them: a tag written, or a way hit or allocated (pinned, pending, count
+raised), by either older operation counts as if it had been read. The count-63
+check includes those raises.
+
+Upload lookups run in the same pipeline. An upload lookup reads the tags in the
+first cycle after its upload start in which the port carries no write, ahead of
+any handle waiting in the handle register. Its cycle 3 writes stale to every way
+whose valid tag matches, pending ways included. A handle accepted in the same
+cycle as an upload start, or later, is compared after that upload's stale
+marks.
+
+A draw that cannot finish is replayed in order from cycle 1 together with every
+younger handle lookup, and ``hdl_ready`` stays low until it passes. This happens
+when no way of the set can be a victim, when no fetch slot is free, when the
+entry's count is 63, or when the program queue (16 entries) has no room. Upload
+lookups are never replayed. They finish and write their stale marks even while
+an older draw is being replayed, because an acknowledgement waits for them. A
+prefetch hint that misses and cannot allocate, that matches a window entry, or
+that arrives while hints are disabled is dropped and counted. Hints therefore
+never hold fetch slots for programs that are being uploaded.
+
+The main paths were estimated by hand at SS. These are estimates, since the
+tag and bank paths rest on typical-only SRAM views, and the first timing run
+replaces them. The cycle leaves 1,076 ps after the 35 ps setup uncertainty.
+
+=============================================== ========
+Path                                            Estimate
+=============================================== ========
+Tag read, 26-bit compare, hit-way select        700 ps
+Bank register to output register                490 ps
+Pinned-flag read over 256 entries               625 ps
+Count raise and retire decode                   560 ps
+Sequencer to bank address, with hold buffers    790 ps
+=============================================== ========
+
+Ordering rules
+--------------
+
+These rules are a protocol between the lookup pipeline, the miss engine and the
+upload window.
+
+* A draw hit raises the entry's count. A miss allocates a victim, writes its tag
+  valid and not stale, marks it pending, raises the count (draws only) and
+  claims a fetch slot.
+* Victim select skips every way that is pinned (count not zero) or pending,
+  including the raises and allocations of the two older operations. It takes an
+  invalid way first, then a stale one, then the least recently allocated.
+* The dispatcher receives programs in handle order. A draw that waits for a
+  fill holds back the draws behind it.
+* An upload start takes a window entry. Its lookup marks every way that holds
+  the address stale at once. A stale way never hits, so a later draw misses and
+  allocates a new way. A pending way that was marked stale keeps its pending
+  flag, and the draws queued on it still wait for its fill.
+* A fetch slot compares its address with every window entry, and with an upload
+  start in the same cycle, in every cycle until it raises ``axi_arvalid``. It
+  waits while any of them matches. Once raised, ``axi_arvalid`` stays high until
+  it is accepted, and the fetch counts as issued from its first cycle.
+* An upload start that matches an issued fetch whose fill has not completed
+  marks that slot for refetch. The slot takes and discards the rest of the
+  burst, waits until no window entry matches, and issues the burst again. No
+  program is therefore filled with data read while an overlapping upload is in
+  flight.
+* An upload acknowledgement frees the oldest window entry with its address
+  whose lookup has run. It waits while matching entries exist but none has run
+  its lookup. One that matches nothing is dropped and sets a sticky error.
+* A retire lowers the count. A retire that finds the count at zero is dropped
+  and sets a sticky error. A raise and a lower of one entry in one cycle leave
+  the count unchanged.
+* An AXI error response on any beat completes the fill, marks the entry stale
+  and sets ``dsp_error`` on every program streamed from it.
+
+Two Murphi models in ``protocol/`` (``make model``) check these rules for
+ownership, data, order and deadlock: one of the messages between the units, and
+one of the lookup pipeline, cycle by cycle, with the forwarding and replay
+above. They had not been run when this version was written.
+
+Fills
+-----
+
+Each fetch is one AXI burst of five 32-byte beats at the handle address. The
+AXI ID is the slot number. Beat 0 is the raw header, which the miss engine
+decodes and writes to the header macro. Beats 1 to 4 are written to banks 0 to
+3 at word = entry number. A fill write uses a bank in any cycle in which the
+read sequencer is not reading it, and ``axi_rready`` is lowered when a write has
+to wait. When the last write is done, the lookup clears the entry's pending flag.
+An error fill first writes the entry's tag stale.
+
+Clocks, resets and modes
+------------------------
+
+============ ============ ========================= ===========================================
+Clock        Port         Period                    Notes
+============ ============ ========================= ===========================================
+``clk``      ``clk``      1.111 ns (900 MHz)        Enters at the southwest corner
+``ring_clk`` ``ring_clk`` 5.0 ns (200 MHz)          Asynchronous to ``clk``
+============ ============ ========================= ===========================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
+``scan_en`` high. Setup uncertainty is 35 ps and hold uncertainty 8 ps in every
+mode. Hold is also met at FF.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes a
+two-flop synchronizer in its own domain and drives a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. Each must be held low for at least
+two cycles of its own clock. A core reset clears all cache state and then
+starts a 64-cycle walk that writes every tag word invalid. No core port is ready
+until the walk ends. A ring reset alone clears the ring node and leaves the
+cache running.
+
+A core reset is valid only when the core-domain neighbours are reset with it or
+are quiet: no AXI burst outstanding, no upload outstanding and no unretired
+entry at the dispatcher. A stray retire or acknowledgement after a reset is
+dropped and sets a sticky error.
+
+The registers live in the core domain and are reached through a four-phase
+request and acknowledge handshake. Two-flop synchronizers without reset carry
+the request, the acknowledge and the core-reset status. Each side leaving reset
+waits until it sees the other side's signal low before it raises or serves a
+request. The core-reset status stays asserted until the walk has ended and the
+core sees the request low, so even a two-cycle core reset is seen by the ring
+side. While the core is in reset, the node answers every access with an error
+response. The data held across the crossing is qualified by the handshake and
+bounded by ``set_max_delay`` of one ``clk`` period.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle, wider than tall, sized for 53% utilization of
+standard-cell plus macro area. The outline is fixed at RTL freeze. The cell area
+below is the planning estimate, and you recompute the outline from the first
+synthesis. The ratio and the utilization apply to the core. The die adds a
+margin of 3.24 um on the west and east and 2.16 um on the north and south, which
+keeps the same ratio.
+
+=========================== ================================================= ===============
+Size                        Derivation                                        Value
+=========================== ================================================= ===============
+Macro area                  8 x 1,404.48 + 702.24 + 4 x 87.78                 12,289.2 um2
+Cell area                   planning estimate                                 6,000 um2
+Core area                   (6,000 + 12,289.2) / 0.53                         34,508 um2
+Core height                 sqrt(34,508 / 1.5), 562 rows of 0.27 um           151.74 um
+Core width                  1.5 x height, 4,215 sites of 0.054 um             227.61 um
+Utilization on the grid     18,289.2 / (227.61 x 151.74)                      52.95%
+Die                         core plus margins                                 234.09 x 156.06 um
+Data row height             ``fakeram_256x128`` height                        84.0 um
+Fill strip                  north of the row                                  18.0 um
+South band                  151.74 - 84.0 - 18.0                              49.74 um
+Bank tile                   16.72 + 10 + 16.72                                43.44 um
+Data row width              10 + 16.72 + 4 x 43.44                            200.48 um
+Output column               227.61 - 200.48, at least 20 um                   27.13 um
+Tag column                  four macros stacked                               14.63 x 24.0 um
+=========================== ================================================= ===============
+
+The nine macros of the row take 150.48 um and the output column at least 20 um,
+which leaves 57.1 um for the five pin channels, or 11.4 um each at most. The
+channels are 10 um wide, and the rest of the width goes to the output column.
+A bank channel (840 um2) holds the bank's read register (256 scan flops,
+93 um2), its clock gate, the write-data drivers (19 um2) and about five hold
+buffers on each of the 276 macro inputs (80 um2). That is about 190 um2, or 23%
+of the channel, which leaves room for the halos and repair. If
+the first synthesis gives less than about 4,900 um2 of cells, the core becomes
+narrower than 220.5 um, and the channels or the output column must shrink.
+
+::
+
+   north: axi_*, upl_*
+   +-------------------------------------------------------------------------+
+   | fill strip: miss engine, R and AR registers, header decode       18 um  |
+   +----+-----+----+--+----+----+--+----+----+--+----+----+--+----+---------+
+   | ch | HDR | A0 |ch| B0 | A1 |ch| B1 | A2 |ch| B2 | A3 |ch| B3 | output  |
+   |    |     |  data row, 84 um, AND-OR merge along its south edge |         |
+   +----+-----+-----------------------------------------------------+ column  |
+   | tags, lookup | window | reference counts | queue, sequencer    |  27 um  |
+   +-------------------------------------------------------------------------+
+   west: hdl_* (south end)                           east: dsp_*, ret_*
+   south, from the west end: rst_n, clk, ring_rst_n, ring_clk, scan_*, ring_*
+
+* Each bank tile is macro A (``MY``) and macro B (``R0``). The macro pins are
+  all on one edge (M4), so their pin edges face the shared channel. Macro backs
+  abut between tiles.
+* The header macro sits at the west end of the row (``R0``) under the fill
+  strip, where the header decode writes it. Its pins face a 10 um west channel
+  that holds its read register and write drivers, and the 42 um below it holds
+  cells.
+* The four tag macros stand in a column (``MY``) 10 um in from the west edge of
+  the south band, centred in its height. The handle registers sit west of them
+  beside the handle pins, and their pins face east to the lookup logic.
+* Each macro has a halo of 2 um on its pin edge, which keeps that edge free, and
+  1 um on the other edges.
+* The fill strip carries AXI data east and west, and into each channel from the
+  north.
+* Each bank register's output is gated by a select bit registered beside it.
+  The four are merged by an AND-OR chain that runs east along the row's south
+  edge, so one 256-bit read bus, with the 64-bit header bus beside it, reaches
+  the output column.
+* The output pipeline is the column along the east edge, and the dispatch pins
+  spread over the whole edge.
+* Every port has its register within a few microns of its pin.
+* Macros are ``R0`` or ``MY`` only and sit on the placement grid. Signals route
+  on M1 to M7.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner, and most loads sit in the far half: the
+nine macros of the row, the channel registers, the fill strip and the output
+column. A buffered trunk on M6 and M7, with double width and spacing, runs from
+the pin toward the centroid of the sinks, about 180 um away, and the tree
+builder works below it. The SRAM clock pins hang on the register tree, not on a
+separate macro tree, because a macro tree of its own lands them far from the
+flops that they exchange data with and costs hold buffers. Clock buffers
+are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
+
+Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
+measured at SS with the 5% late derate over every ``clk`` sink, macro clock
+pins included. The budget is checked at the first clock-tree run.
+
+============== =======
+Part           Budget
+============== =======
+Trunk          70 ps
+Tree           250 ps
+Margin         30 ps
+Total          350 ps
+============== =======
+
+``ring_clk`` drives only the ring node beside the south pins. It has no
+insertion cap of its own.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M5 and M6, with short M7 landings, and
+M8 and M9 carry power alone. The block's supply pins are the M9 straps. Each
+SRAM gets M5 straps that meet its M4 supply pins.
+
+Static IR drop must stay at or below 3% of the supply on each rail. The budget
+uses the SS supply, 0.63 V, which gives 18.9 mV. That is tighter than 3% of the
+0.7 V nominal supply (21 mV). The macro currents at full rate follow from the
+given powers at 0.63 V. The standard-cell current comes from the workload run
+at sign-off.
+
+======================= ===== ========== ============ =========
+Macro                   Count Power each Current each Total
+======================= ===== ========== ============ =========
+``fakeram_256x128``     8     1.6 mW     2.54 mA      20.32 mA
+``fakeram_256x64``      1     0.9 mW     1.43 mA      1.43 mA
+``fakeram7_64x28``      4     0.2 mW     0.32 mA      1.27 mA
+All macros              13    14.5 mW                 23.02 mA
+======================= ===== ========== ============ =========
+
+The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
+from its bumps to those pins adds to it and must be budgeted at the top.
+
+Scan, clock gating and threshold voltage
+----------------------------------------
+
+There are 16 muxed scan chains. Chains 0 to 14 hold the ``clk`` flops, balanced
+by length, and chain 15 holds the ``ring_clk`` flops. Flops are swapped to scan
+flops after the floorplan and stitched by location after a first global
+placement. No chain ends on a synchronizer's first stage. ASAP7's scan flop has
+only an inverted output, so the data inverts along a chain. The chain lengths
+are set when the chains are stitched.
+
+Clock gates are ASAP7 ICG cells behind ``spc_clock_gate``, with SE tied to
+``scan_en``. They gate the bank registers, the output buffer, the fill
+registers, each window entry and each fetch slot.
+
+Synthesis maps to LVT and RVT. SLVT is used only where timing needs it, clock
+buffers included, and must stay at or below 28% of instances.
