@@ -1,0 +1,34 @@
+# Shader program cache build
+
+BUILD ?= build
+PYTHON ?= python3
+export BUILD
+
+.PHONY: all ci lint sim model synth place signoff signoff-early clean help
+
+all: place
+
+# Simulator, synthesis and layout tool rules
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/own_checks.mk
+
+# Protocol models, run outside CI
+model:
+	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol all
+
+help:
+	@echo "make ci        what CI runs: sign-off on RTL and bench, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make sim       every testbench run"
+	@echo "make synth     synthesis into $(BUILD)/synth"
+	@echo "make place     floorplan, power grid, scan and global placement"
+	@echo "make model     protocol models"
+	@echo "make signoff   full rebuild to GDS and the complete sign-off run"
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Continuous integration
+ci:
+	$(PYTHON) scripts/run_checks.py --build $(BUILD)

@@ -1,0 +1,22 @@
+// Two-flop synchronizer
+
+module spc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  // No reset on purpose: each side waits for the other's signal to read low after its own reset.
+  always_ff @(posedge clk) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
+  end
+
+  assign q = stage2_q;
+
+endmodule

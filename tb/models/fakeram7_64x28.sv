@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_64x28
+
+module fakeram7_64x28 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [27:0]    wd_in,
+  output logic [27:0]    rd_out
+);
+
+  logic [27:0] mem [64];
+
+  // Write overwrites, read returns the old word, idle cycles leave the output unknown
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
