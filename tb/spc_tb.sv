@@ -1,0 +1,3327 @@
+// Shader program cache testbench
+
+`timescale 1ns/1ps
+
+module spc_tb;
+
+  import spc_model::*;
+
+  // Run options
+  string  test_name = "workload";
+  int     seed = 1;
+  real    clk_period_ns = 1.111;
+  real    ring_phase_ns = 1.3;
+  bit     options_ready = 0;
+  longint watchdog_cycles = 120000;
+  int     progress_limit = 4000;
+  bit     stall_expected = 0;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Handle port
+  logic         hdl_valid = 1'b0;
+  logic         hdl_ready;
+  logic [39:8]  hdl_addr = '0;
+  logic         hdl_prefetch = 1'b0;
+
+  // Dispatch port
+  logic         dsp_valid;
+  logic         dsp_ready = 1'b0;
+  logic [255:0] dsp_data;
+  logic [63:0]  dsp_header;
+  logic [7:0]   dsp_entry;
+  logic         dsp_last;
+  logic         dsp_error;
+
+  // Retire port
+  logic         ret_valid = 1'b0;
+  logic         ret_ready;
+  logic [7:0]   ret_entry = '0;
+
+  // AXI read channels
+  logic         axi_arvalid;
+  logic         axi_arready = 1'b0;
+  logic [39:0]  axi_araddr;
+  logic [2:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid = 1'b0;
+  logic         axi_rready;
+  logic [255:0] axi_rdata = '0;
+  logic [2:0]   axi_rid = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 1'b0;
+
+  // Upload port
+  logic         upl_req_valid = 1'b0;
+  logic         upl_req_ready;
+  logic [39:8]  upl_req_addr = '0;
+  logic         upl_ack_valid = 1'b0;
+  logic         upl_ack_ready;
+  logic [39:8]  upl_ack_addr = '0;
+
+  // Register ring
+  logic         ring_in_valid = 1'b0;
+  logic [47:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [5:0]   ring_node_id = 6'd21;
+
+  // Scan
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  spc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .hdl_valid      (hdl_valid),
+    .hdl_ready      (hdl_ready),
+    .hdl_addr       (hdl_addr),
+    .hdl_prefetch   (hdl_prefetch),
+    .dsp_valid      (dsp_valid),
+    .dsp_ready      (dsp_ready),
+    .dsp_data       (dsp_data),
+    .dsp_header     (dsp_header),
+    .dsp_entry      (dsp_entry),
+    .dsp_last       (dsp_last),
+    .dsp_error      (dsp_error),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_entry      (ret_entry),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .upl_req_valid  (upl_req_valid),
+    .upl_req_ready  (upl_req_ready),
+    .upl_req_addr   (upl_req_addr),
+    .upl_ack_valid  (upl_ack_valid),
+    .upl_ack_ready  (upl_ack_ready),
+    .upl_ack_addr   (upl_ack_addr),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Core reset state seen at the ports
+  longint  cycle = 0;
+  int      reset_low_edges = 0;
+  int      edges_since_fall = 0;
+  int      since_release = 0;
+  bit      walk_done = 0;
+  longint  walk_done_cycle = 0;
+  realtime walk_done_time = 0.0;
+  realtime reset_fall_time = 0.0;
+  int      core_resets = 0;
+  int      core_zone = 2;
+  bit      core_checks = 0;
+  bit      known_checks = 0;
+  bit      quiet_failed = 0;
+  bit      agents_hold = 1;
+  bit      ring_known_checks = 0;
+  longint  first_handle_after_reset = -1;
+
+  spc_tb_protocol u_protocol (
+    .clk               (clk),
+    .ring_clk          (ring_clk),
+    .core_checks       (core_checks),
+    .known_checks      (known_checks),
+    .ring_known_checks (ring_known_checks),
+    .hdl_ready         (hdl_ready),
+    .dsp_valid         (dsp_valid),
+    .dsp_ready         (dsp_ready),
+    .dsp_data          (dsp_data),
+    .dsp_header        (dsp_header),
+    .dsp_entry         (dsp_entry),
+    .dsp_last          (dsp_last),
+    .dsp_error         (dsp_error),
+    .ret_ready         (ret_ready),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_arid          (axi_arid),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_rready        (axi_rready),
+    .upl_req_ready     (upl_req_ready),
+    .upl_ack_ready     (upl_ack_ready),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data)
+  );
+
+  spc_reference model;
+
+  // Parser state
+  typedef struct {
+    logic [31:0] address;
+    bit          prefetch;
+    longint      not_before;
+  } handle_request_t;
+
+  handle_request_t handle_queue[$];
+  int      handle_stall_run = 0;
+  longint  handles_accepted = 0;
+  longint  last_accept_cycle_of[logic [31:0]];
+
+  // Dispatcher state
+  int          dispatch_ready_percent = 100;
+  bit          dispatch_stall = 0;
+  bit          dispatch_bursts = 0;
+  int          dispatch_burst_left = 0;
+  bit          dispatch_burst_ready = 1;
+  int          dispatch_beat = 0;
+  draw_t       current_draw;
+  logic [63:0] current_header;
+  logic [7:0]  current_entry;
+  logic        current_error;
+  int          candidates[$];
+  longint      program_valid_cycle[int];
+  longint      program_start_cycles[$];
+  bit          record_program_starts = 0;
+  longint      programs_seen = 0;
+  longint      last_dispatch_cycle = 0;
+  int          last_entry_of[logic [31:0]];
+  int          last_version_of[logic [31:0]];
+  bit          last_error_of[logic [31:0]];
+
+  // Retire state
+  typedef struct {
+    logic [7:0]  entry;
+    logic [31:0] address;
+    longint      release_cycle;
+  } retire_t;
+
+  retire_t    retire_queue[$];
+  logic [7:0] stray_retire_queue[$];
+  int         retire_delay_min = 0;
+  int         retire_delay_max = 16;
+  bit         retire_hold_all = 0;
+  bit         retire_hold[logic [31:0]];
+  int         retire_allow[logic [31:0]];
+  bit         retire_busy = 0;
+  bit         collision_mode = 0;
+  int         collision_delay_max = 4;
+  retire_t    timed_retires[$];
+  longint     retires_accepted = 0;
+  longint     last_retire_cycle_of[int];
+
+  // Uploader state
+  typedef struct {
+    logic [31:0] address;
+    longint      not_before;
+  } port_request_t;
+
+  typedef struct {
+    logic [31:0] address;
+    int          target;
+    longint      next_cycle;
+    bit [4:0]    written;
+    bit          manual;
+  } upload_job_t;
+
+  port_request_t upload_request_queue[$];
+  port_request_t upload_ack_queue[$];
+  upload_job_t   upload_jobs[$];
+  int            upload_write_delay_max = 12;
+  int            upload_beat_gap_max = 3;
+  int            upload_ack_delay_max = 12;
+  bit            upload_manual = 0;
+  bit            upload_instant = 0;
+  longint        uploads_accepted = 0;
+  longint        acks_accepted = 0;
+  longint        last_upload_cycle_of[logic [31:0]];
+  int            last_target_of[logic [31:0]];
+
+  // Memory state
+  typedef struct {
+    bit          busy;
+    logic [31:0] address;
+    int          beat;
+    longint      ready_cycle;
+    int          error_beat;
+    bit [1:0]    error_response;
+  } burst_t;
+
+  burst_t bursts[8];
+  int     arready_percent = 100;
+  bit     arready_block = 0;
+  int     rvalid_percent = 100;
+  int     latency_min = 2;
+  int     latency_max = 8;
+  bit     r_hold_all = 0;
+  bit     r_hold[logic [31:0]];
+  bit     r_taken = 0;
+  bit     ar_valid_previous = 0;
+  bit     ar_taken_previous = 0;
+  int     fetch_count_of[logic [31:0]];
+  int     refetch_due[logic [31:0]];
+  longint same_cycle_fetches = 0;
+  longint ar_transfers = 0;
+  longint r_beats = 0;
+
+  // Ring master state
+  typedef struct {
+    bit          valid;
+    logic [47:0] data;
+    int          serial;
+    longint      not_before;
+  } ring_packet_t;
+
+  typedef struct {
+    bit          done;
+    bit          taken;
+    bit          lost;
+    logic [1:0]  op;
+    logic [31:0] data;
+    longint      sent_cycle;
+  } ring_result_t;
+
+  longint       ring_cycle = 0;
+  ring_packet_t ring_send_queue[$];
+  ring_packet_t ring_sent[2];
+  ring_result_t ring_results[int];
+  int           ring_serial_next = 0;
+  int           ring_background_percent = 25;
+  int           ring_low_run = 0;
+  int           ring_edges_since_low = 100;
+  bit           ring_lenient = 1;
+  bit           ring_quiet = 0;
+  int           core_zone_ring = 2;
+  bit           open_valid = 0;
+  bit           open_certain = 0;
+  bit           open_reset_seen = 0;
+  bit           open_before_reset = 0;
+  ring_packet_t open_packet;
+  longint       ring_responses = 0;
+  longint       ring_forwards = 0;
+
+  // Sets from PRISTINE_FIRST up are kept for directed victim cases
+  localparam int PRISTINE_FIRST = 56;
+
+  // Addresses used so far
+  bit used_addresses[logic [31:0]];
+
+  // Seeded generator shared by every agent, so that a seed selects the whole run
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned bound_a, int unsigned bound_b = 0);
+    int unsigned low;
+    int unsigned high;
+    low = (bound_a < bound_b) ? bound_a : bound_b;
+    high = (bound_a < bound_b) ? bound_b : bound_a;
+    return low + random32() % (high - low + 1);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Clocks
+  //--------------------------------------------------------------------------
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    wait (options_ready);
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    wait (options_ready);
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      #2.5;
+      ring_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Core domain agents and scoreboard
+  //--------------------------------------------------------------------------
+
+  always @(posedge clk) begin : core_agents
+    track_core_reset();
+    if (!agents_hold) begin
+      sample_uploads();
+      sample_handles();
+      sample_axi();
+      sample_dispatch();
+      sample_retires();
+      check_progress();
+    end else begin
+      ar_valid_previous = 0;
+      ar_taken_previous = 0;
+      r_taken = 0;
+      last_dispatch_cycle = cycle;
+    end
+    drive_parser();
+    drive_dispatcher();
+    drive_retires();
+    drive_uploads();
+    drive_memory();
+    cycle <= cycle + 1;
+  end
+
+  task automatic check_ports_quiet(string when);
+    if (quiet_failed) begin
+      return;
+    end
+    if (hdl_ready !== 1'b0 || ret_ready !== 1'b0 || upl_req_ready !== 1'b0 || upl_ack_ready !== 1'b0 ||
+        axi_rready !== 1'b0 || axi_arvalid !== 1'b0 || dsp_valid !== 1'b0) begin
+      quiet_failed = 1;
+      fail($sformatf("core port active %s: hdl_ready %b ret_ready %b upl_req_ready %b upl_ack_ready %b axi_rready %b axi_arvalid %b dsp_valid %b",
+                     when, hdl_ready, ret_ready, upl_req_ready, upl_ack_ready, axi_rready, axi_arvalid, dsp_valid));
+    end
+  endtask
+
+  task automatic track_core_reset();
+    if (!rst_n) begin
+      if (reset_low_edges == 0) begin
+        model.core_reset();
+        core_resets++;
+        edges_since_fall = 0;
+        reset_fall_time = $realtime;
+        first_handle_after_reset = -1;
+        dispatch_beat = 0;
+        candidates.delete();
+        quiet_failed = 0;
+      end
+      walk_done = 0;
+      reset_low_edges++;
+      since_release = 0;
+      core_checks = 0;
+    end else begin
+      reset_low_edges = 0;
+      if (!walk_done) begin
+        since_release++;
+      end
+    end
+
+    // Ports stay quiet from the reset until the end of the tag walk
+    if (!walk_done) begin
+      edges_since_fall++;
+      if (edges_since_fall >= 5) begin
+        known_checks = 1;
+      end
+      if (rst_n && edges_since_fall >= 5 &&
+          (hdl_ready === 1'b1 || ret_ready === 1'b1 || upl_req_ready === 1'b1 || upl_ack_ready === 1'b1)) begin
+        walk_done = 1;
+        walk_done_cycle = cycle;
+        walk_done_time = $realtime;
+        if (since_release < WALK_CYCLES) begin
+          fail($sformatf("a core port is ready %0d cycles after rst_n rose, before a %0d-cycle tag walk can end",
+                         since_release, WALK_CYCLES));
+        end else if (since_release > WALK_CYCLES + 8) begin
+          fail($sformatf("core ports ready only %0d cycles after rst_n rose", since_release));
+        end
+        $display("[%0t] core reset %0d ended, ports ready %0d cycles after rst_n rose", $time, core_resets, since_release);
+      end else if (edges_since_fall >= 5) begin
+        check_ports_quiet(rst_n ? "during the tag walk" : "while rst_n is low");
+      end
+    end else if (ret_ready !== 1'b1) begin
+      fail("ret_ready is low after the tag walk");
+    end
+    if (rst_n && (walk_done || since_release >= 4)) begin
+      core_checks = 1;
+    end
+
+    // Bench agents wait out the reset synchronizer after a short pulse
+    agents_hold = !rst_n || (!walk_done && edges_since_fall < 6);
+
+    // Core state as the ring node may see it
+    if (!rst_n || !walk_done) begin
+      core_zone = ($realtime - reset_fall_time < 30.0) ? 1 : 2;
+    end else begin
+      core_zone = ($realtime - walk_done_time < 30.0) ? 1 : 0;
+    end
+  endtask
+
+  task automatic sample_uploads();
+    logic [31:0] address;
+    int          target;
+    if (upl_req_valid && upl_req_ready) begin
+      address = upl_req_addr;
+      target = model.upload_start(address, cycle);
+      uploads_accepted++;
+      last_upload_cycle_of[address] = cycle;
+      last_target_of[address] = target;
+      if (upload_instant && model.version_of(address) == target - 1 && model.torn_of(address) == '0) begin
+        for (int beat = 0; beat < 5; beat++) begin
+          model.write_beat(address, beat);
+        end
+        upload_ack_queue.push_back('{address, cycle});
+      end else begin
+        upload_jobs.push_back('{address, target, cycle + longint'(random_range(upload_write_delay_max, 0)), 5'b0, upload_manual});
+      end
+    end
+    if (upl_ack_valid && upl_ack_ready) begin
+      acks_accepted++;
+      void'(model.upload_ack(upl_ack_addr, cycle));
+    end
+    model.prune_uploads(cycle);
+  endtask
+
+  task automatic sample_handles();
+    if (hdl_valid && hdl_ready) begin
+      model.handle_accept(hdl_addr, hdl_prefetch, cycle);
+      handles_accepted++;
+      if (!hdl_prefetch) begin
+        last_accept_cycle_of[hdl_addr] = cycle;
+        if (collision_mode) begin
+          schedule_collision(hdl_addr);
+        end
+      end
+      if (first_handle_after_reset < 0) begin
+        first_handle_after_reset = cycle;
+      end
+      handle_stall_run = 0;
+    end else if (hdl_valid && !hdl_ready) begin
+      handle_stall_run++;
+    end else begin
+      handle_stall_run = 0;
+    end
+  endtask
+
+  // Move one held retire of the address to a cycle near the count raise of the draw just accepted
+  task automatic schedule_collision(logic [31:0] address);
+    foreach (retire_queue[index]) begin
+      if (retire_queue[index].address == address) begin
+        timed_retires.push_back('{retire_queue[index].entry, address,
+                                  cycle + longint'(random_range(collision_delay_max))});
+        retire_queue.delete(index);
+        return;
+      end
+    end
+  endtask
+
+  task automatic sample_axi();
+    logic [31:0] address;
+    int          id;
+    r_taken = 0;
+
+    // New read addresses wait for every overlapping upload, and one raised at the edge of the upload start is issued again
+    if (axi_arvalid === 1'b1 && (!ar_valid_previous || ar_taken_previous)) begin
+      address = axi_araddr[39:8];
+      if (model.fetch_blocked(address, cycle)) begin
+        fail($sformatf("AR for 0x%08h00 raised in cycle %0d while an upload of that program is open (%s)",
+                       address, cycle, model.describe_uploads(address)));
+      end else if (model.upload_started_at(address, cycle - 1)) begin
+        refetch_due[address] = refetch_due.exists(address) ? refetch_due[address] + 1 : 1;
+        same_cycle_fetches++;
+      end else if (refetch_due.exists(address)) begin
+        refetch_due.delete(address);
+      end
+    end
+    ar_valid_previous = axi_arvalid;
+    ar_taken_previous = axi_arvalid && axi_arready;
+
+    if (axi_arvalid && axi_arready) begin
+      id = int'(axi_arid);
+      address = axi_araddr[39:8];
+      if (bursts[id].busy) begin
+        fail($sformatf("AR with ID %0d while the burst of that ID is still outstanding", id));
+      end
+      bursts[id].busy = 1;
+      bursts[id].address = address;
+      bursts[id].beat = 0;
+      bursts[id].ready_cycle = cycle + longint'(random_range(latency_max, latency_min));
+      bursts[id].error_beat = model.error_mode(address) ? model.error_beat[address] : -1;
+      bursts[id].error_response = model.error_mode(address) ? model.error_response[address] : 2'd0;
+      model.count[REG_FETCHES]++;
+      ar_transfers++;
+      fetch_count_of[address] = fetch_count_of.exists(address) ? fetch_count_of[address] + 1 : 1;
+    end
+
+    if (axi_rvalid && axi_rready) begin
+      r_taken = 1;
+      r_beats++;
+      if (axi_rresp[1]) begin
+        model.axi_error = 1;
+      end
+      bursts[axi_rid].beat++;
+      if (axi_rlast) begin
+        bursts[axi_rid].busy = 0;
+      end
+    end
+  endtask
+
+  function automatic string describe_program(draw_t draw, int beat, logic [63:0] header, logic [255:0] data);
+    string text;
+    bit    matched;
+    text = $sformatf("program 0x%08h00 (draw accepted in cycle %0d, version %0d or later, memory at version %0d, torn %b), beat %0d:",
+                     draw.address, draw.cycle, draw.version_min, model.version_of(draw.address),
+                     model.torn_of(draw.address), beat);
+    matched = 0;
+    for (int version = 0; version <= model.version_of(draw.address) + 1; version++) begin
+      if (memory_beat(draw.address, version, beat + 1) == data) begin
+        text = {text, $sformatf(" data is beat %0d of version %0d", beat, version)};
+        matched = 1;
+      end
+      if (beat == 0 && decode_header(memory_beat(draw.address, version, 0)) == header) begin
+        text = {text, $sformatf(" header is that of version %0d", version)};
+      end
+    end
+    if (!matched) begin
+      text = {text, " data matches no version of the program"};
+    end
+    if (beat == 0) begin
+      text = {text, $sformatf(" (header seen %016h, expected %016h for version %0d)", header,
+                               decode_header(memory_beat(draw.address, draw.version_min, 0)), draw.version_min)};
+    end
+    return text;
+  endfunction
+
+  task automatic sample_dispatch();
+    int    kept[$];
+    int    version;
+    string message;
+
+    // First cycle in which the head program is offered
+    if (dsp_valid === 1'b1 && dispatch_beat == 0) begin
+      if (model.draws.size() == 0) begin
+        fail("dsp_valid with no draw outstanding");
+      end else if (!program_valid_cycle.exists(model.draws[0].serial)) begin
+        program_valid_cycle[model.draws[0].serial] = cycle;
+      end
+    end
+
+    if (!(dsp_valid && dsp_ready)) begin
+      return;
+    end
+    last_dispatch_cycle = cycle;
+
+    if (dispatch_beat == 0) begin
+      if (model.draws.size() == 0) begin
+        fail("dispatch beat with no draw outstanding");
+        return;
+      end
+      current_draw = model.draws.pop_front();
+      current_header = dsp_header;
+      current_entry = dsp_entry;
+      current_error = dsp_error;
+      candidates.delete();
+      if (record_program_starts) begin
+        program_start_cycles.push_back(cycle);
+      end
+      if (dsp_entry[7:2] != current_draw.address[5:0]) begin
+        fail($sformatf("program 0x%08h00 streamed from entry %0d, which is not in set %0d",
+                       current_draw.address, dsp_entry, current_draw.address[5:0]));
+      end
+      if (dsp_error !== current_draw.error_expected) begin
+        fail($sformatf("program 0x%08h00 has dsp_error %b, expected %b", current_draw.address, dsp_error,
+                       current_draw.error_expected));
+      end
+      if (!current_draw.error_expected) begin
+        for (int v = current_draw.version_min; v <= model.version_of(current_draw.address); v++) begin
+          if (decode_header(memory_beat(current_draw.address, v, 0)) == dsp_header &&
+              memory_beat(current_draw.address, v, 1) == dsp_data) begin
+            candidates.push_back(v);
+          end
+        end
+        if (candidates.size() == 0) begin
+          fail(describe_program(current_draw, 0, dsp_header, dsp_data));
+        end
+      end
+    end else begin
+      if (dsp_header !== current_header || dsp_entry !== current_entry || dsp_error !== current_error) begin
+        fail($sformatf("program 0x%08h00 changed header, entry or error flag at beat %0d", current_draw.address,
+                       dispatch_beat));
+      end
+      if (!current_error && candidates.size() > 0) begin
+        foreach (candidates[index]) begin
+          if (memory_beat(current_draw.address, candidates[index], dispatch_beat + 1) == dsp_data) begin
+            kept.push_back(candidates[index]);
+          end
+        end
+        if (kept.size() == 0) begin
+          fail(describe_program(current_draw, dispatch_beat, dsp_header, dsp_data));
+        end
+        candidates = kept;
+      end
+    end
+
+    if (dsp_last !== (dispatch_beat == 3)) begin
+      fail($sformatf("dsp_last is %b on beat %0d of program 0x%08h00", dsp_last, dispatch_beat, current_draw.address));
+    end
+
+    if (dispatch_beat == 3) begin
+      version = (candidates.size() > 0) ? candidates[0] : -1;
+      message = model.program_done(current_draw.address, current_entry, version, current_error);
+      if (message != "") begin
+        fail(message);
+      end
+      last_entry_of[current_draw.address] = int'(current_entry);
+      last_version_of[current_draw.address] = version;
+      last_error_of[current_draw.address] = current_error;
+      programs_seen++;
+      retire_queue.push_back('{current_entry, current_draw.address,
+                               cycle + longint'(random_range(retire_delay_max, retire_delay_min))});
+    end
+    dispatch_beat = (dispatch_beat + 1) % 4;
+  endtask
+
+  task automatic sample_retires();
+    if (ret_valid && ret_ready) begin
+      retires_accepted++;
+      last_retire_cycle_of[int'(ret_entry)] = cycle;
+      void'(model.retire(ret_entry));
+    end
+  endtask
+
+  task automatic check_progress();
+    if (model.draws.size() == 0 || stall_expected) begin
+      last_dispatch_cycle = cycle;
+    end
+    if (cycle - last_dispatch_cycle > longint'(progress_limit)) begin
+      fail($sformatf("no program beat dispatched for %0d cycles with %0d draws outstanding (head 0x%08h00)",
+                     progress_limit, model.draws.size(), model.draws[0].address));
+      last_dispatch_cycle = cycle;
+    end
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin : watchdog
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      $finish;
+    end
+    if (failures > 20) begin
+      $display("BENCH FAIL: stopping after %0d failures", failures);
+      $finish;
+    end
+  end
+
+  task automatic drive_parser();
+    if (agents_hold) begin
+      hdl_valid <= 1'b0;
+      if (!rst_n) begin
+        handle_queue.delete();
+      end
+      return;
+    end
+    if (hdl_valid && hdl_ready) begin
+      void'(handle_queue.pop_front());
+    end
+    if (handle_queue.size() > 0 && handle_queue[0].not_before <= cycle) begin
+      hdl_valid <= 1'b1;
+      hdl_addr <= handle_queue[0].address;
+      hdl_prefetch <= handle_queue[0].prefetch;
+    end else begin
+      hdl_valid <= 1'b0;
+      hdl_addr <= random32();
+      hdl_prefetch <= 1'(random32());
+    end
+  endtask
+
+  task automatic drive_dispatcher();
+    if (agents_hold) begin
+      dsp_ready <= 1'b0;
+      return;
+    end
+    if (dispatch_bursts) begin
+      if (dispatch_burst_left == 0) begin
+        dispatch_burst_ready = !dispatch_burst_ready;
+        dispatch_burst_left = dispatch_burst_ready ? random_range(12, 1) : random_range(60, 1);
+      end
+      dispatch_burst_left--;
+      dsp_ready <= !dispatch_stall && dispatch_burst_ready;
+      return;
+    end
+    dsp_ready <= !dispatch_stall && (random_range(99) < dispatch_ready_percent);
+  endtask
+
+  function automatic bit retire_held(logic [31:0] address);
+    if (retire_hold_all) begin
+      return 1;
+    end
+    if (retire_hold.exists(address) && retire_hold[address]) begin
+      return !(retire_allow.exists(address) && retire_allow[address] > 0);
+    end
+    return 0;
+  endfunction
+
+  task automatic drive_retires();
+    int pick;
+    if (agents_hold) begin
+      ret_valid <= 1'b0;
+      retire_busy = 0;
+      if (!rst_n) begin
+        retire_queue.delete();
+        stray_retire_queue.delete();
+        timed_retires.delete();
+      end
+      return;
+    end
+    if (ret_valid && ret_ready) begin
+      retire_busy = 0;
+    end
+    if (retire_busy) begin
+      return;
+    end
+    pick = -1;
+    for (int index = 0; index < retire_queue.size(); index++) begin
+      if (retire_queue[index].release_cycle <= cycle && !retire_held(retire_queue[index].address)) begin
+        pick = index;
+        break;
+      end
+    end
+    if (timed_retires.size() > 0 && timed_retires[0].release_cycle <= cycle) begin
+      ret_valid <= 1'b1;
+      ret_entry <= timed_retires[0].entry;
+      void'(timed_retires.pop_front());
+      retire_busy = 1;
+    end else if (stray_retire_queue.size() > 0) begin
+      ret_valid <= 1'b1;
+      ret_entry <= stray_retire_queue.pop_front();
+      retire_busy = 1;
+    end else if (pick >= 0) begin
+      ret_valid <= 1'b1;
+      ret_entry <= retire_queue[pick].entry;
+      if (retire_hold.exists(retire_queue[pick].address) && retire_hold[retire_queue[pick].address]) begin
+        retire_allow[retire_queue[pick].address]--;
+      end
+      retire_queue.delete(pick);
+      retire_busy = 1;
+    end else begin
+      ret_valid <= 1'b0;
+      ret_entry <= 8'(random32());
+    end
+  endtask
+
+  task automatic drive_uploads();
+    int         beat;
+    int         index;
+    bit [4:0]   left;
+    if (agents_hold) begin
+      upl_req_valid <= 1'b0;
+      upl_ack_valid <= 1'b0;
+      if (!rst_n) begin
+        upload_request_queue.delete();
+        upload_ack_queue.delete();
+        upload_jobs.delete();
+      end
+      return;
+    end
+
+    // Request channel
+    if (upl_req_valid && upl_req_ready) begin
+      void'(upload_request_queue.pop_front());
+    end
+    if (upload_request_queue.size() > 0 && upload_request_queue[0].not_before <= cycle) begin
+      upl_req_valid <= 1'b1;
+      upl_req_addr <= upload_request_queue[0].address;
+    end else begin
+      upl_req_valid <= 1'b0;
+      upl_req_addr <= random32();
+    end
+
+    // Acknowledge channel
+    if (upl_ack_valid && upl_ack_ready) begin
+      void'(upload_ack_queue.pop_front());
+    end
+    if (upload_ack_queue.size() > 0 && upload_ack_queue[0].not_before <= cycle) begin
+      upl_ack_valid <= 1'b1;
+      upl_ack_addr <= upload_ack_queue[0].address;
+    end else begin
+      upl_ack_valid <= 1'b0;
+      upl_ack_addr <= random32();
+    end
+
+    // Memory writes, one beat at a time in random order
+    index = 0;
+    while (index < upload_jobs.size()) begin
+      if (!upload_jobs[index].manual && upload_jobs[index].next_cycle <= cycle &&
+          model.version_of(upload_jobs[index].address) == upload_jobs[index].target - 1) begin
+        left = ~upload_jobs[index].written;
+        do begin
+          beat = random_range(4);
+        end while (!left[beat]);
+        model.write_beat(upload_jobs[index].address, beat);
+        upload_jobs[index].written = upload_jobs[index].written | 5'(1 << beat);
+        upload_jobs[index].next_cycle = cycle + longint'(random_range(upload_beat_gap_max, 0));
+        if (upload_jobs[index].written == 5'b11111) begin
+          upload_ack_queue.push_back('{upload_jobs[index].address, cycle + longint'(random_range(upload_ack_delay_max, 0))});
+          upload_jobs.delete(index);
+          continue;
+        end
+      end
+      index++;
+    end
+  endtask
+
+  task automatic drive_memory();
+    int eligible[$];
+    int id;
+    int beat;
+    if (agents_hold) begin
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      for (int slot = 0; slot < 8; slot++) begin
+        bursts[slot].busy = 0;
+      end
+      refetch_due.delete();
+      return;
+    end
+    axi_arready <= !arready_block && (random_range(99) < arready_percent);
+    if (axi_rvalid && !r_taken) begin
+      return;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      if (bursts[slot].busy && bursts[slot].ready_cycle <= cycle && !r_hold_all &&
+          !(r_hold.exists(bursts[slot].address) && r_hold[bursts[slot].address])) begin
+        eligible.push_back(slot);
+      end
+    end
+    if (eligible.size() > 0 && random_range(99) < rvalid_percent) begin
+      id = eligible[random_range(eligible.size() - 1)];
+      beat = bursts[id].beat;
+      axi_rvalid <= 1'b1;
+      axi_rid <= 3'(id);
+      axi_rdata <= model.read_beat(bursts[id].address, beat);
+      axi_rresp <= (beat == bursts[id].error_beat) ? bursts[id].error_response : 2'd0;
+      axi_rlast <= (beat == 4);
+    end else begin
+      axi_rvalid <= 1'b0;
+      axi_rid <= 3'(random32());
+      axi_rdata <= {8{random32()}};
+      axi_rresp <= 2'(random32());
+      axi_rlast <= 1'(random32());
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ring master and checker
+  //--------------------------------------------------------------------------
+
+  always @(posedge ring_clk) begin : ring_agent
+    track_ring_reset();
+    check_ring_output();
+    drive_ring();
+    if (open_valid && core_zone != 0) begin
+      open_reset_seen = 1;
+    end
+    core_zone_ring = core_zone;
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  function automatic bit own_request(logic [47:0] packet);
+    return packet[45:40] == ring_node_id && (packet[47:46] == OP_READ || packet[47:46] == OP_WRITE);
+  endfunction
+
+  task automatic close_open(bit lost);
+    if (open_valid && open_packet.serial >= 0 && lost) begin
+      ring_results[open_packet.serial].lost = 1;
+    end
+    open_valid = 0;
+    open_certain = 0;
+    open_before_reset = 0;
+  endtask
+
+  task automatic track_ring_reset();
+    if (!ring_rst_n) begin
+      if (ring_edges_since_low > 0) begin
+        ring_low_run = 0;
+        if (open_valid) begin
+          open_before_reset = 1;
+        end
+      end
+      ring_low_run++;
+      ring_edges_since_low = 0;
+      if (ring_low_run >= 5) begin
+        ring_known_checks = 1;
+      end
+    end else begin
+      ring_edges_since_low++;
+      if (ring_edges_since_low == 8 && open_valid && open_before_reset) begin
+        close_open(1);
+      end
+    end
+    ring_lenient = !ring_rst_n || ring_edges_since_low <= 6;
+    ring_quiet = !ring_rst_n && ring_low_run >= 6;
+  endtask
+
+  task automatic record_ring_result(int serial, logic [1:0] op, logic [31:0] data);
+    if (serial >= 0) begin
+      ring_results[serial].done = 1;
+      ring_results[serial].op = op;
+      ring_results[serial].data = data;
+    end
+  endtask
+
+  task automatic check_ring_output();
+    ring_packet_t sent;
+    logic         out_valid;
+    logic [47:0]  out_data;
+    logic [1:0]   out_op;
+    logic [31:0]  code;
+    sent = ring_sent[1];
+    out_valid = ring_out_valid;
+    out_data = ring_out_data;
+    out_op = out_data[47:46];
+    code = out_data[31:0];
+    if (!ring_known_checks) begin
+      return;
+    end
+    if (ring_quiet) begin
+      if (out_valid !== 1'b0) begin
+        fail($sformatf("ring output %b while the ring node is in reset", out_valid));
+      end
+      return;
+    end
+    if (out_valid === 1'bx || out_valid === 1'bz) begin
+      fail("ring_out_valid unknown");
+      return;
+    end
+
+    // Packets for others pass unchanged one ring cycle later
+    if (sent.valid && !own_request(sent.data)) begin
+      if (out_valid && out_data === sent.data) begin
+        ring_forwards++;
+      end else if (!(ring_lenient && !out_valid)) begin
+        fail($sformatf("ring packet %012h not forwarded unchanged: out valid %b data %012h", sent.data, out_valid,
+                       out_data));
+      end
+      return;
+    end
+
+    // Own requests are taken off or answered at once
+    if (sent.valid) begin
+      if (!out_valid) begin
+        if (!ring_lenient && open_valid && open_certain && core_zone_ring == 0) begin
+          fail($sformatf("ring access to 0x%02h taken off while another access is open (expected retry)",
+                         sent.data[39:32]));
+        end
+        if (!ring_lenient && core_zone_ring == 2) begin
+          fail($sformatf("ring access to 0x%02h taken off while the core is in reset (expected ERROR 2 at once)",
+                         sent.data[39:32]));
+        end
+        if (open_valid) begin
+          close_open(1);
+        end
+        open_valid = 1;
+        open_certain = !ring_lenient;
+        open_packet = sent;
+        open_reset_seen = (core_zone_ring != 0);
+        open_before_reset = 0;
+        if (sent.serial >= 0) begin
+          ring_results[sent.serial].taken = 1;
+        end
+        return;
+      end
+      if (out_op != OP_ERROR || out_data[45:40] != ring_node_id || out_data[39:32] != sent.data[39:32]) begin
+        fail($sformatf("ring access %012h answered at once with %012h, not an error packet for it", sent.data,
+                       out_data));
+      end else if (code == CODE_RETRY) begin
+        if (!open_valid && !ring_lenient) begin
+          fail($sformatf("ring access %012h answered with retry while no access is open", sent.data));
+        end
+        open_certain = 1;
+      end else if (code == CODE_CORE_RESET) begin
+        if (core_zone_ring == 0 && !ring_lenient) begin
+          fail($sformatf("ring access %012h answered with ERROR 2 while the core is running", sent.data));
+        end
+      end else begin
+        fail($sformatf("ring access %012h answered at once with error code %0d", sent.data, code));
+      end
+      record_ring_result(sent.serial, out_op, code);
+      return;
+    end
+
+    // Responses go into empty slots
+    if (out_valid) begin
+      if (!open_valid) begin
+        fail($sformatf("ring packet %012h appeared in an empty slot with no access open", out_data));
+        return;
+      end
+      if (out_data[45:40] != ring_node_id || out_data[39:32] != open_packet.data[39:32]) begin
+        fail($sformatf("ring response %012h does not match the open access %012h", out_data, open_packet.data));
+      end else if (out_op == OP_RESPONSE) begin
+        if (!register_exists(open_packet.data[39:32])) begin
+          fail($sformatf("access to unused register 0x%02h answered with a response, expected ERROR 3",
+                         open_packet.data[39:32]));
+        end else if (open_packet.data[47:46] == OP_WRITE && code != open_packet.data[31:0]) begin
+          fail($sformatf("write to %s echoed %08h, expected %08h", register_name(open_packet.data[39:32]), code,
+                         open_packet.data[31:0]));
+        end else if (open_packet.data[47:46] == OP_READ && open_packet.data[39:32] == REG_ID && code != ID_VALUE) begin
+          fail($sformatf("ID read %08h, expected %08h", code, ID_VALUE));
+        end else if (open_packet.data[47:46] == OP_READ && open_packet.data[39:32] == REG_CONFIG &&
+                     code != CONFIG_VALUE) begin
+          fail($sformatf("CONFIG read %08h, expected %08h", code, CONFIG_VALUE));
+        end
+      end else if (out_op == OP_ERROR) begin
+        if (code == CODE_NO_REGISTER) begin
+          if (register_exists(open_packet.data[39:32])) begin
+            fail($sformatf("access to %s answered with ERROR 3", register_name(open_packet.data[39:32])));
+          end
+        end else if (code == CODE_CORE_RESET) begin
+          if (!open_reset_seen) begin
+            fail($sformatf("access %012h answered with ERROR 2 although the core was not reset", open_packet.data));
+          end
+        end else begin
+          fail($sformatf("open access %012h answered with error code %0d", open_packet.data, code));
+        end
+      end else begin
+        fail($sformatf("ring packet %012h with a request op sent in answer to %012h", out_data, open_packet.data));
+      end
+      ring_responses++;
+      record_ring_result(open_packet.serial, out_op, code);
+      open_valid = 0;
+      open_certain = 0;
+      open_before_reset = 0;
+    end
+  endtask
+
+  function automatic logic [47:0] background_packet();
+    logic [5:0] node;
+    logic [1:0] op;
+    if (random_range(99) < 20) begin
+      node = ring_node_id;
+      op = 2'(random_range(3, 2));
+    end else begin
+      do begin
+        node = 6'(random32());
+      end while (node == ring_node_id);
+      op = 2'(random32());
+    end
+    return {op, node, 8'(random32()), 32'(random32())};
+  endfunction
+
+  task automatic drive_ring();
+    ring_packet_t next;
+    next.valid = 0;
+    next.data = '0;
+    next.serial = -1;
+    next.not_before = 0;
+    ring_sent[1] = ring_sent[0];
+    if (ring_send_queue.size() > 0 && ring_send_queue[0].not_before <= ring_cycle) begin
+      next = ring_send_queue.pop_front();
+      ring_results[next.serial].sent_cycle = ring_cycle;
+    end else if (ring_background_percent > 0 && random_range(99) < ring_background_percent) begin
+      next.valid = 1;
+      next.data = background_packet();
+    end
+    ring_sent[0] = next;
+    ring_in_valid <= next.valid;
+    ring_in_data <= next.valid ? next.data : {16'(random32()), 32'(random32())};
+  endtask
+
+  // Test sequences run as class methods, which the simulator builds once instead of at every call
+  class spc_tests;
+
+    //--------------------------------------------------------------------------
+    // Test helpers
+    //--------------------------------------------------------------------------
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    function automatic logic [31:0] fresh_address(int set = -1);
+      logic [31:0] address;
+      do begin
+        address = random32();
+        address[5:0] = (set >= 0) ? 6'(set) : 6'(random_range(PRISTINE_FIRST - 1));
+      end while (used_addresses.exists(address));
+      used_addresses[address] = 1;
+      return address;
+    endfunction
+
+    function automatic void push_handle(logic [31:0] address, bit prefetch, longint not_before = 0);
+      handle_queue.push_back('{address, prefetch, not_before});
+    endfunction
+
+    function automatic void draw(logic [31:0] address, longint not_before = 0);
+      push_handle(address, 1'b0, not_before);
+    endfunction
+
+    function automatic void hint(logic [31:0] address, longint not_before = 0);
+      push_handle(address, 1'b1, not_before);
+    endfunction
+
+    function automatic void upload(logic [31:0] address, longint not_before = 0);
+      upload_request_queue.push_back('{address, not_before});
+    endfunction
+
+    function automatic bit memory_idle();
+      for (int slot = 0; slot < 8; slot++) begin
+        if (bursts[slot].busy) begin
+          return 0;
+        end
+      end
+      return !axi_rvalid && axi_arvalid !== 1'b1;
+    endfunction
+
+    task automatic wait_dispatched(string what, int limit = 6000);
+      int waited;
+      waited = 0;
+      while (handle_queue.size() != 0 || hdl_valid || model.draws.size() != 0 || dispatch_beat != 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d handles queued and %0d draws outstanding after %0d cycles", what,
+                         handle_queue.size(), model.draws.size(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until nothing is in flight, leaving held retires out unless asked for
+    task automatic wait_quiet(string what, int limit = 8000, bit include_retires = 1);
+      int waited;
+      int calm;
+      waited = 0;
+      calm = 0;
+      while (calm < 12) begin
+        @(posedge clk);
+        waited++;
+        if (handle_queue.size() == 0 && !hdl_valid && model.draws.size() == 0 && dispatch_beat == 0 && memory_idle() &&
+            upload_jobs.size() == 0 && upload_request_queue.size() == 0 && upload_ack_queue.size() == 0 &&
+            !upl_req_valid && !upl_ack_valid && dsp_valid !== 1'b1 &&
+            (!include_retires || (retire_queue.size() == 0 && !ret_valid && stray_retire_queue.size() == 0 &&
+                                  timed_retires.size() == 0))) begin
+          calm++;
+        end else begin
+          calm = 0;
+        end
+        if (waited > limit) begin
+          fail($sformatf("%s: not quiet after %0d cycles (queued handles %0d, draws %0d, uploads %0d/%0d/%0d, retires %0d, memory idle %b)",
+                         what, limit, handle_queue.size(), model.draws.size(), upload_request_queue.size(),
+                         upload_jobs.size(), upload_ack_queue.size(), retire_queue.size(), memory_idle()));
+          return;
+        end
+      end
+      foreach (refetch_due[address]) begin
+        fail($sformatf("%s: AR for 0x%08h00 raised at the edge that took its upload start was never issued again", what,
+                       address));
+      end
+      refetch_due.delete();
+    endtask
+
+    // Uploads driven step by step
+    function automatic int upload_job_index(logic [31:0] address);
+      foreach (upload_jobs[index]) begin
+        if (upload_jobs[index].address == address) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    task automatic upload_begin(logic [31:0] address, output int target, input int limit = 400);
+      longint accepted_before;
+      int     waited;
+      upload_manual = 1;
+      accepted_before = uploads_accepted;
+      upload(address);
+      waited = 0;
+      while (!(last_upload_cycle_of.exists(address) && uploads_accepted > accepted_before &&
+               upload_job_index(address) >= 0)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("upload start for 0x%08h00 not accepted within %0d cycles", address, limit));
+          target = -1;
+          upload_manual = 0;
+          return;
+        end
+      end
+      target = last_target_of[address];
+      upload_manual = 0;
+    endtask
+
+    task automatic upload_write(logic [31:0] address, bit [4:0] beats);
+      int index;
+      index = upload_job_index(address);
+      if (index < 0) begin
+        fail($sformatf("bench: no upload job for 0x%08h00", address));
+        return;
+      end
+      for (int beat = 0; beat < 5; beat++) begin
+        if (beats[beat] && !upload_jobs[index].written[beat]) begin
+          model.write_beat(address, beat);
+          upload_jobs[index].written = upload_jobs[index].written | 5'(1 << beat);
+        end
+      end
+    endtask
+
+    task automatic upload_finish(logic [31:0] address, input int limit = 600);
+      int     index;
+      longint acks_before;
+      int     waited;
+      upload_write(address, 5'b11111);
+      index = upload_job_index(address);
+      if (index < 0) begin
+        return;
+      end
+      upload_jobs.delete(index);
+      acks_before = acks_accepted;
+      upload_ack_queue.push_back('{address, 0});
+      waited = 0;
+      while (acks_accepted == acks_before) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("upload acknowledgement for 0x%08h00 not accepted within %0d cycles", address, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Ring access helpers
+    function automatic int ring_enqueue(logic [1:0] op, logic [7:0] address, logic [31:0] data, longint not_before = 0);
+      ring_packet_t packet;
+      packet.valid = 1;
+      packet.data = {op, ring_node_id, address, data};
+      packet.serial = ring_serial_next++;
+      packet.not_before = not_before;
+      ring_results[packet.serial] = '{0, 0, 0, 2'd0, 32'd0, -1};
+      ring_send_queue.push_back(packet);
+      return packet.serial;
+    endfunction
+
+    task automatic ring_wait(int serial, string what, int limit_ring_cycles = 600);
+      int waited;
+      waited = 0;
+      while (!ring_results[serial].done && !ring_results[serial].lost) begin
+        @(posedge ring_clk);
+        waited++;
+        if (waited > limit_ring_cycles) begin
+          fail($sformatf("%s: no ring answer within %0d ring cycles", what, limit_ring_cycles));
+          return;
+        end
+      end
+    endtask
+
+    task automatic register_access(logic [1:0] op, logic [7:0] address, logic [31:0] data, output logic [1:0] result_op,
+                                   output logic [31:0] result_data);
+      int serial;
+      result_op = OP_ERROR;
+      result_data = '1;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        serial = ring_enqueue(op, address, data);
+        ring_wait(serial, $sformatf("%s of %s", op == OP_READ ? "read" : "write", register_name(address)));
+        if (ring_results[serial].lost) begin
+          fail($sformatf("access to %s lost without a ring reset", register_name(address)));
+          return;
+        end
+        result_op = ring_results[serial].op;
+        result_data = ring_results[serial].data;
+        // Retry a busy node, and a core-reset answer just after the walk, before the ring side has seen it end
+        if (!(result_op == OP_ERROR && (result_data == CODE_RETRY || (result_data == CODE_CORE_RESET && core_zone != 0)))) begin
+          return;
+        end
+        repeat (4) @(posedge ring_clk);
+      end
+      fail($sformatf("access to %s answered with retry or core reset eight times", register_name(address)));
+    endtask
+
+    task automatic register_read(logic [7:0] address, output logic [31:0] value);
+      logic [1:0] op;
+      register_access(OP_READ, address, 32'd0, op, value);
+      if (op != OP_RESPONSE) begin
+        fail($sformatf("read of %s answered with op %0d code %0d", register_name(address), op, value));
+      end
+    endtask
+
+    task automatic register_write(logic [7:0] address, logic [31:0] value);
+      logic [1:0]  op;
+      logic [31:0] echo;
+      register_access(OP_WRITE, address, value, op, echo);
+      if (op != OP_RESPONSE) begin
+        fail($sformatf("write of %s answered with op %0d code %0d", register_name(address), op, echo));
+      end
+    endtask
+
+    task automatic register_expect(logic [7:0] address, logic [31:0] expected, string what = "");
+      logic [31:0] value;
+      register_read(address, value);
+      if (value !== expected) begin
+        fail($sformatf("%s %s reads %0d (0x%08h), expected %0d (0x%08h)", what, register_name(address), value, value,
+                       expected, expected));
+      end
+    endtask
+
+    task automatic read_counter(logic [7:0] address, output longint value);
+      logic [31:0] data;
+      register_read(address, data);
+      value = longint'(data);
+    endtask
+
+    // Compare the counters that the ports fix exactly, and the sticky status
+    task automatic check_counters(string what);
+      longint draws_value;
+      longint hits_value;
+      longint misses_value;
+      logic [31:0] status;
+      register_expect(REG_DRAWS, 32'(model.count[REG_DRAWS]), what);
+      register_expect(REG_HINTS, 32'(model.count[REG_HINTS]), what);
+      register_expect(REG_UPLOADS, 32'(model.count[REG_UPLOADS]), what);
+      register_expect(REG_PROGRAMS, 32'(model.count[REG_PROGRAMS]), what);
+      register_expect(REG_RETIRES, 32'(model.count[REG_RETIRES]), what);
+      register_expect(REG_FETCHES, 32'(model.count[REG_FETCHES]), what);
+      read_counter(REG_DRAWS, draws_value);
+      read_counter(REG_HITS, hits_value);
+      read_counter(REG_MISSES, misses_value);
+      if (hits_value + misses_value != draws_value) begin
+        fail($sformatf("%s HITS %0d + MISSES %0d differ from DRAWS %0d", what, hits_value, misses_value, draws_value));
+      end
+      register_read(REG_STATUS, status);
+      if (status !== model.status_value()) begin
+        fail($sformatf("%s STATUS reads 0x%08h, expected 0x%08h", what, status, model.status_value()));
+      end
+      $display("[%0t] %s: counters match (draws %0d, hints %0d, uploads %0d, programs %0d, retires %0d, fetches %0d, hits %0d, misses %0d)",
+               $time, what, model.count[REG_DRAWS], model.count[REG_HINTS], model.count[REG_UPLOADS],
+               model.count[REG_PROGRAMS], model.count[REG_RETIRES], model.count[REG_FETCHES], hits_value, misses_value);
+    endtask
+
+    task automatic clear_counters();
+      for (int address = int'(REG_DRAWS); address <= REG_RETIRES; address++) begin
+        register_write(8'(address), 32'hFFFF_FFFF);
+        model.count[8'(address)] = 0;
+      end
+      register_write(REG_STATUS, 32'h7);
+      model.stray_retire = 0;
+      model.stray_ack = 0;
+      model.axi_error = 0;
+    endtask
+
+    // Counter deltas for directed cases
+    longint snapshot[logic [7:0]];
+
+    task automatic take_snapshot();
+      longint value;
+      for (int address = int'(REG_DRAWS); address <= REG_RETIRES; address++) begin
+        read_counter(8'(address), value);
+        snapshot[8'(address)] = value;
+      end
+    endtask
+
+    task automatic expect_delta(logic [7:0] address, longint expected, string what, bit at_least = 0);
+      longint value;
+      read_counter(address, value);
+      if (at_least ? (value - snapshot[address] < expected) : (value - snapshot[address] != expected)) begin
+        fail($sformatf("%s: %s rose by %0d, expected %s%0d", what, register_name(address), value - snapshot[address],
+                       at_least ? "at least " : "", expected));
+      end
+      snapshot[address] = value;
+    endtask
+
+    task automatic expect_version(logic [31:0] address, int version, string what);
+      if (!last_version_of.exists(address) || last_version_of[address] != version) begin
+        fail($sformatf("%s: program 0x%08h00 streamed version %0d, expected %0d", what, address,
+                       last_version_of.exists(address) ? last_version_of[address] : -2, version));
+      end
+    endtask
+
+    task automatic release_retires();
+      retire_hold_all = 0;
+      retire_hold.delete();
+      retire_allow.delete();
+    endtask
+
+    task automatic hold_retires(logic [31:0] address);
+      retire_hold[address] = 1;
+      retire_allow[address] = 0;
+    endtask
+
+    task automatic allow_retires(logic [31:0] address, int count);
+      retire_allow[address] = retire_allow.exists(address) ? retire_allow[address] + count : count;
+    endtask
+
+    // Bring a list of programs into the cache and let them retire
+    task automatic load_programs(logic [31:0] addresses[$], string what);
+      foreach (addresses[index]) begin
+        draw(addresses[index]);
+      end
+      wait_quiet(what);
+    endtask
+
+    // Entry of an idle set, whose count is zero
+    function automatic int idle_entry();
+      int set;
+      for (int attempt = 0; attempt < 256; attempt++) begin
+        set = random_range(63);
+        if (model.set_idle(set)) begin
+          return set * 4 + random_range(3);
+        end
+      end
+      return -1;
+    endfunction
+
+    task automatic stray_retire(string what);
+      int entry;
+      entry = idle_entry();
+      if (entry < 0) begin
+        fail({what, ": bench found no idle set for a stray retire"});
+        return;
+      end
+      stray_retire_queue.push_back(8'(entry));
+    endtask
+
+    function automatic void stray_ack();
+      logic [31:0] address;
+      address = fresh_address();
+      upload_ack_queue.push_back('{address, 0});
+    endfunction
+
+
+    // Retire every entry once while no program is unretired, and expect each to be dropped as stray
+    task automatic sweep_retires(string what);
+      longint retires_before;
+      longint retires_after;
+      logic [31:0] status;
+      register_write(REG_STATUS, 32'h1);
+      model.stray_retire = 0;
+      read_counter(REG_RETIRES, retires_before);
+      for (int entry = 0; entry < 256; entry++) begin
+        stray_retire_queue.push_back(8'(entry));
+      end
+      wait_quiet({what, " retire sweep"});
+      read_counter(REG_RETIRES, retires_after);
+      register_read(REG_STATUS, status);
+      if (retires_after != retires_before) begin
+        fail($sformatf("%s: %0d of 256 retires of idle entries were applied, so reference counts leaked", what,
+                       retires_after - retires_before));
+      end
+      if (status[0] !== 1'b1) begin
+        fail($sformatf("%s: retires of idle entries did not set STATUS bit 0", what));
+      end
+      register_write(REG_STATUS, 32'h1);
+      model.stray_retire = 0;
+    endtask
+
+    // Fill every entry with a new program, half of them failing when errors are asked for, and stream them twice
+    task automatic case_full_cache(bit with_errors, output logic [31:0] programs[$]);
+      bit          failing[logic [31:0]];
+      int          owner[int];
+      int          entry_of[logic [31:0]];
+      int          good;
+      logic [31:0] address;
+      programs.delete();
+      take_snapshot();
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          address = fresh_address(set);
+          programs.push_back(address);
+          if (with_errors && random_range(1) == 1) begin
+            model.set_error(address, 2'(random_range(3, 2)), random_range(4));
+            failing[address] = 1;
+          end
+        end
+      end
+
+      // First pass: every program misses and takes its own entry
+      retire_hold_all = 1;
+      foreach (programs[index]) begin
+        draw(programs[index]);
+      end
+      wait_dispatched("full cache fill", 20000);
+      retire_hold_all = 0;
+      wait_quiet("full cache fill");
+      foreach (programs[index]) begin
+        entry_of[programs[index]] = last_entry_of[programs[index]];
+        if (owner.exists(entry_of[programs[index]])) begin
+          fail($sformatf("full cache: programs %0d and %0d share entry %0d", owner[entry_of[programs[index]]], index,
+                         entry_of[programs[index]]));
+        end
+        owner[entry_of[programs[index]]] = index;
+      end
+      expect_delta(REG_MISSES, 256, "full cache fill");
+      expect_delta(REG_FETCHES, 256, "full cache fill");
+
+      // Second pass: good programs hit where they are, failing ones are stale and fetched again
+      good = 0;
+      foreach (programs[index]) begin
+        draw(programs[index]);
+        good += failing.exists(programs[index]) ? 0 : 1;
+      end
+      wait_quiet("full cache second pass", 20000);
+      expect_delta(REG_HITS, longint'(good), "full cache second pass");
+      expect_delta(REG_FETCHES, 64'd256 - longint'(good), "full cache second pass");
+      foreach (programs[index]) begin
+        if (!failing.exists(programs[index]) && last_entry_of[programs[index]] != entry_of[programs[index]]) begin
+          fail($sformatf("full cache: program %0d moved from entry %0d to %0d on a hit", index,
+                         entry_of[programs[index]], last_entry_of[programs[index]]));
+        end
+        model.clear_error(programs[index]);
+      end
+      if (with_errors) begin
+        register_write(REG_STATUS, 32'h4);
+        model.axi_error = 0;
+      end
+    endtask
+
+    // Draws whose count raise meets a retire of the same entry in one cycle leave the count unchanged
+    task automatic case_count_collisions(logic [31:0] programs[$]);
+      retire_hold_all = 1;
+      foreach (programs[index]) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          draw(programs[index]);
+        end
+      end
+      wait_dispatched("collision set-up", 30000);
+      collision_mode = 1;
+      collision_delay_max = 5;
+      foreach (programs[index]) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          draw(programs[index]);
+        end
+      end
+      wait_dispatched("collisions", 30000);
+      collision_mode = 0;
+      retire_hold_all = 0;
+      wait_quiet("collisions", 20000);
+      check_counters("after raise and retire collisions");
+      sweep_retires("after raise and retire collisions");
+    endtask
+
+    // A reply waits while every ring slot is taken, then leaves with its data intact
+    task automatic case_held_replies();
+      logic [7:0] targets[$];
+      int         serial;
+      targets = '{REG_ID, REG_CONFIG, REG_CONTROL, REG_STATUS, REG_DRAWS};
+      foreach (targets[index]) begin
+        ring_background_percent = 0;
+        serial = ring_enqueue(OP_READ, targets[index], 32'd0);
+        while (!ring_results[serial].taken && !ring_results[serial].done) begin
+          @(posedge ring_clk);
+        end
+        ring_background_percent = 100;
+        repeat (20 + 10 * index) @(posedge ring_clk);
+        if (ring_results[serial].done) begin
+          fail($sformatf("reply for %s sent while every ring slot was taken", register_name(targets[index])));
+        end
+        ring_background_percent = 0;
+        ring_wait(serial, "held reply");
+        if (ring_results[serial].op != OP_RESPONSE ||
+            (targets[index] == REG_CONTROL && ring_results[serial].data != 32'h1) ||
+            (targets[index] == REG_STATUS && ring_results[serial].data != model.status_value()) ||
+            (targets[index] == REG_DRAWS && ring_results[serial].data != 32'(model.count[REG_DRAWS]))) begin
+          fail($sformatf("held reply for %s: op %0d data %08h", register_name(targets[index]), ring_results[serial].op,
+                         ring_results[serial].data));
+        end
+      end
+
+      // A core reset while the reply waits: the answer is the register's value or ERROR 2
+      for (int round = 0; round < 2; round++) begin
+        ring_background_percent = 0;
+        serial = ring_enqueue(OP_READ, round == 0 ? REG_ID : REG_CONFIG, 32'd0);
+        while (!ring_results[serial].taken && !ring_results[serial].done) begin
+          @(posedge ring_clk);
+        end
+        ring_background_percent = 100;
+        repeat (6) @(posedge ring_clk);
+        core_reset_pulse(3 + 5 * round);
+        repeat (30) @(posedge ring_clk);
+        ring_background_percent = 0;
+        ring_wait(serial, "reply held across a core reset");
+        $display("[%0t] reply held across a core reset: op %0d data %08h", $time, ring_results[serial].op,
+                 ring_results[serial].data);
+        wait_walk("core reset during a held reply");
+        repeat (10) @(posedge ring_clk);
+        register_expect(REG_ID, ID_VALUE, "after a core reset during a held reply");
+      end
+      ring_background_percent = 25;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Random traffic
+    //--------------------------------------------------------------------------
+
+    typedef struct {
+      int handle_percent;
+      int fresh_percent;
+      int hint_percent;
+      int upload_permille;
+      int stray_permille;
+      int working_size;
+      int sets;
+    } traffic_t;
+
+    logic [31:0] working_set[$];
+    int          traffic_first_set = 0;
+    bit          traffic_stop = 0;
+
+    function automatic logic [31:0] traffic_fresh(traffic_t profile);
+      return fresh_address((traffic_first_set + random_range(profile.sets - 1)) % 64);
+    endfunction
+
+    task automatic run_traffic(traffic_t profile, int cycles);
+      logic [31:0] address;
+      int          choice;
+      for (int step = 0; step < cycles && !traffic_stop; step++) begin
+        @(posedge clk);
+        if (!rst_n) begin
+          continue;
+        end
+        if (handle_queue.size() < 4 && random_range(99) < profile.handle_percent) begin
+          choice = random_range(99);
+          if (working_set.size() == 0 || choice < profile.fresh_percent) begin
+            address = traffic_fresh(profile);
+            if (working_set.size() < profile.working_size) begin
+              working_set.push_back(address);
+            end else begin
+              working_set[random_range(working_set.size() - 1)] = address;
+            end
+            draw(address);
+          end else if (choice < profile.fresh_percent + profile.hint_percent) begin
+            if (random_range(1) == 0) begin
+              address = traffic_fresh(profile);
+              working_set[random_range(working_set.size() - 1)] = address;
+            end else begin
+              address = working_set[random_range(working_set.size() - 1)];
+            end
+            hint(address);
+          end else begin
+            draw(working_set[random_range(working_set.size() - 1)]);
+          end
+        end
+        if (working_set.size() > 0 && random_range(999) < profile.upload_permille &&
+            upload_request_queue.size() < 2 && model.open_uploads() < 12) begin
+          upload(working_set[random_range(working_set.size() - 1)]);
+        end
+        if (random_range(999) < profile.stray_permille) begin
+          stray_retire("random traffic");
+        end
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Run set-up and end
+    //--------------------------------------------------------------------------
+
+    task automatic start_run();
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (6) @(posedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      rst_n <= 1'b1;
+      wait_walk("initial reset");
+      repeat (12) @(posedge ring_clk);
+      register_expect(REG_ID, ID_VALUE, "after reset");
+    endtask
+
+    task automatic wait_walk(string what);
+      int waited;
+      waited = 0;
+      @(posedge clk);
+      while (!walk_done || !rst_n) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 400) begin
+          fail({what, ": core ports never became ready"});
+          $finish;
+        end
+      end
+    endtask
+
+    task automatic finish_run();
+      traffic_stop = 1;
+      release_retires();
+      r_hold_all = 0;
+      r_hold.delete();
+      arready_block = 0;
+      dispatch_stall = 0;
+      stall_expected = 0;
+      wait_quiet("end of run");
+      check_counters("end of run");
+      if (model.unretired() != 0) begin
+        fail($sformatf("%0d programs left unretired at the end", model.unretired()));
+      end
+      sweep_retires("end of run");
+      $display("[%0t] run %s: %0d handles, %0d programs, %0d AR (%0d raised with an upload start and issued again), %0d R beats, %0d uploads, %0d retires, %0d ring responses, %0d forwarded",
+               $time, test_name, handles_accepted, programs_seen, ar_transfers, same_cycle_fetches, r_beats,
+               uploads_accepted, retires_accepted, ring_responses, ring_forwards);
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d failures", failures);
+      end
+      $finish;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Workload with sustained hits, misses, hints and uploads, measuring hit latency and program interval
+    //--------------------------------------------------------------------------
+
+    task automatic measure_hit_latency(output int worst);
+      logic [31:0] address;
+      longint      hits_before;
+      longint      hits_after;
+      int          serial;
+      int          latency;
+      worst = 0;
+      for (int probe = 0; probe < 3; probe++) begin
+        address = working_set[random_range(working_set.size() - 1)];
+        draw(address);
+        wait_quiet("latency warm-up");
+        read_counter(REG_HITS, hits_before);
+        serial = model.draw_serial;
+        draw(address);
+        wait_dispatched("latency probe");
+        read_counter(REG_HITS, hits_after);
+        if (hits_after != hits_before + 1) begin
+          fail("hit latency probe was not counted as a hit, so the figure is not a hit latency");
+        end
+        if (!program_valid_cycle.exists(serial)) begin
+          fail("hit latency probe: no dispatch seen");
+          continue;
+        end
+        latency = int'(program_valid_cycle[serial] - last_accept_cycle_of[address]);
+        $display("[%0t] hit latency probe %0d on 0x%08h00: %0d cycles", $time, probe, address, latency);
+        if (latency > worst) begin
+          worst = latency;
+        end
+        wait_quiet("latency probe");
+      end
+    endtask
+
+    task automatic measure_program_interval(output real interval);
+      logic [31:0] addresses[$];
+      longint      hits_before;
+      longint      hits_after;
+      int          count;
+      for (int set = 0; set < 16; set++) begin
+        addresses.push_back(fresh_address(set * 4 + 1));
+      end
+      load_programs(addresses, "interval warm-up");
+      read_counter(REG_HITS, hits_before);
+      dispatch_ready_percent = 100;
+      retire_delay_min = 8;
+      retire_delay_max = 40;
+      program_start_cycles.delete();
+      record_program_starts = 1;
+      count = 400;
+      for (int index = 0; index < count; index++) begin
+        draw(addresses[index % 16]);
+      end
+      wait_dispatched("interval run");
+      record_program_starts = 0;
+      read_counter(REG_HITS, hits_after);
+      if (hits_after - hits_before != longint'(count)) begin
+        fail($sformatf("interval run: %0d of %0d draws were hits", hits_after - hits_before, count));
+      end
+      if (program_start_cycles.size() != count) begin
+        fail($sformatf("interval run: %0d program starts recorded for %0d draws", program_start_cycles.size(), count));
+        interval = 99.0;
+        return;
+      end
+      interval = real'(program_start_cycles[count - 1] - program_start_cycles[0]) / real'(count - 1);
+    endtask
+
+    task automatic test_workload();
+      traffic_t profile;
+      int       latency;
+      real      interval;
+
+      // Warm up a working set
+      arready_percent = 85;
+      rvalid_percent = 90;
+      latency_min = 6;
+      latency_max = 40;
+      dispatch_ready_percent = 95;
+      retire_delay_min = 0;
+      retire_delay_max = 48;
+      profile = '{handle_percent: 60, fresh_percent: 4, hint_percent: 6, upload_permille: 6, stray_permille: 0,
+                  working_size: 48, sets: 64};
+      for (int index = 0; index < 48; index++) begin
+        working_set.push_back(fresh_address());
+        if (index % 3 == 0) begin
+          hint(working_set[index]);
+        end
+      end
+      foreach (working_set[index]) begin
+        draw(working_set[index]);
+      end
+      wait_quiet("workload warm-up");
+
+      // Hit latency on an idle cache
+      measure_hit_latency(latency);
+      $display("FIGURE hit_latency_cycles %0d", latency);
+      if (latency > 6) begin
+        fail($sformatf("hit latency %0d cycles exceeds 6", latency));
+      end
+
+      // Mixed traffic
+      $display("[%0t] workload: mixed traffic", $time);
+      run_traffic(profile, 9000);
+      wait_quiet("workload mixed traffic");
+      check_counters("after mixed traffic");
+
+      // Back-to-back hits
+      measure_program_interval(interval);
+      $display("FIGURE program_interval_cycles %0.2f", interval);
+      if (interval > 4.0) begin
+        fail($sformatf("program interval %0.2f cycles exceeds 4.0", interval));
+      end
+
+      // More mixed traffic after the burst
+      dispatch_ready_percent = 95;
+      run_traffic(profile, 3000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Misses and fills
+    //--------------------------------------------------------------------------
+
+    // Check that a burst of handles left every program intact (DR-5)
+    task automatic burst_same_set(int set, string what);
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] third;
+      logic [31:0] other;
+      logic [31:0] list[$];
+      longint      start;
+      first = fresh_address(set);
+      second = fresh_address(set);
+      third = fresh_address(set);
+      other = fresh_address(set + 1);
+      list.push_back(other);
+      load_programs(list, {what, " set-up"});
+      start = cycle + 2;
+      draw(first, start);
+      draw(second, start);
+      draw(first, start);
+      draw(other, start);
+      draw(third, start);
+      draw(first, start);
+      draw(second, start);
+      draw(other, start);
+      draw(third, start);
+      wait_dispatched(what);
+      wait_quiet(what);
+    endtask
+
+    task automatic test_misses();
+      traffic_t    profile;
+      logic [31:0] addresses[$];
+      logic [31:0] behind;
+      int          entries[$];
+      longint      ar_before;
+      int          busy;
+
+      // Misses under AXI back-pressure and interleaving
+      arready_percent = 40;
+      rvalid_percent = 55;
+      latency_min = 4;
+      latency_max = 90;
+      dispatch_ready_percent = 70;
+      retire_delay_max = 60;
+      profile = '{handle_percent: 40, fresh_percent: 55, hint_percent: 5, upload_permille: 0, stray_permille: 0,
+                  working_size: 40, sets: 24};
+      $display("[%0t] misses: random misses", $time);
+      run_traffic(profile, 5000);
+      wait_quiet("random misses");
+      check_counters("after random misses");
+
+      // All eight fetch slots busy, a ninth miss waits
+      $display("[%0t] misses: eight fetch slots", $time);
+      behind = fresh_address();
+      addresses.push_back(behind);
+      load_programs(addresses, "eight slots set-up");
+      addresses.delete();
+      take_snapshot();
+      arready_percent = 100;
+      r_hold_all = 1;
+      stall_expected = 1;
+      ar_before = ar_transfers;
+      for (int index = 0; index < 9; index++) begin
+        addresses.push_back(fresh_address(index * 7));
+        draw(addresses[index]);
+      end
+      for (int index = 0; index < 4; index++) begin
+        draw(behind);
+      end
+      wait_cycles(150);
+      busy = 0;
+      for (int slot = 0; slot < 8; slot++) begin
+        busy += bursts[slot].busy;
+      end
+      if (ar_transfers - ar_before != 8 || busy != 8) begin
+        fail($sformatf("eight slots: %0d AR transfers and %0d bursts outstanding with nine misses waiting, expected 8",
+                       ar_transfers - ar_before, busy));
+      end
+      if (handle_stall_run < 100) begin
+        fail($sformatf("eight slots: handle port accepted a handle %0d cycles ago while a miss had no fetch slot",
+                       handle_stall_run));
+      end
+      if (model.draws.size() < 9 || model.draws.size() > 12 || handle_queue.size() == 0) begin
+        fail($sformatf("eight slots: %0d draws accepted and %0d handles waiting while a miss has no fetch slot",
+                       model.draws.size(), handle_queue.size()));
+      end
+      r_hold_all = 0;
+      stall_expected = 0;
+      wait_quiet("eight slots");
+      expect_delta(REG_MISSES, 9, "eight slots", 1);
+      expect_delta(REG_FETCHES, 9, "eight slots");
+      expect_delta(REG_REPLAYS, 1, "eight slots", 1);
+
+      // Back-to-back handles around a tag write (DR-5)
+      $display("[%0t] misses: handles around tag writes (DR-5)", $time);
+      arready_percent = 70;
+      latency_min = 2;
+      latency_max = 12;
+      dispatch_ready_percent = 100;
+      for (int round = 0; round < 6; round++) begin
+        burst_same_set(random_range(47, 24), "DR-5 burst");
+      end
+
+      // Invalid ways first, then the least recently allocated
+      $display("[%0t] misses: victim order", $time);
+      addresses.delete();
+      for (int index = 0; index < 6; index++) begin
+        addresses.push_back(fresh_address(PRISTINE_FIRST));
+      end
+      for (int index = 0; index < 4; index++) begin
+        draw(addresses[index]);
+        wait_quiet("victim order set-up");
+        entries.push_back(last_entry_of[addresses[index]]);
+      end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          if (entries[first] == entries[second]) begin
+            fail($sformatf("victim order: programs %0d and %0d share entry %0d while a way was invalid", first, second,
+                           entries[first]));
+          end
+        end
+      end
+      draw(addresses[4]);
+      wait_quiet("victim order");
+      if (last_entry_of[addresses[4]] != entries[0]) begin
+        fail($sformatf("victim order: fifth program took entry %0d, expected the oldest allocation %0d",
+                       last_entry_of[addresses[4]], entries[0]));
+      end
+      draw(addresses[5]);
+      wait_quiet("victim order");
+      if (last_entry_of[addresses[5]] != entries[1]) begin
+        fail($sformatf("victim order: sixth program took entry %0d, expected %0d", last_entry_of[addresses[5]],
+                       entries[1]));
+      end
+
+      // Back-pressure from both sides
+      $display("[%0t] misses: dispatcher and AXI back-pressure", $time);
+      dispatch_ready_percent = 25;
+      run_traffic(profile, 1500);
+      dispatch_bursts = 1;
+      arready_percent = 30;
+      rvalid_percent = 40;
+      latency_max = 120;
+      profile.fresh_percent = 30;
+      run_traffic(profile, 3000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Prefetch hints
+    //--------------------------------------------------------------------------
+
+    task automatic test_hints();
+      traffic_t    profile;
+      logic [31:0] address;
+      logic [31:0] other;
+      logic [31:0] held[$];
+      logic [31:0] pinned[$];
+      int          target;
+
+      latency_min = 4;
+      latency_max = 20;
+      take_snapshot();
+
+      // A hint that misses fetches the program, and the draw hits
+      $display("[%0t] hints: hint then draw", $time);
+      address = fresh_address();
+      hint(address);
+      wait_quiet("hint miss");
+      if (!fetch_count_of.exists(address) || fetch_count_of[address] != 1) begin
+        fail("hint miss: the program was not fetched exactly once");
+      end
+      expect_delta(REG_HINTS, 1, "hint miss");
+      expect_delta(REG_FETCHES, 1, "hint miss");
+      draw(address);
+      wait_quiet("draw after hint");
+      expect_delta(REG_HITS, 1, "draw after hint");
+      if (fetch_count_of[address] != 1) begin
+        fail("draw after hint fetched the program again");
+      end
+
+      // A hint that hits does nothing
+      hint(address);
+      wait_quiet("hint hit");
+      expect_delta(REG_HINTS, 1, "hint hit");
+      expect_delta(REG_HINT_DROPS, 0, "hint hit");
+      expect_delta(REG_FETCHES, 0, "hint hit");
+
+      // Hints while hint_enable is clear are dropped
+      $display("[%0t] hints: hint_enable clear", $time);
+      register_write(REG_CONTROL, 32'd0);
+      register_expect(REG_CONTROL, 32'd0);
+      other = fresh_address();
+      hint(other);
+      hint(fresh_address());
+      wait_quiet("hints disabled");
+      expect_delta(REG_HINT_DROPS, 2, "hints disabled");
+      expect_delta(REG_FETCHES, 0, "hints disabled");
+      register_write(REG_CONTROL, 32'd1);
+      register_expect(REG_CONTROL, 32'd1);
+      draw(other);
+      wait_quiet("draw after dropped hint");
+      expect_delta(REG_MISSES, 1, "draw after dropped hint");
+
+      // Hints with every fetch slot busy are dropped without stalling
+      $display("[%0t] hints: no free fetch slot", $time);
+      r_hold_all = 1;
+      stall_expected = 1;
+      for (int index = 0; index < 8; index++) begin
+        held.push_back(fresh_address(index));
+        draw(held[index]);
+      end
+      wait_cycles(40);
+      for (int index = 0; index < 4; index++) begin
+        hint(fresh_address(20 + index));
+      end
+      wait_cycles(60);
+      if (handle_queue.size() != 0 || hdl_valid) begin
+        fail("hints were not accepted while every fetch slot was busy");
+      end
+      r_hold_all = 0;
+      stall_expected = 0;
+      wait_quiet("no free fetch slot");
+      expect_delta(REG_HINT_DROPS, 4, "no free fetch slot");
+
+      // Hints to a set whose ways are all pinned are dropped
+      $display("[%0t] hints: pinned set", $time);
+      for (int index = 0; index < 4; index++) begin
+        pinned.push_back(fresh_address(PRISTINE_FIRST + 6));
+        hold_retires(pinned[index]);
+        draw(pinned[index]);
+      end
+      wait_quiet("pinned set", 8000, 0);
+      take_snapshot();
+      hint(fresh_address(PRISTINE_FIRST + 6));
+      wait_quiet("hint to pinned set", 8000, 0);
+      expect_delta(REG_HINT_DROPS, 1, "hint to pinned set");
+      expect_delta(REG_FETCHES, 0, "hint to pinned set");
+      release_retires();
+      wait_quiet("pinned set released");
+
+      // Upload start, hint, two draws, acknowledgement, draw, second upload (DR-2)
+      $display("[%0t] hints: hint during an upload (DR-2)", $time);
+      address = fresh_address(40);
+      draw(address);
+      wait_quiet("DR-2 set-up");
+      take_snapshot();
+      upload_begin(address, target);
+      hint(address);
+      draw(address);
+      draw(address);
+      wait_cycles(30);
+      upload_finish(address);
+      draw(address);
+      wait_quiet("DR-2 first upload");
+      expect_version(address, target, "DR-2 after acknowledgement");
+      expect_delta(REG_HINT_DROPS, 1, "DR-2 hint matching the window");
+      expect_delta(REG_MISSES, 1, "DR-2 draws during the upload");
+      expect_delta(REG_HITS, 2, "DR-2 draws during and after the upload");
+      expect_delta(REG_FETCHES, 1, "DR-2 single fetch after the acknowledgement");
+      upload_begin(address, target);
+      upload_finish(address);
+      draw(address);
+      wait_quiet("DR-2 second upload");
+      expect_version(address, target, "DR-2 after second upload");
+      draw(address);
+      wait_quiet("DR-2 last draw");
+      expect_version(address, target, "DR-2 last draw");
+
+      // Hints ahead of draws in random traffic
+      $display("[%0t] hints: random hints ahead of draws", $time);
+      latency_max = 60;
+      arready_percent = 70;
+      profile = '{handle_percent: 50, fresh_percent: 15, hint_percent: 35, upload_permille: 3, stray_permille: 0,
+                  working_size: 32, sets: 20};
+      run_traffic(profile, 4000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Uploads racing fetches and draws
+    //--------------------------------------------------------------------------
+
+    // Miss, upload start while the burst is outstanding, acknowledgement, draws before and after the fill (DR-3)
+    task automatic case_dr3();
+      logic [31:0] address;
+      int          target;
+      int          waited;
+      address = fresh_address();
+      take_snapshot();
+      r_hold[address] = 1;
+      stall_expected = 1;
+      draw(address);
+      waited = 0;
+      while (!fetch_count_of.exists(address)) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("DR-3: miss never issued its AR");
+          break;
+        end
+      end
+      upload_begin(address, target);
+      model.require_version(address, target);
+      draw(address);
+      upload_write(address, 5'b00101);
+      r_hold[address] = 0;
+      wait_cycles(25);
+      upload_write(address, 5'b01010);
+      wait_cycles(5);
+      upload_finish(address);
+      draw(address);
+      stall_expected = 0;
+      wait_dispatched("DR-3");
+      draw(address);
+      wait_quiet("DR-3");
+      expect_version(address, target, "DR-3 draw after the fill");
+      expect_delta(REG_REFETCHES, 1, "DR-3");
+      expect_delta(REG_MISSES, 2, "DR-3");
+      if (fetch_count_of[address] != 3) begin
+        fail($sformatf("DR-3: %0d AR transfers for the program, expected 3 (miss, refetch, new way)",
+                       fetch_count_of[address]));
+      end
+    endtask
+
+    // Upload start in the same cycle as a missing draw, or one or two cycles after, with axi_arready low (DR-4)
+    task automatic case_dr4(int offset);
+      logic [31:0] address;
+      int          target;
+      longint      start;
+      int          waited;
+      address = fresh_address();
+      arready_block = 1;
+      upload_manual = 1;
+      start = cycle + 3;
+      draw(address, start);
+      upload(address, start + longint'(offset));
+      waited = 0;
+      while (!(last_upload_cycle_of.exists(address) && last_accept_cycle_of.exists(address))) begin
+        @(posedge clk);
+        if (++waited > 100) begin
+          fail($sformatf("DR-4 offset %0d: draw or upload start not accepted", offset));
+          upload_manual = 0;
+          arready_block = 0;
+          return;
+        end
+      end
+      upload_manual = 0;
+      if (last_upload_cycle_of[address] - last_accept_cycle_of[address] != longint'(offset)) begin
+        fail($sformatf("DR-4 offset %0d: upload start accepted %0d cycles after the draw, so the case was not reached",
+                       offset, last_upload_cycle_of[address] - last_accept_cycle_of[address]));
+      end
+      target = last_target_of[address];
+      model.require_version(address, target);
+      wait_cycles(12);
+      upload_write(address, 5'b10010);
+      arready_block = 0;
+      wait_cycles(20);
+      upload_finish(address);
+      wait_dispatched($sformatf("DR-4 offset %0d", offset));
+      expect_version(address, target, $sformatf("DR-4 offset %0d", offset));
+      wait_quiet("DR-4");
+    endtask
+
+    // Upload start while a fetch holds axi_arvalid with axi_arready low
+    task automatic case_held_ar();
+      logic [31:0] address;
+      int          target;
+      int          waited;
+      address = fresh_address();
+      take_snapshot();
+      arready_block = 1;
+      latency_min = 2;
+      latency_max = 4;
+      draw(address);
+      waited = 0;
+      while (!(axi_arvalid === 1'b1 && axi_araddr[39:8] == address)) begin
+        @(posedge clk);
+        if (++waited > 100) begin
+          fail("held AR: the miss never raised axi_arvalid");
+          arready_block = 0;
+          return;
+        end
+      end
+      upload_begin(address, target);
+      if (axi_arvalid !== 1'b1 || axi_araddr[39:8] != address) begin
+        fail("held AR: axi_arvalid for the program dropped before axi_arready");
+      end
+      model.require_version(address, target);
+      wait_cycles(10);
+      upload_write(address, 5'b01001);
+      arready_block = 0;
+      wait_cycles(20);
+      upload_finish(address);
+      wait_quiet("held AR");
+      expect_version(address, target, "held AR");
+      expect_delta(REG_REFETCHES, 1, "held AR");
+      if (fetch_count_of[address] != 2) begin
+        fail($sformatf("held AR: %0d AR transfers for the program, expected 2 (first fetch and refetch)",
+                       fetch_count_of[address]));
+      end
+    endtask
+
+    // Saturating handles with an upload start and acknowledgement on consecutive cycles (DR-6)
+    task automatic case_dr6();
+      logic [31:0] targets[$];
+      logic [31:0] address;
+      longint      start;
+      address = fresh_address();
+      targets.push_back(address);
+      for (int index = 0; index < 5; index++) begin
+        targets.push_back(fresh_address());
+      end
+      load_programs(targets, "DR-6 set-up");
+      dispatch_ready_percent = 100;
+      upload_instant = 1;
+      start = cycle + 3;
+      for (int index = 0; index < 80; index++) begin
+        draw(targets[index % 6], start);
+      end
+      upload(address, start + 10);
+      wait_dispatched("DR-6");
+      upload_instant = 0;
+      wait_quiet("DR-6");
+      if (!last_upload_cycle_of.exists(address) || last_upload_cycle_of[address] > start + 40) begin
+        fail("DR-6: upload start starved by saturating handle traffic");
+      end
+      draw(address);
+      wait_quiet("DR-6 final draw");
+      expect_version(address, last_target_of[address], "DR-6 draw after the acknowledgement");
+    endtask
+
+    // Upload starts on consecutive cycles while misses write tags, so several upload lookups wait at once
+    task automatic case_upload_burst();
+      logic [31:0] uploaded[$];
+      logic [31:0] missing[$];
+      longint      start;
+      for (int index = 0; index < 10; index++) begin
+        uploaded.push_back(fresh_address());
+      end
+      load_programs(uploaded, "upload burst set-up");
+      for (int round = 0; round < 3; round++) begin
+        missing.delete();
+        for (int index = 0; index < 12; index++) begin
+          missing.push_back(fresh_address());
+        end
+        upload_instant = (round == 1);
+        start = cycle + 3;
+        foreach (missing[index]) begin
+          draw(missing[index], start);
+          draw(uploaded[index % 10], start);
+        end
+        foreach (uploaded[index]) begin
+          upload(uploaded[index], start + longint'(round));
+        end
+        wait_quiet("upload burst");
+        upload_instant = 0;
+        foreach (uploaded[index]) begin
+          draw(uploaded[index]);
+        end
+        wait_quiet("upload burst draws");
+        foreach (uploaded[index]) begin
+          expect_version(uploaded[index], last_target_of[uploaded[index]], "upload burst");
+        end
+      end
+    endtask
+
+    // Stale ways are preferred over the least recently allocated
+    task automatic case_stale_victim();
+      logic [31:0] addresses[$];
+      int          target;
+      for (int index = 0; index < 5; index++) begin
+        addresses.push_back(fresh_address(PRISTINE_FIRST + 1));
+      end
+      for (int index = 0; index < 4; index++) begin
+        draw(addresses[index]);
+        wait_quiet("stale victim set-up");
+      end
+      upload_begin(addresses[2], target);
+      upload_finish(addresses[2]);
+      wait_quiet("stale victim upload");
+      draw(addresses[4]);
+      wait_quiet("stale victim");
+      if (last_entry_of[addresses[4]] != last_entry_of[addresses[2]]) begin
+        fail($sformatf("stale victim: new program took entry %0d, expected the stale entry %0d",
+                       last_entry_of[addresses[4]], last_entry_of[addresses[2]]));
+      end
+    endtask
+
+    task automatic test_uploads();
+      traffic_t profile;
+
+      // Uploads racing random traffic
+      $display("[%0t] uploads: random uploads", $time);
+      arready_percent = 60;
+      rvalid_percent = 70;
+      latency_min = 3;
+      latency_max = 50;
+      dispatch_ready_percent = 80;
+      upload_write_delay_max = 30;
+      upload_beat_gap_max = 5;
+      upload_ack_delay_max = 25;
+      profile = '{handle_percent: 55, fresh_percent: 10, hint_percent: 10, upload_permille: 40, stray_permille: 0,
+                  working_size: 24, sets: 8};
+      run_traffic(profile, 5000);
+      wait_quiet("random uploads");
+      check_counters("after random uploads");
+
+      $display("[%0t] uploads: DR-3", $time);
+      arready_percent = 100;
+      rvalid_percent = 100;
+      latency_min = 2;
+      latency_max = 6;
+      dispatch_ready_percent = 100;
+      case_dr3();
+      for (int offset = 0; offset < 3; offset++) begin
+        $display("[%0t] uploads: DR-4 offset %0d", $time, offset);
+        case_dr4(offset);
+      end
+      $display("[%0t] uploads: upload start against a held AR", $time);
+      case_held_ar();
+      $display("[%0t] uploads: DR-6", $time);
+      case_dr6();
+      $display("[%0t] uploads: stale victim", $time);
+      case_stale_victim();
+      $display("[%0t] uploads: upload starts back to back", $time);
+      case_upload_burst();
+
+      // More racing with slow memory
+      arready_percent = 50;
+      latency_max = 80;
+      dispatch_ready_percent = 70;
+      run_traffic(profile, 2500);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Upload window
+    //--------------------------------------------------------------------------
+
+    // Sixteen uploads with a hint for each, and draws to other programs that must not stall (DR-9)
+    task automatic case_full_window();
+      logic [31:0] uploaded[$];
+      logic [31:0] others[$];
+      int          targets[$];
+      int          target;
+      logic [31:0] extra;
+      longint      start;
+      int          waited;
+      take_snapshot();
+      for (int index = 0; index < WINDOW_ENTRIES; index++) begin
+        uploaded.push_back(index < 8 ? working_set[index] : fresh_address());
+      end
+      foreach (uploaded[index]) begin
+        upload_begin(uploaded[index], target);
+        targets.push_back(target);
+      end
+      if (model.open_uploads() != WINDOW_ENTRIES) begin
+        fail($sformatf("full window: %0d uploads open, expected %0d", model.open_uploads(), WINDOW_ENTRIES));
+      end
+
+      // A seventeenth upload waits
+      extra = fresh_address();
+      upload_manual = 1;
+      upload(extra);
+      wait_cycles(40);
+      if (!upl_req_valid || model.open_uploads() != WINDOW_ENTRIES) begin
+        fail("full window: a seventeenth upload start was accepted");
+      end
+
+      // Hints to uploaded programs are dropped
+      foreach (uploaded[index]) begin
+        hint(uploaded[index]);
+      end
+      wait_dispatched("full window hints");
+      wait_cycles(20);
+      expect_delta(REG_HINT_DROPS, longint'(WINDOW_ENTRIES), "DR-9 hints matching the window");
+
+      // Draws to other programs go on
+      start = cycle;
+      for (int index = 0; index < 12; index++) begin
+        others.push_back(fresh_address(index * 5 + 2));
+        draw(others[index]);
+      end
+      wait_dispatched("DR-9 draws with a full window", 800);
+      $display("[%0t] DR-9: twelve misses served in %0d cycles with %0d uploads open", $time, cycle - start,
+               model.open_uploads());
+      if (model.open_uploads() != WINDOW_ENTRIES) begin
+        fail("DR-9: the window changed while the draws ran");
+      end
+
+      // Finish the uploads, the waiting one enters
+      foreach (uploaded[index]) begin
+        upload_finish(uploaded[index]);
+      end
+      waited = 0;
+      while (!last_upload_cycle_of.exists(extra)) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("full window: the waiting upload start was never accepted");
+          break;
+        end
+      end
+      upload_manual = 0;
+      upload_finish(extra);
+      foreach (uploaded[index]) begin
+        draw(uploaded[index]);
+      end
+      wait_quiet("full window");
+      foreach (uploaded[index]) begin
+        expect_version(uploaded[index], targets[index], "full window draw after the upload");
+      end
+    endtask
+
+    // Upload start while a draw is replayed for a full program queue whose head waits for its fill
+    task automatic case_queue_replay();
+      logic [31:0] address;
+      logic [31:0] others[$];
+      int          target;
+      int          waited;
+      address = fresh_address();
+      for (int index = 0; index < 4; index++) begin
+        others.push_back(fresh_address());
+      end
+      load_programs(others, "queue replay set-up");
+      take_snapshot();
+      r_hold[address] = 1;
+      stall_expected = 1;
+      draw(address);
+      waited = 0;
+      while (!fetch_count_of.exists(address)) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("queue replay: the miss never issued its AR");
+          break;
+        end
+      end
+      for (int index = 0; index < 40; index++) begin
+        draw(others[index % 4]);
+      end
+      waited = 0;
+      while (handle_stall_run < 30) begin
+        @(posedge clk);
+        if (++waited > 400) begin
+          fail("queue replay: the handle port never stalled on a full program queue");
+          break;
+        end
+      end
+      if (model.draws.size() < QUEUE_DEPTH) begin
+        fail($sformatf("queue replay: only %0d draws accepted before the stall", model.draws.size()));
+      end
+      upload_begin(address, target, 60);
+      model.require_version(address, target);
+      upload_write(address, 5'b00011);
+      r_hold[address] = 0;
+      wait_cycles(20);
+      upload_finish(address, 200);
+      stall_expected = 0;
+      wait_quiet("queue replay");
+      expect_version(address, target, "queue replay");
+      expect_delta(REG_REFETCHES, 1, "queue replay");
+      expect_delta(REG_REPLAYS, 1, "queue replay", 1);
+    endtask
+
+    task automatic test_window();
+      traffic_t profile;
+      latency_min = 2;
+      latency_max = 10;
+      for (int index = 0; index < 8; index++) begin
+        working_set.push_back(fresh_address());
+      end
+      load_programs(working_set, "window set-up");
+      $display("[%0t] window: sixteen uploads (DR-9)", $time);
+      case_full_window();
+      $display("[%0t] window: upload start during a queue replay", $time);
+      case_queue_replay();
+
+      // Many uploads with random traffic, window often full
+      $display("[%0t] window: random uploads", $time);
+      arready_percent = 60;
+      latency_max = 40;
+      upload_write_delay_max = 80;
+      upload_ack_delay_max = 80;
+      profile = '{handle_percent: 50, fresh_percent: 10, hint_percent: 15, upload_permille: 120, stray_permille: 0,
+                  working_size: 30, sets: 10};
+      run_traffic(profile, 3000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Pinning, counts and queue
+    //--------------------------------------------------------------------------
+
+    // Hit, unrelated handle, miss to the same set with the other three ways pinned (DR-1)
+    task automatic case_forwarded_pin(int set);
+      logic [31:0] ways[$];
+      logic [31:0] unrelated;
+      logic [31:0] newcomer;
+      logic [31:0] list[$];
+      longint      start;
+      for (int index = 0; index < 4; index++) begin
+        ways.push_back(fresh_address(set));
+      end
+      unrelated = fresh_address();
+      newcomer = fresh_address(set);
+      list.push_back(unrelated);
+      list.push_back(ways[0]);
+      load_programs(list, "DR-1 set-up");
+      for (int index = 1; index < 4; index++) begin
+        hold_retires(ways[index]);
+        draw(ways[index]);
+      end
+      wait_quiet("DR-1 pins", 8000, 0);
+      hold_retires(ways[0]);
+      stall_expected = 1;
+      start = cycle + 2;
+      draw(ways[0], start);
+      draw(unrelated, start);
+      draw(newcomer, start);
+      wait_cycles(200);
+      if (model.draws.size() != 1 || model.draws[0].address != newcomer) begin
+        fail($sformatf("DR-1: %0d draws outstanding; the miss to a set with every way pinned should wait",
+                       model.draws.size()));
+      end
+      allow_retires(ways[1], 1);
+      stall_expected = 0;
+      wait_dispatched("DR-1");
+      if (last_entry_of[newcomer] != last_entry_of[ways[1]]) begin
+        fail($sformatf("DR-1: new program took entry %0d, expected the entry %0d freed by the retire",
+                       last_entry_of[newcomer], last_entry_of[ways[1]]));
+      end
+      release_retires();
+      wait_quiet("DR-1");
+    endtask
+
+    // Count at 62 and two hits back to back (DR-1), then count 63 holds the next draw
+    task automatic case_count_limit();
+      logic [31:0] address;
+      logic [31:0] behind;
+      int          entry;
+      longint      start;
+      address = fresh_address();
+      behind = fresh_address();
+      draw(behind);
+      wait_quiet("count limit set-up");
+      take_snapshot();
+      hold_retires(address);
+      for (int index = 0; index < COUNT_MAX - 1; index++) begin
+        draw(address);
+      end
+      wait_dispatched("count 62");
+      entry = last_entry_of[address];
+      stall_expected = 1;
+      start = cycle + 2;
+      draw(address, start);
+      draw(address, start);
+      draw(behind, start);
+      wait_cycles(200);
+      if (model.outstanding[entry] != COUNT_MAX || model.draws.size() != 2) begin
+        fail($sformatf("count limit: %0d unretired programs on entry %0d and %0d draws waiting, expected %0d and 2",
+                       model.outstanding[entry], entry, model.draws.size(), COUNT_MAX));
+      end
+      allow_retires(address, 1);
+      stall_expected = 0;
+      wait_dispatched("count limit");
+      if (last_entry_of[address] != entry) begin
+        fail($sformatf("count limit: draw after the retire streamed from entry %0d, expected %0d",
+                       last_entry_of[address], entry));
+      end
+      release_retires();
+      wait_quiet("count limit");
+      expect_delta(REG_REPLAYS, 1, "count limit", 1);
+    endtask
+
+    // Program queue full behind a waiting fill
+    task automatic case_full_queue();
+      logic [31:0] address;
+      logic [31:0] others[$];
+      longint      accepted_before;
+      address = fresh_address();
+      for (int index = 0; index < 3; index++) begin
+        others.push_back(fresh_address());
+      end
+      load_programs(others, "full queue set-up");
+      r_hold[address] = 1;
+      stall_expected = 1;
+      accepted_before = handles_accepted;
+      draw(address);
+      for (int index = 0; index < 40; index++) begin
+        draw(others[index % 3]);
+      end
+      wait_cycles(300);
+      if (handles_accepted - accepted_before > longint'(QUEUE_DEPTH) + 64'd8 ||
+          handles_accepted - accepted_before < longint'(QUEUE_DEPTH)) begin
+        fail($sformatf("full queue: %0d draws accepted while the head waited, expected about %0d",
+                       handles_accepted - accepted_before, QUEUE_DEPTH));
+      end
+      if (handle_stall_run < 200) begin
+        fail("full queue: the handle port did not stall");
+      end
+      r_hold[address] = 0;
+      stall_expected = 0;
+      wait_quiet("full queue");
+    endtask
+
+    // Stray retires set STATUS bit 0 and are not counted
+    task automatic case_stray_retire();
+      logic [31:0] status;
+      take_snapshot();
+      stray_retire("stray retire");
+      wait_quiet("stray retire");
+      register_read(REG_STATUS, status);
+      if (status[0] !== 1'b1) begin
+        fail("stray retire: STATUS bit 0 not set");
+      end
+      expect_delta(REG_RETIRES, 0, "stray retire");
+      register_write(REG_STATUS, 32'h1);
+      model.stray_retire = 0;
+      register_expect(REG_STATUS, model.status_value(), "after clearing STATUS bit 0");
+    endtask
+
+    task automatic test_pinning();
+      traffic_t    profile;
+      logic [31:0] programs[$];
+      latency_min = 2;
+      latency_max = 12;
+      dispatch_ready_percent = 100;
+      for (int round = 0; round < 3; round++) begin
+        $display("[%0t] pinning: forwarded pin round %0d (DR-1)", $time, round);
+        case_forwarded_pin(PRISTINE_FIRST + 2 + round);
+      end
+      $display("[%0t] pinning: count limit (DR-1)", $time);
+      case_count_limit();
+      $display("[%0t] pinning: full program queue", $time);
+      case_full_queue();
+      $display("[%0t] pinning: stray retires", $time);
+      case_stray_retire();
+      $display("[%0t] pinning: full cache and count collisions", $time);
+      case_full_cache(0, programs);
+      case_count_collisions(programs);
+
+      // Retire hold-back and dispatcher back-pressure in a small set range
+      $display("[%0t] pinning: hold-back and back-pressure", $time);
+      dispatch_bursts = 1;
+      retire_delay_min = 20;
+      retire_delay_max = 400;
+      arready_percent = 70;
+      latency_max = 40;
+      profile = '{handle_percent: 60, fresh_percent: 20, hint_percent: 10, upload_permille: 0, stray_permille: 2,
+                  working_size: 20, sets: 3};
+      run_traffic(profile, 5000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // AXI error responses
+    //--------------------------------------------------------------------------
+
+    task automatic test_errors();
+      traffic_t    profile;
+      logic [31:0] address;
+      logic [31:0] hinted;
+      logic [31:0] fills[$];
+      logic [31:0] programs[$];
+      logic [31:0] status;
+      latency_min = 2;
+      latency_max = 16;
+
+      // Error fills give dsp_error on every program streamed from them
+      for (int round = 0; round < 5; round++) begin
+        $display("[%0t] errors: error on beat %0d", $time, round);
+        take_snapshot();
+        address = fresh_address();
+        model.set_error(address, (round % 2 == 0) ? 2'd2 : 2'd3, round);
+        draw(address);
+        draw(address);
+        draw(address);
+        wait_quiet("error fill");
+        register_read(REG_STATUS, status);
+        if (status[2] !== 1'b1) begin
+          fail("error fill: STATUS bit 2 not set");
+        end
+        register_write(REG_STATUS, 32'h4);
+        model.axi_error = 0;
+        model.clear_error(address);
+        draw(address);
+        wait_quiet("refill after error");
+        if (last_error_of[address] !== 1'b0) begin
+          fail("refill after error: program still flagged");
+        end
+        expect_delta(REG_MISSES, 2, "refill after error");
+      end
+
+      // Error fill of a hint, then a draw
+      $display("[%0t] errors: hint with an error fill", $time);
+      hinted = fresh_address();
+      model.set_error(hinted, 2'd2, 4);
+      hint(hinted);
+      wait_quiet("hint error fill");
+      model.clear_error(hinted);
+      draw(hinted);
+      wait_quiet("draw after hint error");
+
+      // The stale error entry is the next victim and its flag clears with a good fill
+      $display("[%0t] errors: error entry reused", $time);
+      address = fresh_address(PRISTINE_FIRST + 5);
+      model.set_error(address, 2'd2, 2);
+      draw(address);
+      wait_quiet("error entry");
+      model.clear_error(address);
+      for (int index = 0; index < 4; index++) begin
+        fills.push_back(fresh_address(PRISTINE_FIRST + 5));
+      end
+      for (int index = 0; index < 3; index++) begin
+        draw(fills[index]);
+        wait_quiet("error entry fills");
+      end
+      draw(fills[3]);
+      wait_quiet("error entry reuse");
+      if (last_entry_of[fills[3]] != last_entry_of[address]) begin
+        fail($sformatf("error entry reuse: new program took entry %0d, expected the stale entry %0d",
+                       last_entry_of[fills[3]], last_entry_of[address]));
+      end
+      register_write(REG_STATUS, 32'h4);
+      model.axi_error = 0;
+
+      // Every entry filled, half of them by failing bursts
+      $display("[%0t] errors: full cache with failing fills", $time);
+      case_full_cache(1, programs);
+      case_full_cache(1, programs);
+
+      // Errors among random traffic
+      $display("[%0t] errors: random traffic with failing programs", $time);
+      arready_percent = 70;
+      latency_max = 40;
+      dispatch_ready_percent = 80;
+      profile = '{handle_percent: 50, fresh_percent: 20, hint_percent: 10, upload_permille: 0, stray_permille: 0,
+                  working_size: 24, sets: 16};
+      for (int index = 0; index < 4; index++) begin
+        address = fresh_address();
+        model.set_error(address, 2'(random_range(3, 2)), random_range(4));
+        working_set.push_back(address);
+      end
+      run_traffic(profile, 3000);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Core reset alone in mid-traffic
+    //--------------------------------------------------------------------------
+
+    task automatic core_reset_pulse(int length);
+      @(posedge clk);
+      rst_n <= 1'b0;
+      repeat (length) @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge clk);
+    endtask
+
+    // Access in the first cycle after the walk, stray retire and acknowledgement (DR-7)
+    task automatic after_core_reset(string what);
+      logic [31:0] address;
+      logic [31:0] status;
+      int          serial;
+      address = working_set.size() > 0 ? working_set[0] : fresh_address();
+      draw(address);
+      upload(fresh_address());
+      stray_retire_queue.push_back({6'(address[5:0] + 6'(random_range(62, 1))), 2'(random32())});
+      stray_ack();
+
+      // Register access during the walk is refused at once
+      repeat (6) @(posedge ring_clk);
+      if (!walk_done) begin
+        serial = ring_enqueue(OP_READ, REG_ID, 32'd0);
+        ring_wait(serial, {what, ": read during the tag walk"});
+        if (!walk_done && (ring_results[serial].op != OP_ERROR || ring_results[serial].data != CODE_CORE_RESET)) begin
+          fail($sformatf("%s: read during the tag walk answered with op %0d data %0h, expected ERROR 2", what,
+                         ring_results[serial].op, ring_results[serial].data));
+        end
+      end
+      wait_walk(what);
+      if (first_handle_after_reset != walk_done_cycle) begin
+        fail($sformatf("%s: first handle accepted in cycle %0d, the walk ended in cycle %0d", what,
+                       first_handle_after_reset, walk_done_cycle));
+      end
+      wait_quiet({what, " first accesses"});
+      register_read(REG_STATUS, status);
+      if (status !== 32'h3) begin
+        fail($sformatf("%s: STATUS 0x%08h after a stray retire and a stray acknowledgement, expected 0x3", what,
+                       status));
+      end
+      register_write(REG_STATUS, 32'h3);
+      model.stray_retire = 0;
+      model.stray_ack = 0;
+      check_counters({what, " after the reset"});
+    endtask
+
+    // Three-cycle rst_n pulse while a register access is open (DR-8)
+    task automatic case_reset_during_access(real lead_ns, bit strict);
+      int serial;
+      ring_background_percent = 0;
+      repeat (3) @(posedge ring_clk);
+      serial = ring_enqueue(OP_READ, REG_CONFIG, 32'd0, ring_cycle + 1);
+      @(posedge ring_clk);
+
+      // The node takes the request at the next ring edge, 5 ns from here
+      #(5.0 - lead_ns);
+      rst_n = 1'b0;
+      #(3.0 * clk_period_ns);
+      rst_n = 1'b1;
+      ring_wait(serial, "read open across a core reset");
+      if (strict && (ring_results[serial].op != OP_ERROR || ring_results[serial].data != CODE_CORE_RESET)) begin
+        fail($sformatf("read open across a core reset answered with op %0d data %08h, expected ERROR 2",
+                       ring_results[serial].op, ring_results[serial].data));
+      end
+      $display("[%0t] core reset %0.2f ns ahead of a register access: answer op %0d data %08h", $time, lead_ns,
+               ring_results[serial].op, ring_results[serial].data);
+      ring_background_percent = 25;
+      wait_walk("short core reset");
+      repeat (10) @(posedge ring_clk);
+      register_expect(REG_ID, ID_VALUE, "after a short core reset");
+      register_expect(REG_CONFIG, CONFIG_VALUE, "after a short core reset");
+      register_expect(REG_STATUS, 32'h0, "after a short core reset");
+      register_expect(REG_CONTROL, 32'h1, "after a short core reset");
+    endtask
+
+    // Ring reset while the core is in reset or walking, with accesses on both sides of it
+    task automatic case_overlapping_resets();
+      int serial;
+      for (int round = 0; round < 3; round++) begin
+        serial = ring_enqueue(OP_READ, REG_ID, 32'd0);
+        while (!ring_results[serial].taken && !ring_results[serial].done) begin
+          @(posedge ring_clk);
+        end
+        fork
+          core_reset_pulse(4 + 6 * round);
+          begin
+            repeat (round) @(posedge ring_clk);
+            ring_reset_pulse(1 + round);
+          end
+        join
+        repeat (round * 4) @(posedge ring_clk);
+        first_access_after_ring_reset(REG_CONFIG, "ring reset inside a core reset", 1);
+        wait_walk("overlapping resets");
+        repeat (8) @(posedge ring_clk);
+        register_expect(REG_ID, ID_VALUE, "after overlapping resets");
+      end
+    endtask
+
+    task automatic test_core_reset();
+      traffic_t    profile;
+      logic [31:0] programs[$];
+      arready_percent = 70;
+      latency_min = 4;
+      latency_max = 40;
+      dispatch_ready_percent = 80;
+      upload_write_delay_max = 20;
+      profile = '{handle_percent: 60, fresh_percent: 15, hint_percent: 10, upload_permille: 15, stray_permille: 0,
+                  working_size: 32, sets: 32};
+      // Every entry can be allocated after a reset
+      $display("[%0t] core reset: full cache after a reset", $time);
+      draw(fresh_address());
+      wait_quiet("before a quiet core reset");
+      core_reset_pulse(6);
+      wait_walk("quiet core reset");
+      case_full_cache(0, programs);
+
+      for (int round = 0; round < 3; round++) begin
+        $display("[%0t] core reset: mid-traffic round %0d", $time, round);
+        register_write(REG_CONTROL, 32'd0);
+        traffic_stop = 0;
+        fork
+          run_traffic(profile, 100000);
+          begin
+            wait_cycles(300 + random_range(500));
+            core_reset_pulse(2 + random_range(10));
+            traffic_stop = 1;
+          end
+        join
+        traffic_stop = 0;
+        after_core_reset($sformatf("core reset round %0d", round));
+        register_expect(REG_CONTROL, 32'd1, "CONTROL after a core reset");
+        run_traffic(profile, 600);
+        wait_quiet("after core reset traffic");
+        check_counters("traffic after core reset");
+      end
+
+      $display("[%0t] core reset: ring reset during the tag walk", $time);
+    case_overlapping_resets();
+
+    $display("[%0t] core reset: three-cycle pulse during a register access", $time);
+      case_reset_during_access(3.0 * clk_period_ns, 1);
+      case_reset_during_access(2.0 * clk_period_ns, 1);
+      case_reset_during_access(-1.0 * clk_period_ns, 0);
+      case_reset_during_access(-3.0 * clk_period_ns, 0);
+      run_traffic(profile, 800);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Ring reset alone in mid-traffic
+    //--------------------------------------------------------------------------
+
+    // Ring reset pulse of a number of ring cycles, each edge sampled low exactly once
+    task automatic ring_reset_pulse(int cycles);
+      @(posedge ring_clk);
+      #2.5;
+      ring_rst_n = 1'b0;
+      #(5.0 * cycles);
+      ring_rst_n = 1'b1;
+    endtask
+
+    // Stream reads from the first ring cycle after the reset until one is taken, then check its answer
+    task automatic first_access_after_ring_reset(logic [7:0] address, string what, bit core_in_reset = 0);
+      int serials[$];
+      int answered;
+      for (int index = 0; index < 10; index++) begin
+        serials.push_back(ring_enqueue(OP_READ, address, 32'd0));
+      end
+
+      // Wait for the answer that ends the stream: a response, or ERROR 2 while the core is in reset
+      answered = -1;
+      for (int waited = 0; waited < 800 && answered < 0; waited++) begin
+        @(posedge ring_clk);
+        foreach (serials[index]) begin
+          if (ring_results[serials[index]].done && answered < 0 &&
+              (core_in_reset ? ring_results[serials[index]].data == CODE_CORE_RESET
+                             : ring_results[serials[index]].op == OP_RESPONSE)) begin
+            answered = index;
+          end
+        end
+      end
+      if (answered < 0) begin
+        fail({what, ": no access answered after the ring reset"});
+        return;
+      end
+      repeat (40) @(posedge ring_clk);
+      foreach (serials[index]) begin
+        if (!ring_results[serials[index]].done) begin
+          continue;
+        end
+        if (ring_results[serials[index]].op == OP_ERROR && ring_results[serials[index]].data != CODE_RETRY &&
+            ring_results[serials[index]].data != (core_in_reset ? CODE_CORE_RESET : CODE_RETRY)) begin
+          fail($sformatf("%s: access %0d after the ring reset answered with error %0d", what, index,
+                         ring_results[serials[index]].data));
+        end
+      end
+      $display("[%0t] %s: request %0d of the stream after the reset was answered", $time, what, answered);
+      if (answered > 4) begin
+        fail($sformatf("%s: the first %0d requests after the ring reset were lost", what, answered));
+      end
+    endtask
+
+    task automatic test_ring_reset();
+      traffic_t profile;
+      int       serial;
+      arready_percent = 80;
+      latency_min = 4;
+      latency_max = 30;
+      dispatch_ready_percent = 85;
+      profile = '{handle_percent: 60, fresh_percent: 10, hint_percent: 8, upload_permille: 8, stray_permille: 0,
+                  working_size: 32, sets: 40};
+      ring_background_percent = 40;
+      register_write(REG_CONTROL, 32'd0);
+      traffic_stop = 0;
+      fork
+        run_traffic(profile, 100000);
+        begin
+          // Long ring reset with an access open
+          for (int round = 0; round < 3; round++) begin
+            $display("[%0t] ring reset: round %0d with an access open", $time, round);
+            serial = ring_enqueue(OP_READ, REG_DRAWS, 32'd0);
+            while (!ring_results[serial].taken && !ring_results[serial].done) begin
+              @(posedge ring_clk);
+            end
+            ring_reset_pulse(6 + round * 3);
+            first_access_after_ring_reset((round % 2 == 1) ? REG_ID : REG_CONFIG, "ring reset");
+            register_expect(REG_CONTROL, 32'd0, "CONTROL after a ring reset");
+            repeat (20) @(posedge ring_clk);
+          end
+
+          // One-cycle ring reset at several points of an access (DR-8)
+          for (int offset = 0; offset < 6; offset++) begin
+            $display("[%0t] ring reset: one-cycle pulse %0d ring cycles into an access (DR-8)", $time, offset);
+            serial = ring_enqueue(OP_READ, REG_ID, 32'd0);
+            while (!ring_results[serial].taken && !ring_results[serial].done) begin
+              @(posedge ring_clk);
+            end
+            repeat (offset) @(posedge ring_clk);
+            ring_reset_pulse(1);
+            first_access_after_ring_reset(REG_CONFIG, "one-cycle ring reset");
+            repeat (10) @(posedge ring_clk);
+          end
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      register_write(REG_CONTROL, 32'd1);
+      ring_background_percent = 25;
+      run_traffic(profile, 500);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Registers through the ring
+    //--------------------------------------------------------------------------
+
+    task automatic test_registers();
+      logic [31:0] value;
+      logic [31:0] addresses[$];
+      logic [31:0] address;
+      logic [1:0]  op;
+      int          first;
+      int          second;
+      int          target;
+      logic [7:0]  unused[$];
+
+      // Fixed registers and reset values
+      ring_background_percent = 50;
+      register_expect(REG_ID, ID_VALUE);
+      register_expect(REG_CONFIG, CONFIG_VALUE);
+      register_expect(REG_STATUS, 32'h0);
+      register_expect(REG_CONTROL, 32'h1);
+      for (int counter = int'(REG_DRAWS); counter <= REG_RETIRES; counter++) begin
+        register_expect(8'(counter), 32'd0, "after reset");
+      end
+
+      // CONTROL read-write
+      register_write(REG_CONTROL, 32'hFFFF_FFFE);
+      register_expect(REG_CONTROL, 32'h0);
+      register_write(REG_CONTROL, 32'h1);
+      register_expect(REG_CONTROL, 32'h1);
+
+      // Unused addresses
+      unused = '{8'h04, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
+      foreach (unused[index]) begin
+        register_access(OP_READ, unused[index], 32'd0, op, value);
+        if (op != OP_ERROR || value != CODE_NO_REGISTER) begin
+          fail($sformatf("read of unused address 0x%02h answered op %0d data %0h", unused[index], op, value));
+        end
+        register_access(OP_WRITE, unused[index], 32'h1234, op, value);
+        if (op != OP_ERROR || value != CODE_NO_REGISTER) begin
+          fail($sformatf("write of unused address 0x%02h answered op %0d data %0h", unused[index], op, value));
+        end
+      end
+
+      // A second access while one is open gets a retry at once
+      for (int round = 0; round < 4; round++) begin
+        first = ring_enqueue(OP_READ, REG_ID, 32'd0);
+        second = ring_enqueue(OP_READ, REG_CONFIG, 32'd0);
+        ring_wait(first, "first of two accesses");
+        ring_wait(second, "second of two accesses");
+        if (ring_results[second].op != OP_ERROR || ring_results[second].data != CODE_RETRY) begin
+          fail($sformatf("second access while one is open answered op %0d data %0h, expected retry",
+                         ring_results[second].op, ring_results[second].data));
+        end
+        if (ring_results[first].op != OP_RESPONSE) begin
+          fail("first of two accesses not answered with a response");
+        end
+      end
+
+      // Known events
+      $display("[%0t] registers: counters", $time);
+      latency_min = 2;
+      latency_max = 10;
+      dispatch_ready_percent = 100;
+      take_snapshot();
+      for (int index = 0; index < 5; index++) begin
+        addresses.push_back(fresh_address(index * 3));
+        draw(addresses[index]);
+        wait_quiet("counter misses");
+      end
+      foreach (addresses[index]) begin
+        draw(addresses[index]);
+      end
+      wait_quiet("counter hits");
+      hint(fresh_address());
+      hint(fresh_address());
+      hint(addresses[0]);
+      wait_quiet("counter hints");
+      register_write(REG_CONTROL, 32'd0);
+      for (int index = 0; index < 3; index++) begin
+        hint(fresh_address());
+      end
+      wait_quiet("counter dropped hints");
+      register_write(REG_CONTROL, 32'd1);
+      upload_begin(addresses[1], target);
+      upload_finish(addresses[1]);
+      upload_begin(addresses[2], target);
+      upload_finish(addresses[2]);
+      draw(addresses[1]);
+      draw(addresses[2]);
+      wait_quiet("counter uploads");
+      expect_delta(REG_DRAWS, 12, "counters");
+      expect_delta(REG_HINTS, 6, "counters");
+      expect_delta(REG_HITS, 5, "counters");
+      expect_delta(REG_MISSES, 7, "counters");
+      expect_delta(REG_HINT_DROPS, 3, "counters");
+      expect_delta(REG_FETCHES, 9, "counters");
+      expect_delta(REG_REFETCHES, 0, "counters");
+      expect_delta(REG_UPLOADS, 2, "counters");
+      expect_delta(REG_PROGRAMS, 12, "counters");
+      expect_delta(REG_RETIRES, 12, "counters");
+      expect_delta(REG_REPLAYS, 0, "counters");
+      latency_min = 2;
+      latency_max = 4;
+      case_held_ar();
+      check_counters("after counter cases");
+
+      // Counters clear on write
+      for (int counter = int'(REG_DRAWS); counter <= REG_RETIRES; counter++) begin
+        register_write(8'(counter), random32());
+        register_expect(8'(counter), 32'd0, "after a clearing write");
+        model.count[8'(counter)] = 0;
+      end
+
+      // Sticky status bits and write-one-to-clear
+      $display("[%0t] registers: STATUS", $time);
+      stray_retire("status");
+      stray_ack();
+      address = fresh_address();
+      model.set_error(address, 2'd2, 1);
+      draw(address);
+      wait_quiet("status events");
+      model.clear_error(address);
+      register_expect(REG_STATUS, 32'h7, "after three error events");
+      register_write(REG_STATUS, 32'h2);
+      register_expect(REG_STATUS, 32'h5, "after clearing bit 1");
+      register_write(REG_STATUS, 32'h0);
+      register_expect(REG_STATUS, 32'h5, "after writing zero");
+      register_write(REG_STATUS, 32'h5);
+      register_expect(REG_STATUS, 32'h0, "after clearing bits 0 and 2");
+      model.stray_retire = 0;
+      model.stray_ack = 0;
+      model.axi_error = 0;
+
+      // Replies held back by a full ring
+      $display("[%0t] registers: replies held by a full ring", $time);
+      case_held_replies();
+
+      // Accesses under heavy ring traffic
+      ring_background_percent = 75;
+      for (int index = 0; index < 12; index++) begin
+        register_expect(REG_CONFIG, CONFIG_VALUE, "under ring traffic");
+        register_write(REG_CONTROL, 32'(index % 2));
+        register_expect(REG_CONTROL, 32'(index % 2), "under ring traffic");
+      end
+      register_write(REG_CONTROL, 32'h1);
+      ring_background_percent = 25;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Random stress with both resets
+    //--------------------------------------------------------------------------
+
+    task automatic test_stress();
+      traffic_t    profile;
+      logic [31:0] address;
+      arready_percent = 60;
+      rvalid_percent = 70;
+      latency_min = 2;
+      latency_max = 70;
+      dispatch_ready_percent = 70;
+      retire_delay_max = 120;
+      upload_write_delay_max = 40;
+      ring_background_percent = 40;
+      profile = '{handle_percent: 60, fresh_percent: 15, hint_percent: 15, upload_permille: 25, stray_permille: 1,
+                  working_size: 40, sets: 16};
+      for (int index = 0; index < 3; index++) begin
+        address = fresh_address();
+        model.set_error(address, 2'd2, random_range(4));
+        draw(address);
+        draw(address);
+      end
+      fork
+        run_traffic(profile, 100000);
+        begin
+          wait_cycles(3000);
+          ring_reset_pulse(1 + random_range(6));
+          first_access_after_ring_reset(REG_ID, "stress ring reset");
+          wait_cycles(2000);
+          core_reset_pulse(2 + random_range(6));
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      wait_walk("stress core reset");
+      run_traffic(profile, 2500);
+    endtask
+
+  endclass
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+
+  spc_tests tests;
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.111;
+    end
+    random_state = mix(64'(seed)) | 64'd1;
+    ring_phase_ns = 0.4 + real'(random_range(400)) / 100.0;
+    ring_node_id = 6'(random_range(62, 1));
+    model = new();
+    tests = new();
+    options_ready = 1;
+    $display("[%0t] run %s, seed %0d, clk %0.3f ns, ring_clk 5.000 ns with %0.2f ns phase, node %0d", $time,
+             test_name, seed, clk_period_ns, ring_phase_ns, ring_node_id);
+
+    tests.start_run();
+    case (test_name)
+      "workload": tests.test_workload();
+      "misses": tests.test_misses();
+      "hints": tests.test_hints();
+      "uploads": tests.test_uploads();
+      "window": tests.test_window();
+      "pinning": tests.test_pinning();
+      "errors": tests.test_errors();
+      "core_reset": tests.test_core_reset();
+      "ring_reset": tests.test_ring_reset();
+      "registers": tests.test_registers();
+      "stress": tests.test_stress();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+      end
+    endcase
+    tests.finish_run();
+  end
+
+endmodule
