@@ -214,7 +214,7 @@ module spc_miss #(
 
   // Check the armed slot again against the window and an upload start in this cycle.
   // The address is loaded one cycle ahead of arvalid, so the slot choice stays off the path to arvalid.
-  // The second check also catches a new slot whose hold was last compared with its previous address.
+  // The second check also covers a new slot, whose hold is clear in the cycle after its allocation.
   assign issue_cancel = slot_hold[issue_slot_q] | slot_upload_hit[issue_slot_q];
   assign issue_raise  = ar_armed_q & ~issue_cancel;
 

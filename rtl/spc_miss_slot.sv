@@ -59,9 +59,11 @@ module spc_miss_slot #(
     end
   end
 
-  // Register the hold for the next cycle
+  // Register the hold for the next cycle, from a loaded address only.
+  // The address register has no reset, so a slot that is being allocated would compare an unknown value.
+  // Its first hold is therefore clear, and the armed check of the new address covers that cycle.
   always_ff @(posedge clk) begin
-    hold_q <= (|window_match) | upload_match;
+    hold_q <= busy_q & ((|window_match) | upload_match);
   end
 
   // Allocation, issue and drain never meet in one slot, so each flag has its own update
