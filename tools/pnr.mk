@@ -1,0 +1,172 @@
+# Layout stages (laypnr, with openroad for the picture)
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MEMORY_DIR ?= $(BUILD)/memory
+NETLIST ?= $(BUILD)/synth/spc.v
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_SDC ?= sdc/spc_func.sdc
+PNR_THREADS ?= 4
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+STAMP = $(PYTHON) scripts/stamp.py
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(MEMORY_DIR)/macro_lib_slow.list
+LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard sdc/spc_common.sdc)) /opt/signoff/sdc.tcl
+
+# Every stage reads the platform, the memory lists and its predecessor's database.
+PNR_ENV = env NUM_CORES=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" ADDITIONAL_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_slow.list)" \
+	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)
+
+# stage NAME, inputs, outputs, more environment
+define pnr_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@$(STAMP) --stamp $(LAYOUT_DIR)/$(1).stamp --log $(LAYOUT_DIR)/$(1).log \
+		--inputs flow/$(2).tcl $(FLOW_COMMON) $(3) --outputs $(addprefix $(LAYOUT_DIR)/,$(4)) -- \
+		$(PNR_ENV) $(5) $(LAYPNR) -exit flow/$(2).tcl
+endef
+
+.PHONY: layout-floorplan layout-pins layout-scan-swap layout-pdn layout-place-initial layout-scan-stitch \
+	layout-place layout-groute layout-image place groute check-floorplan
+
+layout-floorplan: memory $(NETLIST)
+	$(call pnr_stage,1_floorplan,floorplan,$(NETLIST),1_floorplan.odb)
+
+layout-pins: layout-floorplan
+	$(call pnr_stage,2_pins,pins,$(LAYOUT_DIR)/1_floorplan.odb,2_pins.odb 2_floorplan.def pin_order.csv)
+
+layout-scan-swap: layout-pins
+	$(call pnr_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_pins.odb,3_scan_swap.odb)
+
+layout-pdn: layout-scan-swap
+	$(call pnr_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_scan_swap.odb,4_pdn.odb)
+
+layout-place-initial: layout-pdn
+	$(call pnr_stage,5_place_initial,place_initial,$(LAYOUT_DIR)/4_pdn.odb,5_place_initial.odb)
+
+layout-scan-stitch: layout-place-initial
+	$(call pnr_stage,6_scan_stitch,scan_stitch,$(LAYOUT_DIR)/5_place_initial.odb,6_scan_stitch.odb scan_chains.csv)
+
+layout-place: layout-scan-stitch
+	$(call pnr_stage,7_place,place,$(LAYOUT_DIR)/6_scan_stitch.odb $(LAYOUT_SDC_FILES),7_place.odb 7_place.def 7_place.v 7_place_timing.rpt)
+
+layout-groute: layout-place
+	$(call pnr_stage,8_groute,groute,$(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC_FILES),8_groute.odb 8_groute_overflow.rpt 8_groute_timing.rpt)
+
+# The layout tool draws no picture, so openroad draws the placed DEF
+layout-image: layout-place
+	@$(STAMP) --stamp $(LAYOUT_DIR)/layout_image.stamp --log $(LAYOUT_DIR)/layout_image.log \
+		--inputs flow/image.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/7_place.def \
+		--outputs $(LAYOUT_DIR)/layout.png -- \
+		$(PNR_ENV) IMAGE_DEF=$(LAYOUT_DIR)/7_place.def IMAGE_FILE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/image.tcl
+
+place: layout-place
+
+groute: layout-groute layout-image
+
+# Floorplan and scan targets on the floorplan and the placed design
+check-floorplan: layout-place
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
+		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/7_place.def \
+		--pin-order $(LAYOUT_DIR)/pin_order.csv --scan-chains $(LAYOUT_DIR)/scan_chains.csv
+
+# Stages from the clock tree on
+# Repairs after the tree load the slow and the fast corner, with the macros' typical views in both.
+PNR_CORNERS = CORNERS="slow fast" ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)"
+CORE_CLOCK_LIMITS = --clock clk:13:350:80
+CLOCK_LIMITS = $(CORE_CLOCK_LIMITS) --clock ring_clk:0:350:80
+
+.PHONY: layout-cts layout-repair layout-groute-repair layout-route layout-finish layout-eco layout-gds layout-views \
+	check-clock check-clock-final test-clock-report cts route gds eco views handoff signoff
+
+layout-cts: layout-place
+	$(call pnr_stage,9_cts,cts,$(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC_FILES) flow/clock_report.tcl flow/report_timing.tcl,9_cts.odb 9_clock_sinks.csv 9_clock_registers.csv)
+
+# Clock insertion and skew at the slow corner, on the tree's estimate and on the extracted layout
+check-clock: layout-cts
+	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/9_clock_sinks.csv $(LAYOUT_DIR)/9_clock_registers.csv $(CLOCK_LIMITS) \
+		--summary $(LAYOUT_DIR)/9_clock_summary.txt
+
+cts: layout-cts check-clock
+
+# The clock check on its own cases: the good one passes, and each other one fails with the message it expects
+test-clock-report:
+	@status=0; \
+	for case in tests/cases/clock_report/*/; do \
+		name=$$(basename $$case); \
+		output=$$($(PYTHON) scripts/clock_report.py $$case/sinks.csv $$case/registers.csv $(CORE_CLOCK_LIMITS) 2>&1); \
+		code=$$?; \
+		want=1; [ $$name = good ] && want=0; \
+		if [ $$code -eq $$want ] && printf '%s\n' "$$output" | grep -qF "$$(cat $$case/expect.txt)"; then \
+			echo "  pass  $$name"; \
+		else \
+			echo "  FAIL  $$name (exit $$code)"; printf '%s\n' "$$output" | tail -3; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+layout-repair: layout-cts
+	$(call pnr_stage,10_repair,repair_tree,$(LAYOUT_DIR)/9_cts.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list,10_repair.odb 10_repair_timing.rpt,$(PNR_CORNERS))
+
+layout-groute-repair: layout-repair
+	$(call pnr_stage,11_groute,repair_groute,$(LAYOUT_DIR)/10_repair.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list,11_groute.odb 11_groute_timing.rpt,$(PNR_CORNERS))
+
+layout-route: layout-groute-repair
+	$(call pnr_stage,12_route,route,$(LAYOUT_DIR)/11_groute.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl,12_route.odb 12_route_drc.rpt)
+
+layout-finish: layout-route
+	$(call pnr_stage,13_finish,finish,$(LAYOUT_DIR)/12_route.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl flow/clock_report.tcl $(MEMORY_DIR)/macro_lib_fast.list,13_finish.odb 13_finish.def 13_finish.v 13_finish.spef 13_clock_sinks.csv 13_clock_registers.csv,$(PNR_CORNERS))
+
+check-clock-final: layout-finish
+	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/13_clock_sinks.csv $(LAYOUT_DIR)/13_clock_registers.csv $(CLOCK_LIMITS) \
+		--summary $(LAYOUT_DIR)/13_clock_summary.txt
+
+# Timing ECO on the routed layout, with sign-off's parasitics once a run has left them
+ECO_SPEF_DIR ?= $(BUILD)/signoff/spc/parasitics
+
+layout-eco: layout-finish
+	$(call pnr_stage,14_eco,eco,$(LAYOUT_DIR)/13_finish.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list $(wildcard $(ECO_SPEF_DIR)/*.spef),spc.odb spc.def spc.v spc_max.spef spc_min.spef,$(PNR_CORNERS) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+# GDS of the final layout: the cells' own layouts under their instances, the SRAMs as black boxes
+CELL_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef))
+CELL_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
+
+layout-gds: layout-eco
+	@$(STAMP) --stamp $(LAYOUT_DIR)/15_gds.stamp --log $(LAYOUT_DIR)/15_gds.log \
+		--inputs scripts/merge_gds.py $(LAYOUT_DIR)/spc.def $(MEMORY_DIR)/macro_lef.list --outputs $(LAYOUT_DIR)/spc.gds -- \
+		$(PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/spc.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$(cat $(MEMORY_DIR)/macro_lef.list) \
+		--gds $(CELL_GDS) --black-box 'fakeram.*' --out $(LAYOUT_DIR)/spc.gds
+
+# Views for the top level, each corner in a session of its own
+layout-views: layout-eco
+	$(call pnr_stage,16_views_slow,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES),spc.lef spc_ss.lib,VIEW=slow)
+	$(call pnr_stage,16_views_fast,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_min.spef $(LAYOUT_SDC_FILES) $(MEMORY_DIR)/macro_lib_fast.list,spc_ff.lib,VIEW=fast CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)")
+	$(call pnr_stage,16_views_sdc,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES) sdc/spc_shift.sdc,spc_func.sdc spc_shift.sdc,VIEW=sdc)
+
+HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_ff.lib spc.v spc_max.spef spc_min.spef spc_func.sdc spc_shift.sdc pin_order.csv
+
+handoff: layout-gds layout-views
+	@mkdir -p $(BUILD)/handoff
+	cp $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) $(BUILD)/handoff/
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff"
+
+route: layout-route
+eco: layout-eco
+gds: layout-gds
+views: layout-views
+
+# Full rebuild to GDS and hand-off, the project's own layout checks, then the complete sign-off run
+SIGNOFF_JOBS ?= 8
+
+# The own checks and the sign-off run both go ahead when one of them fails, and the target fails at the end.
+signoff: handoff check-floorplan check-clock check-clock-final
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb VT_LAYOUT=$(LAYOUT_DIR)/spc.def \
+		LAYOUT_STEP=layout-eco || status=1; \
+	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
