@@ -1,0 +1,86 @@
+# Flow settings
+
+# Platform
+set PLACE_SITE asap7sc7p5t
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+# Synthesis maps to RVT and LVT; repairs may take SLVT cells, whose share the specification caps at 28%.
+set ASAP7_USE_VT {RVT LVT SLVT}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Floorplan
+set CORE_UTILIZATION 53
+set DIE_ASPECT_RATIO 1.5
+set CORE_MARGIN 2.16
+set FILL_STRIP_HEIGHT 18
+set HEADER_CHANNEL_WIDTH 10
+set BANK_CHANNEL_WIDTH 10
+set OUTPUT_COLUMN_WIDTH 20
+set TAG_CHANNEL_WIDTH 10
+
+# Macro keep-outs
+# Abutting macro backs keep the M4 spacing of wide metal between their obstructions.
+set MACRO_BACK_GAP 0.072
+set MACRO_HALO_PIN_SIDE 2.0
+set MACRO_HALO 1.0
+
+# Taps
+set TAP_DISTANCE 25
+
+# Pins
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+
+# Power grid
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_PITCH 5.4
+set PDN_M6_WIDTH 0.288
+set PDN_M6_PITCH 5.4
+set PDN_M8_WIDTH 1.6
+set PDN_M8_PITCH 21.6
+set PDN_M9_WIDTH 1.6
+set PDN_M9_PITCH 21.6
+set PDN_M7_LANDING_PITCH 2.56
+set PDN_MACRO_M5_PITCH 3.6
+
+# Scan
+set SCAN_CHAINS 16
+set SCAN_RING_CHAIN 15
+set SCAN_EN_FANOUT 32
+
+# Placement
+set PLACE_DENSITY 0.62
+set MIN_ROUTING_LAYER M2
+set MIN_CLK_ROUTING_LAYER M4
+set MAX_ROUTING_LAYER M7
+
+# Global route
+set ROUTING_LAYER_ADJUSTMENT 0.25
+
+# Clock tree
+# The trunk runs from the clk pin to the centroid of the far half of the sinks on M6 and M7, at double width
+# and spacing, and the tree builder works below its tap.
+set CLOCK_TRUNK 1
+set CLOCK_TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_TRUNK_BUFFER_DISTANCE 250
+set CLOCK_TRUNK_LAYERS M6-M7
+set CLOCK_TRUNK_ROW_LENGTH 20
+set CLOCK_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CTS_MAX_SKEW 50
+set MACRO_CLOCK_BUFFER BUFx6f_ASAP7_75t_SL
+set MACRO_CLOCK_STAGE_PS 22
+set MACRO_CLOCK_PS_PER_UM 0.3
+
+# Timing repair
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+
+# Routing
+set ANTENNA_RATIO_MARGIN 10
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
