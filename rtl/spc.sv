@@ -1,7 +1,7 @@
 // Shader program cache
 
 module spc #(
-  parameter int UPLOAD_WINDOW_ENTRIES = 16
+  parameter int UPLOAD_WINDOW_ENTRIES = 32
 ) (
   // Clocks and resets
   input  logic         clk,

@@ -6,7 +6,7 @@ package spc_model;
 
   // Sizes
   localparam int FETCH_SLOTS = 8;
-  localparam int WINDOW_ENTRIES = 16;
+  localparam int WINDOW_ENTRIES = 32;
   localparam int QUEUE_DEPTH = 16;
   localparam int COUNT_MAX = 63;
   localparam int WALK_CYCLES = 64;

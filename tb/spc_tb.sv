@@ -2436,7 +2436,7 @@ module spc_tb;
     // Upload window
     //--------------------------------------------------------------------------
 
-    // Sixteen uploads with a hint for each, and draws to other programs that must not stall (DR-9)
+    // A full window of uploads with a hint for each, and draws to other programs that must not stall (DR-9)
     task automatic case_full_window();
       logic [31:0] uploaded[$];
       logic [31:0] others[$];
@@ -2457,13 +2457,13 @@ module spc_tb;
         fail($sformatf("full window: %0d uploads open, expected %0d", model.open_uploads(), WINDOW_ENTRIES));
       end
 
-      // A seventeenth upload waits
+      // One upload more than the window waits
       extra = fresh_address();
       upload_manual = 1;
       upload(extra);
       wait_cycles(40);
       if (!upl_req_valid || model.open_uploads() != WINDOW_ENTRIES) begin
-        fail("full window: a seventeenth upload start was accepted");
+        fail("full window: an upload start beyond the window was accepted");
       end
 
       // Hints to uploaded programs are dropped
@@ -2568,7 +2568,7 @@ module spc_tb;
         working_set.push_back(fresh_address());
       end
       load_programs(working_set, "window set-up");
-      $display("[%0t] window: sixteen uploads (DR-9)", $time);
+      $display("[%0t] window: every entry taken (DR-9)", $time);
       case_full_window();
       $display("[%0t] window: upload start during a queue replay", $time);
       case_queue_replay();
