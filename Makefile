@@ -32,3 +32,15 @@ clean:
 # Continuous integration
 ci:
 	$(PYTHON) scripts/run_checks.py --build $(BUILD)
+
+# Constraint and supply faults of the flow through placement
+LAYOUT_DIR ?= $(BUILD)/layout
+PLACE_STAGES = 1_floorplan 2_pins 3_scan_swap 4_pdn 5_place_initial 6_scan_stitch 7_place
+
+check-flow: place
+	$(PYTHON) scripts/check_flow_logs.py --logs $(addprefix $(LAYOUT_DIR)/,$(addsuffix .log,$(PLACE_STAGES))) \
+		--constraints $(LAYOUT_DIR)/7_place_constraints.rpt
+
+# Constraints and taps of the placed design, before routing
+signoff-early: place
+	signoff run signoff/spc.toml --early $(LAYOUT_DIR)/7_place.def --out $(BUILD)/signoff/early -j 4
