@@ -69,7 +69,7 @@ module spc_lookup #(
   localparam int PAIR_LOW [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
 
-  // Mark a way as the most recently allocated
+  // Mark a way newest
   function automatic logic [5:0] age_allocate(input logic [5:0] age, input logic [3:0] way_mask);
     logic [5:0] result;
     result = age;
@@ -84,7 +84,7 @@ module spc_lookup #(
     return result;
   endfunction
 
-  // Find the least recently allocated way of a mask
+  // Find the oldest way of a mask
   function automatic logic [3:0] age_oldest(input logic [5:0] age, input logic [3:0] mask);
     logic [3:0] result;
     result = mask;
@@ -143,7 +143,7 @@ module spc_lookup #(
   logic             replay_squashed;
   logic [5:0]       read_set;
 
-  // Fill completions and error stale writes
+  // Fill completions and error writes
   logic             fill_valid_reg;
   logic             fill_error_reg;
   logic [7:0]       fill_entry_reg;
@@ -276,7 +276,7 @@ module spc_lookup #(
     fill_addr_reg <= fill_addr;
   end
 
-  // Queue stale writes of error fills
+  // Queue error stale writes
   // At most two tag writes of the pipeline can pass an error write, so four slots never overflow.
   assign error_push = fill_valid_reg & fill_error_reg;
   assign c3_write = |c3_write_mask;
@@ -307,7 +307,6 @@ module spc_lookup #(
   end
 
   // Choose the tag port user
-  // Order: reset walk, tag write of C3, error stale write, upload lookup, replay queue, handle register.
   assign port_free = cache_ready && !walk_active && !c3_write && (error_count == 3'd0);
   assign issue_upload = port_free & lookup_request;
   assign issue_replay = port_free & ~lookup_request & ~replay_pending & replay_valid[0];
@@ -427,11 +426,11 @@ module spc_lookup #(
 
   assign event_upload = upload_start;
 
-  // Read the flags of the set in C1
+  // Read set flags in C1
   assign read_pending = entry_pending[{read_set, 2'b00} +: 4];
   assign read_age = set_age[read_set];
 
-  // Merge the count raise now in C3, which lands at the end of this cycle
+  // Merge the raise in C3
   // An allocation in C3 needs no merge here: it writes its tag, so no lookup reads in that cycle.
   assign read_same_c3 = (fetch_addr[13:8] == read_set);
   assign read_raise = read_same_c3 ? c3_raise_mask : 4'b0000;
@@ -458,7 +457,7 @@ module spc_lookup #(
     c2_same_tag <= c2_addr[39:14] == c1_addr[39:14];
   end
 
-  // Forward the tag write of the operation in C3
+  // Forward the C3 tag write
   assign forward = c2_same_set ? c3_write_mask : 4'b0000;
 
   always_comb begin
@@ -470,7 +469,7 @@ module spc_lookup #(
     end
   end
 
-  // Derive pinned and count limits, with the raise that was in C3 during C1
+  // Derive pinned and count limits
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       pinned[way] = (c2_count[way] != 6'd0) | c2_raised[way];
@@ -479,12 +478,12 @@ module spc_lookup #(
     end
   end
 
-  // Forward the flags of the operation in C3
+  // Forward the C3 flags
   assign candidate = ~pinned & ~c2_pending & ~(c2_same_set ? c3_busy_mask : 4'b0000);
   assign full = count_full | (c2_same_set ? (c3_raise_mask & count_near) : 4'b0000);
   assign pending = c2_pending | (c2_same_set ? c3_allocate_mask : 4'b0000);
 
-  // Select a victim: invalid, then stale, then least recently allocated
+  // Select a victim
   assign invalid_candidate = candidate & ~way_valid;
   assign stale_candidate = candidate & way_valid & way_stale;
   assign victim_any = |candidate;
@@ -499,7 +498,7 @@ module spc_lookup #(
     end
   end
 
-  // Check room for the push and the fetch claim, counting the claim now in C3
+  // Check queue and fetch room
   assign queue_room = (queue_free > 5'd1) || ((queue_free == 5'd1) && !queue_push);
   assign fetch_room = (fetch_free > 4'd1) || ((fetch_free == 4'd1) && !fetch_push);
 
@@ -590,9 +589,9 @@ module spc_lookup #(
   end
 
   // Replay queue
-  // A replay is decided late in C2, so the queue takes the replayed addresses one cycle later from the C3 and C2 registers.
-  // In that cycle no handle lookup reads, and the draw and the younger handle go ahead of whatever already waits.
-  // The handle register also moves here when an upload start takes the port that hdl_ready had promised it.
+  // A replay is decided late in C2, so the queue takes the replayed addresses one cycle later from the C3 and C2
+  // registers, and no handle lookup reads in that cycle. A waiting handle also moves here when an upload start
+  // takes the port that hdl_ready had promised it.
   assign handle_accept = hdl_valid & hdl_ready;
   assign handle_skid = handle_valid & hdl_ready & ~issue_handle;
   assign handle_valid_next = handle_accept | (handle_valid & ~issue_handle & ~handle_skid);
@@ -660,7 +659,7 @@ module spc_lookup #(
     end
   end
 
-  // Register the set of the next handle lookup for the flag read
+  // Register the next flag read set
   always_ff @(posedge clk) begin
     if (replay_valid_next[0]) begin
       read_set <= replay_head_next[13:8];
@@ -680,7 +679,7 @@ module spc_lookup #(
     end
   end
 
-  // Load the handle register whenever it is free or its handle leaves, which hdl_ready high implies
+  // Load the handle register when it empties
   always_ff @(posedge clk) begin
     if (handle_load) begin
       handle_addr <= hdl_addr;

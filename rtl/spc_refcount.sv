@@ -10,7 +10,7 @@ module spc_refcount (
   output logic            ret_ready,
   input  logic [7:0]      ret_entry,
 
-  // Raise from the lookup pipeline, entry decoded into row and column
+  // Raise port, decoded
   input  logic [15:0]     raise_row,
   input  logic [15:0]     raise_column,
 
@@ -32,7 +32,7 @@ module spc_refcount (
   logic [15:0]       retire_row;
   logic [15:0]       retire_column;
 
-  // Capture retires at the pin, decoded into row and column
+  // Capture retires at the pin
   // The decode sits before the pin register so that the counter update sees one gate of select.
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -61,7 +61,6 @@ module spc_refcount (
   end
 
   // Update the counters
-  // A raise and a lower of one entry in one cycle cancel, so the count stays.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 256; entry++) begin
       if (core_reset) begin
@@ -85,7 +84,7 @@ module spc_refcount (
     end
   end
 
-  // Read the four ways of one set
+  // Read one set
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       read_count[way] = count[{read_set, 2'(way)}];

@@ -28,7 +28,7 @@ module spc_upload #(
   input  logic                    lookup_grant,
   output logic                    lookup_waiting,
 
-  // Window match of a prefetch hint
+  // Hint window match
   input  logic [39:8]             probe_addr,
   output logic                    probe_match,
 
@@ -45,7 +45,6 @@ module spc_upload #(
   logic [WINDOW-1:0]       entry_done;
   logic [WINDOW-1:0]       entry_clock;
   logic [WINDOW-1:0]       entry_pending;
-  logic [WINDOW-1:0]       pending_first;
   logic [WINDOW-1:0]       free_first;
   logic [WINDOW-1:0]       allocate;
   logic [WINDOW-1:0]       granted;
@@ -55,14 +54,18 @@ module spc_upload #(
   logic [WINDOW-1:0]       pending_left;
   logic [WINDOW-1:0]       pending_next;
   logic                    offer_valid;
+  logic [WINDOW-1:0]       offer_entry;
   logic [39:8]             offer_addr;
-  logic [39:8]             offer_addr_next;
+  logic [WINDOW-1:0]       follow_candidates;
+  logic [WINDOW-1:0]       follow_entry;
+  logic [39:8]             follow_addr;
   logic                    grant_request;
   logic [COUNT_WIDTH-1:0]  occupied;
   logic [COUNT_WIDTH-1:0]  occupied_next;
+  logic [COUNT_WIDTH-1:0]  occupied_claimed;
   logic                    window_room;
 
-  // Capture upload starts at the pin
+  // Capture upload starts
   assign request_accept = upl_req_valid & upl_req_ready;
 
   always_ff @(posedge clk) begin
@@ -80,7 +83,7 @@ module spc_upload #(
   assign upload_start = request_valid;
   assign upload_start_addr = request_addr;
 
-  // Capture acknowledgements at the pin
+  // Capture acknowledgements
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acknowledge_valid <= 1'b0;
@@ -93,18 +96,9 @@ module spc_upload #(
     acknowledge_addr <= upl_ack_addr;
   end
 
-  // Pick the lowest free entry and the lowest entry still waiting for its lookup
-  assign entry_pending = window_valid & ~entry_done;
-
+  // Pick the lowest free entry
   always_comb begin
-    pending_first = '0;
     free_first = '0;
-    for (int entry = WINDOW - 1; entry >= 0; entry--) begin
-      if (entry_pending[entry]) begin
-        pending_first = '0;
-        pending_first[entry] = 1'b1;
-      end
-    end
     for (int entry = WINDOW - 1; entry >= 0; entry--) begin
       if (!window_valid[entry]) begin
         free_first = '0;
@@ -113,26 +107,34 @@ module spc_upload #(
     end
   end
 
+  assign entry_pending = window_valid & ~entry_done;
   assign grant_request = lookup_grant & ~offer_valid;
-  assign granted = lookup_grant ? pending_first : '0;
+  assign granted = (lookup_grant & offer_valid) ? offer_entry : '0;
   assign allocate = request_valid ? free_first : '0;
 
-  // Lookups still waiting next cycle, not counting an upload accepted now
+  // Count lookups still waiting
   assign pending_left = entry_pending & ~granted;
   assign pending_next = pending_left | (grant_request ? '0 : allocate);
   assign lookup_waiting = |pending_next;
 
-  // Register the address of the lowest waiting lookup for the next cycle
+  // Pick the lookup that follows the one on offer
+  // It comes from registers alone, so the grant of this cycle only chooses between it and the held offer.
   // An entry allocated now still has its address in the request register.
+  assign follow_candidates = (offer_valid ? (entry_pending & ~offer_entry) : '0) | allocate;
+
   always_comb begin
-    offer_addr_next = request_addr;
+    follow_entry = '0;
+    follow_addr = request_addr;
     for (int entry = WINDOW - 1; entry >= 0; entry--) begin
-      if (pending_next[entry]) begin
-        offer_addr_next = allocate[entry] ? request_addr : window_addr[entry];
+      if (follow_candidates[entry]) begin
+        follow_entry = '0;
+        follow_entry[entry] = 1'b1;
+        follow_addr = allocate[entry] ? request_addr : window_addr[entry];
       end
     end
   end
 
+  // Register the lookup offer
   always_ff @(posedge clk) begin
     if (core_reset) begin
       offer_valid <= 1'b0;
@@ -142,15 +144,19 @@ module spc_upload #(
   end
 
   always_ff @(posedge clk) begin
-    offer_addr <= offer_addr_next;
+    if (!offer_valid || lookup_grant) begin
+      offer_entry <= follow_entry;
+      offer_addr <= follow_addr;
+    end
   end
 
-  // Offer the lowest waiting lookup, else the upload start of this cycle
+  // Offer waiting lookups first
   assign lookup_request = offer_valid | request_valid;
   assign lookup_addr = offer_valid ? offer_addr : request_addr;
 
   // Match acknowledgements against the window
-  // Entries with one address and a finished lookup are interchangeable, so the lowest one is freed.
+  // An acknowledgement is taken only once every upload lookup has run, and entries with one address are then
+  // interchangeable, so the lowest matching entry is freed.
   always_comb begin
     for (int entry = 0; entry < WINDOW; entry++) begin
       acknowledge_match[entry] = window_valid[entry] && (window_addr[entry] == acknowledge_addr);
@@ -216,10 +222,10 @@ module spc_upload #(
     end
   end
 
-  // Drive the ready outputs from registers
-  // An upload accepted now still needs its entry, and an acknowledgement waits while any upload lookup is
-  // still to run, including the one accepted now.
-  assign window_room = (occupied_next < COUNT_WIDTH'(WINDOW - 1)) | ((occupied_next == COUNT_WIDTH'(WINDOW - 1)) & ~request_accept);
+  // Drive the ready registers
+  // An entry freed now counts one cycle later, to keep the acknowledgement compare off the ready path.
+  assign occupied_claimed = occupied + COUNT_WIDTH'(request_valid);
+  assign window_room = (occupied_claimed < COUNT_WIDTH'(WINDOW - 1)) | ((occupied_claimed == COUNT_WIDTH'(WINDOW - 1)) & ~request_accept);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
