@@ -1,0 +1,143 @@
+# Protocol models
+
+BUILD ?= ../build/protocol
+THREADS ?= 4
+RUMUR ?= rumur
+CC ?= cc
+
+RUMUR_FLAGS = --quiet --threads $(RUN_THREADS) --pack-state off --deadlock-detection off
+CFLAGS := -O2 -mcx16
+
+# specification's rules, which must pass
+PASSING := messages pipeline pipeline-four-handles
+
+# older or rejected rules, each of which must give its own counterexample
+FAILING := messages-window-forces-miss messages-mark-at-fill \
+           messages-arvalid-not-issued messages-upload-behind-handles \
+           pipeline-single-bypass pipeline-single-bypass-eviction \
+           pipeline-free-count-unforwarded \
+           pipeline-handle-first pipeline-upload-replayed \
+           pipeline-younger-not-replayed pipeline-ready-as-listed
+
+RUNS := $(PASSING) $(FAILING)
+
+# One thread for a counterexample keeps its trace and state count the same
+# from run to run.
+RUN_THREADS = $(THREADS)
+$(addprefix $(BUILD)/,$(addsuffix .log,$(FAILING))): RUN_THREADS = 1
+
+.PHONY: all clean
+all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS)))
+	@echo "protocol: every run gave its expected result"
+	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(RUNS)))
+
+clean:
+	rm -rf $(BUILD)
+
+# message model
+$(BUILD)/messages.log: MODEL := spc_messages
+
+$(BUILD)/messages-window-forces-miss.log: MODEL := spc_messages
+$(BUILD)/messages-window-forces-miss.log: SETTINGS := WINDOW_FORCES_MISS=true
+$(BUILD)/messages-window-forces-miss.log: EXPECT := invariant "one valid copy per address" failed
+
+$(BUILD)/messages-mark-at-fill.log: MODEL := spc_messages
+$(BUILD)/messages-mark-at-fill.log: SETTINGS := MARK_AT_FILL=true
+$(BUILD)/messages-mark-at-fill.log: EXPECT := fetch issued before an overlapping upload start filled its entry
+
+$(BUILD)/messages-arvalid-not-issued.log: MODEL := spc_messages
+$(BUILD)/messages-arvalid-not-issued.log: SETTINGS := REFETCH_FROM_ARVALID=false
+$(BUILD)/messages-arvalid-not-issued.log: EXPECT := fetch issued before an overlapping upload start filled its entry
+
+$(BUILD)/messages-upload-behind-handles.log: MODEL := spc_messages
+$(BUILD)/messages-upload-behind-handles.log: SETTINGS := UPLOAD_WAITS_FOR_HANDLES=true
+$(BUILD)/messages-upload-behind-handles.log: EXPECT := liveness property "every accepted draw dispatched and every upload acknowledged" violated
+
+# pipeline model, the variants at three handles and one upload
+SMALL := UPLOADS=1 WINDOW=1
+FOUR := HANDLES=4 HELD_MAX=2 OTHER_FETCH=true $(SMALL)
+
+$(BUILD)/pipeline.log: MODEL := spc_pipeline
+
+$(BUILD)/pipeline-four-handles.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-four-handles.log: SETTINGS := $(FOUR)
+
+$(BUILD)/pipeline-single-bypass.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-single-bypass.log: SETTINGS := FORWARD_BOTH=false $(SMALL)
+$(BUILD)/pipeline-single-bypass.log: EXPECT := reference count overflow
+
+# a count limit of three puts the eviction ahead of the overflow
+$(BUILD)/pipeline-single-bypass-eviction.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-single-bypass-eviction.log: SETTINGS := FORWARD_BOTH=false COUNT_MAX=3 $(SMALL)
+$(BUILD)/pipeline-single-bypass-eviction.log: EXPECT := pinned or pending way evicted
+
+$(BUILD)/pipeline-free-count-unforwarded.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-free-count-unforwarded.log: SETTINGS := FREE_COUNT_FORWARD=false $(SMALL)
+$(BUILD)/pipeline-free-count-unforwarded.log: EXPECT := program queue overflow
+
+$(BUILD)/pipeline-handle-first.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-handle-first.log: SETTINGS := UPLOAD_FIRST=false $(SMALL)
+$(BUILD)/pipeline-handle-first.log: EXPECT := program older than an upload started before its draw
+
+$(BUILD)/pipeline-upload-replayed.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-upload-replayed.log: SETTINGS := UPLOAD_REPLAYED=true $(SMALL)
+$(BUILD)/pipeline-upload-replayed.log: EXPECT := liveness property "every accepted draw dispatched and every upload acknowledged" violated
+
+$(BUILD)/pipeline-younger-not-replayed.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-younger-not-replayed.log: SETTINGS := REPLAY_YOUNGER=false $(SMALL)
+$(BUILD)/pipeline-younger-not-replayed.log: EXPECT := program out of handle order
+
+# needs the fourth handle and a count that starts at the limit
+$(BUILD)/pipeline-ready-as-listed.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-ready-as-listed.log: SETTINGS := READY_LOW_FOR_REPLAY_READ=false $(FOUR)
+$(BUILD)/pipeline-ready-as-listed.log: EXPECT := handle register overrun
+
+$(addprefix $(BUILD)/,$(addsuffix .log,$(filter messages%,$(RUNS)))): spc_messages.m Makefile
+$(addprefix $(BUILD)/,$(addsuffix .log,$(filter pipeline%,$(RUNS)))): spc_pipeline.m Makefile
+
+$(BUILD):
+	mkdir -p $@
+
+# Each run copies its model, sets its constants, generates and compiles the
+# verifier and runs it. A run that expects a counterexample passes only when
+# the verifier stops on exactly that error.
+$(BUILD)/%.log: | $(BUILD)
+	@command -v $(RUMUR) > /dev/null || { echo "protocol: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	@echo "protocol: $* generating from $(MODEL).m $(SETTINGS)"
+	@cp $(MODEL).m $(BUILD)/$*.m
+	@for setting in $(SETTINGS); do \
+	  name=$${setting%%=*}; \
+	  value=$${setting#*=}; \
+	  sed -i "s/^  $$name: [a-z0-9]*;/  $$name: $$value;/" $(BUILD)/$*.m; \
+	  grep -q "^  $$name: $$value;" $(BUILD)/$*.m || { echo "protocol: $*: constant $$name not set"; exit 1; }; \
+	done
+	@$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*.c $(BUILD)/$*.m
+	@$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	@echo "protocol: $* checking"
+	@start=$$(date +%s); \
+	status=0; \
+	$(BUILD)/$* > $(BUILD)/$*.out 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(BUILD)/$*.out); \
+	errors=$$(sed -n 's/^[[:space:]]*\([0-9]*\) error(s) found.*/\1/p' $(BUILD)/$*.out); \
+	if [ -z "$$states" ]; then \
+	  echo "protocol: $* FAIL, verifier gave no summary (exit $$status)"; exit 1; \
+	fi; \
+	if [ -z '$(EXPECT)' ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.out; then \
+	    echo "protocol: $* FAIL, see $(BUILD)/$*.out"; \
+	    grep -m1 -A2 "error trace for\|violated\|not hit" $(BUILD)/$*.out; \
+	    exit 1; \
+	  fi; \
+	  result="pass"; \
+	else \
+	  if [ $$status -eq 0 ] || [ "$$errors" != 1 ] || ! grep -qF -- '$(EXPECT)' $(BUILD)/$*.out; then \
+	    printf '%s\n' 'protocol: $* FAIL, expected the counterexample: $(EXPECT)'; \
+	    echo "protocol: $* verifier output in $(BUILD)/$*.out"; \
+	    exit 1; \
+	  fi; \
+	  result='counterexample as expected: $(EXPECT)'; \
+	fi; \
+	printf '%-36s %9s states %5s s  %s\n' "$*" "$$states" "$$seconds" "$$result" > $(BUILD)/$*.result; \
+	echo "protocol: $* $$result ($$states states, $$seconds s)"; \
+	mv $(BUILD)/$*.out $@
