@@ -9,6 +9,14 @@ DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
 reading after the first fixes. Every fix is now part of
 *Shader program cache: specification*, and no requirement was eased.
 
+The last column names the runs that cover each row. Model runs are those of
+the message and pipeline models described in *Protocol models*, which
+``make model`` runs outside CI. Testbench runs are described in
+*Shader program cache: verification*. Every run named here was made and gave
+its expected result, except where the row says otherwise. The testbench runs
+and the full model runs pass, and each model run that breaks one rule stops on
+its counterexample.
+
 Severity is High where a wrong program or wrong data can reach the dispatcher
 or the cache can deadlock, and Medium where the failure is a stall, a hang that
 a reset clears, or a budget that does not close.
@@ -32,9 +40,13 @@ a reset clears, or a budget that does not close.
      - The compare stage forwards from both older operations: tags written,
        ways hit or allocated, pending marks and count raises. The count-63
        check includes those raises.
-     - Protocol model ``TBD-model`` (ownership). Testbench run ``TBD-run``: hit,
-       unrelated handle, then a miss to the same set with the other three ways
-       pinned, and back-to-back hits on a count of 62.
+     - Pipeline model, ownership check: ``pipeline`` passes, and
+       ``pipeline-single-bypass`` and ``pipeline-single-bypass-eviction``, which
+       forward from one operation only, stop on a count overflow and on a
+       pinned way evicted. Testbench run ``pinning``: hit, unrelated handle,
+       then a miss to the same set with the other three ways pinned, in three
+       sets, and back-to-back hits on a count of 62, after which the next draw
+       waits at 63 until a retire.
    * - DR-2
      - If a window match forced a miss, an upload start for X, then a hint and
        a draw for X, would allocate way 0 and way 1 for the same program. After
@@ -44,9 +56,11 @@ a reset clears, or a budget that does not close.
      - A window match no longer forces a miss. Draws during the upload hit the
        new pending way, an upload lookup marks every matching way stale, and a
        hint that matches the window is dropped.
-     - Protocol model ``TBD-model`` (no address twice in a set). Testbench run
-       ``TBD-run``: upload start, a hint and two draws of one program, the
-       acknowledgement, then a draw.
+     - Message model, check of one valid copy per address: ``messages``
+       passes, and ``messages-window-forces-miss`` stops on the counterexample.
+       Testbench run ``hints``: upload start, a hint and two draws of one
+       program, the acknowledgement, then a draw, with the hint counted as
+       dropped and one fetch, followed by a second upload and draws.
    * - DR-3
      - A fetch of X is issued before an upload start for X. If the entry were
        marked stale only when its fill completed, a draw after the
@@ -56,9 +70,11 @@ a reset clears, or a budget that does not close.
      - The upload lookup marks the entry stale at once, pending or not. A fetch
        issued before an overlapping upload start discards its beats and is
        issued again once the window clears.
-     - Protocol model ``TBD-model`` (data). Testbench run ``TBD-run``: miss,
-       upload start while the burst is outstanding, acknowledgement, draws
-       before and after the fill.
+     - Message model, data check: ``messages`` passes, and
+       ``messages-mark-at-fill`` stops on the counterexample. Testbench run
+       ``uploads`` (and ``uploads +seed=5``): miss, upload start while the
+       burst is held, acknowledgement, draws before and after the fill, with
+       one refetch and three read addresses for the program.
    * - DR-4
      - Draw D for X allocates a fetch slot in its cycle 3, after an upload start
        for X was accepted in D's cycle 1. Nothing holds D's read address, so the
@@ -66,8 +82,11 @@ a reset clears, or a budget that does not close.
      - Medium
      - Every fetch slot compares its address with the window in every cycle
        until it raises ``axi_arvalid``, and waits while an entry matches.
-     - Testbench run ``TBD-run``: upload start in the same cycle as a missing
+     - Testbench run ``uploads``: upload start in the same cycle as a missing
        draw, and one and two cycles after it, with ``axi_arready`` held low.
+       The testbench checks that each offset was reached. The pipeline model's
+       data check (``pipeline``) covers the slot's compare with the window and
+       with the upload start.
    * - DR-5
      - Lookup A misses and writes its tag in cycle 3, while lookup C, accepted
        in A's cycle 2, needs the single tag port for its read in that cycle.
@@ -76,9 +95,12 @@ a reset clears, or a budget that does not close.
      - High
      - The lookup that would read in a write cycle waits one cycle in the
        handle register, and ``hdl_ready`` is low for that cycle.
-     - Testbench run ``TBD-run``: a miss followed by back-to-back handles to the
-       same and to other sets. The SRAM model asserts on a read and a write in
-       one cycle.
+     - Testbench run ``misses``: six bursts of nine back-to-back handles to one
+       set and its neighbour, with misses writing tags between them, checked
+       through the data and order of every program dispatched. This is an
+       indirect check. The SRAM model assertion on a read and a write in one
+       cycle was not built, because the macro models have one port and the
+       testbench does not reach inside the design.
    * - DR-6
      - With a handle in every cycle, an upload lookup never gets the tag port.
        If the acknowledgement comes first, it frees the window entry, and later
@@ -86,8 +108,11 @@ a reset clears, or a budget that does not close.
      - Medium
      - Upload lookups take the tag port ahead of the handle register. An
        acknowledgement waits until its entry's lookup has run.
-     - Testbench run ``TBD-run``: handles in every cycle, with upload start and
-       acknowledgement on consecutive cycles.
+     - Pipeline model, data check: ``pipeline`` passes, and
+       ``pipeline-handle-first`` stops on an old program streamed. Testbench run
+       ``uploads``: 80 draws in consecutive cycles, with an upload start and its
+       acknowledgement on consecutive cycles, then a draw of the uploaded
+       program, which must get the new one.
    * - DR-7
      - A core reset alone in mid-traffic. An upload started before the reset is
        acknowledged after it and matches nothing, so a draw in between caches
@@ -98,9 +123,12 @@ a reset clears, or a budget that does not close.
        asserted only when no upload, burst or unretired entry is outstanding.
        The integration notes state this rule. Stray retires and
        acknowledgements are dropped with a sticky error.
-     - Testbench runs ``TBD-run``: core reset in mid-traffic with the parser,
-       dispatcher and memory models reset with it, an access in the first cycle
-       after the walk, and a stray retire and acknowledgement.
+     - Testbench run ``core_reset``: three core resets in mid-traffic (2 to 12
+       cycles long) with the bench's parser, dispatcher, memory and upload
+       models reset with the block, a register read during the walk answered
+       with ERROR code 2, a handle accepted in the first cycle after the walk,
+       and a stray retire and acknowledgement that set ``STATUS`` to 0x3.
+       ``stress +seed=2`` adds one core reset among random traffic.
    * - DR-8
      - A short ring reset clears the ring side's acknowledge synchronizer while
        the core still holds the acknowledge high. The next access completes on
@@ -110,16 +138,22 @@ a reset clears, or a budget that does not close.
      - The handshake synchronizers have no reset. Each side leaving reset waits
        until it sees the other side's signal low before it raises or serves a
        request.
-     - Testbench runs ``TBD-run``: a ring reset and a core reset, each in the
-       middle of a register access, then an access in the first cycle after.
+     - Testbench run ``ring_reset``: one-cycle ring resets at six points of a
+       register access and three longer ones with an access open, in
+       mid-traffic, each followed by reads from the first ring cycle after.
+       Run ``core_reset``: ``rst_n`` pulses of three ``clk`` cycles at four
+       points around a register access, and ring resets during the walk. The
+       two-cycle minimum pulse is not run during an access.
    * - DR-9
      - Eight hinted uploads hold all eight fetch slots with held fetches, so a
        draw of an uncached program stalls with only 8 of 16 uploads
        outstanding.
      - Medium
      - A hint that matches a window entry is dropped and counted.
-     - Testbench run ``TBD-run``: 16 uploads outstanding with a hint for each,
-       then draws of other programs, which must not stall.
+     - Testbench run ``window``: all 32 window entries taken (the window now
+       has 32), a hint for each, all dropped and counted, then twelve misses of
+       other programs, which are served while the window stays full. One more
+       upload start waits until an entry frees.
    * - DR-10
      - With the four bank registers carried to the east edge on their own,
        1,024 to 1,088 wires cross a 48 um cut of the south band, against about
@@ -129,8 +163,10 @@ a reset clears, or a budget that does not close.
        chain along the row, so one 256-bit bus and the header reach a 20 um
        output column. The tags move to the south band, and the header macro
        gets a west channel.
-     - The record of the first global-route run in ``runs/``: overflow and
-       congestion map.
+     - Run *trial placement* in ``runs/``: global route overflow of 36 tracks
+       on 36 gcell edges, 0 edges short of tracks, the tightest area at 101%
+       under bank 2 and 0.0% of the die above 100%. Passed. The congestion was
+       read from the router's report, and detailed routing has not been run.
    * - DR-11
      - The insertion cap had no budget. From the southwest root to the sink
        centroid about 180 um away, the trunk costs at least 65 ps, and an LVT
@@ -139,8 +175,8 @@ a reset clears, or a budget that does not close.
      - SLVT clock buffers within the 28% share, clock wires estimated on M5 or
        above, and a budget of 70 ps for the trunk, 250 ps for the tree and
        30 ps of margin.
-     - The record of the first clock-tree run in ``runs/``: insertion and skew
-       at SS, measured by the project's script.
+     - Not run yet. The first clock-tree run will measure insertion and skew
+       at SS and be recorded in ``runs/``.
    * - R2-1
      - Draws of four programs of set S miss and take all four ways. An upload
        start for the first marks its fetch for refetch. A draw of a fifth
@@ -152,9 +188,14 @@ a reset clears, or a budget that does not close.
      - High
      - Only handle lookups are replayed. An upload lookup finishes and writes
        its stale marks even while an older draw is being replayed.
-     - Protocol model ``TBD-model`` (deadlock). Testbench run ``TBD-run``: the
-       case above, ending with the acknowledgement and all five programs
-       dispatched.
+     - Pipeline model, liveness: ``pipeline`` passes, and
+       ``pipeline-upload-replayed`` fails liveness when upload lookups are
+       replayed, as ``messages-upload-behind-handles`` does when they wait for
+       older handles. Testbench run ``window``: an upload start while draws are
+       replayed for a full program queue whose head waits for the uploaded
+       program's fill, ending with one refetch and every draw dispatched. This
+       is the queue-full form of the case. The no-victim form above is not run
+       as a directed case. The run was made and passes.
    * - R2-2
      - A fetch slot has raised ``axi_arvalid`` for X and ``axi_arready`` is low
        when an upload start for X arrives. Waiting while the window matches
@@ -165,9 +206,14 @@ a reset clears, or a budget that does not close.
      - ``axi_arvalid`` stays high until it is accepted. The fetch counts as
        issued from the first cycle of ``axi_arvalid``, and an overlapping upload
        start from then on marks it for refetch.
-     - Protocol model ``TBD-model`` (data). Testbench run ``TBD-run``: upload
-       start one cycle before, in the same cycle as, and after ``axi_arvalid``
-       rises, with ``axi_arready`` held low.
+     - Message model, data check: ``messages`` passes, and
+       ``messages-arvalid-not-issued`` stops on the counterexample. Testbench
+       run ``uploads`` (and ``uploads +seed=5``): upload start while a fetch
+       holds ``axi_arvalid`` with ``axi_arready`` low, which must stay high and
+       be followed by a refetch, and upload starts before the read address is
+       raised (DR-4). The cycle in which ``axi_arvalid`` rises together with
+       the upload start is reached once in each of the two ``uploads`` runs,
+       in random traffic. It was run and passes.
    * - R2-3
      - The ring node has raised a register request when a core reset of two
        ``clk`` cycles clears the core side. The core-reset status pulse is
@@ -179,6 +225,8 @@ a reset clears, or a budget that does not close.
      - The core-reset status stays asserted until the walk has ended and the
        core sees the request low. The ring side answers the open access with
        ERROR code 2 and drops its request.
-     - Testbench run ``TBD-run``: a core reset of two ``clk`` cycles during a
-       register access, then an access in the first cycle after the status
-       clears.
+     - Testbench run ``core_reset``: ``rst_n`` pulses of three ``clk`` cycles
+       at four points around a register access, two of them answered with
+       ERROR code 2 as required and two free to get either answer, then
+       accesses after the walk. The pulse is three cycles, not the two of the
+       case. It was run and passes.

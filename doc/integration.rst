@@ -1,14 +1,15 @@
 Shader program cache: integration notes
 =======================================
 
-The shader program cache (``spc``) is a hardened block, planned at
-234.1 x 156.1 um, that sits between the command parser and the shader
+The shader program cache (``spc``) is a hardened block of 238.14 x 158.76 um
+(run *trial placement*) that sits between the command parser and the shader
 dispatcher of one graphics front end. The GPU has two front ends, so you place
 two instances, each with its own handle, dispatch, retire, AXI, upload and ring
 connections and its own ``ring_node_id``. The ports and their behaviour are
-defined in *Shader program cache: interface*. The outline is fixed at the first
-synthesis and derived in *Shader program cache: specification*, section
-Floorplan.
+defined in *Shader program cache: interface*. The outline is derived in
+*Shader program cache: specification*, section Floorplan. It follows the
+netlist until it is fixed at RTL freeze, which has not yet been declared, so
+plan for small changes to the size until then.
 
 Place both instances ``R0``. A mirrored instance moves the clock entry to the
 southeast corner and swaps the handle and dispatch sides, which the pin plan
@@ -43,9 +44,9 @@ paths through them in these views is an estimate.
 Pins
 ----
 
-The table gives the planned order along each edge. The pin positions that the
-flow records are not yet available, and once they are, the LEF abstract is the
-reference. Pins are on M4 on the west and east edges and on M5 on the north and
+The table gives the order along each edge. Each layout run records the pin
+positions in ``pin_order.csv`` in its build folder, and the LEF abstract, once
+it is written, is the reference. Pins are on M4 on the west and east edges and on M5 on the north and
 south edges. The share of slots used counts a slot on every second track
 (0.096 um) along the core's edge.
 
@@ -88,7 +89,7 @@ south edges. The share of slots used counts a slot on every second track
        ``dsp_error``, ``dsp_entry``, ``dsp_header`` and ``dsp_data`` spread
        over the rest of the edge
      - 342
-     - 22%
+     - 21%
 
 The block has 908 pins. Every data and handshake pin has its register within
 a few microns inside the block. Do not route signals across the block, because it uses M1 to M7 for its own

@@ -17,7 +17,8 @@ hold an input payload steady while its ready is low. Every input goes into a
 register first and every output comes from a register, so no output depends on
 an input in the same cycle. Once ``dsp_valid`` or ``axi_arvalid`` is high, it
 stays high with a stable payload until the transfer. A payload output is
-undefined while its valid is low, except for the constant AXI fields.
+undefined while its valid is low, except for the constant AXI fields. This
+includes ``ring_out_data``, which is not cleared in an empty slot.
 
 Ports
 -----
@@ -101,15 +102,27 @@ hint. The program address is ``{hdl_addr[39:8], 8'h00}``, the set is
 ``hdl_addr[13:8]`` and the tag is ``hdl_addr[39:14]``. A hint never produces a
 program on the dispatch port.
 
-After the reset walk, ``hdl_ready`` is low only in these cycles:
+``hdl_ready`` is a registered output. After the reset walk it falls only while
+a handle is held (accepted in the cycle before, or still waiting for the tag
+port) and cannot read the tags in the next cycle, or during a replay. The
+causes are these:
 
-* a cycle in which a tag write takes the tag port (cycle 3 of a lookup that
-  allocates, cycle 3 of an upload lookup, or the stale write of an error fill),
-* the cycle in which an upload lookup reads the tags,
-* from a replay until the replayed draw passes its compare stage.
+* A tag write takes the tag port: the allocation of a draw or a hint in its
+  cycle 3, the stale marks of an upload lookup that hits, or the stale write of
+  an error fill.
+* An upload lookup waits for the tag port. With ``upl_req`` transferred in
+  cycle U, ``hdl_ready`` can still be high in cycle U + 1, and the handle that
+  was promised the port is held back in its order. ``hdl_ready`` is then low
+  from cycle U + 2 until the upload lookup and the held handles have read.
+* A draw is replayed. ``hdl_ready`` is low from the cycle after the failing
+  draw's cycle 2 until the last replayed lookup has passed its cycle 2. One
+  replay loop takes three cycles, and the draw is replayed until it can finish
+  (a retire lowers a count of 63, a fetch slot or queue entry frees, or a way
+  of the set can be a victim).
 
-Every accepted handle takes effect exactly once, in the order of acceptance,
-however often it is replayed.
+The exact cycles of ``hdl_ready`` within these causes are free, and a testbench
+should not predict them. Every accepted handle takes effect once, in the order
+of acceptance, however often it is replayed.
 
 Dispatch port
 -------------
@@ -131,8 +144,9 @@ Signal           Beat k (k = 0 to 3)
 
 A draw that hits on an idle cache has ``dsp_valid`` high with beat 0 in cycle 6,
 where cycle 0 is its handle transfer. Idle means that no program is queued or
-in the output pipeline and that the tag port is free in cycle 1. With
-``dsp_ready`` held high, back-to-back hits give one program every four cycles.
+in the output pipeline and that the tag port is free in cycle 1, with no tag
+write and no upload lookup waiting. With ``dsp_ready`` held high, back-to-back
+hits give one program every four cycles.
 A miss is dispatched once its fill has completed, and the draws behind it wait.
 
 Retire port
@@ -140,9 +154,9 @@ Retire port
 
 The dispatcher returns ``dsp_entry`` on ``ret_entry`` once for each program,
 after that program's ``dsp_last`` beat has transferred. ``ret_ready`` is high in
-every cycle after the reset walk. A retire lowers the entry's count by one and
-is counted in ``RETIRES``. A retire that finds the count at zero is dropped and
-sets ``STATUS.STRAY_RETIRE``.
+every cycle after the reset walk. A retire lowers the entry's count by one in
+the cycle after its transfer and is counted in ``RETIRES``. A retire that finds
+the count at zero is dropped and sets ``STATUS.STRAY_RETIRE``.
 
 Program header
 --------------
@@ -203,35 +217,50 @@ Signal                       Value
 ============================ ============================================================
 
 Each fetch is one burst: the raw header, then instruction beats 0 to 3. At most
-eight bursts are outstanding, and at most one for each ID. Beats of different
-IDs may interleave, and the block expects ``axi_rlast`` on the fifth beat of
-each burst. ``axi_rready`` is low in any cycle in which a fill write has to wait
-for the read sequencer. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat
-makes the fill an error fill and sets ``STATUS.AXI_ERROR``. EXOKAY counts as
-OKAY. A beat for an ID with no burst outstanding is a protocol error that the
-block does not check.
+eight bursts are outstanding, at most one for each ID, and at most one read
+address is issued in any three cycles. Beats of different IDs may interleave.
+Every burst must return five beats, with ``axi_rlast`` on the fifth. The block
+does not check the count, and a burst of another length breaks the fill.
+``axi_rready`` is low in any cycle in which a fill write has to wait for the
+read sequencer. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat makes
+the fill an error fill. Each such beat sets ``STATUS.AXI_ERROR``, also a beat
+of a burst that is discarded for a refetch, whose errors do not carry into the
+refetched fill. EXOKAY counts as OKAY. A beat for an ID with no burst
+outstanding is a protocol error that the block does not check.
 
 Upload port
 -----------
 
 The upload source sends ``upl_req`` with a program's handle address before it
 writes the program, and ``upl_ack`` with the same address once every write is
-visible to reads on the block's AXI master. The transfer of ``upl_req`` is the
-upload start. It takes a window entry, and ``upl_req_ready`` is low while all
-``UPLOAD_WINDOW_ENTRIES`` entries are taken. Two addresses overlap when
+visible to reads on the block's AXI master. It acknowledges the uploads of one
+address in the order in which they started. Two addresses overlap when
 ``addr[39:8]`` is equal.
 
-An acknowledgement frees the oldest entry with its address whose upload lookup
-has run. It does not transfer while entries with its address exist and none of
-them has run its lookup. An acknowledgement that matches no entry transfers, is
-dropped and sets ``STATUS.STRAY_ACK``.
+The transfer of ``upl_req`` in cycle U starts the upload. The block registers
+it at the pin, so the upload start that holds fetches, marks refetches and is
+counted in ``UPLOADS`` falls in cycle U + 1, and the upload's window entry is
+taken from cycle U + 2. ``upl_req_ready`` is low while all
+``UPLOAD_WINDOW_ENTRIES`` entries are taken. When an acknowledgement that
+transfers in cycle A frees an entry of a full window, ``upl_req_ready`` rises
+in cycle A + 3.
+
+``upl_ack_ready`` is low in the cycle after every ``upl_req`` transfer and
+while any upload lookup waits for the tag port, whatever its address. The
+acknowledgement of an upload started in cycle U can therefore transfer in
+cycle U + 2 at the earliest. An acknowledgement that transfers frees one window
+entry with its address, and one that matches no entry is dropped and sets
+``STATUS.STRAY_ACK``. An acknowledgement must come at least one cycle after the
+``upl_req`` of its own upload. One in the same cycle does not find that
+upload's entry, so it frees an older entry of the address if there is one and
+is otherwise dropped as stray.
 
 Where requests meet
 -------------------
 
-U is the cycle of an upload start for address X, and cycle 0 of a handle is its
-transfer. Where the table says that the order is free, the testbench must accept
-either outcome.
+U is the cycle of an ``upl_req`` transfer for address X, and cycle 0 of a
+handle is its transfer. Where the table says that the order is free, the
+testbench must accept either outcome.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +268,8 @@ either outcome.
 
    * - Case
      - Outcome
-   * - A hit and a retire of one entry update its count in the same cycle
+   * - A hit and a retire of one entry update its count in the same cycle (the
+       retire one cycle after its transfer)
      - The count is unchanged. The entry stays pinned, because the hit's own
        program is not yet retired.
    * - A retire finds the count at zero, with or without a raise of that entry
@@ -249,8 +279,11 @@ either outcome.
    * - A draw would raise a count that is already 63, the raises of the two
        older lookups included
      - The draw is replayed, with ``hdl_ready`` low, until a retire of that
-       entry lowers the count. At most 63 programs of one entry are unretired.
-       The dispatcher must therefore retire without waiting for handles.
+       entry lowers the count. The retire is applied one cycle after its
+       transfer and is not forwarded into a lookup that has already read the
+       count, so the draw can take one more replay loop of three cycles. At
+       most 63 programs of one entry are unretired. The
+       dispatcher must therefore retire without waiting for handles.
    * - A fill write and a read sequencer read want one bank, or the header
        macro, in the same cycle
      - The read goes first, and the write waits, with ``axi_rready`` lowered if
@@ -264,40 +297,76 @@ either outcome.
      - The second hits the way that the first allocated and waits for its fill.
        There is one burst. Two ways of a set never hold one address valid and
        not stale.
-   * - Upload start for X, and a fetch of X whose ``axi_arvalid`` was not high
-       in cycle U or before
+   * - ``upl_req`` for X in cycle U, and a fetch of X whose ``axi_arvalid`` is
+       not high by cycle U + 1
      - ``axi_arvalid`` for X is not raised while any window entry holds X. The
        burst is issued after the acknowledgement that frees the last of them.
-   * - Upload start for X, and a fetch of X whose ``axi_arvalid`` was high in
-       cycle U or earlier, accepted or not
+   * - ``upl_req`` for X in cycle U, and a fetch of X whose ``axi_arvalid`` is
+       high in cycle U + 1 or earlier, accepted or not, with the burst's last
+       R beat in cycle U or later
      - ``axi_arvalid`` stays high until accepted. All five beats of that burst
-       are taken and discarded, their ``axi_rresp`` included. After the window
-       no longer holds X, a second burst for X with the same ID is issued, and
-       only it fills the entry. ``REFETCHES`` counts it.
-   * - Upload start for X after the fill of X has completed
-     - No burst. The upload lookup marks the way stale.
+       are taken and discarded, and an error response among them still sets
+       ``STATUS.AXI_ERROR``. After the window no longer holds X, a second burst
+       for X with the same ID is issued, and only it fills the entry.
+       ``REFETCHES`` counts it.
+   * - ``upl_req`` for X in cycle U, after the last R beat of the burst of X
+     - No second burst when the fill's last write fell in cycle U + 1 or
+       earlier, which is the case unless write back-pressure held it. The fill
+       then completes with the old program. Otherwise the burst is discarded
+       and issued again as above. The order is free, and either way the upload
+       lookup marks the way stale.
    * - A draw for X accepted before cycle U
      - It is served the old or the new program. The order is free.
    * - A draw for X accepted in cycle U or later, while the window holds X
      - It misses the stale way and allocates a new one, or hits the new pending
        way. It is served the program of a burst issued after the acknowledgement
        that freed the last window entry for X.
-   * - A hint for X while the window holds X
-     - Dropped and counted in ``HINT_DROPS``.
+   * - A hint for X accepted in cycle U or later, while the window holds X
+     - Dropped and counted in ``HINT_DROPS``, whether it hits or misses. A hint
+       accepted before cycle U may allocate, and its fetch then waits for the
+       window like any other.
+   * - A hint while ``CONTROL.hint_enable`` is 0
+     - Dropped and counted in ``HINT_DROPS``, whether it hits or misses.
+   * - Draws of X while the fill of X ends with an error response
+     - A draw that hits the pending entry waits for the fill and receives the
+       error program, with ``dsp_error`` high on all four beats. The stale mark
+       is written when the fill completes, so a draw accepted close to that
+       either receives the error program or misses and fetches X again. The
+       order is free.
    * - An acknowledgement for X offered before the lookup of its upload has run
-     - ``upl_ack_ready`` stays low until the lookup has written its stale marks.
-       With no older entry for X, the earliest transfer is in cycle U + 4.
+     - ``upl_ack_ready`` stays low until no upload lookup waits. With no older
+       entry for X, the earliest transfer is in cycle U + 2.
+   * - An acknowledgement for X in cycle U, together with the ``upl_req`` for X
+     - It is not matched with that upload. It frees an older entry for X if
+       there is one, and is otherwise dropped and sets ``STATUS.STRAY_ACK``. The
+       new entry stays until a later acknowledgement.
    * - Two uploads of X outstanding
-     - Each acknowledgement frees the oldest entry for X. Fetches of X wait
-       until both are freed.
+     - Each acknowledgement frees one entry for X. Fetches of X wait until both
+       are freed.
    * - An acknowledgement that matches no window entry
      - It transfers, is dropped and sets ``STATUS.STRAY_ACK``.
-   * - A counter is cleared by a write and counts an event in the same cycle
-     - It reads 0 or 1 afterwards. The order is free.
+   * - An ``upl_req`` waits on a full window, and an acknowledgement frees an
+       entry in cycle A
+     - ``upl_req_ready`` rises in cycle A + 3.
+   * - A counter is cleared by a write and counts an event at about the same
+       time
+     - It reads 0 or 1 afterwards. The order is free. An event that reaches the
+       counter in the cycle of the clearing write counts as 1.
    * - A ``STATUS`` bit is written 1 and set by an error in the same cycle
      - The bit stays 1.
+   * - A write to a read-only register or bit (``ID``, ``CONFIG``,
+       ``STATUS[8]``)
+     - Ignored. The answer is a RESPONSE that echoes the written data.
    * - A second READ or WRITE for this node while one access is open
      - Answered with ERROR code 1 in its own slot, one ring cycle later.
+   * - A READ or WRITE for this node while the core is in reset or in its walk,
+       with or without an access open
+     - Answered with ERROR code 2 in its own slot, one ring cycle later. Code 2
+       takes precedence over code 1.
+   * - The node sees a core reset while a response waits for an empty slot
+     - The access is answered with ERROR code 2 instead.
+   * - A response is ready while every input slot is taken
+     - It waits. Forwarded packets are never delayed.
 
 Within one class of victims (invalid ways, or stale ways) the way taken is
 free, so a testbench must not predict ``dsp_entry`` there. The choice does not
@@ -323,7 +392,8 @@ Own READ or WRITE                 ERROR code 2                   lost
 The core logic enters reset at most four ``clk`` cycles after ``rst_n`` falls. A
 transfer in those cycles may be accepted and then lost. After ``rst_n`` rises,
 the walk writes every tag word invalid in 64 cycles, and the core ports become
-ready no earlier than 64 and no later than 72 ``clk`` cycles after the rise.
+ready no earlier than 64 and no later than 72 ``clk`` cycles after the rise
+(67 in the four-state check of run *trial placement*).
 
 **A core reset alone** clears every tag, count, pending flag, window entry,
 fetch slot, queue entry and output beat, and the registers return to their reset
@@ -333,14 +403,15 @@ every way is invalid. A retire or an acknowledgement after the reset finds no
 count or entry, so it is dropped and sets its sticky error. The first register
 access after the core-reset status clears gets a normal response.
 
-**A ring reset alone** clears the ring node only. The ring node is in reset from
-at most four ``ring_clk`` cycles after ``ring_rst_n`` falls until at most four
-cycles after it rises. Packets arriving then are neither forwarded nor answered.
-The cache, the registers and the counters keep running. An access open at the
-ring reset gets no response, and its WRITE may or may not have been applied.
-The first access after the reset is taken at once. Its request is raised when
-the node sees the core's acknowledge low, so its response can come later than
-usual.
+**A ring reset alone** clears the ring node only. It takes effect within four
+``ring_clk`` edges after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the
+node serves packets from the fourth ``ring_clk`` edge on. Packets that arrive
+before that, and packets inside the node when the reset takes effect, are
+dropped and not forwarded. The cache, the registers and the counters keep
+running. An access open at the ring reset gets no response, and its WRITE may
+or may not have been applied. The first access after the reset is taken at
+once. Its request is raised when the node sees the core's acknowledge low, so
+its response can come later than usual.
 
 **A short core reset during a register access** does not hang the node. The
 open access gets exactly one answer: its normal response if the core had
@@ -370,16 +441,19 @@ are never delayed or dropped.
 
 A response has ``node`` = ``ring_node_id`` and the request's ``addr``. RESPONSE
 carries the read data, or echoes the write data. It leaves in the first output
-slot whose input slot one cycle earlier was empty. Its data is ready at most
-eight ring cycles after the request's slot. An access is open from its slot
-until its response has left and the crossing has returned to idle, at most
-twelve ring cycles after the request when the ring has empty slots.
+slot whose input slot one cycle earlier was empty. On a ring with empty slots
+it leaves 8 or 9 ring cycles after the request's slot, depending on the phase
+between the two clocks. An access is open from its slot until its response has
+left. The next access is taken at once, and its request is raised when the
+node sees the core's acknowledge of the last one low.
 
 =========== ==================================================================
 ERROR code  Cause
 =========== ==================================================================
 1           Another access is open. Answered at once in the request's slot
-2           The core is in reset or in its walk. Answered at once
+2           The core is in reset or in its walk. Answered at once in the
+            request's slot, ahead of code 1. An open access whose response has
+            not left when the node sees a core reset is also answered with 2
 3           No register at this address
 =========== ==================================================================
 
@@ -387,9 +461,12 @@ Register map
 ------------
 
 Registers are 32 bits wide, at ``addr`` = register number. A write to a
-read-only register has no effect and gets a RESPONSE. Unused bits read 0.
-Writing 1 to a ``STATUS`` bit in [2:0] clears it. The counters are 32 bits,
-wrap, and are cleared by any write.
+read-only register or bit has no effect and gets a RESPONSE that echoes the
+written data. Unused bits read 0. Writing 1 to a ``STATUS`` bit in [2:0] clears
+it, and an error in the same cycle keeps it set. The counters are 32 bits,
+wrap, and are cleared by any write. A counter counts its event one ``clk``
+cycle after the event, and an event in the cycle of a clearing write leaves it
+at 1.
 
 ======== ============== ============ =========================================================
 Addr     Name           Access       Content
@@ -398,7 +475,8 @@ Addr     Name           Access       Content
 0x01     ``CONFIG``     RO           [15:8] ``UPLOAD_WINDOW_ENTRIES``, [7:0] fetch slots (8)
 0x02     ``STATUS``     RW1C [2:0]   [0] ``STRAY_RETIRE``, [1] ``STRAY_ACK``,
                         RO [8]       [2] ``AXI_ERROR``, all sticky. [8] walk busy, which
-                                     reads 0 because accesses during the walk get ERROR 2
+                                     always reads 0 because accesses during the walk get
+                                     ERROR 2
 0x03     ``CONTROL``    RW           [0] ``hint_enable``, reset 1. When 0, hints are dropped
                                      and counted
 0x10     ``DRAWS``      counter      Draws transferred
@@ -408,7 +486,7 @@ Addr     Name           Access       Content
 0x14     ``HINT_DROPS`` counter      Hints dropped
 0x15     ``REPLAYS``    counter      Replays started
 0x16     ``FETCHES``    counter      AR transfers, refetches included
-0x17     ``REFETCHES``  counter      Bursts issued again after a refetch mark
+0x17     ``REFETCHES``  counter      Refetch marks, counted when the discarded burst ends
 0x18     ``UPLOADS``    counter      Upload starts
 0x19     ``PROGRAMS``   counter      ``dsp_last`` transfers
 0x1A     ``RETIRES``    counter      Retires applied

@@ -37,17 +37,32 @@ Wrappers                        ``spc_sram_*``,         SRAM macros, ICG cells a
 =============================== ======================= ===========================================================
 
 ``spc_refcount`` and ``spc_upload`` are instantiated inside ``spc_lookup``.
-The logic was estimated at about 44,000 cells before scan, repair and clock-tree
-buffers (lookup 4,000, reference counts 13,000, miss engine 8,000, upload window
-5,000 at 16 entries, queue and sequencer 2,000, output pipeline 8,000, ring node
-4,000). The measured cell count is set at the first synthesis.
+The logic was first estimated at about 44,000 cells before scan, repair and
+clock-tree buffers (lookup 4,000, reference counts 13,000, miss engine 8,000,
+upload window 5,000 at 16 entries, queue and sequencer 2,000, output pipeline
+8,000, ring node 4,000).
 
 The window's entry count, ``UPLOAD_WINDOW_ENTRIES``, is the sizing parameter.
-It is 16 as planned and may be set from 8 to 32, which is how many uploads can
-be outstanding without stalling draws. After the first synthesis you set it
-within that range to come nearest 50,000 instances. If no setting reaches that
-figure, the planned size in this specification is corrected. The design is
-never padded or cut to meet a count.
+It may be set from 8 to 32, which is how many uploads can be outstanding
+without stalling draws, and the setting that comes nearest 50,000 synthesized
+cells is taken. The first synthesis of the full design (run *trial placement*)
+counted the standard cells below, at SS with LVT and RVT cells and every
+register kept.
+
+========================= =================
+``UPLOAD_WINDOW_ENTRIES`` Standard cells
+========================= =================
+8                         34,895
+16                        38,873
+32                        47,653
+========================= =================
+
+No setting reaches 50,000, so ``UPLOAD_WINDOW_ENTRIES`` is 32, the top of the
+accepted range, and the planned size of the block is corrected to about 48,000
+synthesized cells and 13 macros. At 32 entries the netlist holds 9,269
+registers, with 2.7% LVT cells and no SLVT. Its synthesis area is 18,697 um2,
+of which about 6,700 um2 are standard cells and the rest the macros at their
+Liberty area. The design is never padded or cut to meet a count.
 
 Memories
 --------
@@ -110,26 +125,52 @@ both of them: a tag written, or a way hit or allocated (pinned, pending, count
 raised), by either older operation counts as if it had been read. The count-63
 check includes those raises.
 
-Upload lookups run in the same pipeline. An upload lookup reads the tags in the
-first cycle after its upload start in which the port carries no write, ahead of
-any handle waiting in the handle register. Its cycle 3 writes stale to every way
-whose valid tag matches, pending ways included. A handle accepted in the same
-cycle as an upload start, or later, is compared after that upload's stale
-marks.
+Upload lookups run in the same pipeline. ``upl_req`` is registered at its pin,
+so the upload start, which the miss engine and the ``UPLOADS`` counter see,
+comes one cycle after the ``upl_req`` transfer, and the new window entry is
+valid one cycle after that. The upload lookup reads the tags in the first cycle
+from its upload start on in which the port carries no tag write. It ranks below
+the tag write of the operation in cycle 3 and below a queued error stale write,
+and above replayed lookups and the handle register. Waiting upload lookups run
+oldest first. An upload lookup forwards like a handle lookup, and its cycle 3
+writes stale to every way that hits (valid, not stale, tag match), pending ways
+included. A way that is already stale is not written again. A handle accepted
+in the same cycle as the ``upl_req`` transfer, or later, is compared after that
+upload's stale marks.
 
-A draw that cannot finish is replayed in order from cycle 1 together with every
-younger handle lookup, and ``hdl_ready`` stays low until it passes. This happens
-when no way of the set can be a victim, when no fetch slot is free, when the
-entry's count is 63, or when the program queue (16 entries) has no room. Upload
-lookups are never replayed. They finish and write their stale marks even while
-an older draw is being replayed, because an acknowledgement waits for them. A
-prefetch hint that misses and cannot allocate, that matches a window entry, or
-that arrives while hints are disabled is dropped and counted. Hints therefore
-never hold fetch slots for programs that are being uploaded.
+``hdl_ready`` is a registered output and cannot know a cycle ahead that an
+upload lookup will take the tag port. A handle that was promised the port in
+that cycle moves into the replay queue in its order, and ``hdl_ready`` drops
+one cycle later.
 
-The main paths were estimated by hand at SS. These are estimates, since the
-tag and bank paths rest on typical-only SRAM views, and the first timing run
-replaces them. The cycle leaves 1,076 ps after the 35 ps setup uncertainty.
+A draw that cannot finish in cycle 2 is replayed in order from cycle 1,
+together with the younger handle lookup that is in cycle 1 at that moment. This
+happens when no way of the set can be a victim, when no fetch slot is free,
+when the entry's count is 63, or when the program queue (16 entries) has no
+room. The queue and fetch-slot checks count the push of the operation in
+cycle 3, because ``queue_free`` and ``fetch_free`` do not include it yet. One
+replay loop takes three cycles, and ``hdl_ready`` is low from the replay
+decision until the last replayed lookup has passed cycle 2. Upload lookups are
+never replayed. They finish and write their stale marks even while an older
+draw is being replayed, because an acknowledgement waits for them.
+
+Hints are decided in cycle 2. A hint that matches a window entry, or that
+arrives while ``hint_enable`` is 0, is dropped and counted, whether it hits or
+misses. A hint that misses allocates a victim and a fetch slot if both are
+free, without raising a count or entering the queue, and is otherwise dropped
+and counted. A hint that hits changes nothing. Hints therefore never hold fetch
+slots for programs that are being uploaded.
+
+A retire is applied to its count one cycle after its transfer. A lower in
+flight is not forwarded into cycle 2, so a draw held at the count limit can be
+replayed once more than the retire needs.
+
+The main paths were estimated by hand at SS, and the cycle leaves 1,076 ps
+after the 35 ps setup uncertainty. Run *trial placement* met the clock after
+placement with a worst setup slack of +83.3 ps at SS (ideal clocks, 5% derates,
+10% on the SRAMs), and +15.1 ps after global route. Both the hand figures and
+these slacks are estimates, because the tag and bank paths rest on typical-only
+SRAM views.
 
 =============================================== ========
 Path                                            Estimate
@@ -159,28 +200,47 @@ upload window.
   the address stale at once. A stale way never hits, so a later draw misses and
   allocates a new way. A pending way that was marked stale keeps its pending
   flag, and the draws queued on it still wait for its fill.
-* A fetch slot compares its address with every window entry, and with an upload
-  start in the same cycle, in every cycle until it raises ``axi_arvalid``. It
-  waits while any of them matches. Once raised, ``axi_arvalid`` stays high until
-  it is accepted, and the fetch counts as issued from its first cycle.
-* An upload start that matches an issued fetch whose fill has not completed
-  marks that slot for refetch. The slot takes and discards the rest of the
-  burst, waits until no window entry matches, and issues the burst again. No
-  program is therefore filled with data read while an overlapping upload is in
-  flight.
-* An upload acknowledgement frees the oldest window entry with its address
-  whose lookup has run. It waits while matching entries exist but none has run
-  its lookup. One that matches nothing is dropped and sets a sticky error.
-* A retire lowers the count. A retire that finds the count at zero is dropped
-  and sets a sticky error. A raise and a lower of one entry in one cycle leave
-  the count unchanged.
-* An AXI error response on any beat completes the fill, marks the entry stale
-  and sets ``dsp_error`` on every program streamed from it.
+* A fetch slot compares its address with every window entry, and with the
+  upload start of the same cycle, in every cycle until it raises
+  ``axi_arvalid``. It waits while any of them matches. The slot's address is
+  loaded one cycle before ``axi_arvalid`` rises and is checked once more in
+  that cycle. Once raised, ``axi_arvalid`` stays high until it is accepted, and
+  the fetch counts as issued from its first cycle.
+* An upload start that matches an issued fetch marks that slot for refetch,
+  unless the last write of the fill falls in the same cycle or earlier. The
+  slot takes and discards the rest of the burst, waits until no window entry
+  matches, and issues the burst again. An upload start in the cycle of the last
+  fill write, or later, lets the fill complete with the old program, and the
+  upload lookup then marks the entry stale. No program is therefore filled with
+  data read after an overlapping upload start, and a draw accepted before the
+  upload may be served the old or the new program.
+* An upload acknowledgement is taken only while no upload lookup waits, and
+  never in the cycle after an ``upl_req`` transfer. It frees the lowest-numbered
+  window entry with its address. Every entry of that address has run its lookup
+  by then, so the entries are interchangeable and this is the same as freeing
+  the oldest. An acknowledgement that matches nothing is dropped and sets a
+  sticky error. This includes an acknowledgement in the same cycle as the
+  ``upl_req`` of its own upload, whose entry does not exist yet.
+* A retire lowers the count one cycle after its transfer. A retire that finds
+  the count at zero is dropped and sets a sticky error. The zero check uses the
+  count before the cycle, so a stray retire in the cycle of a raise of that
+  entry is dropped and the raise still applies. A raise and a lower of one
+  entry in one cycle leave the count unchanged.
+* An AXI error response on any beat makes the fill an error fill. When its last
+  write is done, the lookup writes the entry's tag stale and then clears the
+  pending flag, and ``dsp_error`` is set on every program streamed from the
+  entry. A lookup that read the tag in the cycle before that stale write can
+  still hit the entry. It is still pending then, so the draw waits and gets the
+  error program with ``dsp_error`` set.
 
-Two Murphi models in ``protocol/`` (``make model``) check these rules for
-ownership, data, order and deadlock: one of the messages between the units, and
-one of the lookup pipeline, cycle by cycle, with the forwarding and replay
-above. They had not been run when this version was written.
+Two Murphi models in ``protocol/`` check these rules for ownership, data, order
+and deadlock. One models the messages between the units, and one the lookup
+pipeline, cycle by cycle, with the forwarding and replay above. ``make model``
+runs them outside CI. In the last run all thirteen of their runs gave the
+expected result. The three full runs pass every check, and each of the ten runs
+that breaks one rule stops on its counterexample. *Protocol models* gives
+the sizes, the results, the rules that the models needed and what they leave
+out.
 
 Fills
 -----
@@ -191,7 +251,15 @@ decodes and writes to the header macro. Beats 1 to 4 are written to banks 0 to
 3 at word = entry number. A fill write uses a bank in any cycle in which the
 read sequencer is not reading it, and ``axi_rready`` is lowered when a write has
 to wait. When the last write is done, the lookup clears the entry's pending flag.
-An error fill first writes the entry's tag stale.
+An error fill first writes the entry's tag stale. A slot returns to the free
+count in the cycle in which its completion is sent to the lookup.
+
+Every burst must return five beats. The miss engine counts the beats of each ID
+and ends the fill on ``axi_rlast``, so a burst of another length breaks the
+fill. That is an AXI violation by the slave, and the block does not guard
+against it. Each beat with an error response sets ``STATUS.AXI_ERROR``, also a
+beat of a burst that is being discarded for a refetch. The discarded burst's
+errors do not carry into the refetched fill.
 
 Clocks, resets and modes
 ------------------------
@@ -212,8 +280,11 @@ two-flop synchronizer in its own domain and drives a synchronous reset, because
 no ASAP7 scan flop has an asynchronous one. Each must be held low for at least
 two cycles of its own clock. A core reset clears all cache state and then
 starts a 64-cycle walk that writes every tag word invalid. No core port is ready
-until the walk ends. A ring reset alone clears the ring node and leaves the
-cache running.
+until the walk ends, and every core port is ready at most 72 ``clk`` cycles
+after ``rst_n`` rises (the four-state check of run *trial placement* measured
+67). A ring reset alone clears the ring node and leaves the cache running. It
+takes effect within four ``ring_clk`` edges after ``ring_rst_n`` falls, and the
+node serves packets again from the fourth edge after it rises.
 
 A core reset is valid only when the core-domain neighbours are reset with it or
 are quiet: no AXI burst outstanding, no upload outstanding and no unretired
@@ -226,73 +297,87 @@ the request, the acknowledge and the core-reset status. Each side leaving reset
 waits until it sees the other side's signal low before it raises or serves a
 request. The core-reset status stays asserted until the walk has ended and the
 core sees the request low, so even a two-cycle core reset is seen by the ring
-side. While the core is in reset, the node answers every access with an error
-response. The data held across the crossing is qualified by the handshake and
-bounded by ``set_max_delay`` of one ``clk`` period.
+side. This needs a walk of at least about 17 ``clk`` cycles, which the 64-cycle
+walk meets. While the core is in reset, the node answers every access with an
+error response. A captured response waits two ring cycles before it is sent,
+so that a core reset just before the capture turns it into an error response.
+The data held across the crossing is qualified by the handshake and bounded by
+``set_max_delay`` of one ``clk`` period. The held request registers have no
+reset, so a ring reset during the core's capture cannot change them.
 
 Floorplan
 ---------
 
 The core is a 1.5:1 rectangle, wider than tall, sized for 53% utilization of
-standard-cell plus macro area. The outline is fixed at RTL freeze. The cell area
-below is the planning estimate, and you recompute the outline from the first
-synthesis. The ratio and the utilization apply to the core. The die adds a
-margin of 3.24 um on the west and east and 2.16 um on the north and south, which
-keeps the same ratio.
+standard-cell plus macro area, with tap cells left out. The floorplan script
+sizes it from the synthesized netlist, so the outline follows the netlist until
+it is fixed at RTL freeze, which has not yet been declared. The sizes below are
+those of run *trial placement*. The ratio and the utilization apply to the
+core. The die adds a margin of 3.24 um on the west and east and 2.16 um on the
+north and south, which keeps the same ratio.
 
 =========================== ================================================= ===============
 Size                        Derivation                                        Value
 =========================== ================================================= ===============
 Macro area                  8 x 1,404.48 + 702.24 + 4 x 87.78                 12,289.2 um2
-Cell area                   planning estimate                                 6,000 um2
-Core area                   (6,000 + 12,289.2) / 0.53                         34,508 um2
-Core height                 sqrt(34,508 / 1.5), 562 rows of 0.27 um           151.74 um
-Core width                  1.5 x height, 4,215 sites of 0.054 um             227.61 um
-Utilization on the grid     18,289.2 / (227.61 x 151.74)                      52.95%
-Die                         core plus margins                                 234.09 x 156.06 um
+Core height                 572 rows of 0.27 um                               154.44 um
+Core width                  1.5 x height, 4,290 sites of 0.054 um             231.66 um
+Core area                   231.66 x 154.44                                   35,778 um2
+Utilization                 floorplan check, taps left out                    53.08%
+Cell area                   0.5308 x 35,778 - 12,289.2                        about 6,700 um2
+Die                         core plus margins                                 238.14 x 158.76 um
 Data row height             ``fakeram_256x128`` height                        84.0 um
-Fill strip                  north of the row                                  18.0 um
-South band                  151.74 - 84.0 - 18.0                              49.74 um
+South band                  row's south edge above the core's, on the         51.84 um
+                            2.16 um macro grid
+Fill strip                  154.44 - 51.84 - 84.0                             18.6 um
 Bank tile                   16.72 + 10 + 16.72                                43.44 um
-Data row width              10 + 16.72 + 4 x 43.44                            200.48 um
-Output column               227.61 - 200.48, at least 20 um                   27.13 um
-Tag column                  four macros stacked                               14.63 x 24.0 um
+Data row width              10 + 16.72 + 4 x 43.44, with 0.072 um gaps at     200.93 um
+                            the macro backs and snapping to sites
+Output column               231.66 - 200.93, at least 20 um                   30.73 um
+Tag column                  four macros on a 6.48 um pitch                    14.63 x 25.44 um
 =========================== ================================================= ===============
 
+Macro rows are placed on a 2.16 um grid from the core's south edge, the common
+multiple of the 0.27 um row and the M4 pin pitch, so that the fakeram pins lie
+on M4 tracks. The data row therefore sits 0.6 um lower than the 18 um fill
+strip alone would put it. The macro backs keep a gap of 0.072 um, the M4
+spacing of wide metal between their obstructions.
+
 The nine macros of the row take 150.48 um and the output column at least 20 um,
-which leaves 57.1 um for the five pin channels, or 11.4 um each at most. The
+which leaves 61.2 um for the five pin channels, or 12.2 um each at most. The
 channels are 10 um wide, and the rest of the width goes to the output column.
 A bank channel (840 um2) holds the bank's read register (256 scan flops,
 93 um2), its clock gate, the write-data drivers (19 um2) and about five hold
 buffers on each of the 276 macro inputs (80 um2). That is about 190 um2, or 23%
-of the channel, which leaves room for the halos and repair. If
-the first synthesis gives less than about 4,900 um2 of cells, the core becomes
-narrower than 220.5 um, and the channels or the output column must shrink.
+of the channel, which leaves room for the halos and repair. The floorplan
+script stops if the output column would be narrower than 20 um. That happens
+for a core narrower than about 221 um, or less than about 5,000 um2 of cells.
 
 ::
 
    north: axi_*, upl_*
    +-------------------------------------------------------------------------+
-   | fill strip: miss engine, R and AR registers, header decode       18 um  |
+   | fill strip: miss engine, R and AR registers, header decode     18.6 um  |
    +----+-----+----+--+----+----+--+----+----+--+----+----+--+----+---------+
    | ch | HDR | A0 |ch| B0 | A1 |ch| B1 | A2 |ch| B2 | A3 |ch| B3 | output  |
    |    |     |  data row, 84 um, AND-OR merge along its south edge |         |
    +----+-----+-----------------------------------------------------+ column  |
-   | tags, lookup | window | reference counts | queue, sequencer    |  27 um  |
+   | tags, lookup | window | reference counts | queue, sequencer    |  31 um  |
    +-------------------------------------------------------------------------+
    west: hdl_* (south end)                           east: dsp_*, ret_*
    south, from the west end: rst_n, clk, ring_rst_n, ring_clk, scan_*, ring_*
 
 * Each bank tile is macro A (``MY``) and macro B (``R0``). The macro pins are
   all on one edge (M4), so their pin edges face the shared channel. Macro backs
-  abut between tiles.
+  face each other between tiles, 0.072 um apart.
 * The header macro sits at the west end of the row (``R0``) under the fill
   strip, where the header decode writes it. Its pins face a 10 um west channel
-  that holds its read register and write drivers, and the 42 um below it holds
+  that holds its read register and write drivers, and the 41 um below it holds
   cells.
 * The four tag macros stand in a column (``MY``) 10 um in from the west edge of
-  the south band, centred in its height. The handle registers sit west of them
-  beside the handle pins, and their pins face east to the lookup logic.
+  the south band, centred in its height on the macro grid. The handle registers
+  sit west of them beside the handle pins, and their pins face east to the
+  lookup logic.
 * Each macro has a halo of 2 um on its pin edge, which keeps that edge free, and
   1 um on the other edges.
 * The fill strip carries AXI data east and west, and into each channel from the
@@ -321,7 +406,8 @@ are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
 measured at SS with the 5% late derate over every ``clk`` sink, macro clock
-pins included. The budget is checked at the first clock-tree run.
+pins included. The budget is checked at the first clock-tree run, which has not
+been made yet.
 
 ============== =======
 Part           Budget
@@ -368,7 +454,8 @@ by length, and chain 15 holds the ``ring_clk`` flops. Flops are swapped to scan
 flops after the floorplan and stitched by location after a first global
 placement. No chain ends on a synchronizer's first stage. ASAP7's scan flop has
 only an inverted output, so the data inverts along a chain. The chain lengths
-are set when the chains are stitched.
+are set when the chains are stitched. In run *trial placement* chains 0 to 14
+hold 608 or 609 flops each and chain 15 holds 142.
 
 Clock gates are ASAP7 ICG cells behind ``spc_clock_gate``, with SE tied to
 ``scan_en``. They gate the bank registers, the output buffer, the fill
