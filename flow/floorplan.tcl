@@ -31,12 +31,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization, wider than tall
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set rows [expr {round(sqrt($core_target / $DIE_ASPECT_RATIO) / $row_height)}]
+# Size the core for the starting utilization, wider than tall, unless the outline is frozen
+if {[info exists CORE_ROWS] && [info exists CORE_SITES]} {
+  set rows $CORE_ROWS
+  set sites $CORE_SITES
+} else {
+  set core_target [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+  set rows [expr {round(sqrt($core_target / $DIE_ASPECT_RATIO) / $row_height)}]
+  set sites [expr {round($DIE_ASPECT_RATIO * $rows * $row_height / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($DIE_ASPECT_RATIO * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+puts "floorplan: core of $rows rows and $sites sites"
+
 
 # Keep the die at the same aspect ratio as the core
 set margin_y $CORE_MARGIN

@@ -12,5 +12,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Leave out the supply nets, so the placement shows
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

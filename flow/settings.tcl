@@ -58,12 +58,16 @@ set MAX_ROUTING_LAYER M7
 set ROUTING_LAYER_ADJUSTMENT 0.25
 
 # Clock tree
-# The trunk runs from the clk pin to the centroid of the far half of the sinks on M6 and M7, at double width
-# and spacing, and the tree builder works below its tap.
+# The trunk runs from the clk pin to the centroid of the far half of the sinks on M6 and M7, and the tree
+# builder works below its tap. The kit's width table on M6 and M7 has no double width (0.032, then 0.16 um),
+# and the router tapered a double-width rule to the default width on every segment, so the trunk takes the
+# next legal width at the spacing of wide metal.
 set CLOCK_TRUNK 1
 set CLOCK_TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
 set CLOCK_TRUNK_BUFFER_DISTANCE 250
 set CLOCK_TRUNK_LAYERS M6-M7
+set CLOCK_TRUNK_WIDTH {M6:M7 0.16}
+set CLOCK_TRUNK_SPACING {M6:M7 0.072}
 set CLOCK_TRUNK_ROW_LENGTH 20
 set CLOCK_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -75,7 +79,7 @@ set MACRO_CLOCK_PS_PER_UM 0.3
 
 # Timing repair
 set SETUP_MARGIN 10
-set HOLD_MARGIN 5
+set HOLD_MARGIN 10
 
 # Routing
 set ANTENNA_RATIO_MARGIN 10

@@ -1,0 +1,164 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+read_db $::env(RESULTS_DIR)/13_finish.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file delete $reports/14_eco_timing.rpt
+
+# Count the drivers with loads that a parasitics file leaves without wires
+# Unread inputs and tie cells without loads have no wires in any file, so they do not count.
+proc unannotated_drivers {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $text -> count names]} {
+    error "eco: cannot read the parasitic annotation report:\n$text"
+  }
+  set loaded 0
+  foreach name [split [string trim $names] "\n"] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet -of_objects [get_ports $name]] : [get_nets -quiet -of_objects $pin]}]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr loaded
+    }
+  }
+  return $loaded
+}
+
+# Read sign-off's parasitics where a run left them for this layout, else extract afresh
+# A sign-off run on an earlier ECO describes other nets, so its files serve only if they cover every driver.
+set source extracted
+set slow [lindex [lsort [glob -nocomplain $::env(ECO_SPEF_DIR)/*SS*.spef]] 0]
+set fast [lindex [lsort [glob -nocomplain $::env(ECO_SPEF_DIR)/*FF*.spef]] 0]
+if {$slow ne "" && $fast ne ""} {
+  read_spef -corner ss $slow
+  read_spef -corner ff $fast
+  set missing [unannotated_drivers]
+  if {$missing == 0} {
+    set source "sign-off's $slow and $fast"
+  } else {
+    puts "eco: sign-off's parasitics leave $missing drivers without wires, so the layout is extracted afresh"
+  }
+}
+if {$source eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/14_eco_before.spef
+  read_spef -corner ss $results/14_eco_before.spef
+  read_spef -corner ff $results/14_eco_before.spef
+}
+puts "eco: timing on $source parasitics"
+report_corners $reports/14_eco_timing.rpt before
+
+# Leave the layout as it is when every corner meets setup and hold
+set worst {max 1e30 min 1e30}
+foreach scene [sta::scenes] {
+  foreach side {max min} {
+    dict set worst $side [expr {min([dict get $worst $side], [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+  }
+}
+set changed [expr {[dict get $worst max] < 0 || [dict get $worst min] < 0}]
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" [dict get $worst max] [dict get $worst min]]
+if {$changed} {
+
+  # Note each cell's master and place before the repair
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  # Repair what fails without moving cells, on the routes as they stand
+  global_route -start_incremental
+  if {[dict get $worst max] < 0} {
+    repair_timing -setup -few_cells -skip_cell_moves
+  }
+  if {[dict get $worst min] < 0} {
+    repair_timing -hold -hold_margin $HOLD_MARGIN -skip_cell_moves
+  }
+
+  # Legalize new and resized cells alone, the others held in place
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 3]
+    }
+  }
+
+  # Take the wires off every net whose pins changed or moved
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] cells new or resized, [dict size $nets] nets to route again"
+
+  # Route the changed nets
+  global_route -end_incremental
+  detailed_route -output_drc $reports/14_eco_drc.rpt -verbose 1
+  if {[check_antennas -report_file $reports/14_eco_antenna.rpt] > 0} {
+    repair_antennas -ratio_margin $ANTENNA_RATIO_MARGIN
+    detailed_route -output_drc $reports/14_eco_drc.rpt -verbose 1
+  }
+
+  # Fill again and check
+  filler_placement $FILL_CELLS
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement
+  set faults [check_wiring]
+  detailed_route -check_only -output_drc $reports/14_eco_drc.rpt
+  set handle [open $reports/14_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  puts "eco: $faults wiring faults, $markers router violations"
+  if {$faults || $markers} {
+    error "eco: the changed layout is not clean"
+  }
+} else {
+  puts "eco: the layout stays as it is"
+}
+
+# Write the final layout before extraction
+write_db $results/spc.odb
+write_def $results/spc.def
+write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/spc.v
+
+# Extract the final layout for both corners
+# The kit has one set of extraction rules, so the slow and fast files hold the same parasitics.
+if {$changed || $source ne "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+write_spef $results/spc_max.spef
+file copy -force $results/spc_max.spef $results/spc_min.spef
+if {$changed} {
+  read_spef -corner ss $results/spc_max.spef
+  read_spef -corner ff $results/spc_min.spef
+  report_corners $reports/14_eco_timing.rpt after
+}

@@ -1,0 +1,37 @@
+# Global route and repair on its wires
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+read_db $::env(RESULTS_DIR)/10_repair.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+
+# Route every net; the step fails on overflow
+set reports $::env(REPORTS_DIR)
+file delete $reports/11_groute_timing.rpt
+tee -file $reports/11_groute_overflow.rpt \
+  [list global_route -verbose -congestion_report_file $reports/11_congestion.rpt]
+
+# Repair setup and hold on the routed estimate
+estimate_parasitics -global_routing
+report_corners $reports/11_groute_timing.rpt routed
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Legalize and reroute what the repair moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_congestion_repaired.rpt
+check_placement
+
+# Report each corner on the final global routes
+estimate_parasitics -global_routing
+tee -file $reports/11_groute_timing.rpt -append {report_design_area}
+report_corners $reports/11_groute_timing.rpt repaired
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/11_groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/11_groute_hold.rpt
+
+write_db $::env(RESULTS_DIR)/11_groute.odb

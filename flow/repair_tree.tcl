@@ -1,0 +1,34 @@
+# Timing repair after the tree
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+read_db $::env(RESULTS_DIR)/9_cts.odb
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+# Buffer every port that switches, so no port meets logic directly
+buffer_ports -inputs -outputs
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement
+
+# Report each corner
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+file delete $reports/10_repair_timing.rpt
+tee -file $reports/10_repair_timing.rpt {report_design_area}
+report_corners $reports/10_repair_timing.rpt repair
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/10_repair_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/10_repair_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_repair_electrical.rpt
+
+write_db $::env(RESULTS_DIR)/10_repair.odb
