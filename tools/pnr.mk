@@ -116,7 +116,7 @@ layout-groute-repair: layout-repair
 	$(call pnr_stage,11_groute,repair_groute,$(LAYOUT_DIR)/10_repair.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list,11_groute.odb 11_groute_timing.rpt,$(PNR_CORNERS))
 
 layout-route: layout-groute-repair
-	$(call pnr_stage,12_route,route,$(LAYOUT_DIR)/11_groute.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl,12_route.odb 12_route_drc.rpt)
+	$(call pnr_stage,12_route,route,$(LAYOUT_DIR)/11_groute.odb $(LAYOUT_SDC_FILES),12_route.odb 12_route_drc.rpt)
 
 layout-finish: layout-route
 	$(call pnr_stage,13_finish,finish,$(LAYOUT_DIR)/12_route.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl flow/clock_report.tcl $(MEMORY_DIR)/macro_lib_fast.list,13_finish.odb 13_finish.def 13_finish.v 13_finish.spef 13_clock_sinks.csv 13_clock_registers.csv,$(PNR_CORNERS))
