@@ -175,8 +175,10 @@ a reset clears, or a budget that does not close.
      - SLVT clock buffers within the 28% share, clock wires estimated on M5 or
        above, and a budget of 70 ps for the trunk, 250 ps for the tree and
        30 ps of margin.
-     - Not run yet. The first clock-tree run will measure insertion and skew
-       at SS and be recorded in ``runs/``.
+     - Run record *First clock tree*: insertion 269.3 ps and skew 34.2 ps at
+       SS over every ``clk`` sink, macro pins included. The trunk took
+       79.3 ps, 9.3 ps over its share, and the tree below it about 190 ps, so
+       the total stays 81 ps under the cap. Sign-off's clock check passed.
    * - R2-1
      - Draws of four programs of set S miss and take all four ways. An upload
        start for the first marks its fetch for refetch. A draw of a fifth

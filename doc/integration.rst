@@ -1,15 +1,14 @@
 Shader program cache: integration notes
 =======================================
 
-The shader program cache (``spc``) is a hardened block of 238.14 x 158.76 um
-(run *trial placement*) that sits between the command parser and the shader
+The shader program cache (``spc``) is a hardened block of 238.572 x 159.030 um
+(frozen with the RTL) that sits between the command parser and the shader
 dispatcher of one graphics front end. The GPU has two front ends, so you place
 two instances, each with its own handle, dispatch, retire, AXI, upload and ring
 connections and its own ``ring_node_id``. The ports and their behaviour are
 defined in *Shader program cache: interface*. The outline is derived in
-*Shader program cache: specification*, section Floorplan. It follows the
-netlist until it is fixed at RTL freeze, which has not yet been declared, so
-plan for small changes to the size until then.
+*Shader program cache: specification*, section Floorplan, and is frozen with
+the RTL at 238.572 x 159.030 um (37,940 um2).
 
 Place both instances ``R0``. A mirrored instance moves the clock entry to the
 southeast corner and swaps the handle and dispatch sides, which the pin plan

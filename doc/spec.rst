@@ -310,9 +310,9 @@ Floorplan
 
 The core is a 1.5:1 rectangle, wider than tall, sized for 53% utilization of
 standard-cell plus macro area, with tap cells left out. The floorplan script
-sizes it from the synthesized netlist, so the outline follows the netlist until
-it is fixed at RTL freeze, which has not yet been declared. The sizes below are
-those of run *trial placement*. The ratio and the utilization apply to the
+sized it from the synthesized netlist until RTL freeze. The outline is now
+frozen at 573 rows by 4,298 sites (section RTL freeze), and the floorplan
+check holds the netlist to 53% within half a point of it. The ratio and the utilization apply to the
 core. The die adds a margin of 3.24 um on the west and east and 2.16 um on the
 north and south, which keeps the same ratio.
 
@@ -320,20 +320,20 @@ north and south, which keeps the same ratio.
 Size                        Derivation                                        Value
 =========================== ================================================= ===============
 Macro area                  8 x 1,404.48 + 702.24 + 4 x 87.78                 12,289.2 um2
-Core height                 572 rows of 0.27 um                               154.44 um
-Core width                  1.5 x height, 4,290 sites of 0.054 um             231.66 um
-Core area                   231.66 x 154.44                                   35,778 um2
-Utilization                 floorplan check, taps left out                    53.08%
-Cell area                   0.5308 x 35,778 - 12,289.2                        about 6,700 um2
-Die                         core plus margins                                 238.14 x 158.76 um
+Core height                 573 rows of 0.27 um                               154.71 um
+Core width                  1.5 x height, 4,298 sites of 0.054 um             232.092 um
+Core area                   232.092 x 154.71                                  35,907 um2
+Utilization                 floorplan check, taps left out                    52.95%
+Cell area                   0.5295 x 35,907 - 12,289.2                        about 6,720 um2
+Die                         core plus margins                                 238.572 x 159.030 um
 Data row height             ``fakeram_256x128`` height                        84.0 um
 South band                  row's south edge above the core's, on the         51.84 um
                             2.16 um macro grid
-Fill strip                  154.44 - 51.84 - 84.0                             18.6 um
+Fill strip                  154.71 - 51.84 - 84.0                             18.87 um
 Bank tile                   16.72 + 10 + 16.72                                43.44 um
 Data row width              10 + 16.72 + 4 x 43.44, with 0.072 um gaps at     200.93 um
                             the macro backs and snapping to sites
-Output column               231.66 - 200.93, at least 20 um                   30.73 um
+Output column               232.092 - 200.93, at least 20 um                  31.16 um
 Tag column                  four macros on a 6.48 um pitch                    14.63 x 25.44 um
 =========================== ================================================= ===============
 
@@ -397,17 +397,21 @@ Clock tree
 
 ``clk`` enters at the southwest corner, and most loads sit in the far half: the
 nine macros of the row, the channel registers, the fill strip and the output
-column. A buffered trunk on M6 and M7, with double width and spacing, runs from
-the pin toward the centroid of the sinks, about 180 um away, and the tree
-builder works below it. The SRAM clock pins hang on the register tree, not on a
+column. A buffered trunk of BUFx16f cells on M6 and M7 runs from the pin
+toward the centroid of the far-half sinks, and the tree builder works below
+it. The trunk is 0.16 um wide at the wide-metal spacing of 0.072 um, because
+the kit allows no width between 0.032 um and 0.16 um on those layers, so a
+double-width rule is drawn at the default width. The SRAM clock pins hang on the register tree, not on a
 separate macro tree, because a macro tree of its own lands them far from the
 flops that they exchange data with and costs hold buffers. Clock buffers
 are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
 measured at SS with the 5% late derate over every ``clk`` sink, macro clock
-pins included. The budget is checked at the first clock-tree run, which has not
-been made yet.
+pins included. The budget is 70 ps for the trunk, 250 ps for the tree and
+30 ps of margin. The first clock-tree run (run record *First clock tree*)
+measured 269.3 ps of insertion and 34.2 ps of skew, with 79.3 ps in the trunk
+and about 190 ps below it.
 
 ============== =======
 Part           Budget
@@ -463,3 +467,22 @@ registers, each window entry and each fetch slot.
 
 Synthesis maps to LVT and RVT. SLVT is used only where timing needs it, clock
 buffers included, and must stay at or below 28% of instances.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that fixes the outline. The first full pass
+(run record *First full pass*) called for no RTL change: every functional,
+logic and timing check of the sign-off run passed, and its failures lie in the
+power grid. Coverage over all testbench runs is above the 90% bar for lines
+and branches. The outline that 53% utilization gave is:
+
+================ ======================== ==============
+Item             Value                    Area
+================ ======================== ==============
+Die              238.572 x 159.030 um     37,940 um2
+Core             232.092 x 154.710 um     35,907 um2
+================ ======================== ==============
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and goes into the run records with that reason.

@@ -10,6 +10,9 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 # Floorplan
 set CORE_UTILIZATION 53
 set DIE_ASPECT_RATIO 1.5
+# Outline frozen with the RTL: 53% of the cells and macros gave 573 rows by 4298 sites
+set CORE_ROWS 573
+set CORE_SITES 4298
 set CORE_MARGIN 2.16
 set FILL_STRIP_HEIGHT 18
 set HEADER_CHANNEL_WIDTH 10

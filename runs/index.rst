@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS in nanoseconds;
+hold before the clock tree is at ideal clocks and is not repaired.
+
+================ ======== =================== ======== ====== ======== ========== ===== ===========
+Run              Commit   Stage reached       WNS      TNS    Hold     Overflow   DRC   Area (um2)
+================ ======== =================== ======== ====== ======== ========== ===== ===========
+trial_placement  28c1c89  global route        +0.083   0      -0.009   36         --    20,172
+first_full_pass  5e1b90f  sign-off            +0.131   0      +0.005   41         572   37,940
+================ ======== =================== ======== ====== ======== ========== ===== ===========
+
+For trial_placement, WNS and TNS are after placement (after global route WNS
+is +0.015), and the area is the placed design area of cells and macros. For
+first_full_pass, slack is sign-off's at SS (setup) and FF (hold), the DRC
+count is the kit deck's markers beyond those of stock blocks, and the area is
+the die's. The clock tree of that run has its own record, first_clock_tree.
