@@ -34,17 +34,21 @@ set IO_PLACER_H M4
 set IO_PLACER_V M5
 
 # Power grid
+# At this M7 pitch every tag memory, 14.6 um wide, has a strap of each net over it.
 set PDN_RAIL_WIDTH 0.018
 set PDN_M5_WIDTH 0.12
 set PDN_M5_PITCH 5.4
 set PDN_M6_WIDTH 0.288
 set PDN_M6_PITCH 5.4
+set PDN_M7_WIDTH 0.544
+set PDN_M7_PITCH 10.8
+set PDN_M7_OFFSET 5.4
 set PDN_M8_WIDTH 1.6
-set PDN_M8_PITCH 21.6
 set PDN_M9_WIDTH 1.6
 set PDN_M9_PITCH 21.6
-set PDN_M7_LANDING_PITCH 2.56
 set PDN_MACRO_M5_PITCH 3.6
+set PDN_TAG_M5_PITCH 1.8
+set PDN_TAG_HALO 0.2
 
 # Scan
 set SCAN_CHAINS 16

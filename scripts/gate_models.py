@@ -83,14 +83,14 @@ def write_models(cells, out_dir, macro_models, kit_dir=KIT_MODELS):
                 used_macro_files.append(macros[master])
         elif master in kit:
             continue
+        elif PHYSICAL_CELLS.match(master) and not connected:
+            empty.append(master)
         elif master.endswith(FLAVOUR_SUFFIXES):
             base = re.sub(r"_ASAP7_75t_S?L$", KIT_SUFFIX, master)
             if base in kit:
                 wrappers.append((master, base))
             else:
                 missing.append(f"{master} ({count}, no RVT twin {base})")
-        elif PHYSICAL_CELLS.match(master) and not connected:
-            empty.append(master)
         else:
             missing.append(f"{master} ({count})")
     if missing:
