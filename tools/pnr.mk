@@ -162,11 +162,12 @@ views: layout-views
 
 # Full rebuild to GDS and hand-off, the project's own layout checks, then the complete sign-off run
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 # The own checks and the sign-off run both go ahead when one of them fails, and the target fails at the end.
 signoff: handoff check-floorplan check-clock check-clock-final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb VT_LAYOUT=$(LAYOUT_DIR)/spc.def \
 		LAYOUT_STEP=layout-eco || status=1; \
-	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
