@@ -428,9 +428,14 @@ insertion cap of its own.
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps run on M5 and M6, with short M7 landings, and
-M8 and M9 carry power alone. The block's supply pins are the M9 straps. Each
-SRAM gets M5 straps that meet its M4 supply pins.
+M1 and M2 carry the rails. Straps of each net run on M5 and M6 every 5.4 um,
+on M7 (0.544 um wide) every 10.8 um, on M8 over every M6 strap, and on M9
+every 21.6 um. M8 and M9 carry power alone, and the block's supply pins are
+the M9 straps. Each SRAM gets M5 straps that meet its M4 supply pins, every
+3.6 um on the data and header macros and every 1.8 um on the tag macros,
+whose current density is the highest in the block. The M7 straps are spaced
+so that every tag macro has one of each net over it; they take about 13% of
+M7's tracks.
 
 Static IR drop must stay at or below 3% of the supply on each rail. The budget
 uses the SS supply, 0.63 V, which gives 18.9 mV. That is tighter than 3% of the
@@ -447,7 +452,10 @@ Macro                   Count Power each Current each Total
 All macros              13    14.5 mW                 23.02 mA
 ======================= ===== ========== ============ =========
 
-The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
+The sign-off IR analysis draws more than these figures from the tag macros
+(about 3.9 mA each, run record *Power grid fix*), most likely because it adds
+them to each macro's own Liberty power, so the grid is sized for that larger
+current. The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
 from its bumps to those pins adds to it and must be budgeted at the top.
 
 Scan, clock gating and threshold voltage
