@@ -166,7 +166,8 @@ a reset clears, or a budget that does not close.
      - Run *trial placement* in ``runs/``: global route overflow of 36 tracks
        on 36 gcell edges, 0 edges short of tracks, the tightest area at 101%
        under bank 2 and 0.0% of the die above 100%. Passed. The congestion was
-       read from the router's report, and detailed routing has not been run.
+       read from the router's report. Detailed routing later finished with no
+       violation (run record *Sign-off pass*).
    * - DR-11
      - The insertion cap had no budget. From the southwest root to the sink
        centroid about 180 um away, the trunk costs at least 65 ps, and an LVT

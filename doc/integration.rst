@@ -112,11 +112,13 @@ Figure                                       Value
 ``clk`` skew at SS, all sinks                at most 80 ps (target)
 Insertion budget                             70 ps trunk, 250 ps tree,
                                              30 ps margin
-Measured insertion and skew                  not yet measured
+Measured insertion and skew                  279.0 ps and 31.7 ps (own report,
+                                             macro pins included); sign-off's
+                                             latency 263 ps over registers
 ============================================ ===================================
 
-The measured figures will come from the first clock-tree run, recorded in
-``runs/``, and the Liberty views carry them. Until then, plan on 350 ps.
+The measured figures come from run record *Sign-off pass*, and the Liberty
+views carry them.
 
 Port budgets
 ------------

@@ -59,7 +59,8 @@ register kept.
 
 No setting reaches 50,000, so ``UPLOAD_WINDOW_ENTRIES`` is 32, the top of the
 accepted range, and the planned size of the block is corrected to about 48,000
-synthesized cells and 13 macros. At 32 entries the netlist holds 9,269
+synthesized cells and 13 macros. The frozen RTL synthesizes to 47,848 cells
+(run record *Sign-off pass*). At 32 entries the netlist holds 9,269
 registers, with 2.7% LVT cells and no SLVT. Its synthesis area is 18,697 um2,
 of which about 6,700 um2 are standard cells and the rest the macros at their
 Liberty area. The design is never padded or cut to meet a count.

@@ -256,9 +256,9 @@ The synthesized netlist of that run has no SLVT cell and 2.7% LVT cells.
 What is not verified
 --------------------
 
-* The testbench has not yet been run on a netlist. The sign-off gate-level
-  runs, and the hit latency and program interval on the routed netlist, are
-  still to come.
+* Gate-level runs start from random states and all ones with no cell
+  delays; timing is left to static analysis (run record *Sign-off pass*,
+  where every run passed on the synthesized and the routed netlist).
 * The SRAM model does not assert on a read and a write in one cycle, because
   the macro models have one port and the testbench cannot reach inside the
   design. The tag-port rule of design review DR-5 is checked only through the
@@ -280,7 +280,7 @@ What is not verified
 * A slave that returns other than five beats per burst is not tested. It
   breaks the protocol, and the block does not guard against it.
 * The four mutant survivors above are reasoned, not proved. The clock-gate
-  survivor waits for static timing with a clock tree, which has not been run.
+  survivor is a timing fault only, which the sign-off static timing covers.
 
 Protocol models
 ---------------

@@ -10,6 +10,7 @@ Run              Commit   Stage reached       WNS      TNS    Hold     Overflow 
 trial_placement  28c1c89  global route        +0.083   0      -0.009   36         --    20,172
 first_full_pass  5e1b90f  sign-off            +0.131   0      +0.005   41         572   37,940
 grid_fix         2e06535  sign-off, layout    +0.101   0      +0.010   83         0     37,940
+signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
 ================ ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -18,4 +19,5 @@ first_full_pass, slack is sign-off's at SS (setup) and FF (hold), the DRC
 count is the kit deck's markers beyond those of stock blocks, and the area is
 the die's. The clock tree of that run has its own record, first_clock_tree. For
 grid_fix, which ran only the layout checks of sign-off, the slacks are the
-finish stage's extracted figures.
+finish stage's extracted figures. signoff_pass is the complete sign-off run
+of ``make signoff`` on a clean checkout; its figures are in ``signoff.csv``.

@@ -3,8 +3,10 @@ Trial placement
 
 The first full-size netlist of the cache was synthesized and carried through
 global placement and one global route on the designed floorplan, at the
-1.111 ns clock. The run was made with ``make ci`` at commit ``28c1c89`` (RTL as
-committed there, upload window of 32 entries).
+1.111 ns clock. The run was made with ``make ci`` on the work tree between
+commits ``7960a3e`` and ``28c1c89``, with the upload window at 32 entries and
+the lookup unit's last edits not yet committed. The frozen RTL of commit
+``28c1c89`` synthesizes to 47,848 cells, 195 more than this run's netlist.
 
 Sizing
 ------
@@ -93,5 +95,5 @@ same RTL then passed every item::
 What was not run: clock tree, detailed routing and everything after it.
 The congestion map was read from the router's report, not drawn.
 
-.. image:: trial_placement.png
-   :width: 600
+The placement picture in the README is that of the signed-off layout (run
+record *Sign-off pass*).
