@@ -12,7 +12,7 @@ WINDOW_SIZES ?= 8 16 32
 
 RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(name for pattern in json.load(open("design.json"))["files"] for name in sorted(glob.glob(pattern))))' 2>/dev/null)
 
-.PHONY: memory synth synth-counts test-withdrawn eqcheck
+.PHONY: memory synth synth-counts test-withdrawn equivalence equivalence-placed
 
 # Memory set-up without the withdrawn shape
 memory: $(MEMORY_DIR)/setup.json
@@ -59,7 +59,7 @@ test-withdrawn: $(MEMORY_DIR)/setup.json
 EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*))) \
 	$(shell cat $(MEMORY_DIR)/macro_lib_slow.list)
 
-eqcheck: $(SYNTH_DIR)/spc.v
+equivalence: $(SYNTH_DIR)/spc.v
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	mkdir -p $(BUILD)/eqcheck
 	run=$$(realpath $(BUILD)/eqcheck) && rm -rf $$run/in $$run/report.json $$run/eqcheck.log && mkdir -p $$run/in && \
@@ -75,5 +75,5 @@ eqcheck: $(SYNTH_DIR)/spc.v
 	echo "eqcheck: exit $$status"; test $$status -eq 0
 
 # Placed, scan-stitched netlist against the RTL
-eqcheck-placed: layout-place
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/7_place.v
+equivalence-placed: layout-place
+	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_DIR)/7_place.v
