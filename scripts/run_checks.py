@@ -19,7 +19,7 @@ CHECKS = [
     ("floorplan-targets", "make BUILD={build} check-floorplan", ["placement"]),
     ("scan-shift", "make BUILD={build} check-scan", ["placement"]),
     ("slvt-share", "make BUILD={build} check-vt", ["placement"]),
-    ("equivalence", "make BUILD={build} eqcheck-placed", ["placement"]),
+    ("equivalence", "make BUILD={build} equivalence-placed", ["placement"]),
     ("signoff-early", "make BUILD={build} signoff-early", ["placement"]),
 ]
 
