@@ -210,6 +210,10 @@ Short scripts of the project cover what the sign-off command does not measure.
 ``make ci`` runs them after synthesis and placement, and
 ``python3 scripts/run_checks.py --build DIR --only NAME`` runs one of them.
 The make targets behind each are listed in the tool set-up (``tools/``).
+``make signoff`` runs the scan shift, four-state, SLVT and clock checks again
+on the final database, where they all passed (run record *Sign-off pass*).
+The block is one flat level, so no flat timing across a hierarchy is needed:
+the sign-off timing already covers every path of the block.
 
 .. list-table::
    :header-rows: 1
