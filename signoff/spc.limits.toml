@@ -103,3 +103,9 @@ max = 6
 [[goal]]
 figure = "bench_program_interval_cycles"
 max = 4.0
+
+# outline frozen with the RTL: 238.572 x 159.030 um die, 1.5:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37939.0
+max = 37941.0
