@@ -139,7 +139,7 @@ run and a pass or fail with the log's path, and fails if any run fails.
 A run passes when its last line is ``BENCH PASS`` and no line reads
 ``BENCH FAIL``. To repeat one run, give its options to the Verilator build,
 for example ``DIR/sim/verilator/spc_tb +test=uploads +seed=5``. CI runs the
-sign-off checks without coverage.
+sign-off checks of this row, coverage included.
 
 RTL assertions
 --------------

@@ -10,7 +10,7 @@ from pathlib import Path
 
 # Each check: name, command, checks it waits for
 CHECKS = [
-    ("signoff-function", "signoff run signoff/spc.toml --only lock,design,bench,mutants -j 6 --out {build}/signoff/function", []),
+    ("signoff-function", "signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants -j 6 --out {build}/signoff/function", []),
     ("withdrawn-macro", "make BUILD={build} test-withdrawn", []),
     ("synthesis", "make BUILD={build} synth", []),
     ("four-state", "make BUILD={build} check-x", ["synthesis"]),
