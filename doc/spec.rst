@@ -453,10 +453,12 @@ Macro                   Count Power each Current each Total
 All macros              13    14.5 mW                 23.02 mA
 ======================= ===== ========== ============ =========
 
-The sign-off IR analysis draws more than these figures from the tag macros
-(about 3.9 mA each, run record *Power grid fix*), most likely because it adds
-them to each macro's own Liberty power, so the grid is sized for that larger
-current. The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
+The sign-off IR analysis counts each macro twice. It takes the macro's own
+Liberty power and adds the figure above to it, so the analysis is pessimistic.
+For a tag macro the Liberty view gives 1.345 pJ on each clock edge (2.42 mW at
+900 MHz) and 0.13 mW of leakage, and with the 0.2 mW added that comes to the
+2.8 mW, or 3.9 mA, that the analysis draws (run record *Power grid fix*). The
+grid is sized for that larger current. The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
 from its bumps to those pins adds to it and must be budgeted at the top.
 
 Scan, clock gating and threshold voltage

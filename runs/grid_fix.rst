@@ -15,10 +15,11 @@ The drop was confined to the southwest corner::
    fail drop/VSS: 7.8487 % (at most 3), 54.9 mV at u_lookup.u_tag_0.u_macro
 
 In sign-off's IR analysis a tag macro draws about 2.8 mW, or 3.9 mA, on
-88 um2, ten times the current density of a data macro. That is more than the
-0.2 mW that the limits add for it, so the analysis most likely adds that
-figure to the macro's own Liberty power; the Liberty file was not read to
-confirm it. The four stacked tags reached the grid only through the generic
+88 um2, ten times the current density of a data macro. The analysis adds the
+specification's 0.2 mW to the macro's own Liberty power, so it counts both and
+is pessimistic. The tag macro's Liberty view gives 1.345 pJ on each clock edge,
+which is 2.42 mW at 900 MHz, and 0.13 mW of leakage. With the 0.2 mW added
+that is 2.75 mW, the figure the analysis draws. The four stacked tags reached the grid only through the generic
 macro straps and through single-cut M6 to M8 stacks every 2.56 um under two
 M8 straps, which carried up to 0.95 mA each, about 16 mV across a stack. Those split stacks also left short M7 landings::
 
