@@ -165,7 +165,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 # The own checks and the sign-off run both go ahead when one of them fails, and the target fails at the end.
-signoff: handoff check-floorplan check-clock check-clock-final
+signoff: handoff check-handoff check-floorplan check-clock check-clock-final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb VT_LAYOUT=$(LAYOUT_DIR)/spc.def \
 		LAYOUT_STEP=layout-eco || status=1; \
