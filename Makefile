@@ -13,6 +13,7 @@ all: place
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/own_checks.mk
+-include tools/handoff.mk
 
 # Protocol models, run outside CI
 model:
