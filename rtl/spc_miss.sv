@@ -322,8 +322,11 @@ module spc_miss #(
     end
   end
 
-  // Flag a beat that would find both registers full, once the reset has a known value
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(r_valid_q & skid_valid_q & ~write_free))
+  // Flag a beat that would find both registers full
+  // The R register is loaded only from a capture at the edge before, so the check starts from that capture. A
+  // random start state, before the reset has acted and with no beat offered, is never judged.
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+                   $past(r_capture) |-> !(skid_valid_q & ~write_free))
     else $error("miss engine lost a read beat");
 
   spc_clock_gate u_write_gate (
