@@ -193,7 +193,7 @@ module spc_ring_regs #(
         read_value = {16'd0, 8'(WINDOW), FETCH_SLOTS};
       end
       ADDRESS_STATUS: begin
-        read_value = {23'd0, !cache_ready, 5'd0, status_q};
+        read_value = {29'd0, status_q};
       end
       ADDRESS_CONTROL: begin
         read_value = {31'd0, hint_enable_q};
