@@ -12,7 +12,9 @@ the RTL at 238.572 x 159.030 um (37,940 um2).
 
 Place both instances ``R0``. A mirrored instance moves the clock entry to the
 southeast corner and swaps the handle and dispatch sides, which the pin plan
-below does not allow for.
+below does not allow for. Each instance needs its own clock from its front
+end's spine at the southwest corner, its own supply connection on its M9 straps
+and its own ``ring_node_id``.
 
 Hand-off views
 --------------
@@ -43,10 +45,11 @@ paths through them in these views is an estimate.
 Pins
 ----
 
-The table gives the order along each edge. Each layout run records the pin
-positions in ``pin_order.csv`` in its build folder, and the LEF abstract, once
-it is written, is the reference. Pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The share of slots used counts a slot on every second track
+The pins lie on the die edge, on M4 on the west and east edges and on M5 on
+the north and south edges. No signal pin is above M7. Every pin's edge, order,
+layer and centre is listed in *Shader program cache: pin table*, which
+``make pin-table`` generates from the final layout's DEF. The table below
+gives the plan. The share of slots used counts a slot on every second track
 (0.096 um) along the core's edge.
 
 .. list-table::
@@ -90,35 +93,55 @@ south edges. The share of slots used counts a slot on every second track
      - 342
      - 21%
 
-The block has 908 pins. Every data and handshake pin has its register within
-a few microns inside the block. Do not route signals across the block, because it uses M1 to M7 for its own
-signals and M8 and M9 for its power grid.
+The block has 908 signal pins and two supply pins. Every data and handshake
+pin has its register within a few microns inside the block. Do not route
+signals across the block, because it uses M1 to M7 for its own signals and M8
+and M9 for its power grid. The abstract obstructs M1 to M9 over the whole die,
+including the pin shapes, so your router must reach each pin from outside the
+outline on the pin's own layer.
 
 Clocks
 ------
 
-``clk`` enters at the southwest corner, as the second pin of the south edge
-after ``rst_n``, and the front end's clock spine should end there. ``ring_clk``
-is a 200 MHz clock asynchronous to ``clk`` and enters beside it.
+``clk`` enters at the southwest corner, and the front end's clock spine should
+end there. ``ring_clk`` is a 200 MHz clock asynchronous to ``clk`` and enters
+beside it.
 
-Balance the parser, dispatcher, AXI and upload neighbours against the block's
-insertion delay. The port budgets count from the mean clock arrival at the
-block's registers, so their clocks should arrive at that time.
+=========================== ================================== ==================================
+Item                        ``clk``                            ``ring_clk``
+=========================== ================================== ==================================
+Pin                         south edge, second from the west   south edge, fourth from the west
+Layer and centre            M5, (5.244, 0.042) um              M5, (7.260, 0.042) um
+First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_clk``
+                            (``BUFx16f_ASAP7_75t_SL``), origin (``BUFx16f_ASAP7_75t_SL``), origin
+                            at (5.238, 2.160) um               at (36.180, 2.160) um
+=========================== ================================== ==================================
 
-============================================ ===================================
-Figure                                       Value
-============================================ ===================================
-``clk`` insertion delay at SS, all sinks     at most 350 ps (target)
-``clk`` skew at SS, all sinks                at most 80 ps (target)
-Insertion budget                             70 ps trunk, 250 ps tree,
-                                             30 ps margin
-Measured insertion and skew                  279.0 ps and 31.7 ps (own report,
-                                             macro pins included); sign-off's
-                                             latency 263 ps over registers
-============================================ ===================================
+From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
+(171.450, 52.380) um, carries ``clk`` on M6 and M7 toward the centroid of the
+far-half sinks, and the tree builder works below it. The insertion delay and
+skew below are taken over every sink of each clock, the 13 SRAM clock pins of
+``clk`` included. They were measured on the final layout with its extracted
+parasitics, one corner at a time, with the 5% cell and net derates of the
+constraints (run record *Hand-off intake*, ``make clock-entry``).
 
-The measured figures come from run record *Sign-off pass*, and the Liberty
-views carry them.
+============================== ========== ========== ==========
+Figure                         SS         TT         FF
+============================== ========== ========== ==========
+``clk`` at ``clock_trunk_0``   33.2 ps    22.9 ps    17.9 ps
+``clk`` at ``clock_trunk_1``   79.9 ps    61.4 ps    52.0 ps
+``clk`` insertion delay        279.0 ps   216.8 ps   184.4 ps
+``clk`` skew                   31.7 ps    26.1 ps    24.8 ps
+``ring_clk`` insertion delay   114.0 ps   89.6 ps    77.6 ps
+``ring_clk`` skew              6.7 ps     7.7 ps     8.9 ps
+============================== ========== ========== ==========
+
+The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
+at SS. The SS figures equal those of run record *Sign-off pass*, whose own
+latency over the registers alone was 263 ps. Balance the parser, dispatcher,
+AXI and upload neighbours against the block's insertion delay at each corner,
+because the port budgets count from the mean clock arrival at the block's
+registers.
 
 Port budgets
 ------------
@@ -172,24 +195,94 @@ Ring node id
 
 ``ring_node_id[5:0]`` is a static strap. Tie each instance to its own constant,
 unique among all nodes on its ring. It may change only while ``ring_rst_n`` is
-low.
+low. The timing models give it setup arcs to ``ring_clk``, which a tied
+constant meets.
 
 Scan
 ----
 
-The block has 16 muxed scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with ``scan_en`` on the south edge. Chains 0 to 14 hold the ``clk`` flops,
-balanced by length, and chain 15 holds the ``ring_clk`` flops. Shift runs both
-clocks at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` also opens every
-clock gate, and it must be low in functional operation. ASAP7's scan flop has
-only an inverted output, so data inverts along a chain. The chain lengths and
-polarities come with the netlist.
+The block has 16 muxed scan chains, each from ``scan_in[k]`` to
+``scan_out[k]``, with one ``scan_en`` for all of them. The pins are on the
+south edge. Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` high.
+``scan_en`` also opens every clock gate, so you must hold it low in functional
+operation. ASAP7's scan flop has only an inverted output, so data inverts along
+a chain. The lengths below come from the stitch record (``scan_chains.csv``)
+of the final layout of run record *Hand-off intake*.
+
+======= ============ ============ ==============
+Chains  Clock        Flops each   Flops in all
+======= ============ ============ ==============
+0, 1,   ``clk``      611          5,499
+3, 5,
+6, 8,
+10, 11,
+13
+2, 4,   ``clk``      610          3,660
+7, 9,
+12, 14
+15      ``ring_clk`` 142          142
+======= ============ ============ ==============
 
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. Connect your grid to
-them. The block's static IR drop limit is 3% of the supply on each rail,
-measured from those pins, and is the block's own share. Your drop from the
-bumps to the block's pins adds to it. The block's 13 macros draw about 23 mA at
-full rate and 0.63 V.
+The supply pins are straps on M9 that run from south to north between
+y = 2.151 um and y = 156.879 um: ``VDD`` has 10 and ``VSS`` has 11, each
+1.6 um wide, 21.6 um apart within a net and interleaved every 10.8 um. Their
+positions are in *Shader program cache: pin table*. Inside the block, M8
+lies over every M6 strap, M7 straps of 0.544 um run every 10.8 um, M5 and M6
+straps run every 5.4 um, and M1 and M2 carry the rails. Each SRAM has M5 straps
+of its own over its M4 supply pins.
+
+Connect your grid to every strap along its length. Sign-off's IR analysis fed
+each net over its M9 pins along their whole length, so the block's figure
+assumes that every point of the straps sits at the supply that you deliver.
+A connection at a few points adds the drop along the thin M9 straps.
+
+The drops of the levels of the chip's hierarchy add, so the specification's
+static IR limit of 3% per rail is shared between the block and the levels
+above it (the GPU top's grid from the bumps to the block's pins, and any level
+between). At run *Sign-off pass* the block's worst rail, ``VDD``, dropped
+1.57% (11.0 mV) of the 0.7 V supply at which sign-off computes the drop. That
+leaves 1.43% (10.0 mV) to the levels above. On the specification's own basis of
+3% of the 0.63 V SS supply (18.9 mV), it leaves 7.9 mV. ``VSS`` dropped 1.34%
+(9.4 mV) in run *Power grid fix*, on the same grid.
+
+The block's 13 macros draw about 23 mA at full rate and 0.63 V, and the block
+drew 61.9 mW on the testbench's workload. These figures rest on the SRAMs'
+Liberty power and the specified macro powers, so they are estimates.
+
+SRAM timing
+-----------
+
+The SRAM macros have typical Liberty views only. Sign-off uses them at every
+corner with a 10% derate, so every figure that rests on them is an estimate.
+This covers the block's setup and hold slack on paths that start or end at an
+SRAM (the tag compare, the bank and header registers and the fill writes), the
+power and the IR drop. Note that hold at FF has 3.6 ps of margin (run record
+*Sign-off pass*), and on an SRAM path that margin rests on a typical view with
+a 10% early derate. The port arcs of the timing models start or end at the
+registers beside the pins, so no port arc passes through an SRAM.
+
+Intake check
+------------
+
+``make check-handoff`` reads the hand-off views as a top level does, without
+a layout of the top. It reads the abstract with the kit's technology LEF and
+every timing model in the layout tool, and then checks the following:
+
+* The abstract's size is the frozen outline, 238.572 x 159.030 um.
+* The abstract, the final netlist and each timing model (SS and FF at least,
+  and every other corner present) have the same pins, directions and bus
+  widths.
+* Every timing model has the clock, setup, hold and clock-to-output arcs that
+  the ports need, and the models have the same arcs.
+* Every signal pin is on its planned edge and layer and not above M7, the
+  clock and reset pins lead the south edge from the southwest corner, and the
+  supply pins are on M9 alone.
+* The obstructions cover M1 to M7 everywhere outside the pin shapes.
+
+``make test-check-handoff`` runs the check on the good views and on eight
+edited copies, each of which must fail with its own message. The top-level
+team has not accepted the abstract. Only this intake check has been run
+(run record *Hand-off intake*).

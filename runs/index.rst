@@ -11,6 +11,7 @@ trial_placement  28c1c89  global route        +0.083   0      -0.009   36       
 first_full_pass  5e1b90f  sign-off            +0.131   0      +0.005   41         572   37,940
 grid_fix         2e06535  sign-off, layout    +0.101   0      +0.010   83         0     37,940
 signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
+handoff_intake   c0c37af  hand-off intake     --       --     --       --         --    37,940
 ================ ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -21,3 +22,6 @@ the die's. The clock tree of that run has its own record, first_clock_tree. For
 grid_fix, which ran only the layout checks of sign-off, the slacks are the
 finish stage's extracted figures. signoff_pass is the complete sign-off run
 of ``make signoff`` on a clean checkout; its figures are in ``signoff.csv``.
+handoff_intake read the hand-off views of a rebuild of the frozen design with
+the intake check and measured the clock entry at SS, TT and FF. It times
+nothing new, so its slack columns are empty.
