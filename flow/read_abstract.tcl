@@ -1,11 +1,8 @@
 # Abstract and timing model read-back
 
-# Read the kit's technology, then the block's abstract and every timing model, as the top level reads them
+# Read the kit's technology and the block's abstract, as the top level reads them
 read_lef $::env(TECH_LEF)
 read_lef $::env(ABSTRACT_LEF)
-foreach model $::env(TIMING_MODELS) {
-  read_liberty $model
-}
 
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -44,7 +41,11 @@ foreach box [$master getObstructions] {
   puts $out [join [list obstruction {} {} [[$box getTechLayer] getName] {*}[microns $box]] ,]
 }
 
-# Write the pins that the timer took from each model
+# Read every timing model and write the pins that the timer took from it
+# Reading a model overwrites the abstract's pin directions with the model's, so the abstract is written first.
+foreach model $::env(TIMING_MODELS) {
+  read_liberty $model
+}
 foreach library [get_libs *] {
   foreach pin [get_lib_pins -quiet [get_name $library]/$::env(BLOCK)/*] {
     puts $out [join [list model "\"[get_full_name $pin]\"" [get_property $pin direction] [get_name $library] 0 0 0 0] ,]

@@ -76,12 +76,19 @@ def set_obstruction(text, edit):
     return text[:obstructions] + edited
 
 
+def replace_once(text, edit):
+    if text.count(edit["old"]) != 1:
+        raise ValueError(f"the text to replace occurs {text.count(edit['old'])} times")
+    return text.replace(edit["old"], edit["new"])
+
+
 def set_size(text, edit):
     return re.sub(r"SIZE [\d.]+ BY [\d.]+ ;", f"SIZE {edit['size']} ;", text, count=1)
 
 
 ACTIONS = {"drop_liberty_pin": drop_liberty_pin, "drop_liberty_arc": drop_liberty_arc, "move_pin": move_pin,
-           "set_pin_layer": set_pin_layer, "set_obstruction": set_obstruction, "set_size": set_size}
+           "set_pin_layer": set_pin_layer, "set_obstruction": set_obstruction, "set_size": set_size,
+           "replace_once": replace_once}
 
 
 def main():
