@@ -282,7 +282,7 @@ every timing model in the layout tool, and then checks the following:
   supply pins are on M9 alone.
 * The obstructions cover M1 to M7 everywhere outside the pin shapes.
 
-``make test-check-handoff`` runs the check on the good views and on eight
+``make test-check-handoff`` runs the check on the good views and on twelve
 edited copies, each of which must fail with its own message. The top-level
 team has not accepted the abstract. Only this intake check has been run
 (run record *Hand-off intake*).

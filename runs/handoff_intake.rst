@@ -50,10 +50,24 @@ model_missing_pin    ``ret_valid`` taken out of the SS model ``spc_ss.lib: ret_v
 model_missing_arc    hold arc of ``dsp_ready`` taken out of  ``spc_ff.lib: dsp_ready lacks hold_rising from
                      the FF model                            clk``
 model_missing_corner FF model left out                       ``no FF timing model``
+model_no_insertion   ``max_clock_tree_path`` of ``clk``      ``spc_ss.lib: clk lacks its max_clock_tree_path
+                     taken out of the SS model               arc``
+pin_direction        ``hdl_ready`` made an input in the      ``abstract: hdl_ready is input, the netlist has
+                     abstract                                output``
+bus_width            ``hdl_addr`` bus type 31 bits wide in   ``spc_ss.lib: bus hdl_addr is 31 bits wide
+                     the SS model                            (38:8), the netlist has 32``
+supply_off_m9        ``VDD`` straps moved to M8              ``supply pin VDD is on M8, planned M9 alone``
 ==================== ======================================= ==================================================
 
 The missing hold arc was reported twice, once against the required arcs and
 once against the SS model, which has it.
+
+The first run of pin_direction passed, which showed a fault of the check. The
+layout tool overwrites an abstract pin's direction with the timing model's when
+it reads the model, so the read-back saw ``hdl_ready`` as an output. The
+read-back script now writes the abstract before it reads any model, and the
+case fails as it should. Note that a top level that reads the abstract and the
+models together in this tool will not see a wrong direction in the abstract.
 
 The abstract obstructs M1 to M9 over the whole die, the pin shapes included.
 The check accepts that, because the pins lie on the outline. In a probe
