@@ -188,7 +188,11 @@ falls may be accepted and lost, so neighbours that stay up must not count on
 them.
 
 A ring reset alone stops forwarding on the ring while it lasts and leaves the
-cache running. Packets that reach the node then are lost.
+cache, its registers and its counters running. It takes effect within four
+``ring_clk`` edges after ``ring_rst_n`` falls, and the node serves packets again
+from the fourth edge after it rises. Packets that reach the node in between are
+lost, and an access that was open at the ring reset gets no response, so the
+ring's master must not wait for one.
 
 Ring node id
 ------------
