@@ -458,8 +458,11 @@ Liberty power and adds the figure above to it, so the analysis is pessimistic.
 For a tag macro the Liberty view gives 1.345 pJ on each clock edge (2.42 mW at
 900 MHz) and 0.13 mW of leakage, and with the 0.2 mW added that comes to the
 2.8 mW, or 3.9 mA, that the analysis draws (run record *Power grid fix*). The
-grid is sized for that larger current. The 3% is the block's own share, measured from its M9 pins. The GPU top's drop
-from its bumps to those pins adds to it and must be budgeted at the top.
+grid is sized for that larger current. The 3% is the limit for the whole supply path, and the drops of the chip's
+levels add, so the block may use only part of it. The block's drop is
+measured from its M9 pins, and what it leaves of the 3% is the share of the
+GPU top's path from its bumps to those pins (*Shader program cache:
+integration notes*, section Power).
 
 Scan, clock gating and threshold voltage
 ----------------------------------------
