@@ -38,6 +38,7 @@ package spc_model;
   localparam logic [7:0] REG_RETIRES = 8'h1A;
   localparam logic [31:0] ID_VALUE = 32'h5350_4301;
   localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'(WINDOW_ENTRIES), 8'(FETCH_SLOTS)};
+  localparam logic [31:0] STATUS_RESERVED = 32'hFFFF_FFF8;
 
   // Failure count shared by every part of the bench
   int failures = 0;
@@ -455,6 +456,7 @@ package spc_model;
       return total;
     endfunction
 
+    // Bits [31:3] are reserved and read 0
     function logic [31:0] status_value();
       return {29'd0, axi_error, stray_ack, stray_retire};
     endfunction

@@ -142,6 +142,11 @@ module spc_tb;
   bit      agents_hold = 1;
   bit      ring_known_checks = 0;
   longint  first_handle_after_reset = -1;
+  longint  first_retire_after_reset = -1;
+  longint  first_upload_after_reset = -1;
+  longint  first_ack_after_reset = -1;
+  longint  first_r_offer_after_reset = -1;
+  longint  first_r_taken_after_reset = -1;
 
   spc_tb_protocol u_protocol (
     .clk               (clk),
@@ -297,6 +302,9 @@ module spc_tb;
     logic [1:0]  op;
     logic [31:0] data;
     longint      sent_cycle;
+    int          sample_edge;
+    int          edges_after_fall;
+    realtime     sample_time;
   } ring_result_t;
 
   longint       ring_cycle = 0;
@@ -317,6 +325,11 @@ module spc_tb;
   ring_packet_t open_packet;
   longint       ring_responses = 0;
   longint       ring_forwards = 0;
+
+  // Requests sent while the ring node is in reset go to an unused register, so any answer to one is seen
+  localparam logic [7:0] PROBE_ADDRESS = 8'h05;
+  bit           ring_reset_probes = 0;
+  longint       probes_sent = 0;
 
   // Sets from PRISTINE_FIRST up are kept for directed victim cases
   localparam int PRISTINE_FIRST = 56;
@@ -418,6 +431,11 @@ module spc_tb;
         edges_since_fall = 0;
         reset_fall_time = $realtime;
         first_handle_after_reset = -1;
+        first_retire_after_reset = -1;
+        first_upload_after_reset = -1;
+        first_ack_after_reset = -1;
+        first_r_offer_after_reset = -1;
+        first_r_taken_after_reset = -1;
         dispatch_beat = 0;
         candidates.delete();
         quiet_failed = 0;
@@ -479,6 +497,9 @@ module spc_tb;
       address = upl_req_addr;
       target = model.upload_start(address, cycle);
       uploads_accepted++;
+      if (first_upload_after_reset < 0) begin
+        first_upload_after_reset = cycle;
+      end
       last_upload_cycle_of[address] = cycle;
       last_target_of[address] = target;
       if (upload_instant && model.version_of(address) == target - 1 && model.torn_of(address) == '0) begin
@@ -492,6 +513,9 @@ module spc_tb;
     end
     if (upl_ack_valid && upl_ack_ready) begin
       acks_accepted++;
+      if (first_ack_after_reset < 0) begin
+        first_ack_after_reset = cycle;
+      end
       void'(model.upload_ack(upl_ack_addr, cycle));
     end
     model.prune_uploads(cycle);
@@ -568,9 +592,15 @@ module spc_tb;
       fetch_count_of[address] = fetch_count_of.exists(address) ? fetch_count_of[address] + 1 : 1;
     end
 
+    if (axi_rvalid && first_r_offer_after_reset < 0) begin
+      first_r_offer_after_reset = cycle;
+    end
     if (axi_rvalid && axi_rready) begin
       r_taken = 1;
       r_beats++;
+      if (first_r_taken_after_reset < 0) begin
+        first_r_taken_after_reset = cycle;
+      end
       if (axi_rresp[1]) begin
         model.axi_error = 1;
       end
@@ -699,6 +729,9 @@ module spc_tb;
   task automatic sample_retires();
     if (ret_valid && ret_ready) begin
       retires_accepted++;
+      if (first_retire_after_reset < 0) begin
+        first_retire_after_reset = cycle;
+      end
       last_retire_cycle_of[int'(ret_entry)] = cycle;
       void'(model.retire(ret_entry));
     end
@@ -931,6 +964,7 @@ module spc_tb;
 
   always @(posedge ring_clk) begin : ring_agent
     track_ring_reset();
+    stamp_ring_sample();
     check_ring_output();
     drive_ring();
     if (open_valid && core_zone != 0) begin
@@ -974,6 +1008,15 @@ module spc_tb;
     end
     ring_lenient = !ring_rst_n || ring_edges_since_low <= 6;
     ring_quiet = !ring_rst_n && ring_low_run >= 6;
+  endtask
+
+  // Note when the node samples each request, counted in ring edges since the ring reset was released
+  task automatic stamp_ring_sample();
+    if (ring_sent[0].valid && ring_sent[0].serial >= 0) begin
+      ring_results[ring_sent[0].serial].sample_edge = ring_rst_n ? ring_edges_since_low : 0;
+      ring_results[ring_sent[0].serial].edges_after_fall = ring_low_run + (ring_rst_n ? ring_edges_since_low : 0);
+      ring_results[ring_sent[0].serial].sample_time = $realtime;
+    end
   endtask
 
   task automatic record_ring_result(int serial, logic [1:0] op, logic [31:0] data);
@@ -1044,7 +1087,10 @@ module spc_tb;
         end
         return;
       end
-      if (out_op != OP_ERROR || out_data[45:40] != ring_node_id || out_data[39:32] != sent.data[39:32]) begin
+      if (sent.data[39:32] == PROBE_ADDRESS && sent.serial < 0) begin
+        fail($sformatf("ring request %012h sent while the node was in reset was answered with %012h", sent.data,
+                       out_data));
+      end else if (out_op != OP_ERROR || out_data[45:40] != ring_node_id || out_data[39:32] != sent.data[39:32]) begin
         fail($sformatf("ring access %012h answered at once with %012h, not an error packet for it", sent.data,
                        out_data));
       end else if (code == CODE_RETRY) begin
@@ -1065,6 +1111,9 @@ module spc_tb;
 
     // Responses go into empty slots
     if (out_valid) begin
+      if (out_data[45:40] == ring_node_id && out_data[39:32] == PROBE_ADDRESS && probes_sent > 0) begin
+        fail($sformatf("ring packet %012h answers a request sent while the node was in reset", out_data));
+      end
       if (!open_valid) begin
         fail($sformatf("ring packet %012h appeared in an empty slot with no access open", out_data));
         return;
@@ -1129,7 +1178,11 @@ module spc_tb;
     next.serial = -1;
     next.not_before = 0;
     ring_sent[1] = ring_sent[0];
-    if (ring_send_queue.size() > 0 && ring_send_queue[0].not_before <= ring_cycle) begin
+    if (ring_reset_probes && !ring_rst_n && ring_low_run >= 3) begin
+      next.valid = 1;
+      next.data = {OP_READ, ring_node_id, PROBE_ADDRESS, 32'(random32())};
+      probes_sent++;
+    end else if (ring_send_queue.size() > 0 && ring_send_queue[0].not_before <= ring_cycle) begin
       next = ring_send_queue.pop_front();
       ring_results[next.serial].sent_cycle = ring_cycle;
     end else if (ring_background_percent > 0 && random_range(99) < ring_background_percent) begin
@@ -1310,7 +1363,7 @@ module spc_tb;
       packet.data = {op, ring_node_id, address, data};
       packet.serial = ring_serial_next++;
       packet.not_before = not_before;
-      ring_results[packet.serial] = '{0, 0, 0, 2'd0, 32'd0, -1};
+      ring_results[packet.serial] = '{0, 0, 0, 2'd0, 32'd0, -1, -1, -1, 0.0};
       ring_send_queue.push_back(packet);
       return packet.serial;
     endfunction
@@ -1766,9 +1819,9 @@ module spc_tb;
         fail($sformatf("%0d programs left unretired at the end", model.unretired()));
       end
       sweep_retires("end of run");
-      $display("[%0t] run %s: %0d handles, %0d programs, %0d AR (%0d raised with an upload start and issued again), %0d R beats, %0d uploads, %0d retires, %0d ring responses, %0d forwarded",
+      $display("[%0t] run %s: %0d handles, %0d programs, %0d AR (%0d raised with an upload start and issued again), %0d R beats, %0d uploads, %0d retires, %0d ring responses, %0d forwarded, %0d requests sent into a ring reset",
                $time, test_name, handles_accepted, programs_seen, ar_transfers, same_cycle_fetches, r_beats,
-               uploads_accepted, retires_accepted, ring_responses, ring_forwards);
+               uploads_accepted, retires_accepted, ring_responses, ring_forwards, probes_sent);
       if (failures == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -2560,6 +2613,149 @@ module spc_tb;
       expect_delta(REG_REPLAYS, 1, "queue replay", 1);
     endtask
 
+    // Draws of four programs take every way of a set, a fifth is replayed for want of a victim, and an upload of
+    // the first program starts while it is replayed (R2-1)
+    task automatic case_victim_replay();
+      logic [31:0] ways[$];
+      logic [31:0] fifth;
+      int          target;
+      int          waited;
+      for (int way = 0; way < 4; way++) begin
+        ways.push_back(fresh_address(PRISTINE_FIRST));
+      end
+      fifth = fresh_address(PRISTINE_FIRST);
+      take_snapshot();
+      r_hold[ways[0]] = 1;
+      stall_expected = 1;
+      foreach (ways[way]) begin
+        draw(ways[way]);
+      end
+      waited = 0;
+      while (!fetch_count_of.exists(ways[0])) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("no-victim replay: the first miss never issued its AR");
+          break;
+        end
+      end
+      draw(fifth);
+      waited = 0;
+      while (!last_accept_cycle_of.exists(fifth)) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("no-victim replay: the fifth draw was never accepted");
+          break;
+        end
+      end
+      upload_begin(ways[0], target);
+      model.require_version(ways[0], target);
+      upload_write(ways[0], 5'b11111);
+      r_hold[ways[0]] = 0;
+      upload_finish(ways[0], 200);
+      if (fetch_count_of.exists(fifth)) begin
+        fail("no-victim replay: the fifth program was fetched while every way of its set was pinned");
+      end
+      stall_expected = 0;
+      wait_quiet("no-victim replay");
+      expect_version(ways[0], target, "no-victim replay");
+      expect_delta(REG_REFETCHES, 1, "no-victim replay");
+      expect_delta(REG_REPLAYS, 1, "no-victim replay", 1);
+      expect_delta(REG_FETCHES, 6, "no-victim replay");
+    endtask
+
+    // Every fetch slot holds a burst, a ninth miss is replayed for want of a slot, and an upload of one of the
+    // held programs frees its slot through the refetch (R2-1)
+    task automatic case_slot_replay();
+      logic [31:0] held[$];
+      logic [31:0] ninth;
+      int          target;
+      int          waited;
+      take_snapshot();
+      stall_expected = 1;
+      for (int index = 0; index < FETCH_SLOTS; index++) begin
+        held.push_back(fresh_address(index * 6 + 1));
+        r_hold[held[index]] = 1;
+        draw(held[index]);
+      end
+      waited = 0;
+      while (!fetch_count_of.exists(held[FETCH_SLOTS - 1])) begin
+        @(posedge clk);
+        if (++waited > 300) begin
+          fail("no-slot replay: the eighth miss never issued its AR");
+          break;
+        end
+      end
+      ninth = fresh_address(50);
+      draw(ninth);
+      wait_cycles(30);
+      if (fetch_count_of.exists(ninth)) begin
+        fail("no-slot replay: the ninth miss was fetched while every slot held a burst");
+      end
+      upload_begin(held[0], target);
+      model.require_version(held[0], target);
+      upload_write(held[0], 5'b11111);
+      r_hold[held[0]] = 0;
+      upload_finish(held[0], 200);
+
+      // The refetched slot frees while the other seven still hold their bursts
+      waited = 0;
+      while (!fetch_count_of.exists(ninth)) begin
+        @(posedge clk);
+        if (++waited > 400) begin
+          fail("no-slot replay: the ninth miss was not fetched after the refetch freed its slot");
+          break;
+        end
+      end
+      if (fetch_count_of[held[0]] != 2) begin
+        fail($sformatf("no-slot replay: %0d AR transfers for the uploaded program, expected 2", fetch_count_of[held[0]]));
+      end
+      r_hold.delete();
+      stall_expected = 0;
+      wait_quiet("no-slot replay");
+      expect_version(held[0], target, "no-slot replay");
+      expect_delta(REG_REFETCHES, 1, "no-slot replay");
+      expect_delta(REG_REPLAYS, 1, "no-slot replay", 1);
+    endtask
+
+    // A draw replayed at a count of 63, an upload of its program starts, and the replay ends by a miss without
+    // any retire (R2-1)
+    task automatic case_count_replay();
+      logic [31:0] address;
+      int          entry;
+      int          target;
+      longint      programs_before;
+      address = fresh_address(PRISTINE_FIRST + 1);
+      hold_retires(address);
+      for (int copy = 0; copy < COUNT_MAX; copy++) begin
+        draw(address);
+      end
+      wait_dispatched("count replay set-up", 8000);
+      entry = last_entry_of[address];
+      take_snapshot();
+      programs_before = programs_seen;
+      stall_expected = 1;
+      draw(address);
+      wait_cycles(40);
+      if (programs_seen != programs_before) begin
+        fail("count replay: a draw passed a count of 63");
+      end
+      upload_begin(address, target);
+      model.require_version(address, target);
+      upload_finish(address, 200);
+      wait_dispatched("count replay", 600);
+      if (last_entry_of[address] == entry) begin
+        fail($sformatf("count replay: the draw streamed from entry %0d, which holds %0d unretired programs", entry,
+                       model.outstanding[entry]));
+      end
+      expect_version(address, target, "count replay");
+      stall_expected = 0;
+      release_retires();
+      wait_quiet("count replay", 8000);
+      expect_delta(REG_REFETCHES, 0, "count replay");
+      expect_delta(REG_FETCHES, 1, "count replay");
+      expect_delta(REG_REPLAYS, 1, "count replay", 1);
+    endtask
+
     task automatic test_window();
       traffic_t profile;
       latency_min = 2;
@@ -2570,8 +2766,14 @@ module spc_tb;
       load_programs(working_set, "window set-up");
       $display("[%0t] window: every entry taken (DR-9)", $time);
       case_full_window();
-      $display("[%0t] window: upload start during a queue replay", $time);
+      $display("[%0t] window: upload start during a queue replay (R2-1)", $time);
       case_queue_replay();
+      $display("[%0t] window: upload start during a no-victim replay (R2-1)", $time);
+      case_victim_replay();
+      $display("[%0t] window: upload start during a no-slot replay (R2-1)", $time);
+      case_slot_replay();
+      $display("[%0t] window: upload start during a count-63 replay (R2-1)", $time);
+      case_count_replay();
 
       // Many uploads with random traffic, window often full
       $display("[%0t] window: random uploads", $time);
@@ -2669,6 +2871,72 @@ module spc_tb;
       expect_delta(REG_REPLAYS, 1, "count limit", 1);
     endtask
 
+    // Every way of a set held at a count of 63: hits and allocations wait, a hint is dropped
+    task automatic case_count_limit_set();
+      logic [31:0] ways[$];
+      logic [31:0] newcomer;
+      int          entries[$];
+      int          set;
+      longint      programs_before;
+      set = PRISTINE_FIRST + 7;
+      for (int way = 0; way < 4; way++) begin
+        ways.push_back(fresh_address(set));
+        hold_retires(ways[way]);
+      end
+      for (int copy = 0; copy < COUNT_MAX; copy++) begin
+        foreach (ways[way]) begin
+          draw(ways[way]);
+        end
+      end
+      wait_dispatched("four ways at 63", 8000);
+      foreach (ways[way]) begin
+        entries.push_back(last_entry_of[ways[way]]);
+        if (model.outstanding[entries[way]] != COUNT_MAX) begin
+          fail($sformatf("four ways at 63: entry %0d holds %0d unretired programs", entries[way],
+                         model.outstanding[entries[way]]));
+        end
+      end
+      take_snapshot();
+
+      // A hint finds no victim and is dropped
+      newcomer = fresh_address(set);
+      hint(newcomer);
+      wait_dispatched("hint to a set at 63");
+      wait_cycles(20);
+      expect_delta(REG_HINT_DROPS, 1, "hint to a set at 63");
+      expect_delta(REG_FETCHES, 0, "hint to a set at 63");
+
+      // A hit at 63 and a miss behind it wait for retires
+      stall_expected = 1;
+      programs_before = programs_seen;
+      draw(ways[1]);
+      draw(newcomer);
+      wait_cycles(150);
+      if (programs_seen != programs_before || fetch_count_of.exists(newcomer)) begin
+        fail($sformatf("four ways at 63: %0d programs dispatched and %0d fetches of the new program, expected none",
+                       programs_seen - programs_before, fetch_count_of.exists(newcomer) ? fetch_count_of[newcomer] : 0));
+      end
+
+      // One retire lets the hit through, and the miss waits until a count falls to zero
+      allow_retires(ways[1], 1);
+      wait_cycles(150);
+      if (programs_seen != programs_before + 1 || last_entry_of[ways[1]] != entries[1] || fetch_count_of.exists(newcomer)) begin
+        fail($sformatf("four ways at 63: after one retire %0d programs dispatched, hit from entry %0d (expected one, from %0d)",
+                       programs_seen - programs_before, last_entry_of[ways[1]], entries[1]));
+      end
+      allow_retires(ways[2], COUNT_MAX);
+      stall_expected = 0;
+      wait_dispatched("allocation in a set at 63");
+      if (last_entry_of[newcomer] != entries[2]) begin
+        fail($sformatf("four ways at 63: new program took entry %0d, expected entry %0d whose count fell to zero",
+                       last_entry_of[newcomer], entries[2]));
+      end
+      release_retires();
+      wait_quiet("four ways at 63", 8000);
+      expect_delta(REG_REPLAYS, 1, "four ways at 63", 1);
+      expect_delta(REG_FETCHES, 1, "four ways at 63");
+    endtask
+
     // Program queue full behind a waiting fill
     task automatic case_full_queue();
       logic [31:0] address;
@@ -2728,6 +2996,8 @@ module spc_tb;
       end
       $display("[%0t] pinning: count limit (DR-1)", $time);
       case_count_limit();
+      $display("[%0t] pinning: every way of a set at the count limit", $time);
+      case_count_limit_set();
       $display("[%0t] pinning: full program queue", $time);
       case_full_queue();
       $display("[%0t] pinning: stray retires", $time);
@@ -2852,16 +3122,27 @@ module spc_tb;
       @(posedge clk);
     endtask
 
-    // Access in the first cycle after the walk, stray retire and acknowledgement (DR-7)
+    // Access in the first cycle after the walk on every port, stray retire and acknowledgement (DR-7)
     task automatic after_core_reset(string what);
       logic [31:0] address;
       logic [31:0] status;
       int          serial;
+      int          latency_min_before;
+      int          latency_max_before;
+      int          arready_before;
       address = working_set.size() > 0 ? working_set[0] : fresh_address();
       draw(address);
       upload(fresh_address());
       stray_retire_queue.push_back({6'(address[5:0] + 6'(random_range(62, 1))), 2'(random32())});
       stray_ack();
+
+      // The first miss gets its read address and data as early as the memory can give them
+      latency_min_before = latency_min;
+      latency_max_before = latency_max;
+      arready_before = arready_percent;
+      latency_min = 0;
+      latency_max = 0;
+      arready_percent = 100;
 
       // Register access during the walk is refused at once
       repeat (6) @(posedge ring_clk);
@@ -2874,11 +3155,36 @@ module spc_tb;
         end
       end
       wait_walk(what);
+      first_access_after_walk(what);
+      wait_quiet({what, " first accesses"});
+      latency_min = latency_min_before;
+      latency_max = latency_max_before;
+      arready_percent = arready_before;
+
+      // Every core port took its first transfer in the first cycle after the walk
       if (first_handle_after_reset != walk_done_cycle) begin
         fail($sformatf("%s: first handle accepted in cycle %0d, the walk ended in cycle %0d", what,
                        first_handle_after_reset, walk_done_cycle));
       end
-      wait_quiet({what, " first accesses"});
+      if (first_retire_after_reset != walk_done_cycle) begin
+        fail($sformatf("%s: first retire accepted in cycle %0d, the walk ended in cycle %0d", what,
+                       first_retire_after_reset, walk_done_cycle));
+      end
+      if (first_upload_after_reset != walk_done_cycle) begin
+        fail($sformatf("%s: first upload start accepted in cycle %0d, the walk ended in cycle %0d", what,
+                       first_upload_after_reset, walk_done_cycle));
+      end
+      if (first_ack_after_reset != walk_done_cycle) begin
+        fail($sformatf("%s: first acknowledgement accepted in cycle %0d, the walk ended in cycle %0d", what,
+                       first_ack_after_reset, walk_done_cycle));
+      end
+      if (first_r_offer_after_reset < 0 || first_r_taken_after_reset != first_r_offer_after_reset) begin
+        fail($sformatf("%s: first R beat after the reset offered in cycle %0d and taken in cycle %0d", what,
+                       first_r_offer_after_reset, first_r_taken_after_reset));
+      end
+      $display("[%0t] %s: handle, retire, upload start and acknowledgement taken in cycle %0d, first R beat in cycle %0d",
+               $time, what, walk_done_cycle, first_r_taken_after_reset);
+
       register_read(REG_STATUS, status);
       if (status !== 32'h3) begin
         fail($sformatf("%s: STATUS 0x%08h after a stray retire and a stray acknowledgement, expected 0x3", what,
@@ -2888,6 +3194,56 @@ module spc_tb;
       model.stray_retire = 0;
       model.stray_ack = 0;
       check_counters({what, " after the reset"});
+    endtask
+
+    // Stream reads from the end of the walk and check that the node serves them once it sees the reset end
+    // The core-reset status clears one clk cycle after the walk, and the node sees that within three ring edges.
+    task automatic first_access_after_walk(string what);
+      int serials[$];
+      int first;
+      int waited;
+      for (int index = 0; index < 8; index++) begin
+        serials.push_back(ring_enqueue(OP_READ, REG_STATUS, 32'd0));
+      end
+      waited = 0;
+      while (ring_results[serials[serials.size() - 1]].sample_edge < 0 && waited < 200) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      repeat (40) @(posedge ring_clk);
+      first = -1;
+      foreach (serials[index]) begin
+        if (first < 0 && ring_results[serials[index]].done && ring_results[serials[index]].op == OP_RESPONSE) begin
+          first = index;
+        end
+      end
+      if (first < 0) begin
+        fail({what, ": no register read served after the walk"});
+        return;
+      end
+      foreach (serials[index]) begin
+        if (!ring_results[serials[index]].done) begin
+          fail($sformatf("%s: read %0d after the walk got no answer", what, index));
+        end else if (index < first && (ring_results[serials[index]].op != OP_ERROR ||
+                                       ring_results[serials[index]].data != CODE_CORE_RESET)) begin
+          fail($sformatf("%s: read %0d after the walk answered op %0d data %0h before the first response", what, index,
+                         ring_results[serials[index]].op, ring_results[serials[index]].data));
+        end else if (index > first && !(ring_results[serials[index]].op == OP_ERROR &&
+                                         ring_results[serials[index]].data == CODE_RETRY)) begin
+          fail($sformatf("%s: read %0d after the first response answered op %0d data %0h, expected a retry", what,
+                         index, ring_results[serials[index]].op, ring_results[serials[index]].data));
+        end
+      end
+      if (ring_results[serials[first]].sample_time - walk_done_time > 20.0 && first > 0) begin
+        fail($sformatf("%s: register reads were refused until %0.1f ns after the core ports became ready", what,
+                       ring_results[serials[first]].sample_time - walk_done_time));
+      end
+      if ((ring_results[serials[first]].data & STATUS_RESERVED) != 0) begin
+        fail($sformatf("%s: STATUS read 0x%08h in the first access after the walk, reserved bits set", what,
+                       ring_results[serials[first]].data));
+      end
+      $display("[%0t] %s: first register read served %0.1f ns after the walk, STATUS 0x%08h", $time, what,
+               ring_results[serials[first]].sample_time - walk_done_time, ring_results[serials[first]].data);
     endtask
 
     // Three-cycle rst_n pulse while a register access is open (DR-8)
@@ -2917,6 +3273,39 @@ module spc_tb;
       register_expect(REG_CONFIG, CONFIG_VALUE, "after a short core reset");
       register_expect(REG_STATUS, 32'h0, "after a short core reset");
       register_expect(REG_CONTROL, 32'h1, "after a short core reset");
+    endtask
+
+    // Core reset that reaches the node just after it takes an access, while it waits to see the acknowledge low
+    task automatic case_reset_after_take(real lead_ns);
+      int serial;
+      realtime fall_time;
+      ring_background_percent = 0;
+      repeat (3) @(posedge ring_clk);
+      serial = ring_enqueue(OP_READ, REG_CONFIG, 32'd0, ring_cycle + 3);
+      @(posedge ring_clk);
+
+      // The node samples the request three ring edges from here
+      #(15.0 - lead_ns);
+      fall_time = $realtime;
+      rst_n = 1'b0;
+      #(3.0 * clk_period_ns);
+      rst_n = 1'b1;
+      ring_wait(serial, "read taken as a core reset begins");
+      if (ring_results[serial].sample_time - fall_time < lead_ns - 0.01 ||
+          ring_results[serial].sample_time - fall_time > lead_ns + 0.01) begin
+        fail($sformatf("core reset %0.2f ns ahead of the read, expected %0.2f ns",
+                       ring_results[serial].sample_time - fall_time, lead_ns));
+      end
+      if (ring_results[serial].op != OP_ERROR || ring_results[serial].data != CODE_CORE_RESET) begin
+        fail($sformatf("read sampled %0.2f ns after rst_n fell answered with op %0d data %08h, expected ERROR 2",
+                       lead_ns, ring_results[serial].op, ring_results[serial].data));
+      end
+      $display("[%0t] core reset %0.2f ns ahead of a register access: answer op %0d data %08h", $time, lead_ns,
+               ring_results[serial].op, ring_results[serial].data);
+      ring_background_percent = 25;
+      wait_walk("core reset as an access is taken");
+      repeat (10) @(posedge ring_clk);
+      register_expect(REG_CONFIG, CONFIG_VALUE, "after a core reset as an access is taken");
     endtask
 
     // Ring reset while the core is in reset or walking, with accesses on both sides of it
@@ -2981,13 +3370,19 @@ module spc_tb;
       end
 
       $display("[%0t] core reset: ring reset during the tag walk", $time);
-    case_overlapping_resets();
+      case_overlapping_resets();
 
-    $display("[%0t] core reset: three-cycle pulse during a register access", $time);
+      $display("[%0t] core reset: three-cycle pulse during a register access", $time);
       case_reset_during_access(3.0 * clk_period_ns, 1);
       case_reset_during_access(2.0 * clk_period_ns, 1);
       case_reset_during_access(-1.0 * clk_period_ns, 0);
       case_reset_during_access(-3.0 * clk_period_ns, 0);
+
+      // Sweep one ring cycle, so that one of the resets reaches the node in the cycle after it takes the read
+      $display("[%0t] core reset: core reset as the node takes a register access", $time);
+      for (int step = 0; step < 6; step++) begin
+        case_reset_after_take(7.5 + 1.5 * real'(step));
+      end
       run_traffic(profile, 800);
     endtask
 
@@ -2996,53 +3391,74 @@ module spc_tb;
     //--------------------------------------------------------------------------
 
     // Ring reset pulse of a number of ring cycles, each edge sampled low exactly once
+    // Own requests fill every slot that the node samples in reset, and none of them may be answered.
     task automatic ring_reset_pulse(int cycles);
       @(posedge ring_clk);
       #2.5;
+      ring_reset_probes = 1;
       ring_rst_n = 1'b0;
       #(5.0 * cycles);
       ring_rst_n = 1'b1;
+      ring_reset_probes = 0;
     endtask
 
-    // Stream reads from the first ring cycle after the reset until one is taken, then check its answer
+    // Stream reads from the first ring cycle after the reset and check which of them the node serves
+    // The node drops what it samples from the fourth ring edge after ring_rst_n falls to the third after it rises,
+    // and serves from the fourth. A request sampled before the reset acts may still be answered at once.
     task automatic first_access_after_ring_reset(logic [7:0] address, string what, bit core_in_reset = 0);
       int serials[$];
-      int answered;
+      int first;
+      int waited;
       for (int index = 0; index < 10; index++) begin
         serials.push_back(ring_enqueue(OP_READ, address, 32'd0));
       end
 
-      // Wait for the answer that ends the stream: a response, or ERROR 2 while the core is in reset
-      answered = -1;
-      for (int waited = 0; waited < 800 && answered < 0; waited++) begin
+      // Wait until every request has reached the node
+      waited = 0;
+      while (ring_results[serials[serials.size() - 1]].sample_edge < 0 && waited < 200) begin
         @(posedge ring_clk);
-        foreach (serials[index]) begin
-          if (ring_results[serials[index]].done && answered < 0 &&
-              (core_in_reset ? ring_results[serials[index]].data == CODE_CORE_RESET
-                             : ring_results[serials[index]].op == OP_RESPONSE)) begin
-            answered = index;
-          end
+        waited++;
+      end
+
+      // The first request sampled from the fourth edge on is served
+      first = -1;
+      foreach (serials[index]) begin
+        if (first < 0 && ring_results[serials[index]].sample_edge >= 4) begin
+          first = index;
         end
       end
-      if (answered < 0) begin
-        fail({what, ": no access answered after the ring reset"});
+      if (first < 0) begin
+        fail({what, ": no request reached the node after the ring reset"});
         return;
       end
+      ring_wait(serials[first], {what, ": first request served after the ring reset"}, 800);
       repeat (40) @(posedge ring_clk);
+      if (core_in_reset && (ring_results[serials[first]].op != OP_ERROR ||
+                            ring_results[serials[first]].data != CODE_CORE_RESET)) begin
+        fail($sformatf("%s: request sampled at ring edge %0d after the reset answered op %0d data %0h, expected ERROR 2",
+                       what, ring_results[serials[first]].sample_edge, ring_results[serials[first]].op,
+                       ring_results[serials[first]].data));
+      end else if (!core_in_reset && ring_results[serials[first]].op != OP_RESPONSE) begin
+        fail($sformatf("%s: request sampled at ring edge %0d after the reset answered op %0d data %0h, expected a response",
+                       what, ring_results[serials[first]].sample_edge, ring_results[serials[first]].op,
+                       ring_results[serials[first]].data));
+      end
+
+      // Requests sampled while the reset acts get no answer, the later ones retry or see the core reset
       foreach (serials[index]) begin
-        if (!ring_results[serials[index]].done) begin
-          continue;
+        if (index < first && ring_results[serials[index]].edges_after_fall >= 4 && ring_results[serials[index]].done) begin
+          fail($sformatf("%s: request sampled at ring edge %0d after the reset was answered (op %0d data %0h)", what,
+                         ring_results[serials[index]].sample_edge, ring_results[serials[index]].op,
+                         ring_results[serials[index]].data));
         end
-        if (ring_results[serials[index]].op == OP_ERROR && ring_results[serials[index]].data != CODE_RETRY &&
-            ring_results[serials[index]].data != (core_in_reset ? CODE_CORE_RESET : CODE_RETRY)) begin
+        if (index > first && ring_results[serials[index]].done && ring_results[serials[index]].op == OP_ERROR &&
+            ring_results[serials[index]].data != CODE_RETRY && ring_results[serials[index]].data != CODE_CORE_RESET) begin
           fail($sformatf("%s: access %0d after the ring reset answered with error %0d", what, index,
                          ring_results[serials[index]].data));
         end
       end
-      $display("[%0t] %s: request %0d of the stream after the reset was answered", $time, what, answered);
-      if (answered > 4) begin
-        fail($sformatf("%s: the first %0d requests after the ring reset were lost", what, answered));
-      end
+      $display("[%0t] %s: request %0d of the stream, sampled at ring edge %0d after the reset, was served", $time, what,
+               first, ring_results[serials[first]].sample_edge);
     endtask
 
     task automatic test_ring_reset();
@@ -3123,6 +3539,26 @@ module spc_tb;
       register_expect(REG_CONTROL, 32'h0);
       register_write(REG_CONTROL, 32'h1);
       register_expect(REG_CONTROL, 32'h1);
+
+      // Writes to read-only registers and reserved bits are echoed and change nothing
+      $display("[%0t] registers: writes to read-only registers and reserved bits", $time);
+      register_write(REG_ID, ~ID_VALUE);
+      register_expect(REG_ID, ID_VALUE, "after a write to ID");
+      register_write(REG_CONFIG, 32'hFFFF_FFFF);
+      register_expect(REG_CONFIG, CONFIG_VALUE, "after a write to CONFIG");
+      register_write(REG_CONFIG, 32'h0);
+      register_expect(REG_CONFIG, CONFIG_VALUE, "after a write of zero to CONFIG");
+      stray_retire("reserved STATUS bits");
+      wait_quiet("reserved STATUS bits");
+      register_write(REG_STATUS, STATUS_RESERVED);
+      register_expect(REG_STATUS, model.status_value(), "after a write to the reserved STATUS bits");
+      register_write(REG_STATUS, 32'h100);
+      register_expect(REG_STATUS, model.status_value(), "after a write to STATUS bit 8");
+      register_write(REG_STATUS, 32'h1);
+      model.stray_retire = 0;
+      register_expect(REG_STATUS, 32'h0, "after clearing bit 0");
+      register_write(REG_CONTROL, 32'hFFFF_FFFF);
+      register_expect(REG_CONTROL, 32'h1, "after a write to the reserved CONTROL bits");
 
       // Unused addresses
       unused = '{8'h04, 8'h0F, 8'h1B, 8'h20, 8'h7F, 8'hFF};
