@@ -284,6 +284,12 @@ testbench must accept either outcome.
        count, so the draw can take one more replay loop of three cycles. At
        most 63 programs of one entry are unretired. The
        dispatcher must therefore retire without waiting for handles.
+   * - A draw or a hint misses in a set in which every way is pinned (a count
+       above zero, 63 included) or pending
+     - The draw is replayed until a way's count falls to zero, or its fill
+       completes, and then takes a way that can be a victim. A way at a count
+       of 63 is never taken. The hint is dropped and counted in
+       ``HINT_DROPS``, as is a hint that misses while no fetch slot is free.
    * - A fill write and a read sequencer read want one bank, or the header
        macro, in the same cycle
      - The read goes first, and the write waits, with ``axi_rready`` lowered if
@@ -317,6 +323,14 @@ testbench must accept either outcome.
        lookup marks the way stale.
    * - A draw for X accepted before cycle U
      - It is served the old or the new program. The order is free.
+   * - The lookup of an upload of X starts while a draw is replayed (at a
+       count of 63, or for want of a victim, a fetch slot or a queue entry)
+     - Upload lookups are never replayed. The lookup writes its stale marks,
+       and the acknowledgement can transfer, while the draw is still
+       replayed. A draw of X held only by the count of 63 of its way misses
+       that way on its next replay, allocates another way if one can be a
+       victim, and is served the program of a burst issued after the
+       acknowledgement that frees the last window entry for X.
    * - A draw for X accepted in cycle U or later, while the window holds X
      - It misses the stale way and allocates a new one, or hits the new pending
        way. It is served the program of a burst issued after the acknowledgement
@@ -354,9 +368,10 @@ testbench must accept either outcome.
        counter in the cycle of the clearing write counts as 1.
    * - A ``STATUS`` bit is written 1 and set by an error in the same cycle
      - The bit stays 1.
-   * - A write to a read-only register or bit (``ID``, ``CONFIG``,
-       ``STATUS[8]``)
-     - Ignored. The answer is a RESPONSE that echoes the written data.
+   * - A write to a read-only register or to a reserved bit (``ID``,
+       ``CONFIG``, ``STATUS[31:3]``, ``CONTROL[31:1]``)
+     - Ignored. The answer is a RESPONSE that echoes the written data, and the
+       register reads as before.
    * - A second READ or WRITE for this node while one access is open
      - Answered with ERROR code 1 in its own slot, one ring cycle later.
    * - A READ or WRITE for this node while the core is in reset or in its walk,
@@ -396,22 +411,27 @@ ready no earlier than 64 and no later than 72 ``clk`` cycles after the rise
 (67 in the four-state check of run *trial placement*).
 
 **A core reset alone** clears every tag, count, pending flag, window entry,
-fetch slot, queue entry and output beat, and the registers return to their reset
-values. The ring node keeps forwarding. The first handle after the walk
+fetch slot, queue entry and output beat, and the registers return to their
+reset values. The ring node keeps forwarding. The first handle after the walk
 transfers in the first cycle in which ``hdl_ready`` is high and misses, since
 every way is invalid. A retire or an acknowledgement after the reset finds no
-count or entry, so it is dropped and sets its sticky error. The first register
-access after the core-reset status clears gets a normal response.
+count or entry, so it is dropped and sets its sticky error. The core-reset
+status clears one ``clk`` cycle after the core ports become ready, and a READ
+or WRITE that the node samples 20 ns or more after they became ready gets a
+normal response.
 
 **A ring reset alone** clears the ring node only. It takes effect within four
 ``ring_clk`` edges after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the
-node serves packets from the fourth ``ring_clk`` edge on. Packets that arrive
-before that, and packets inside the node when the reset takes effect, are
-dropped and not forwarded. The cache, the registers and the counters keep
-running. An access open at the ring reset gets no response, and its WRITE may
-or may not have been applied. The first access after the reset is taken at
-once. Its request is raised when the node sees the core's acknowledge low, so
-its response can come later than usual.
+node serves packets from the fourth ``ring_clk`` edge on. Packets sampled from
+the edge at which the reset takes effect until then, and packets inside the
+node at that edge, are dropped and not forwarded. A packet sampled before the
+reset takes effect, which after a pulse of one ring cycle can be as late as the
+second edge after the rise, is still handled as usual, but an access taken then
+is lost. The cache, the registers and the counters keep running. An access open
+at the ring reset gets no response, and its WRITE may or may not have been
+applied. The first access after the reset is taken at once. Its request is
+raised when the node sees the core's acknowledge low, so its response can come
+later than usual.
 
 **A short core reset during a register access** does not hang the node. The
 open access gets exactly one answer: its normal response if the core had
@@ -460,13 +480,13 @@ ERROR code  Cause
 Register map
 ------------
 
-Registers are 32 bits wide, at ``addr`` = register number. A write to a
-read-only register or bit has no effect and gets a RESPONSE that echoes the
-written data. Unused bits read 0. Writing 1 to a ``STATUS`` bit in [2:0] clears
-it, and an error in the same cycle keeps it set. The counters are 32 bits,
-wrap, and are cleared by any write. A counter counts its event one ``clk``
-cycle after the event, and an event in the cycle of a clearing write leaves it
-at 1.
+Registers are 32 bits wide, at ``addr`` = register number. A write to a read-
+only register or a reserved bit has no effect and gets a RESPONSE that echoes
+the written data. Reserved bits read 0. Writing 1 to a ``STATUS`` bit in [2:0]
+clears it, and an error in the same cycle keeps it set. The counters are 32
+bits, wrap, and are cleared by any write. A counter counts its event one
+``clk`` cycle after the event, and an event in the cycle of a clearing write
+leaves it at 1.
 
 ======== ============== ============ =========================================================
 Addr     Name           Access       Content
@@ -474,9 +494,7 @@ Addr     Name           Access       Content
 0x00     ``ID``         RO           ``32'h5350_4301``
 0x01     ``CONFIG``     RO           [15:8] ``UPLOAD_WINDOW_ENTRIES``, [7:0] fetch slots (8)
 0x02     ``STATUS``     RW1C [2:0]   [0] ``STRAY_RETIRE``, [1] ``STRAY_ACK``,
-                        RO [8]       [2] ``AXI_ERROR``, all sticky. [8] walk busy, which
-                                     always reads 0 because accesses during the walk get
-                                     ERROR 2
+                                     [2] ``AXI_ERROR``, all sticky. [31:3] reserved
 0x03     ``CONTROL``    RW           [0] ``hint_enable``, reset 1. When 0, hints are dropped
                                      and counted
 0x10     ``DRAWS``      counter      Draws transferred
