@@ -480,11 +480,11 @@ ERROR code  Cause
 Register map
 ------------
 
-Registers are 32 bits wide, at ``addr`` = register number. A write to a read-
-only register or a reserved bit has no effect and gets a RESPONSE that echoes
-the written data. Reserved bits read 0. Writing 1 to a ``STATUS`` bit in [2:0]
-clears it, and an error in the same cycle keeps it set. The counters are 32
-bits, wrap, and are cleared by any write. A counter counts its event one
+Registers are 32 bits wide, at ``addr`` = register number. A write to a
+read-only register or a reserved bit has no effect and gets a RESPONSE that
+echoes the written data. Reserved bits read 0. Writing 1 to a ``STATUS`` bit in
+[2:0] clears it, and an error in the same cycle keeps it set. The counters are
+32 bits, wrap, and are cleared by any write. A counter counts its event one
 ``clk`` cycle after the event, and an event in the cycle of a clearing write
 leaves it at 1.
 
