@@ -1,7 +1,9 @@
 # Protocol models
 
 BUILD ?= ../build/protocol
-THREADS ?= 4
+THREADS ?= 2
+RUN_LIMIT ?= 300
+MODEL_LIMIT ?= 300
 RUMUR ?= rumur
 CC ?= cc
 
@@ -20,16 +22,38 @@ FAILING := messages-window-forces-miss messages-mark-at-fill \
            pipeline-younger-not-replayed pipeline-ready-as-listed
 
 RUNS := $(PASSING) $(FAILING)
+MESSAGES_RUNS := $(filter messages%,$(RUNS))
+PIPELINE_RUNS := $(filter pipeline%,$(RUNS))
 
 # One thread for a counterexample keeps its trace and state count the same
 # from run to run.
 RUN_THREADS = $(THREADS)
 $(addprefix $(BUILD)/,$(addsuffix .log,$(FAILING))): RUN_THREADS = 1
 
-.PHONY: all clean
-all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS)))
+.PHONY: all messages-model pipeline-model clean
+
+# one run at a time, so that THREADS bounds the load and the times compare
+.NOTPARALLEL:
+
+all: messages-model pipeline-model
 	@echo "protocol: every run gave its expected result"
 	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(RUNS)))
+
+# Sum the times of a model's runs, generation included, and fail above the
+# limit. The arguments are the model's name and its runs.
+define model_time
+	@total=$$(cat $(addprefix $(BUILD)/,$(addsuffix .result,$(2))) | awk '{ sum += $$6 } END { print sum + 0 }'); \
+	if [ "$$total" -gt $(MODEL_LIMIT) ]; then \
+	  echo "protocol: $(1) model FAIL, its runs took $$total s, over $(MODEL_LIMIT) s"; exit 1; \
+	fi; \
+	echo "protocol: $(1) model took $$total s in $(words $(2)) runs"
+endef
+
+messages-model: $(addprefix $(BUILD)/,$(addsuffix .log,$(MESSAGES_RUNS)))
+	$(call model_time,message,$(MESSAGES_RUNS))
+
+pipeline-model: $(addprefix $(BUILD)/,$(addsuffix .log,$(PIPELINE_RUNS)))
+	$(call model_time,pipeline,$(PIPELINE_RUNS))
 
 clean:
 	rm -rf $(BUILD)
@@ -104,6 +128,7 @@ $(BUILD):
 $(BUILD)/%.log: | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "protocol: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	@echo "protocol: $* generating from $(MODEL).m $(SETTINGS)"
+	@date +%s > $(BUILD)/$*.start
 	@cp $(MODEL).m $(BUILD)/$*.m
 	@for setting in $(SETTINGS); do \
 	  name=$${setting%%=*}; \
@@ -116,10 +141,14 @@ $(BUILD)/%.log: | $(BUILD)
 	@echo "protocol: $* checking"
 	@start=$$(date +%s); \
 	status=0; \
-	$(BUILD)/$* > $(BUILD)/$*.out 2>&1 || status=$$?; \
+	timeout $(RUN_LIMIT) $(BUILD)/$* > $(BUILD)/$*.out 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
+	total=$$(( $$(date +%s) - $$(cat $(BUILD)/$*.start) )); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(BUILD)/$*.out); \
 	errors=$$(sed -n 's/^[[:space:]]*\([0-9]*\) error(s) found.*/\1/p' $(BUILD)/$*.out); \
+	if [ $$status -eq 124 ]; then \
+	  echo "protocol: $* FAIL, stopped after $(RUN_LIMIT) s"; exit 1; \
+	fi; \
 	if [ -z "$$states" ]; then \
 	  echo "protocol: $* FAIL, verifier gave no summary (exit $$status)"; exit 1; \
 	fi; \
@@ -138,6 +167,6 @@ $(BUILD)/%.log: | $(BUILD)
 	  fi; \
 	  result='counterexample as expected: $(EXPECT)'; \
 	fi; \
-	printf '%-36s %9s states %5s s  %s\n' "$*" "$$states" "$$seconds" "$$result" > $(BUILD)/$*.result; \
-	echo "protocol: $* $$result ($$states states, $$seconds s)"; \
+	printf '%-36s %9s states %5s s %5s s  %s\n' "$*" "$$states" "$$seconds" "$$total" "$$result" > $(BUILD)/$*.result; \
+	echo "protocol: $* $$result ($$states states, $$seconds s checking, $$total s with generation)"; \
 	mv $(BUILD)/$*.out $@
