@@ -3383,6 +3383,13 @@ module spc_tb;
       for (int step = 0; step < 6; step++) begin
         case_reset_after_take(7.5 + 1.5 * real'(step));
       end
+
+      // Sweep a core reset over the ring cycle in which the node takes the first access after a ring reset
+      // and waits for the acknowledge of the access that the ring reset cut short to fall
+      $display("[%0t] core reset: core reset while the node waits for the last acknowledge to fall", $time);
+      for (int step = 0; step < 4; step++) begin
+        case_ring_reset_acknowledge_high(0, 1, 8.5 + 1.5 * real'(step));
+      end
       run_traffic(profile, 800);
     endtask
 
@@ -3461,6 +3468,38 @@ module spc_tb;
                first, ring_results[serials[first]].sample_edge);
     endtask
 
+    // One-cycle ring reset while the core holds the acknowledge of an access high, so that the first access
+    // after it waits for the acknowledge to fall, optionally with a core reset arriving during that wait
+    task automatic case_ring_reset_acknowledge_high(int delay_cycles, bit with_core_reset, real core_delay_ns = 0.0);
+      int serial;
+      ring_background_percent = 0;
+      repeat (3) @(posedge ring_clk);
+      serial = ring_enqueue(OP_READ, REG_ID, 32'd0, ring_cycle + 1);
+      @(posedge ring_clk);
+
+      // The node takes the read at the next edge, and the core acknowledges it about two ring cycles later
+      repeat (delay_cycles) @(posedge ring_clk);
+      ring_reset_pulse(1);
+      if (with_core_reset) begin
+        fork
+          begin
+            #(core_delay_ns);
+            rst_n = 1'b0;
+            #(3.0 * clk_period_ns);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+      first_access_after_ring_reset(REG_CONFIG, with_core_reset ? "ring reset with the acknowledge high, then a core reset"
+                                                                : "ring reset with the acknowledge high", with_core_reset);
+      if (with_core_reset) begin
+        wait_walk("core reset after a ring reset");
+      end
+      ring_background_percent = 25;
+      repeat (10) @(posedge ring_clk);
+      register_expect(REG_ID, ID_VALUE, "after a ring reset with the acknowledge high");
+    endtask
+
     task automatic test_ring_reset();
       traffic_t profile;
       int       serial;
@@ -3500,6 +3539,12 @@ module spc_tb;
             ring_reset_pulse(1);
             first_access_after_ring_reset(REG_CONFIG, "one-cycle ring reset");
             repeat (10) @(posedge ring_clk);
+          end
+
+          // One-cycle ring reset just after the core raised its acknowledge
+          for (int delay = 0; delay < 3; delay++) begin
+            $display("[%0t] ring reset: one-cycle pulse %0d ring cycles after the access is sent", $time, delay);
+            case_ring_reset_acknowledge_high(delay, 0);
           end
           traffic_stop = 1;
         end
