@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+# Hand-off constraint and timing model checks
+
+import argparse
+import fnmatch
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+SESSION = PROJECT / "scripts" / "handoff_timing.tcl"
+
+GROUPS = [
+    ("handle", ("hdl_",)),
+    ("dispatch", ("dsp_",)),
+    ("retire", ("ret_",)),
+    ("AXI", ("axi_",)),
+    ("upload", ("upl_",)),
+    ("ring", ("ring_in_", "ring_out_")),
+    ("strap", ("ring_node_id",)),
+    ("scan", ("scan_in", "scan_out")),
+    ("resets", ("rst_n", "ring_rst_n")),
+]
+
+# Ports that carry no timing arc by design, in every mode
+UNTIMED = {**{f"axi_araddr[{bit}]": "constant output, 256-byte-aligned fetch" for bit in range(8)},
+           "axi_arlen[*]": "constant output, five-beat burst",
+           "axi_arsize[*]": "constant output, 32-byte beats",
+           "axi_arburst[*]": "constant output, INCR burst",
+           "axi_rresp[0]": "unread input, only bit 1 tells an error"}
+
+CONSTRAINT_MESSAGE = re.compile(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b")
+
+
+def fail(text):
+    print(f"FAIL  {text}")
+    sys.exit(1)
+
+
+def group_of(port):
+    for name, prefixes in GROUPS:
+        if port.startswith(prefixes):
+            return name
+    return None
+
+
+def sdc_ports(text, command, option=""):
+    """Port patterns of every line of the SDC that runs the command (with the option)."""
+    found = []
+    for line in text.splitlines():
+        if line.startswith(command + " ") and (not option or option in line.split()):
+            for block in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
+                found += block.split()
+    return found
+
+
+def matches(port, patterns):
+    """SDC port patterns, in which only * is a wildcard."""
+    return any(fnmatch.fnmatchcase(port, pattern.replace("[", "[[]").replace("]", "[]]").replace("[[[]]", "[[]"))
+               for pattern in patterns)
+
+
+def read_slacks(path):
+    slacks = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            port, direction, setup, hold = line.rstrip("\n").split("\t")
+            slacks[port] = (direction, None if setup == "none" else float(setup), None if hold == "none" else float(hold))
+    return slacks
+
+
+def run_session(options, sdc, work, environment, untimed=()):
+    """Runs the timing session on one constraint file and returns the port slacks. Only ports in untimed may be
+    unconstrained endpoints."""
+    work.mkdir(parents=True, exist_ok=True)
+    slacks_path = work / "slacks.tsv"
+    log_path = work / "session.log"
+    slacks_path.unlink(missing_ok=True)
+    env = dict(os.environ, HANDOFF_SDC=str(Path(sdc).resolve()), HANDOFF_SLACKS=str(slacks_path), **environment)
+    command = shlex.split(options.timer.format(script=SESSION))
+    print(f"handoff timing: reading {sdc}, log in {log_path}", flush=True)
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
+    except subprocess.TimeoutExpired:
+        fail(f"{sdc}: the timing session did not end within {options.timeout} s")
+    lines = log_path.read_text(errors="replace").splitlines()
+    if status != 0:
+        print("\n".join(lines[-10:]))
+        fail(f"{sdc}: the timing session ended with {status}")
+
+    # Messages while the constraints are read and checked
+    try:
+        start = lines.index(next(line for line in lines if line.startswith("handoff-timing: reading")))
+        end = lines.index("handoff-timing: setup checked")
+    except (StopIteration, ValueError):
+        fail(f"{sdc}: the session did not read and check the constraints")
+    problems = []
+    listing = False
+    for line in lines[start + 1:end]:
+        if re.match(r"Warning: There (are|is) \d+ unconstrained endpoints?\.", line):
+            listing = True
+        elif listing and line.startswith(" ") and line.strip() in untimed:
+            print(f"      note: {line.strip()} is an unconstrained endpoint, {untimed[line.strip()]}")
+            continue
+        else:
+            listing = False
+        if line.strip() and not line.startswith(("read ", "handoff-timing:")):
+            problems.append(line)
+    if problems and all(re.match(r"Warning: There (are|is) \d+ unconstrained endpoints?\.", line) for line in problems):
+        problems = []
+    problems += [line for line in lines if re.search(r"\[ERROR\b|^Error\b", line)]
+    if problems:
+        shown = list(dict.fromkeys(problems))
+        print("\n".join(f"      {line}" for line in shown[:10]))
+        if len(shown) > 10:
+            print(f"      and {len(shown) - 10} more lines")
+        fail(f"{sdc}: {len(problems)} error or constraint message(s) in the timing session")
+    if not slacks_path.is_file() or f"handoff-timing: wrote {slacks_path}" not in lines:
+        fail(f"{sdc}: no port slacks written")
+    notes = sorted({line for line in lines if CONSTRAINT_MESSAGE.search(line)})
+    for note in notes:
+        print(f"      note: {note}")
+    return read_slacks(slacks_path)
+
+
+def check_static(sdc):
+    """The hand-off constraints name ports, clocks and library cells only, and source nothing."""
+    text = Path(sdc).read_text()
+    lines = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+    if not re.search(r"^# Generated by ", text, re.M):
+        fail(f"{sdc}: no line saying that it is generated and by what")
+    bad = [line for line in lines
+           if re.search(r"\b(get_pins|get_cells|get_nets|all_registers|current_instance)\b|-reference_pin|"
+                        r"^\s*(source|read_sdc)\b", line)]
+    if bad:
+        print("\n".join(f"      {line[:160]}" for line in bad[:5]))
+        fail(f"{sdc}: {len(bad)} line(s) name internal objects or source another file")
+    print(f"pass  {sdc}: {len(lines)} constraints on ports, clocks and library cells only")
+    return text
+
+
+def worst(slacks, group, direction, side):
+    values = [entry[side] for port, entry in slacks.items()
+              if group_of(port) == group and entry[0] == direction and entry[side] is not None]
+    return min(values) if values else None
+
+
+def signoff_slacks(folder, ports):
+    """Worst setup and hold slack of each port in sign-off's timing facts (paths that start or end at the port)."""
+    path = folder / "sta.tsv"
+    if not path.is_file():
+        fail(f"no sign-off timing facts at {path}")
+    found = {}
+    rows = 0
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            rows += 1
+            side, _role, at_port, slack, end, start = fields[1:7]
+            index = 1 if side == "max" else 2
+            port = end if at_port == "1" else start
+            if port not in ports:
+                continue
+            entry = found.setdefault(port, [ports[port], None, None])
+            value = float(slack) * 1000.0
+            entry[index] = value if entry[index] is None else min(entry[index], value)
+    if not rows:
+        fail(f"{path} holds no slack rows")
+    if fields[0] != "end":
+        fail(f"{path} does not end with its end row, so the sign-off run is unfinished or broke off")
+    return {port: tuple(entry) for port, entry in found.items()}
+
+
+def text_slack(value):
+    return "--" if value is None else f"{value:+.1f}"
+
+
+def compare(options):
+    rows = []
+    status = 0
+    for sdc in options.sdc:
+        name = Path(sdc).stem
+        match = re.fullmatch(r"spc_(\w+)_(ss|tt|ff)", name)
+        if not match:
+            fail(f"{sdc}: the name does not give the mode and corner (spc_MODE_CORNER.sdc)")
+        mode, corner = match[1], match[2]
+        role = {"ss": "slow", "tt": "typical", "ff": "fast"}[corner]
+        check_static(sdc)
+        macros = (options.memory / f"macro_lib_{role}.list").read_text().split()
+        ours = run_session(options, sdc, options.work / name,
+                           {"VIEW_CORNER": role, "VIEW_MACRO_LIBS": " ".join(macros), "HANDOFF_DIR": str(options.handoff)})
+        ports = {port: entry[0] for port, entry in ours.items()}
+        if options.signoff is None:
+            continue
+        theirs = signoff_slacks(options.signoff / "timing" / mode / corner.upper(), ports)
+        for group, _prefixes in GROUPS:
+            for direction in ("input", "output"):
+                for side, label in ((1, "setup"), (2, "hold")):
+                    mine = worst(ours, group, direction, side)
+                    reference = worst(theirs, group, direction, side)
+                    if mine is None and reference is None:
+                        continue
+                    difference = None if mine is None or reference is None else mine - reference
+                    bad = difference is None or not -options.pessimism <= difference <= options.tolerance
+                    status |= bad
+                    rows.append((mode, corner.upper(), group, direction, label, mine, reference, difference, bad))
+                    if bad:
+                        print(f"FAIL  {mode} {corner.upper()} {group} {direction} {label}: read {text_slack(mine)}, "
+                              f"sign-off {text_slack(reference)} ps")
+    if options.signoff is None:
+        print("handoff timing: no sign-off run given, so the slacks were not compared")
+        return 0
+
+    # Table of the comparison
+    table = options.work / "comparison.tsv"
+    with open(table, "w") as handle:
+        handle.write("mode\tcorner\tgroup\tdirection\tcheck\tread_ps\tsignoff_ps\tdifference_ps\n")
+        for mode, corner, group, direction, label, mine, reference, difference, bad in rows:
+            handle.write(f"{mode}\t{corner}\t{group}\t{direction}\t{label}\t{text_slack(mine)}\t{text_slack(reference)}\t"
+                         f"{text_slack(difference)}\n")
+    differences = [row[7] for row in rows if row[7] is not None]
+    print(f"handoff timing: {len(rows)} worst port slacks compared, differences {min(differences, default=0):+.1f} to "
+          f"{max(differences, default=0):+.1f} ps (allowed -{options.pessimism:g} to +{options.tolerance:g} ps), "
+          f"table in {table}")
+    if status:
+        fail("hand-off constraints do not reproduce sign-off's port slacks")
+    print("pass  hand-off constraints reproduce sign-off's port slacks")
+    return 0
+
+
+def model_top(model, work):
+    """A top of one model instance, with the model's pins as its ports."""
+    text = Path(model).read_text(errors="replace")
+    cell = re.search(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text)
+    if not cell:
+        fail(f"{model}: no cell")
+    pins = re.findall(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", text)
+    if not pins:
+        fail(f"{model}: no pins")
+    ports = {}
+    for name, direction in pins:
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base = bit[1] if bit else name
+        entry = ports.setdefault(base, [direction, []])
+        if bit:
+            entry[1].append(int(bit[2]))
+    lines = [f"module spc_top ({', '.join(ports)});"]
+    for base, (direction, bits) in ports.items():
+        lines.append(f"  {direction} {f'[{max(bits)}:{min(bits)}] ' if bits else ''}{base};")
+    lines.append(f"  {cell[1]} u_model ({', '.join(f'.{base}({base})' for base in ports)});")
+    lines.append("endmodule")
+    work.mkdir(parents=True, exist_ok=True)
+    path = work / "model_top.v"
+    path.write_text("\n".join(lines) + "\n")
+    return path, [name for name, _direction in pins]
+
+
+def check_model(options):
+    status = 0
+    for model, sdc in zip(options.model, options.sdc):
+        name = Path(model).stem
+        work = options.work / name
+        top, pins = model_top(model, work)
+        print(f"handoff model: {model} with {len(pins)} pins, constraints {sdc}")
+        text = Path(sdc).read_text()
+        exempt = {port: reason for port in pins for pattern, reason in UNTIMED.items() if matches(port, [pattern])}
+        ours = run_session(options, sdc, work, {"MODEL_TOP": str(top), "MODEL_LIBS": " ".join([str(model), *options.libs])},
+                           exempt)
+
+        # Ports that need no arc, or no hold arc
+        clocks = sdc_ports(text, "create_clock")
+        held = sdc_ports(text, "set_case_analysis")
+        no_hold = sdc_ports(text, "set_false_path", "-hold")
+        exempt.update({port: "clock" for port in pins if matches(port, clocks)})
+        exempt.update({port: "held by case analysis" for port in pins if matches(port, held)})
+
+        failures = []
+        checked = {"setup": 0, "hold": 0}
+        for port in pins:
+            if port in exempt:
+                continue
+            direction, setup, hold = ours.get(port, ("missing", None, None))
+            for label, value, needed in (("setup", setup, True), ("hold", hold, not matches(port, no_hold))):
+                if not needed:
+                    continue
+                checked[label] += 1
+                if value is None:
+                    failures.append(f"{port} ({direction}): no {label} arc")
+                elif value < 0:
+                    failures.append(f"{port} ({direction}): {label} slack {value:+.1f} ps")
+        for group, _prefixes in GROUPS:
+            parts = []
+            for direction in ("input", "output"):
+                for side, label in ((1, "setup"), (2, "hold")):
+                    value = worst(ours, group, direction, side)
+                    if value is not None:
+                        parts.append(f"{direction} {label} {value:+.1f}")
+            if parts:
+                print(f"      {group:13s} {', '.join(parts)} ps")
+        print(f"      {len(exempt)} pins without arcs by design, {checked['setup']} setup and {checked['hold']} hold checks")
+        if failures:
+            print("\n".join(f"      {line}" for line in failures[:10]))
+            if len(failures) > 10:
+                print(f"      and {len(failures) - 10} more")
+            print(f"FAIL  {model}: {len(failures)} port(s) do not fit their budgets")
+            status = 1
+        else:
+            print(f"pass  {model}: every timed port fits its budget with the model's arcs")
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reads the hand-off constraints and timing models in the timing tool.")
+    parser.add_argument("what", choices=["sdc", "model"])
+    parser.add_argument("--sdc", nargs="+", required=True, help="hand-off constraints, spc_MODE_CORNER.sdc")
+    parser.add_argument("--model", nargs="*", default=[], help="timing models, one for each constraint file")
+    parser.add_argument("--libs", nargs="*", default=[], help="Liberty of the cells that the constraints name")
+    parser.add_argument("--handoff", type=Path, help="hand-off folder with spc.v and the SPEF")
+    parser.add_argument("--memory", type=Path, help="folder with the macro Liberty lists")
+    parser.add_argument("--signoff", type=Path, help="sign-off output folder of a timing run")
+    parser.add_argument("--tolerance", type=float, default=10.0,
+                        help="most that a slack read here may exceed sign-off's, in ps")
+    parser.add_argument("--pessimism", type=float, default=25.0,
+                        help="most that a slack read here may fall short of sign-off's, in ps")
+    parser.add_argument("--timer", required=True, help="timing tool command, with {script}")
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--work", type=Path, required=True)
+    options = parser.parse_args()
+
+    if options.what == "sdc":
+        if options.handoff is None or options.memory is None:
+            fail("sdc needs --handoff and --memory")
+        return compare(options)
+    if len(options.model) != len(options.sdc):
+        fail("give one constraint file for each model")
+    return check_model(options)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
