@@ -143,17 +143,105 @@ layout-gds: layout-eco
 		--gds $(CELL_GDS) --black-box 'fakeram.*' --out $(LAYOUT_DIR)/spc.gds
 
 # Views for the top level, each corner in a session of its own
-layout-views: layout-eco
-	$(call pnr_stage,16_views_slow,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES),spc.lef spc_ss.lib,VIEW=slow)
-	$(call pnr_stage,16_views_fast,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_min.spef $(LAYOUT_SDC_FILES) $(MEMORY_DIR)/macro_lib_fast.list,spc_ff.lib,VIEW=fast CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)")
-	$(call pnr_stage,16_views_sdc,views,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES) sdc/spc_shift.sdc,spc_func.sdc spc_shift.sdc,VIEW=sdc)
+# The first session measures the clock arrival that the port budgets count from, the constraint writer turns it
+# into plain hand-off constraints, and the second session writes the corner's timing model from them.
+HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+HANDOFF_MODES = func shift
+VIEW_TAG = $(patsubst slow,ss,$(patsubst typical,tt,$(patsubst fast,ff,$(1))))
+VIEW_NAME = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+VIEW_ENV = VIEW_CORNER=$(1) VIEW_MACRO_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_$(1).list)"
+VIEW_INPUTS = flow/handoff_load.tcl $(MEMORY_DIR)/macro_lib_$(1).list $(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef \
+	$(LAYOUT_DIR)/spc_min.spef
 
-HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_ff.lib spc.v spc_max.spef spc_min.spef spc_func.sdc spc_shift.sdc pin_order.csv
+# corner
+define view_corner
+	$(call pnr_stage,16_arrival_$(call VIEW_TAG,$(1)),views,$(call VIEW_INPUTS,$(1)) $(LAYOUT_SDC_FILES),arrival_$(call VIEW_TAG,$(1)).tcl ports.tsv,VIEW=arrival $(call VIEW_ENV,$(1)))
+	$(foreach mode,$(HANDOFF_MODES),@$(STAMP) --stamp $(LAYOUT_DIR)/16_sdc_$(mode)_$(call VIEW_TAG,$(1)).stamp \
+		--inputs scripts/handoff_sdc.tcl sdc/spc_$(mode).sdc sdc/spc_common.sdc $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl \
+		$(LAYOUT_DIR)/ports.tsv --outputs $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc -- \
+		tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$(mode).sdc --ports $(LAYOUT_DIR)/ports.tsv \
+		--arrival $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl --corner $(call VIEW_NAME,$(1)) \
+		--helper $(HANDOFF_SDC_HELPER) --out $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc
+	)
+	$(call pnr_stage,16_views_$(call VIEW_TAG,$(1)),views,$(call VIEW_INPUTS,$(1)) $(LAYOUT_DIR)/spc_func_$(call VIEW_TAG,$(1)).sdc,spc_$(call VIEW_TAG,$(1)).lib $(if $(filter slow,$(1)),spc.lef),VIEW=model $(call VIEW_ENV,$(1)))
+endef
+
+# Empty VIEWS_STEP to write the views from the layout that the build folder holds now
+VIEWS_STEP ?= layout-eco
+
+layout-views: $(VIEWS_STEP)
+	$(call view_corner,slow)
+	$(call view_corner,typical)
+	$(call view_corner,fast)
+
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,spc_$(mode)_$(corner).sdc))
+HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc_max.spef spc_min.spef $(HANDOFF_SDC_FILES) \
+	pin_order.csv
 
 handoff: layout-gds layout-views
 	@mkdir -p $(BUILD)/handoff
 	cp $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) $(BUILD)/handoff/
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff"
+
+# Hand-off constraints and timing models, read back in the layout tool's timer
+# The constraints are read with the hand-off netlist and SPEF at every corner and must give the port slacks of the
+# sign-off run in SIGNOFF_TIMING_DIR, at most HANDOFF_TOLERANCE ps better and HANDOFF_PESSIMISM ps worse. A sign-off
+# budget counts from a reference register that shares its clock path with the port's own register, which earns a
+# reconvergence credit that a plain port delay cannot.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_timing
+HANDOFF_THREADS ?= 2
+HANDOFF_TOLERANCE ?= 10
+HANDOFF_PESSIMISM ?= 25
+SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/spc
+HANDOFF_STEP ?= handoff
+HANDOFF_TIMER = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit {script}
+HANDOFF_TIMING = env NUM_CORES=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" \
+	$(PYTHON) scripts/check_handoff_timing.py
+
+.PHONY: check-handoff-sdc check-handoff-models test-handoff-timing
+
+check-handoff-sdc: $(HANDOFF_STEP)
+	$(HANDOFF_TIMING) sdc --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES)) --handoff $(HANDOFF_DIR) \
+		--memory $(MEMORY_DIR) --signoff $(SIGNOFF_TIMING_DIR) --tolerance $(HANDOFF_TOLERANCE) \
+		--pessimism $(HANDOFF_PESSIMISM) \
+		--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/sdc
+
+# Each model in a top of one instance, under its own corner's functional constraints
+check-handoff-models: $(HANDOFF_STEP)
+	@status=0; \
+	for corner in ss tt ff; do \
+		upper=$$(echo $$corner | tr a-z A-Z); \
+		role=$$(case $$corner in ss) echo slow;; tt) echo typical;; ff) echo fast;; esac); \
+		$(HANDOFF_TIMING) model --model $(HANDOFF_DIR)/spc_$$corner.lib --sdc $(HANDOFF_DIR)/spc_func_$$corner.sdc \
+			--libs $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$${upper}_nldm_2*.lib* $$(cat $(MEMORY_DIR)/macro_lib_$$role.list) \
+			--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/models || status=1; \
+	done; \
+	exit $$status
+
+# Both checks on their own cases: each bad case fails with the message it expects, and a good case passes
+test-handoff-timing:
+	@status=0; \
+	for case in tests/cases/handoff_sdc/*/ tests/cases/handoff_models/*/; do \
+		case=$${case%/}; \
+		name=$$(basename $$(dirname $$case))/$$(basename $$case); \
+		if [ -f $$case/spc_ss.lib ]; then \
+			output=$$($(HANDOFF_TIMING) model --model $$case/spc_ss.lib --sdc $$case/spc_func_ss.sdc \
+				--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/cases/$$name 2>&1); \
+		else \
+			output=$$($(HANDOFF_TIMING) sdc --sdc $$case/spc_func_ss.sdc --handoff $(HANDOFF_DIR) --memory $(MEMORY_DIR) \
+				--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/cases/$$name 2>&1); \
+		fi; \
+		code=$$?; \
+		want=1; [ $$(basename $$case) = good ] && want=0; \
+		if [ $$code -eq $$want ] && printf '%s\n' "$$output" | grep -qF "$$(cat $$case/expect.txt)"; then \
+			echo "  pass  $$name: $$(printf '%s\n' "$$output" | grep -F "$$(cat $$case/expect.txt)" | head -1)"; \
+		else \
+			echo "  FAIL  $$name (exit $$code)"; printf '%s\n' "$$output" | tail -5; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 route: layout-route
 eco: layout-eco
