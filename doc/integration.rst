@@ -28,19 +28,17 @@ View         File                   Notes
 GDS          ``spc.gds``            Merged with the SRAM macros' layout
 LEF          ``spc.lef``            Abstract with pins, obstructions and M9 supply pins
 Liberty      ``spc_ss.lib``         SS, 0.63 V, 100 C, maximum RC
-Liberty      ``spc_ff.lib``         FF, minimum RC
+Liberty      ``spc_tt.lib``         TT, 0.70 V, 25 C
+Liberty      ``spc_ff.lib``         FF, 0.77 V, 0 C, minimum RC
 Netlist      ``spc.v``              Final netlist, scan chains included
-SPEF         ``spc_max.spef``,      Maximum and minimum RC
-             ``spc_min.spef``
-SDC          ``spc_func.sdc``,      The block's own constraints for each mode
-             ``spc_shift.sdc``
+SPEF         ``spc_max.spef``,      Maximum and minimum RC (the kit has one set of RC
+             ``spc_min.spef``       rules, so both hold the same values)
+SDC          ``spc_func_ss.sdc``    Plain constraints of each mode (``func``,
+             and the other five     ``shift``) and corner (``ss``, ``tt``, ``ff``)
 ============ ====================== ==================================================
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without ``set_driving_cell``, so that no arc counts the clock driver and the fast
-view has the fast clock-to-output. You add your own driving cell at the top. The
-SRAM macros have typical views only and are derated by 10%, so the timing of
-paths through them in these views is an estimate.
+The constraints and the timing models are described in the sections
+Constraints and Timing models below.
 
 Pins
 ----
@@ -161,6 +159,122 @@ Ports                    Your budget
 ``ring_in_*``,           2.0 ns of 5.0 ns
 ``ring_out_*``
 ======================== ================
+
+The budgets count from the mean clock arrival at the block's registers, which
+comes later than the edge at the ``clk`` and ``ring_clk`` pins by the block's
+own clock tree. Clock the parser, dispatcher, AXI, upload and ring neighbours
+at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
+mean arrival on its paths into the block and loses it on its paths out of the
+block. The table gives the arrival after the pin's edge, measured on the final
+layout with its extracted parasitics and the 5% derates, one corner at a time
+(run record *Hand-off views*). The mean is taken over every register of the
+clock, with SRAM clock pins and clock gates left out. The constraints use the
+early and late arrival of the register nearest the mean.
+
+=============================================== =============== =============== ===============
+Arrival after the pin's edge                    SS              TT              FF
+=============================================== =============== =============== ===============
+``clk``, mean over 9,172 registers              241.9 ps        187.1 ps        158.3 ps
+``clk``, register nearest the mean, early, late 224.2, 259.6 ps 173.9, 200.2 ps 147.1, 169.5 ps
+``clk``, earliest and latest register           214.1, 279.0 ps 164.4, 216.8 ps 137.2, 184.4 ps
+``ring_clk``, mean over 142 registers           104.5 ps        82.1 ps         71.0 ps
+``ring_clk``, register nearest the mean,        95.9, 113.2 ps  75.6, 88.7 ps   65.4, 76.6 ps
+early, late
+=============================================== =============== =============== ===============
+
+Constraints
+-----------
+
+The hand-off holds one SDC file for each mode and corner, named
+``spc_MODE_CORNER.sdc`` (``spc_func_ss.sdc``, ``spc_shift_ff.sdc`` and so on).
+Use the file of the corner that you time. ``scripts/handoff_sdc.tcl`` writes
+them from the block's own constraints in ``sdc/`` and says so at the top of
+each file. They set the periods, the uncertainty, the case analysis of
+``scan_en``, the input drivers, the output loads, the derates, the port budgets
+and every exception, each group under the comments that give its reason. They
+name only the block's ports, its two clocks and library cells, and source no
+other file. Times are in ps and capacitances in fF.
+
+The block's own constraints count each budget from a register near the mean
+clock arrival, which a plain file cannot name. Each port delay in the hand-off
+files is therefore the budget with that register's arrival at the corner added
+to an input delay and taken off an output delay, the late arrival for a
+maximum delay and the early one for a minimum. At SS, for example, the handle
+inputs get a maximum input delay of 400 + 259.55 = 659.55 ps and the dispatch
+outputs a maximum output delay of 450 - 259.55 = 190.45 ps. The arrivals stand
+in a comment of each file.
+
+``make check-handoff-sdc`` reads every file with the hand-off netlist and SPEF,
+the kit's cells and the SRAMs' views of its corner. It fails on an error, a
+message about the constraints or a finding of ``check_setup``, and compares
+the worst setup and hold slack of each port group with those of a sign-off
+timing run. A slack read here may be at most 10 ps better and 25 ps worse
+than sign-off's. It is mostly worse, because sign-off's reference register
+shares its clock path with the port's own register and earns a reconvergence
+credit that a port delay cannot, up to the early to late spread of the shared
+path. The two timing tools may also pick different registers nearest the mean.
+In run record *Hand-off views* the differences were -19.7 to +7.4 ps.
+
+Timing models
+-------------
+
+Each model is written from the final layout with one corner loaded, from that
+corner's functional constraints without ``set_driving_cell``, so that no input
+arc counts a driver and the fast model has the fast clock-to-output. You add
+your own driving cell at the top. The arcs count from the ``clk`` and
+``ring_clk`` pins and hold the block's clock tree. An input therefore fits its
+budget when its setup arc, the budget, the late arrival of the table above and
+the 35 ps setup uncertainty fit in the period. An output fits when its
+clock-to-output arc less that arrival, the budget and the uncertainty fit in the
+period. For hold, the minimum delays are zero, so an input's hold arc with the
+8 ps hold uncertainty must stay below the early arrival, and an output's
+minimum clock-to-output less the early arrival must stay above 8 ps.
+
+The clock-to-output arcs are written without the 5% late and early derates.
+Put the derates of the hand-off constraints on the instance, as they stand
+there. With them, the models give the netlist's port slacks within a few ps at
+every corner. Without them, the outputs come out 20 to 25 ps better than the
+netlist at SS.
+
+``make check-handoff-models`` places each model alone in a top of one instance,
+reads it under its corner's functional hand-off constraints, and fails when a
+timed port has a negative setup or hold slack or no arc at all. The SRAMs have
+typical views only and are derated by 10%, so figures that rest on them are
+estimates. No port path passes through an SRAM.
+
+The models leave the following out. Time these instead as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Left out of the models
+     - What you time instead
+   * - The bounds of the crossings between ``clk`` and ``ring_clk``
+       (``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
+       ``set_false_path -hold``, from one clock to the other). The model
+       writer drops exceptions with ``-to`` or ``-through`` and warns that
+       the model may be too tight.
+     - Nothing at the top. These exceptions bound paths inside the block,
+       which sign-off times. No port path runs from one clock to the other
+       (checked on the hand-off netlist at SS).
+   * - The one-period bound on ``rst_n``, ``ring_rst_n`` and ``ring_node_id``
+       (``set_max_delay -ignore_clock_latency``). The model times these pins
+       as setup checks against the clock of their zero input delay, and has
+       no hold arc for them.
+     - Time ``rst_n`` and ``ring_rst_n`` as asynchronous inputs, with your own
+       bound from the reset source to the pin. The wire inside the block, to
+       the first synchronizer stage, is held to one ``clk`` period by
+       sign-off. Tie ``ring_node_id`` and leave it untimed.
+   * - Scan shift. The models are written in ``func`` with ``scan_en`` held
+       low, so ``scan_en`` has no arc.
+     - Time shift with the netlist, the SPEF and ``spc_shift_CORNER.sdc``, and
+       hold ``scan_en`` by case analysis in each mode as the constraints do.
+   * - Constant outputs (``axi_araddr[7:0]``, ``axi_arlen``, ``axi_arsize``,
+       ``axi_arburst``) and the unread ``axi_rresp[0]``, which have no arc.
+     - Nothing. They never change.
+   * - Paths inside the block, the SRAMs included.
+     - Nothing. Sign-off times them.
 
 Resets
 ------

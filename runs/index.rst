@@ -12,6 +12,7 @@ first_full_pass  5e1b90f  sign-off            +0.131   0      +0.005   41       
 grid_fix         2e06535  sign-off, layout    +0.101   0      +0.010   83         0     37,940
 signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
 handoff_intake   c0c37af  hand-off intake     --       --     --       --         --    37,940
+handoff_views    c0c37af  hand-off views      +0.124   0      +0.004   --         --    37,940
 ================ ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -25,3 +26,5 @@ of ``make signoff`` on a clean checkout; its figures are in ``signoff.csv``.
 handoff_intake read the hand-off views of a rebuild of the frozen design with
 the intake check and measured the clock entry at SS, TT and FF. It times
 nothing new, so its slack columns are empty.
+handoff_views rebuilt the hand-off constraints and timing models and read them
+back. Its slacks are those of the sign-off timing run that it compared with.
