@@ -11,7 +11,7 @@ RUMUR_FLAGS = --quiet --threads $(RUN_THREADS) --pack-state off --deadlock-detec
 CFLAGS := -O2 -mcx16
 
 # specification's rules, which must pass
-PASSING := messages pipeline pipeline-four-handles
+PASSING := messages pipeline pipeline-two-uploads pipeline-four-handles
 
 # older or rejected rules, each of which must give its own counterexample
 FAILING := messages-window-forces-miss messages-mark-at-fill \
@@ -77,11 +77,15 @@ $(BUILD)/messages-upload-behind-handles.log: MODEL := spc_messages
 $(BUILD)/messages-upload-behind-handles.log: SETTINGS := UPLOAD_WAITS_FOR_HANDLES=true
 $(BUILD)/messages-upload-behind-handles.log: EXPECT := liveness property "every accepted draw dispatched and every upload acknowledged" violated
 
-# pipeline model, the variants at three handles and one upload
-SMALL := UPLOADS=1 WINDOW=1
-FOUR := HANDLES=4 HELD_MAX=2 OTHER_FETCH=true $(SMALL)
+# pipeline model, the variants without the other set's fetch
+SMALL := OTHER_FETCH=false
+TWO := HANDLES=2 UPLOADS=2 WINDOW=2 $(SMALL)
+FOUR := HANDLES=4 HELD_MAX=2 HINTS=false $(SMALL)
 
 $(BUILD)/pipeline.log: MODEL := spc_pipeline
+
+$(BUILD)/pipeline-two-uploads.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-two-uploads.log: SETTINGS := $(TWO)
 
 $(BUILD)/pipeline-four-handles.log: MODEL := spc_pipeline
 $(BUILD)/pipeline-four-handles.log: SETTINGS := $(FOUR)

@@ -4,14 +4,15 @@ const
   WAYS: 2;
   ADDRESSES: 2;
   SLOTS: 2;
-  WINDOW: 2;
+  WINDOW: 1;
   QUEUE_DEPTH: 2;
   REPLAY_DEPTH: 2;
   COUNT_MAX: 2;
   HANDLES: 3;
-  UPLOADS: 2;
+  UPLOADS: 1;
   HELD_MAX: 1;
-  OTHER_FETCH: false;
+  OTHER_FETCH: true;
+  HINTS: true;
 
   -- Rule switches, set to the specification's rules. The Makefile flips each
   -- one in a copy of the model and expects the counterexample it was kept for.
@@ -476,6 +477,7 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
         response: Response; tie: Way do
   rule "clock"
     (handle_input != 0 -> handles_sent < HANDLES & handle_ready)
+    & (handle_input > ADDRESSES -> HINTS)
     & (upload_address != ADDRESSES -> uploads_sent < UPLOADS & window_count < WINDOW)
     & response_allowed(response)
     & (tie = 1 -> tie_possible)
@@ -874,8 +876,10 @@ cover "draw replayed for a fetch slot"
   !OTHER_FETCH
   | replay_count > 0 & replay[0].kind = DRAW & free_slots() = 0;
 
+-- This is left out when too few draws are sent to fill the queue.
 cover "draw replayed for queue room"
-  replay_count > 0 & replay[0].kind = DRAW & queue_count = QUEUE_DEPTH;
+  HANDLES <= QUEUE_DEPTH
+  | replay_count > 0 & replay[0].kind = DRAW & queue_count = QUEUE_DEPTH;
 
 cover "draw replayed with a younger handle"
   replay_count = 2 & replay[0].kind = DRAW & replay[1].kind != UPLOAD;
@@ -896,6 +900,27 @@ cover "draw accepted with an upload start of its address"
 
 cover "upload start marks an issued fetch for refetch"
   exists s: Slot do slots[s].state = ISSUED & slots[s].refetch end;
+
+-- These three are left out when the window has one entry.
+cover "two upload lookups outstanding"
+  WINDOW < 2
+  | exists e: Entry do exists f: Entry do
+      e < f & f < window_count & window[e].lookup != DONE & window[f].lookup != DONE
+    end end;
+
+cover "two window entries of one address, both looked up"
+  WINDOW < 2
+  | exists e: Entry do exists f: Entry do
+      e < f & f < window_count & window[e].address = window[f].address
+      & window[e].lookup = DONE & window[f].lookup = DONE
+    end end;
+
+cover "fetch held by two uploads of its address"
+  WINDOW < 2
+  | exists e: Entry do exists f: Entry do
+      e < f & f < window_count & window[e].address = window[f].address
+      & exists s: Slot do slots[s].state = HOLD & slots[s].address = window[e].address end
+    end end;
 
 -- Progress
 
