@@ -18,15 +18,22 @@ compiler. Run::
 
    make -C protocol BUILD=/path/to/build all
 
-``BUILD`` defaults to ``../build/protocol``. For each run the Makefile copies
-a model into ``BUILD``, sets its constants, generates the verifier, compiles
-it with ``-O2 -mcx16`` and runs it. It prints one line as each run starts and
-ends, then a table of all runs, and it fails if any run gives a result other
-than the one expected. The full set takes about 10 minutes. ``THREADS``
-(default 4) sets the verifier's threads for the runs that must pass. Runs that
-expect a counterexample use one thread, so that the trace and the state count
-are the same on every run. Each run leaves its verifier output, with the
-trace, in ``BUILD/NAME.log``.
+``make model`` at the top does the same in ``build/protocol``, and the
+targets ``messages-model`` and ``pipeline-model`` run one model. ``BUILD``
+defaults to ``../build/protocol``. For each run the Makefile copies a model
+into ``BUILD``, sets its constants, generates the verifier, compiles it with
+``-O2 -mcx16`` and runs it. The runs go one at a time. The Makefile prints one
+line as each run starts and ends, the time of each model, and then a table of
+all runs, and it fails if any run gives a result other than the one expected.
+``THREADS`` (default 2) sets the verifier's threads for the runs that must
+pass. Runs that expect a counterexample use one thread, so that the trace and
+the state count are the same on every run. Each run leaves its verifier
+output, with the trace, in ``BUILD/NAME.log``.
+
+A run that has not ended after ``RUN_LIMIT`` seconds fails, and so does a
+model whose runs take more than ``MODEL_LIMIT`` seconds together, generation
+and compilation included. Both default to 300. A model that goes over the
+limit is cut down further, and the limit is not raised.
 
 Each model has rule switches among its constants. They are set to the
 specification's rules. The runs named after a rule flip one switch and pass
@@ -139,55 +146,160 @@ message model keeps them apart.
 Sizes
 -----
 
+The message model has one run, ``messages``, that must pass. The pipeline
+model has three, because no single size that reaches every collision ends
+within the time limit: ``pipeline`` with three handles and one upload,
+``pipeline-two-uploads`` with two handles and two uploads, and
+``pipeline-four-handles`` with four draws and one upload.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Design
-     - Message model
-     - Pipeline model
+     - ``messages``
+     - ``pipeline``
+     - ``pipeline-two-uploads``
+     - ``pipeline-four-handles``
    * - sets, ways
      - 64, 4
+     - 1, 2
+     - 1, 2
      - 1, 2
      - 1, 2
    * - program addresses
      - 2\ :sup:`26` per set
      - 2
      - 2
+     - 2
+     - 2
    * - fetch slots
      - 8
      - 2
      - 2
+     - 2
+     - 2
+   * - slot busy with another set's fetch at the start
+     - any
+     - allowed
+     - allowed
+     - no
+     - no
    * - window entries
      - 8 to 32
      - 2
-     - 2 (1 in the four-handle run)
+     - 1
+     - 2
+     - 1
    * - program queue
      - 16
+     - 2
+     - 2
      - 2
      - 2
    * - count limit
      - 63
      - 2
-     - 2 (3 in one counterexample run)
+     - 2
+     - 2
+     - 2
+   * - programs held at the start, per way
+     - any
+     - 0
+     - up to 1
+     - up to 1
+     - up to 2 on one way
    * - handles per run
      - unbounded
      - 3
-     - 3 (4 in the four-handle run)
+     - 3
+     - 2
+     - 4, draws only
    * - uploads per run
      - unbounded
      - 2
-     - 2 (1 in the four-handle run)
+     - 1
+     - 2
+     - 1
 
 Every run starts from an empty set, one cached program or two cached
-programs. The pipeline model also starts with programs that the dispatcher
-still holds, one per way, or up to the count limit on one way in the
-four-handle run. One slot may start busy with a fetch of another set, which
-is the only way that a set of two ways can run out of two slots. In the
-pipeline model only the four-handle run does this, because a trial of the
-three-handle run with it reached 2.7 million states and took 305 s. Ways and
-addresses are interchangeable in both models, so the start states need not
-be repeated for each of them.
+programs. A slot that starts busy with a fetch of another set is the only
+way that a set of two ways can run out of two slots. The runs that flip a
+rule in the pipeline model use the size of ``pipeline`` without that slot,
+``pipeline-single-bypass-eviction`` with a count limit of 3, and
+``pipeline-ready-as-listed`` uses the size of ``pipeline-four-handles``. Ways
+and addresses are interchangeable in both models, so the start states need
+not be repeated for each of them.
+
+Each pipeline run reaches the collisions below, which the model lists as
+covers. A collision that a run's size cannot reach is left out of that run,
+and its cover is written as true there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Collision
+     - ``pipeline``
+     - ``pipeline-two-uploads``
+     - ``pipeline-four-handles``
+   * - draw replayed while an upload lookup goes on
+     - reached
+     - reached
+     - reached
+   * - upload lookup behind a replayed draw
+     - reached
+     - reached
+     - reached
+   * - draw replayed at the count limit
+     - reached
+     - reached
+     - reached
+   * - draw replayed for a fetch slot
+     - reached
+     - left out, no slot starts busy
+     - left out, no slot starts busy
+   * - draw replayed for queue room
+     - reached
+     - left out, two handles cannot fill the queue and fail a third
+     - reached
+   * - draw replayed with a younger handle
+     - reached
+     - reached
+     - reached
+   * - handle waits for a tag write
+     - reached
+     - reached
+     - reached
+   * - raise forwarded from the older of two operations
+     - reached
+     - reached
+     - reached
+   * - draw accepted with an upload start of its address
+     - reached
+     - reached
+     - reached
+   * - upload start marks an issued fetch for refetch
+     - reached
+     - reached
+     - reached
+   * - two upload lookups outstanding
+     - left out, one window entry
+     - reached
+     - left out, one window entry
+   * - two window entries of one address, both looked up
+     - left out, one window entry
+     - reached
+     - left out, one window entry
+   * - fetch held by two uploads of its address
+     - left out, one window entry
+     - reached
+     - left out, one window entry
+
+``pipeline-four-handles`` is the only run in which two replayed lookups and a
+third handle in the handle register meet a fourth handle, and in which a
+count starts at the limit.
+``pipeline`` is the only one with hints and a slot busy with another set.
+The message model reaches all of its collisions in ``messages``.
 
 Checks
 ------
@@ -222,8 +334,12 @@ while a fetch has ``axi_arvalid`` high, an upload lookup that runs while an
 older draw is replayed, a draw replayed at the count limit, for a fetch slot
 and for queue room, a handle that waits for a tag write, a raise forwarded
 from the older of the two operations, and two window entries of one address.
-The checks that no counterexample run trips were each seen to fail once on a
-copy of a model changed by hand for that purpose. Those copies are not kept.
+Section Sizes lists which pipeline run reaches which of them. The checks that
+no counterexample run trips were each seen to fail once on a copy of a model
+changed by hand for that purpose. Those copies are not kept. The three covers
+of two window entries failed in a trial with a two-entry window and one
+upload, which cannot reach them, and the cover of a draw replayed for queue
+room failed in a trial with two handles before it was left out of such runs.
 
 Rules that had to be decided
 ----------------------------
@@ -392,112 +508,165 @@ Way numbers refer to the model.
 Results
 -------
 
-Figures from one run of ``make -C protocol all`` with ``THREADS=4`` on the
-project's build machine. Times are wall time and include the liveness proof,
-which rumur runs on one thread after the search.
+The figures below come from the run made for this change: ``make model``
+with ``BUILD`` set to a folder of its own, at the default of two threads and
+one run at a time, on the project's build machine, with the models of commit
+``96c6571``. Checking is the verifier's wall time, which includes the
+liveness proof that rumur runs on one thread after the search. The total
+adds generating and compiling the verifier, about 10 s a run. The message
+model's runs took 140 s and the pipeline model's 230 s, and ``make model``
+took 6 min 12 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Size
      - States
-     - Time (s)
+     - Checking (s)
+     - Total (s)
      - Result
    * - ``messages``
-     - 3 handles, 2 uploads
      - 1,839,106
-     - 33
-     - every check passes, every cover reached
-   * - ``pipeline``
-     - 3 handles, 2 uploads
-     - 1,772,082
-     - 173
-     - every check passes, every cover reached
-   * - ``pipeline-four-handles``
-     - 4 handles, 1 upload, another set's fetch
-     - 1,805,887
-     - 195
+     - 55
+     - 64
      - every check passes, every cover reached
    * - ``messages-window-forces-miss``
-     - 3 handles, 2 uploads
      - 955
      - 0
+     - 7
      - one valid copy per address fails
    * - ``messages-mark-at-fill``
-     - 3 handles, 2 uploads
      - 18,391
      - 0
+     - 7
      - refetch check fails
    * - ``messages-arvalid-not-issued``
-     - 3 handles, 2 uploads
      - 18,628
      - 0
+     - 7
      - refetch check fails
    * - ``messages-upload-behind-handles``
-     - 3 handles, 2 uploads
      - 1,325,454
-     - 45
+     - 47
+     - 55
      - liveness fails
+   * - ``pipeline``
+     - 322,770
+     - 31
+     - 42
+     - every check passes, every cover reached
+   * - ``pipeline-two-uploads``
+     - 217,118
+     - 23
+     - 34
+     - every check passes, every cover reached
+   * - ``pipeline-four-handles``
+     - 322,189
+     - 37
+     - 50
+     - every check passes, every cover reached
    * - ``pipeline-single-bypass``
-     - 3 handles, 1 upload
      - 43,176
-     - 1
+     - 2
+     - 11
      - count overflow
    * - ``pipeline-single-bypass-eviction``
-     - 3 handles, 1 upload
      - 46,140
      - 2
+     - 12
      - pinned way evicted
    * - ``pipeline-free-count-unforwarded``
-     - 3 handles, 1 upload
      - 43,860
-     - 2
+     - 1
+     - 10
      - queue overflow
    * - ``pipeline-handle-first``
-     - 3 handles, 1 upload
      - 20,749
-     - 0
+     - 1
+     - 9
      - old program streamed
    * - ``pipeline-upload-replayed``
-     - 3 handles, 1 upload
      - 211,203
      - 27
+     - 35
      - liveness fails
    * - ``pipeline-younger-not-replayed``
-     - 3 handles, 1 upload
      - 90,136
-     - 3
+     - 4
+     - 15
      - out of handle order
    * - ``pipeline-ready-as-listed``
-     - 4 handles, 1 upload, another set's fetch
-     - 153,846
-     - 5
+     - 26,494
+     - 1
+     - 12
      - handle register overrun
 
-A counterexample run stops at its first error, so the checks after it are
-not evaluated in that run. A trial of the pipeline model with four handles
-and two uploads reached 9.77 million states in 268 s, and its liveness proof
-had not ended when it was stopped after 15 minutes, so that size is not
-run.
+Every counterexample run stopped on the same trace as in the run before the
+cut. A counterexample run stops at its first error, so the checks after it
+are not evaluated in that run.
+
+Before the cut, the same command at two threads took 12 min 24 s (run of
+``make -C protocol all THREADS=2`` on commit ``c0c37af``). Its pipeline
+model had two runs that must pass: three handles with two uploads, which
+reached 1,772,082 states in 213 s, and four handles with hints, one upload
+and another set's fetch, which reached 1,805,887 states in 248 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checking time at two threads
+     - Before
+     - After
+   * - message model, five runs
+     - 100 s
+     - 102 s
+   * - pipeline model, nine and ten runs
+     - 505 s
+     - 129 s
+   * - ``make model``, wall time with generation
+     - 12 min 24 s
+     - 6 min 12 s
+
+The sizes were chosen from trials, each run once on the build machine:
+
+* Three handles with two uploads, draws only, reached 668,105 states in
+  116 s on one thread, so ``pipeline-two-uploads`` sends two handles.
+* Four draws with one upload and another set's fetch reached 485,715 states
+  in 60 s at two threads, against 322,189 states in 37 s without it, so that
+  slot is left to ``pipeline``.
+* Four handles with two uploads, at four threads, reached 9.77 million
+  states in 268 s, and its liveness proof had not ended when it was stopped
+  after 15 minutes.
+* The message model's liveness counterexample needs both uploads. With one
+  upload, ``messages-upload-behind-handles`` explored 142,583 states and
+  found no liveness failure, so the message model keeps its size.
 
 What the models leave out
 -------------------------
 
+Both models leave out:
+
 * Other sets, except as fetches that hold slots. Sets never share a way.
 * Four ways, eight slots, the full window and queue, and counts up to 63.
   The models use the sizes in the table above.
-* More than three handles with two uploads, or four handles with one upload,
-  in one run.
 * Error fills: an AXI error response, its stale write on the tag port and
   ``dsp_error``.
 * ``hint_enable`` low, resets, the reset walk and the register ring.
 * Beats. A burst is one message, so interleaved R beats, fill writes against
   bank reads, ``axi_rready`` throttling, dispatch beats and output credits
   are not modeled.
-* In the pipeline model, ``axi_arvalid`` waiting for ``axi_arready``, and
-  more than one environment response in a cycle.
-* In the message model, an upload start when the lookup list (three entries)
-  is full.
 * Fairness. The liveness check shows that completion can always be reached,
   not that every run reaches it.
+
+The message model also leaves out more than three handles or two uploads in
+a run, and an upload start when the lookup list (three entries) is full.
+
+The pipeline model also leaves out:
+
+* ``axi_arvalid`` waiting for ``axi_arready``, and more than one environment
+  response in a cycle.
+* Two uploads with more than two handles. Two outstanding uploads therefore
+  never meet a draw replayed for queue room.
+* Hints in the four-handle run, and four handles with two uploads.
+* A slot busy with another set's fetch in the runs with two uploads or four
+  handles.
