@@ -554,17 +554,17 @@ took 6 min 12 s.
      - 322,770
      - 31
      - 42
-     - every check passes, every cover reached
+     - every check passes, every cover reached or left out
    * - ``pipeline-two-uploads``
      - 217,118
      - 23
      - 34
-     - every check passes, every cover reached
+     - every check passes, every cover reached or left out
    * - ``pipeline-four-handles``
      - 322,189
      - 37
      - 50
-     - every check passes, every cover reached
+     - every check passes, every cover reached or left out
    * - ``pipeline-single-bypass``
      - 43,176
      - 2
