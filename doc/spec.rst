@@ -237,11 +237,11 @@ upload window.
 Two Murphi models in ``protocol/`` check these rules for ownership, data, order
 and deadlock. One models the messages between the units, and one the lookup
 pipeline, cycle by cycle, with the forwarding and replay above. ``make model``
-runs them outside CI. In the last run all thirteen of their runs gave the
-expected result. The three full runs pass every check, and each of the ten runs
-that breaks one rule stops on its counterexample. *Protocol models* gives
-the sizes, the results, the rules that the models needed and what they leave
-out.
+runs them outside CI, each model within five minutes. In the last run all
+fifteen of their runs gave the expected result. The four full runs pass every
+check, and each of the eleven runs that breaks one rule stops on its
+counterexample. *Protocol models* gives the sizes, the run times, the results,
+the rules that the models needed and what they leave out.
 
 Fills
 -----
