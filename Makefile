@@ -14,6 +14,7 @@ all: place
 -include tools/pnr.mk
 -include tools/own_checks.mk
 -include tools/handoff.mk
+-include tools/mutants.mk
 
 # Protocol models, run outside CI
 model:
