@@ -98,9 +98,10 @@ a reset clears, or a budget that does not close.
      - Testbench run ``misses``: six bursts of nine back-to-back handles to one
        set and its neighbour, with misses writing tags between them, checked
        through the data and order of every program dispatched. This is an
-       indirect check. The SRAM model assertion on a read and a write in one
-       cycle was not built, because the macro models have one port and the
-       testbench does not reach inside the design.
+       indirect check. The tag macro model returns no word from a write edge,
+       but carries no assertion, because a read lost to a write leaves its
+       pins looking like a plain write. With the write-cycle term removed from
+       the lookup, the ``misses`` run failed in both simulators.
    * - DR-6
      - With a handle in every cycle, an upload lookup never gets the tag port.
        If the acknowledgement comes first, it frees the window entry, and later
@@ -126,9 +127,13 @@ a reset clears, or a budget that does not close.
      - Testbench run ``core_reset``: three core resets in mid-traffic (2 to 12
        cycles long) with the bench's parser, dispatcher, memory and upload
        models reset with the block, a register read during the walk answered
-       with ERROR code 2, a handle accepted in the first cycle after the walk,
-       and a stray retire and acknowledgement that set ``STATUS`` to 0x3.
-       ``stress +seed=2`` adds one core reset among random traffic.
+       with ERROR code 2, a handle, a retire, an upload start and an
+       acknowledgement all taken in the first cycle after the walk, the first
+       R beat taken when offered, register reads served within 20 ns of the
+       walk's end, and a stray retire and acknowledgement that set ``STATUS``
+       to 0x3. Every core port is checked quiet from the fifth cycle of the
+       reset to the end of the walk. ``stress +seed=2`` adds one core reset
+       among random traffic.
    * - DR-8
      - A short ring reset clears the ring side's acknowledge synchronizer while
        the core still holds the acknowledge high. The next access completes on
@@ -139,11 +144,15 @@ a reset clears, or a budget that does not close.
        until it sees the other side's signal low before it raises or serves a
        request.
      - Testbench run ``ring_reset``: one-cycle ring resets at six points of a
-       register access and three longer ones with an access open, in
-       mid-traffic, each followed by reads from the first ring cycle after.
-       Run ``core_reset``: ``rst_n`` pulses of three ``clk`` cycles at four
-       points around a register access, and ring resets during the walk. The
-       two-cycle minimum pulse is not run during an access.
+       register access and just after the core raises its acknowledge, and
+       three longer ones with an access open, in mid-traffic. Requests sent
+       into the reset get no answer, and the request sampled at the fourth
+       edge after the release is served, also while the acknowledge of the cut
+       access is still high. Run ``core_reset``: ``rst_n`` pulses of three
+       ``clk`` cycles at four points around a register access, swept over the
+       cycle in which the node takes a read, and during its wait for a high
+       acknowledge to fall, and ring resets during the walk. The two-cycle
+       minimum pulse is not run during an access.
    * - DR-9
      - Eight hinted uploads hold all eight fetch slots with held fetches, so a
        draw of an uncached program stalls with only 8 of 16 uploads
@@ -194,11 +203,15 @@ a reset clears, or a budget that does not close.
      - Pipeline model, liveness: ``pipeline`` passes, and
        ``pipeline-upload-replayed`` fails liveness when upload lookups are
        replayed, as ``messages-upload-behind-handles`` does when they wait for
-       older handles. Testbench run ``window``: an upload start while draws are
-       replayed for a full program queue whose head waits for the uploaded
-       program's fill, ending with one refetch and every draw dispatched. This
-       is the queue-full form of the case. The no-victim form above is not run
-       as a directed case. The run was made and passes.
+       older handles. Testbench run ``window``: an upload start while a draw
+       is replayed for each cause of replay. With a full program queue, and in
+       the no-victim form above, the held fetch is refetched and every draw
+       leaves. With every fetch slot busy, the refetch frees the slot for the
+       waiting miss while the other bursts are still held. At a count of 63,
+       the acknowledgement transfers during the replay, and the draw then
+       misses the stale way and is served the new program with every retire
+       held. Each acknowledgement must transfer within 200 cycles. The run was
+       made and passes.
    * - R2-2
      - A fetch slot has raised ``axi_arvalid`` for X and ``axi_arready`` is low
        when an upload start for X arrives. Waiting while the window matches
