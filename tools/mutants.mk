@@ -1,0 +1,67 @@
+# Mutant proofs: a mutated copy of the RTL against the RTL (gatesyn, eqcheck)
+
+MUTANT_DIR ?= $(BUILD)/mutants
+MUTANT_CASES ?= tests/cases/mutants
+MUTANT_THREADS ?= 2
+MUTANT_NAMES := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
+
+# Controls of the proof: a mutant that the testbench catches, and a rewrite that keeps the logic
+MUTANT_CONTROL ?= 3_seed0
+MUTANT_EQUAL ?= equal_rewrite
+
+.PHONY: mutant-proofs mutant-control $(addprefix mutant-proof-,$(MUTANT_NAMES))
+
+# Copy the RTL, apply the patch, synthesize the copy and prove it equal to the unmutated RTL.
+# Only exit 0 of the equivalence checker is a proof; a difference, no answer or a refused job fails the target.
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs in in/.
+$(addprefix mutant-proof-,$(MUTANT_NAMES)): mutant-proof-%: $(MUTANT_CASES)/%.patch $(MEMORY_DIR)/setup.json
+	@test -n "$(RTL_FILES)" || { echo "mutant $*: design.json names no RTL file"; exit 1; }
+	@work=$(abspath $(MUTANT_DIR))/$* && rm -rf $$work && mkdir -p $$work/frozen/rtl $$work/mutated/rtl $$work/run/in && \
+	cp $(RTL_FILES) $$work/frozen/rtl/ && cp $(RTL_FILES) $$work/mutated/rtl/ && \
+	echo "mutant $*: applying $<" && \
+	patch -p1 --forward --no-backup-if-mismatch -d $$work/mutated < $< > $$work/patch.log 2>&1 \
+		|| { cat $$work/patch.log; echo "mutant $*: UNDECIDED, the patch does not apply"; exit 1; } && \
+	! diff -rq $$work/frozen/rtl $$work/mutated/rtl > /dev/null \
+		|| { echo "mutant $*: UNDECIDED, the patch changed nothing"; exit 1; } && \
+	printf "$$work/mutated/rtl/%s\n" $(notdir $(RTL_FILES)) > $$work/mutated.f && \
+	echo "mutant $*: synthesizing the mutated copy, log in $$work/synth.log" && \
+	{ gatesyn tools/synth.tcl top=spc files=$$work/mutated.f sdc=sdc/spc_func.sdc memory=$(MEMORY_DIR) \
+		out=$$work/synth threads=$(MUTANT_THREADS) > $$work/synth.log 2>&1 \
+		|| { tail -20 $$work/synth.log; echo "mutant $*: UNDECIDED, synthesis failed"; exit 1; }; } && \
+	echo "mutant $*: writing the reference of the unmutated RTL" && \
+	{ gatesyn ref --top spc $$(sed 's/^/--lib /' $$work/synth/libraries.list) --remove-port scan_out \
+		--findings $$work/run/in/ref.findings -o $$work/run/in/ref.v $$work/frozen/rtl/*.sv > $$work/ref.log 2>&1 \
+		|| { tail -20 $$work/ref.log; echo "mutant $*: UNDECIDED, no reference"; exit 1; }; } && \
+	cp -r $$work/synth/stages $$work/run/in/stages && \
+	$(PYTHON) tools/eqcheck/prepare.py --netlist $$work/synth/spc.v --reference $$work/run/in \
+		--libraries $$work/synth/libraries.list --template tools/eqcheck/mutant.yaml --job $$work/run/job.yaml \
+		|| { echo "mutant $*: UNDECIDED, the job was not set up"; exit 1; }; \
+	echo "mutant $*: proving the mutated netlist equal to the RTL in $$work/run"; \
+	cd $$work/run && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	grep -E "Verdict" $$work/run/eqcheck.out | tail -1; \
+	case $$status in \
+		0) echo "mutant $*: PROVED EQUAL" ;; \
+		1) echo "mutant $*: NOT EQUAL (eqcheck exit 1)" ;; \
+		*) echo "mutant $*: UNDECIDED (eqcheck exit $$status)" ;; \
+	esac; \
+	echo $$status > $$work/run/exit_status; \
+	test $$status -eq 0
+
+# Every mutant but the controls
+mutant-proofs:
+	@status=0; \
+	for name in $(filter-out $(MUTANT_CONTROL) $(MUTANT_EQUAL),$(MUTANT_NAMES)); do \
+		$(MAKE) --no-print-directory mutant-proof-$$name || status=1; \
+	done; \
+	exit $$status
+
+# The proof must pass on the rewrite, and end not equal or undecided on the caught mutant.
+# A refused job or a failed set-up is no answer of the checker, so it fails the control.
+mutant-control:
+	@$(MAKE) --no-print-directory mutant-proof-$(MUTANT_EQUAL); \
+	$(MAKE) --no-print-directory mutant-proof-$(MUTANT_CONTROL); \
+	equal=$$(cat $(abspath $(MUTANT_DIR))/$(MUTANT_EQUAL)/run/exit_status 2>/dev/null || echo none); \
+	control=$$(cat $(abspath $(MUTANT_DIR))/$(MUTANT_CONTROL)/run/exit_status 2>/dev/null || echo none); \
+	echo "mutant-control: $(MUTANT_EQUAL) ended with eqcheck exit $$equal, $(MUTANT_CONTROL) with exit $$control"; \
+	if [ "$$equal" = 0 ] && { [ "$$control" = 1 ] || [ "$$control" = 2 ]; }; then echo "mutant-control: PASS"; \
+	else echo "mutant-control: FAIL"; exit 1; fi
