@@ -255,45 +255,270 @@ and did not fire in those runs. Gate-level netlists carry no assertions.
 Coverage and mutants
 --------------------
 
-Coverage comes from the sign-off function check of commit ``1a87010``, and
-the mutant results from the sign-off function run recorded with run
-*trial placement*, before the cases of the section above were added.
+Coverage comes from the sign-off function check of commit ``1a87010``.
 
 ============================ ========================= ==============
 Measure                      Result                    Bar
 ============================ ========================= ==============
 Lines                        812 of 812, 100%          90%
 Branches                     326 of 326, 100%          90%
-Mutants, all modules         27 of 30 caught           85%
-Mutants, control logic       19 of 20 caught           70%
 ============================ ========================= ==============
 
 Every line and branch is reached, among them the node's move to an error
 answer when it sees a core reset while it waits for the acknowledge of the last
-access to fall, and its wait while that acknowledge is still high. Two more
-control mutants were proved to change no output and were
-replaced. The four survivors are below. Each was reasoned to be invisible at
-the ports, and none of these reasons was proved.
+access to fall, and its wait while that acknowledge is still high.
 
-============================== ===================================== ===========================================
-Place                          Mutant                                Why no port can see it
-============================== ===================================== ===========================================
-``rtl/spc_clock_gate.sv:10``   Clock inverted at the clock gate of   In zero-delay simulation a store entry
-                               one output-buffer store entry         taken on the falling edge holds the same
-                                                                     value as on the next rising edge, because
-                                                                     its data comes from rising-edge registers.
-                                                                     It is a timing fault, left to static
-                                                                     timing
-``rtl/spc_output.sv:137``      Bank 3 also written on target 2       The wrong beat in bank 3 is overwritten by
-                                                                     the fill's own bank 3 beat before the entry
-                                                                     leaves pending, so no read returns it
-``rtl/spc_lookup.sv:283``      ``walk_active`` stuck at 0 in the     An error fill cannot complete during the
-                               enable of the error stale write       reset walk, because no fetch is outstanding
-                                                                     across a legal core reset
-``rtl/spc_ring_node.sv:180``   Reply captured in every cycle of the  The core's held response does not change
-                               request state                         between the acknowledge and the capture, so
-                                                                     the same value is captured
-============================== ===================================== ===========================================
+The mutant check draws 30 mutants over all modules and 20 in control logic,
+and the testbench must catch 26 and 14 of them. Seed 0 is the draw of the
+sign-off function run recorded with run *trial placement*. Seeds 2 and 3 were
+drawn for review on commit ``c0c37af``, with the testbench of that commit, by
+these commands (``DIR`` is your build folder)::
+
+   signoff run signoff/spc.toml --only mutants --seed 2 -j 2 --out DIR/seed2
+   signoff run signoff/spc.toml --only mutants --seed 3 -j 2 --out DIR/seed3
+
+==== ============= ============= ==========================================================
+Seed All modules   Control logic Replaced by the sign-off command and redrawn
+==== ============= ============= ==========================================================
+0    27 of 30      19 of 20      Two control mutants, proved to change no output
+2    24 of 30      17 of 20      One control mutant, proved to change no output. Two set
+                                 aside: a clock gate's test pin held at 0, and a RAM enable
+                                 held high while idle
+3    24 of 30      19 of 20      One set aside: an address bit of the header RAM inverted
+                                 at every access
+==== ============= ============= ==========================================================
+
+Seeds 2 and 3 fall below the bar of 26 for all modules. The sign-off run uses
+seed 0.
+
+Every survivor of the three draws is listed below as seed and number, with its
+patch in ``tests/cases/mutants/`` under the name ``NUMBER_seedSEED.patch``.
+A survivor that the ports can show needs one of the tests described after the
+table. For one that the ports cannot show, ``make BUILD=DIR mutant-proof-NAME``
+applies its patch to a copy of the RTL, synthesizes the copy, and asks the
+equivalence checker to prove it equal to the unmutated RTL with ``scan_en``
+held at 0. Only a proof passes. A difference or no answer leaves the mutant
+undecided. ``make BUILD=DIR mutant-control`` runs the same proof twice. On
+``equal_rewrite``, which writes the ``!walk_active`` of mutant 0-24 as
+``~walk_active`` and so keeps the logic, it must prove equality. On mutant 3
+of seed 0 (``start_head`` stuck at 0 in the program queue), which the
+testbench catches, it must end with a difference or no answer.
+
+Each survivor was also run against the testbench of commit ``1a87010``, which
+adds the cases of *Cases at the limits and the reset edges*. It catches
+mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 46 24
+
+   * - Mutant
+     - Place
+     - Change
+     - Result
+   * - 0-7
+     - ``rtl/spc_clock_gate.sv:10``
+     - ``clk`` inverted at the clock pin of the clock gate of output-buffer
+       store entry 3
+     - Undecided (A), not equal in ``mutant-proof-7_seed0``
+   * - 0-10
+     - ``rtl/spc_output.sv:137``
+     - Bank 3 also written when a fill writes bank 2
+     - Undecided (B), not equal at bank 3's pins in ``mutant-proof-10_seed0``
+   * - 0-24
+     - ``rtl/spc_lookup.sv:283``
+     - Error stale write no longer held off during the reset walk
+     - Undecided (C), no answer in ``mutant-proof-24_seed0``
+   * - 0-107
+     - ``rtl/spc_ring_node.sv:180``
+     - Reply data captured in every ring cycle, not only on the acknowledge
+     - Needs test 1
+   * - 2-0
+     - ``rtl/spc_lookup.sv:575``
+     - An error fill whose stale write comes from error queue slot 0 or 2
+       clears the pending flag of the entry named by slot 1's address
+     - Needs test 2
+   * - 2-1
+     - ``rtl/spc_upload.sv:103``
+     - With window entries 0 to 17 taken, an upload start also takes entry 21
+       (or no entry, when 21 is the lowest free one)
+     - Needs test 3
+   * - 2-7
+     - ``rtl/spc_miss_slot.sv:58``
+     - Fetch slot 4 compares with window entry 31 as if it were valid
+     - Needs test 4
+   * - 2-9
+     - ``rtl/spc_ring_node.sv:159``
+     - Held request write flag inverted, and toggled in every ring cycle
+       after the access is taken
+     - Caught by ``ring_reset`` of commit ``1a87010``
+   * - 2-19
+     - ``rtl/spc_lookup.sv:81``
+     - Set 60: an allocation of way 3 leaves the order bit of ways 1 and 3
+     - Needs test 5
+   * - 2-26
+     - ``rtl/spc_lookup.sv:692``
+     - ``hdl_ready`` not held low for replayed lookups that wait in the
+       replay queue
+     - Needs test 6
+   * - 2-98
+     - ``rtl/spc_ring_node.sv:106``
+     - A core reset seen in the guard wait moves the node to the wait state
+       first, so its ERROR code 2 answer leaves one ring cycle later
+     - Undecided (D)
+   * - 2-102
+     - ``rtl/spc_lookup.sv:585``
+     - Set 45: allocation order never updated
+     - Needs test 5
+   * - 2-104
+     - ``rtl/spc_lookup.sv:585``
+     - Set 0: allocation order updated by every allocation in any set
+     - Needs test 5
+   * - 3-2
+     - ``rtl/spc_output.sv:137``
+     - Bank 0 also written when a fill writes the header
+     - Undecided (B), not equal at bank 0's pins in ``mutant-proof-2_seed3``
+   * - 3-18
+     - ``rtl/spc_lookup.sv:81``
+     - Set 53: every allocation marks way 1 as older than way 2
+     - Needs test 5
+   * - 3-21
+     - ``rtl/spc_ring_regs.sv:111``
+     - ``HINT_DROPS`` also selected by address ``0x94``
+     - Needs test 7
+   * - 3-23
+     - ``rtl/spc_refcount.sv:56``
+     - Entry 155: bit 4 of the count ignored when a retire lowers it
+     - Needs test 8
+   * - 3-27
+     - ``rtl/spc_lookup.sv:575``
+     - Pending flag of an error fill never cleared
+     - Needs test 2
+   * - 3-29
+     - ``rtl/spc_upload.sv:129``
+     - Window entry 24 always taken as the next upload lookup to offer
+     - Needs test 9
+   * - 3-106
+     - ``rtl/spc_ring_regs.sv:219``
+     - Response data reloaded in every ``clk`` cycle, not only when an
+       access is taken
+     - Undecided (E)
+
+The tests below give the outcome that *Shader program cache: interface*
+requires, and the way each mutant breaks it.
+
+1. **Core reset across a register read.** On an otherwise empty ring, READ
+   ``ID``, and start a three-cycle ``rst_n`` pulse n ``clk`` cycles after the
+   ring edge that samples the request, for every n from 0 to 59. After each,
+   wait for the walk and READ ``ID`` again without a reset. Every access must
+   get exactly one answer, either RESPONSE ``32'h5350_4301`` or ERROR code 2,
+   and every second READ must get the RESPONSE. Mutant 0-107 answers RESPONSE
+   with data 0 when the reset reaches the core in the ring cycle before the
+   reply leaves.
+2. **Error way as the only victim.** After a core reset, with no fill since,
+   draw A of set S and return SLVERR on its header beat. Take and retire its
+   error program. Then draw B, C and D of set S, take their programs and hold
+   their retires. Draw E of set S. E must take A's stale way at once: its read
+   address is raised and its program leaves while B, C and D are unretired.
+   Mutants 2-0 and 3-27 leave A's way pending, so E is replayed with
+   ``hdl_ready`` low until a retire. For 2-0 the error must be the first or
+   the third since the reset.
+3. **Acknowledgement with 18 uploads open.** With the window empty, start
+   uploads of 18 different addresses and leave them open. Start an upload of
+   X, acknowledge it as soon as ``upl_ack_ready`` allows, and then draw X.
+   The burst for X must be issued and X dispatched while the 18 uploads stay
+   open. Mutant 2-1 also put X into entry 21, which the acknowledgement does
+   not free, so the read address of X is held.
+4. **Window entry 31 and fetch slot 4.** With the window empty, start 32
+   uploads, the last of X, so that X takes entry 31, and acknowledge all of
+   them. Keep fetch slots 0 to 3 busy with four misses whose read addresses
+   were accepted and whose R beats are held back, and draw X. Its read address
+   must be raised with ``axi_arid`` 4 and accepted, and X dispatched. Mutant
+   2-7 holds slot 4 on the freed entry 31.
+5. **Replacement order in sets 0, 45, 53 and 60.** After a core reset, fill
+   the four ways of the set with draws of A, B, C and D, retiring each before
+   the next draw. Then draw six more programs of the set, E to J, each retired
+   before the next. Between two misses of the set, let one miss in another set
+   allocate a way other than the one that the set has just allocated. Each
+   miss must evict the program of the set that was allocated longest ago (E
+   evicts A, F evicts B and so on), so after each miss the three programs
+   allocated just before it must hit, with no read address and the same
+   ``dsp_entry`` as before. Mutants 2-19, 2-102, 2-104 and 3-18 evict another
+   way or find no victim. Running the case on all 64 sets catches the same
+   fault in any set.
+6. **Upload lookup during a count-63 replay.** Hold a draw at count 63 (63
+   unretired programs of one entry and one more draw of it) while another
+   handle waits on ``hdl_valid``. During the hold, start uploads of an
+   unrelated address in three consecutive cycles, so that one upload lookup
+   takes the tag port in the cycle in which the replayed draw would read.
+   ``hdl_ready`` must stay low, and the waiting handle must not be taken,
+   until a retire of that entry has transferred. Mutant 2-26 raises
+   ``hdl_ready`` for a cycle and takes the handle.
+7. **Writes to unused addresses.** Make every counter non-zero, then WRITE
+   every unused address (``0x04`` to ``0x0F`` and ``0x1B`` to ``0xFF``) with
+   no traffic running. Each must be answered with ERROR code 3, and every
+   counter and ``CONTROL`` must read as before. Mutant 3-21 clears
+   ``HINT_DROPS`` on the write to ``0x94``.
+8. **Counts above 16 retired.** After a core reset, draw four programs of set
+   38 and find the one dispatched with ``dsp_entry`` 155. Draw it 16 more
+   times without retiring, so that its count is 17, then retire all 17.
+   ``RETIRES`` must rise by 17 and ``STATUS.STRAY_RETIRE`` stay 0. Mutant 3-23
+   lowers the count from 17 to 0 on the first retire, so 16 retires are stray.
+   Running the case on every entry catches the same fault in any counter.
+9. **Upload lookup that waits with 25 uploads open.** With the window empty,
+   start uploads of 25 different addresses and leave them open. Cache X, then
+   start an upload of X two, three and four cycles after the handle transfer
+   of a missing draw, so that its lookup waits for the draw's tag write.
+   Acknowledge X and draw it. The acknowledgement must transfer, ``hdl_ready``
+   must return high, and the draw must miss and be served a burst issued
+   after the acknowledgement. Mutant 3-29 offers entry 24 again and again, so
+   the lookup of X never runs and ``upl_ack_ready`` and ``hdl_ready`` stay
+   low.
+
+The undecided survivors are argued as follows. None of these arguments is a
+proof.
+
+A. The clock gate of store entry 3 opens on the falling edge of ``clk``, so
+   the entry takes its beat half a cycle early. Its data come from rising-edge
+   registers, and its enable from those registers and ``dsp_ready``, which
+   reaches the gate directly. An entry is never read in the cycle in which it
+   is written, because the credits keep the store from overwriting an
+   occupied entry and an empty store passes the beat around it. So in
+   zero-delay simulation the ports see no change, as long as ``dsp_ready``
+   settles within its 450 ps budget, before the falling edge. A testbench that
+   changed it later in the cycle would see the write of entry 3 decided on
+   the old value. What remains is timing: the entry's data path and the path
+   from ``dsp_ready`` to the gate get half a period. The equivalence checker
+   reports a difference at ``dsp_data[0]``, 1,131 frames into its trace. Its
+   report holds only part of the witness, which was not replayed, so it is
+   not known whether the trace needs ``dsp_ready`` to change after the
+   falling edge. Because the mutant moves a register to the other clock edge,
+   a proof could show at most that the entry takes the same values when every
+   input is held over the whole cycle. It cannot show that the half-cycle
+   paths meet timing, which only a static timing run of the mutated design
+   would judge, and none was run.
+B. The equivalence checker compares the SRAM macros at their pins, and these
+   mutants write a bank macro that the RTL leaves alone, so it reports a
+   difference at that macro's enable pins and no proof is possible in that
+   form. The extra word is the fill's header or beat 2, at
+   the fill's own entry. The fill writes its own beat for that bank later, in
+   order, before the entry leaves pending, and no entry is read while it is
+   pending, so no read returns the extra word.
+C. The mutant differs only while the walk runs with an error stale write
+   queued. A core reset clears the error queue, and no fill can complete
+   during the walk, because the fetch slots are cleared and ``axi_rready`` is
+   low until the walk ends. The equivalence checker finds no relation between
+   the registers that shows this: it gave no answer (exit 2) within 1,200 s as
+   the job stands, and within 900 s with ``rst_n`` and ``ring_rst_n`` named as
+   resets.
+D. The answer is the same ERROR code 2, one ring cycle later. The interface
+   does not fix the slot of that answer, which already moves by a cycle with
+   the phase between the clocks, so no test of the interface can fail it.
+E. The response holds the register's value at the ring's capture, up to about
+   three ring cycles after the access was taken, not at the access. For a
+   counter that changes meanwhile the value differs, but the interface lets a
+   read return the value at any time while the access is open, so no test of
+   the interface can fail it.
 
 Own checks
 ----------
@@ -394,8 +619,11 @@ What is not verified
   seeds did not draw.
 * A slave that returns other than five beats per burst is not tested. It
   breaks the protocol, and the block does not guard against it.
-* The four mutant survivors above are reasoned, not proved. The clock-gate
-  survivor is a timing fault only, which the sign-off static timing covers.
+* Six mutant survivors of seeds 0, 2 and 3 are undecided, and their
+  arguments in *Coverage and mutants* are not proved. Thirteen wait for the
+  tests described there. Seeds 2 and 3 fall below the bar for all modules.
+  The clock-gate survivor changes timing, and no static timing run of the
+  mutated design was made.
 
 Protocol models
 ---------------
