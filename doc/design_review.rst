@@ -97,11 +97,15 @@ a reset clears, or a budget that does not close.
        handle register, and ``hdl_ready`` is low for that cycle.
      - Testbench run ``misses``: six bursts of nine back-to-back handles to one
        set and its neighbour, with misses writing tags between them, checked
-       through the data and order of every program dispatched. This is an
-       indirect check. The tag macro model returns no word from a write edge,
-       but carries no assertion, because a read lost to a write leaves its
-       pins looking like a plain write. With the write-cycle term removed from
-       the lookup, the ``misses`` run failed in both simulators.
+       through the data and order of every program dispatched, and the RTL
+       assertion "tag read issued in a tag write cycle" in ``spc_lookup`` at
+       the tag macro instances. The tag macro model returns no word from a
+       write edge; it carries no assertion of its own, because with one port a
+       read lost to a write leaves its pins looking like a plain write. With
+       the write-cycle term removed from the lookup, the assertion stopped the
+       ``misses`` run in the four-state simulator, and without the assertion
+       the run failed in both simulators on the data. Gate-level runs check
+       the data only.
    * - DR-6
      - With a handle in every cycle, an upload lookup never gets the tag port.
        If the acknowledgement comes first, it frees the window entry, and later

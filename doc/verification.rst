@@ -228,7 +228,7 @@ sign-off checks of this row, coverage included.
 RTL assertions
 --------------
 
-Two assertions in the RTL guard hazards that the ports show only later. Both
+Three assertions in the RTL guard hazards that the ports show only later. All
 are disabled while ``core_reset`` is high or unknown, and the one in
 ``spc_miss`` also waits for a captured beat.
 
@@ -239,6 +239,8 @@ Module              Assertion
                     the skid register are full
 ``spc_output``      "program started less than four cycles after the last one": the sequencer
                     starts while a program still reads its banks
+``spc_lookup``      "tag read issued in a tag write cycle": a lookup issues its tag read in a
+                    cycle that writes the tag macros (design review DR-5)
 =================== ============================================================================
 
 The assertion in ``spc_miss`` judges a cycle only when a beat was captured at
@@ -584,16 +586,21 @@ What is not verified
   program interval 4.00 on both. Those netlists were built before the
   ``STATUS[8]`` change, so they still drive the old walk-busy bit, which no
   run can see.
-* The tag-port rule of design review DR-5 has no assertion at the tag macro
-  model. The macro has one port, and the lookup gives a tag write the port
-  ahead of a read, so a read lost to a write leaves the macro pins looking
-  like a plain write. An assertion on unknown enables was tried there and
-  dropped, because the scan shift check drives the macros with unknown
-  enables for hundreds of cycles. The rule is checked at the ports. With the
-  tag-write term taken out of the lookup's port-free condition, the
-  ``misses`` run failed at 224 ns in the four-state simulator on an unknown
-  control output, and in Verilator the ``misses`` run failed on leaked
-  reference counts and the ``workload`` run on a stale header.
+* The tag-port rule of design review DR-5 is asserted in ``spc_lookup``, at
+  the four tag macro instances, not inside the macro model. The macro has one
+  port, and the lookup gives a tag write the port ahead of a read, so a read
+  lost to a write leaves the macro pins looking like a plain write; only the
+  lookup sees both the read request and the write enable. An assertion on
+  unknown enables in the model was tried and dropped, because the scan shift
+  check drives the macros with unknown enables for hundreds of cycles. The
+  assertion was seen to fail: with the tag-write term taken out of the
+  lookup's port-free condition, the ``misses`` run stopped on it in the
+  four-state simulator (``spc_lookup.sv`` line 352), and before the assertion
+  existed the same mutation failed the ``misses`` run at 224 ns on an unknown
+  control output, and in Verilator on leaked reference counts and the
+  ``workload`` run on a stale header. Gate-level netlists carry no
+  assertions, so on the synthesized and routed netlists the rule is checked
+  only through the program data of the ``misses`` run.
 * In the cases where the order is free, the testbench accepts either outcome
   and does not check which one the design takes.
 * Reset timing is checked against assumed windows. The testbench takes the

@@ -345,6 +345,12 @@ module spc_lookup #(
     end
   end
 
+  // Flag a tag read issued in a cycle that writes the tags
+  // The macros have one port, so a read lost to a write shows at their pins as a plain write. The check is
+  // made where the read is issued.
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(c1_valid & tag_we))
+    else $error("tag read issued in a tag write cycle");
+
   spc_sram_tag u_tag_0 (
     .clk   (clk),
     .ce    (tag_ce[0]),
