@@ -224,6 +224,9 @@ set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times
 puts [format "cts: registers of clk arrive at %.1f ps on average" $target]
 report_trunk
 
+# Stitch the scan chains again along the built tree
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Hang each SRAM clock pin on the free tree, behind a chain of buffers that meets the registers' arrival
 # Gated nets are left out, because the SRAMs must see every clock edge. The chain starts at the free net nearest
 # the pin that leaves the fewest stages to make up.

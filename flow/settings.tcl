@@ -54,6 +54,10 @@ set PDN_TAG_HALO 0.2
 set SCAN_CHAINS 16
 set SCAN_RING_CHAIN 15
 set SCAN_EN_FANOUT 32
+# When the chains are ordered on the built tree, a link to another clock gate costs as much as this much wire (um),
+# and a link to a later clock this much for each ps.
+set SCAN_GATE_DISTANCE 20
+set SCAN_LATE_DISTANCE 4
 
 # Placement
 set PLACE_DENSITY 0.62

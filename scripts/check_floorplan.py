@@ -471,6 +471,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--scan-layout", help="DEF whose chains are checked instead of the placed design's")
     options = parser.parse_args()
     for path in [options.settings, *options.lefs, options.floorplan, options.placed]:
         if not Path(path).is_file():
@@ -493,7 +494,14 @@ def main():
     keep_outs = check_macros(placed, cells, settings, "placement")
     check_keep_outs(placed, cells, keep_outs)
     check_pins(placed, options.pin_order)
-    check_scan(placed, cells, options.scan_chains)
+    if options.scan_layout:
+        if not Path(options.scan_layout).is_file():
+            sys.exit(f"check: {options.scan_layout} is missing")
+        scan_layout = read_def(options.scan_layout, cells)
+        print(f"check: scan chains of {options.scan_layout}, {len(scan_layout['instances'])} instances")
+        check_scan(scan_layout, cells, options.scan_chains)
+    else:
+        check_scan(placed, cells, options.scan_chains)
 
     if failures:
         print(f"check: {len(failures)} failed")
