@@ -85,12 +85,23 @@ proc write_clock_sinks {file count_file clocks} {
   close $out
 }
 
-# Print the late arrival at the output of each trunk buffer
-proc report_trunk {} {
+# Print the late arrival at the output of each trunk buffer, and write it to a table when one is named
+proc report_trunk {{file ""}} {
   set stages [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match clock_trunk_* [$inst getName]] ? [$inst getName] : [continue]}
   }]]
+  if {$file ne ""} {
+    set out [open $file w]
+    puts $out "stage,late_rise_ps"
+  }
   foreach stage $stages {
-    puts [format "clock trunk: %-16s %6.1f ps" $stage [get_property [get_pins $stage/Y] arrival_max_rise]]
+    set arrival [get_property [get_pins $stage/Y] arrival_max_rise]
+    puts [format "clock trunk: %-16s %6.1f ps" $stage $arrival]
+    if {$file ne ""} {
+      puts $out "$stage,$arrival"
+    }
+  }
+  if {$file ne ""} {
+    close $out
   }
 }

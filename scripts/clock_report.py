@@ -39,6 +39,20 @@ def read_counts(path):
             raise ValueError(f"{path}: a register count is not a whole number") from None
 
 
+def read_trunk(path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["stage", "late_rise_ps"]:
+            raise ValueError(f"{path}: header is {reader.fieldnames}, expected ['stage', 'late_rise_ps']")
+        rows = list(reader)
+    if not rows:
+        raise ValueError(f"{path}: the trunk has no buffer")
+    try:
+        return {row["stage"]: float(row["late_rise_ps"]) for row in rows}
+    except (TypeError, ValueError):
+        raise ValueError(f"{path}: a trunk arrival is not a number") from None
+
+
 def parse_clock(text):
     name, macros, insertion, skew = text.split(":")
     return name, int(macros), float(insertion), float(skew)
@@ -52,6 +66,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True, metavar="NAME:MACROS:INSERTION_PS:SKEW_PS",
                         help="a clock, the number of macro clock pins that it must reach, and its limits")
     parser.add_argument("--summary", type=Path, help="file that takes the figures as key value lines")
+    parser.add_argument("--trunk", type=Path, help="trunk arrivals written by report_trunk; the first clock's "
+                                                   "insertion is then split into trunk, tree and margin")
     options = parser.parse_args()
 
     try:
@@ -62,6 +78,7 @@ def main():
     try:
         rows = read_sinks(options.sinks)
         counts = read_counts(options.registers)
+        trunk = read_trunk(options.trunk) if options.trunk else None
     except (OSError, ValueError) as error:
         print(f"clock report: FAIL {error}")
         return 1
@@ -102,6 +119,13 @@ def main():
             print(f"clock report: {name}: macro pins from {min(macro_times):.1f} to {max(macro_times):.1f} ps")
         figures += [(f"{name}_insertion_ps", insertion), (f"{name}_skew_ps", skew),
                     (f"{name}_register_skew_ps", max(register_times) - min(register_times))]
+        if trunk is not None and name == clocks[0][0]:
+            last = max(trunk, key=lambda stage: trunk[stage])
+            trunk_ps = trunk[last]
+            print(f"clock report: {name}: trunk {trunk_ps:.1f} ps to {last}, tree {insertion - trunk_ps:.1f} ps "
+                  f"below it, margin {insertion_limit - insertion:.1f} ps to {insertion_limit:g}")
+            figures += [(f"{name}_trunk_ps", trunk_ps), (f"{name}_tree_ps", insertion - trunk_ps),
+                        (f"{name}_margin_ps", insertion_limit - insertion)]
         if insertion > insertion_limit:
             failures.append(f"{name}: insertion {insertion:.1f} ps over {insertion_limit:g} ps")
         if skew > skew_limit:
