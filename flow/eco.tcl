@@ -80,7 +80,9 @@ if {$changed} {
     repair_timing -setup -few_cells -skip_cell_moves
   }
   if {[dict get $worst min] < 0} {
+    unset_dont_use $HOLD_DELAY_CELLS
     repair_timing -hold -hold_margin $HOLD_MARGIN -skip_cell_moves
+    set_dont_use $HOLD_DELAY_CELLS
   }
 
   # Legalize new and resized cells alone, the others held in place

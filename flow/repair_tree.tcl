@@ -17,6 +17,14 @@ buffer_ports -inputs -outputs
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
+unset_dont_use $HOLD_DELAY_CELLS
+repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
+
+# Mend the slew of hold cells on long nets, then hold again with plain buffers
+# One hold cell that the repair put on a net to three stacked tag macros gave 0.41 ns of slew at SS, over the
+# 0.32 ns limit.
+repair_design
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement

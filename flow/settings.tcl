@@ -91,6 +91,9 @@ set MACRO_CLOCK_PS_PER_UM 0.3
 # Timing repair
 set SETUP_MARGIN 10
 set HOLD_MARGIN 10
+# The platform bars the xp cells, the hold buffers (HB) among them. Hold repair alone may use the RVT ones: HB4
+# gives about 2.6 times the delay of a BUFx2 for 1.4 times its area, so the repair needs fewer cells.
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set ANTENNA_RATIO_MARGIN 10
