@@ -74,6 +74,23 @@ check-floorplan: layout-place
 		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/7_place.def \
 		--pin-order $(LAYOUT_DIR)/pin_order.csv --scan-chains $(LAYOUT_DIR)/scan_chains.csv
 
+# Scan targets on the final layout, with the chains that the clock tree stage stitched again
+check-floorplan-final: layout-eco
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
+		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/7_place.def \
+		--pin-order $(LAYOUT_DIR)/pin_order.csv --scan-chains $(LAYOUT_DIR)/9_scan_chains.csv --scan-layout $(LAYOUT_DIR)/spc.def
+
+# Pictures of the final layout: the cells under the M9 straps, and the congested gcells of global routing
+layout-image-final: layout-eco
+	@$(STAMP) --stamp $(LAYOUT_DIR)/final_image.stamp --log $(LAYOUT_DIR)/final_image.log \
+		--inputs flow/image.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
+		--outputs $(LAYOUT_DIR)/final.png -- \
+		$(PNR_ENV) IMAGE_DEF=$(LAYOUT_DIR)/spc.def IMAGE_FILE=$(LAYOUT_DIR)/final.png IMAGE_VIEW=straps \
+		IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
+	$(PYTHON) scripts/congestion_map.py --def $(LAYOUT_DIR)/spc.def $$(sed 's/^/--lef /' $(MEMORY_DIR)/macro_lef.list) \
+		--before $(LAYOUT_DIR)/11_congestion.rpt --after $(LAYOUT_DIR)/11_congestion_repaired.rpt \
+		-o $(LAYOUT_DIR)/congestion.png
+
 # Stages from the clock tree on
 # Repairs after the tree load the slow and the fast corner, with the macros' typical views in both.
 PNR_CORNERS = CORNERS="slow fast" ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)"
@@ -81,10 +98,27 @@ CORE_CLOCK_LIMITS = --clock clk:13:350:80
 CLOCK_LIMITS = $(CORE_CLOCK_LIMITS) --clock ring_clk:0:350:80
 
 .PHONY: layout-cts layout-repair layout-groute-repair layout-route layout-finish layout-eco layout-gds layout-views \
-	check-clock check-clock-final test-clock-report cts route gds eco views handoff signoff
+	check-clock check-clock-final hold-classes clock-split check-floorplan-final layout-image-final test-clock-report cts route gds eco views handoff signoff
 
 layout-cts: layout-place
-	$(call pnr_stage,9_cts,cts,$(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC_FILES) flow/clock_report.tcl flow/report_timing.tcl,9_cts.odb 9_clock_sinks.csv 9_clock_registers.csv)
+	$(call pnr_stage,9_cts,cts,$(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC_FILES) flow/clock_report.tcl flow/report_timing.tcl flow/scan_order.tcl,9_cts.odb 9_clock_sinks.csv 9_clock_registers.csv 9_scan_chains.csv)
+
+# Hold paths under the repair's margin at the fast corner, sorted by cause, in both modes, on the built tree
+HOLD_CLASS_DB ?= $(LAYOUT_DIR)/9_cts.odb
+HOLD_CLASS_TAG ?= 9_cts
+
+hold-classes: layout-cts
+	@for mode in func shift; do \
+		$(STAMP) --stamp $(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.stamp \
+			--log $(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.log \
+			--inputs flow/hold_classes.tcl $(FLOW_COMMON) $(HOLD_CLASS_DB) sdc/spc_$$mode.sdc $(LAYOUT_SDC_FILES) \
+			$(MEMORY_DIR)/macro_lib_fast.list --outputs $(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.rpt -- \
+			$(PNR_ENV) CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)" \
+			SDC_FILE=sdc/spc_$$mode.sdc HOLD_DB=$(HOLD_CLASS_DB) \
+			HOLD_REPORT=$(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.rpt $(LAYPNR) -exit flow/hold_classes.tcl \
+			|| exit 1; \
+		cat $(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.rpt; \
+	done
 
 # Clock insertion and skew at the slow corner, on the tree's estimate and on the extracted layout
 check-clock: layout-cts
@@ -124,6 +158,17 @@ layout-finish: layout-route
 check-clock-final: layout-finish
 	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/13_clock_sinks.csv $(LAYOUT_DIR)/13_clock_registers.csv $(CLOCK_LIMITS) \
 		--summary $(LAYOUT_DIR)/13_clock_summary.txt
+
+# Clock budget split of the final layout: trunk, tree below it and margin, at the slow and the fast corner
+clock-split: layout-eco
+	$(call pnr_stage,15_clock_split_slow,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl,15_clock_sinks_slow.csv 15_clock_registers_slow.csv 15_clock_trunk_slow.csv,CORNERS=slow SPEF_FILE=$(LAYOUT_DIR)/spc_max.spef)
+	$(call pnr_stage,15_clock_split_fast,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_min.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl $(MEMORY_DIR)/macro_lib_fast.list,15_clock_sinks_fast.csv 15_clock_registers_fast.csv 15_clock_trunk_fast.csv,CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)" SPEF_FILE=$(LAYOUT_DIR)/spc_min.spef)
+	@for corner in slow fast; do \
+		echo "clock split at the $$corner corner"; \
+		$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/15_clock_sinks_$$corner.csv $(LAYOUT_DIR)/15_clock_registers_$$corner.csv \
+			$(CLOCK_LIMITS) --trunk $(LAYOUT_DIR)/15_clock_trunk_$$corner.csv --summary $(LAYOUT_DIR)/15_clock_summary_$$corner.txt \
+			|| exit 1; \
+	done
 
 # Timing ECO on the routed layout, with sign-off's parasitics once a run has left them
 ECO_SPEF_DIR ?= $(BUILD)/signoff/spc/parasitics
@@ -253,9 +298,12 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 # The own checks and the sign-off run both go ahead when one of them fails, and the target fails at the end.
-signoff: handoff check-handoff check-floorplan check-clock check-clock-final
+# The hand-off SDC is compared with the port slacks of the sign-off run that has just ended.
+signoff: handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock check-clock-final \
+		clock-split hold-classes layout-image-final
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb VT_LAYOUT=$(LAYOUT_DIR)/spc.def \
-		LAYOUT_STEP=layout-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
+		VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
 	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= || status=1; \
 	exit $$status
