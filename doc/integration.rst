@@ -116,27 +116,27 @@ First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_c
 =========================== ================================== ==================================
 
 From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
-(171.450, 52.380) um, carries ``clk`` on M6 and M7 toward the centroid of the
+(173.448, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
 far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with its extracted
 parasitics, one corner at a time, with the 5% cell and net derates of the
-constraints (run record *Hand-off intake*, ``make clock-entry``).
+constraints (``make clock-entry`` on the layout of run record *Hold repair*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
-``clk`` at ``clock_trunk_0``   33.2 ps    22.9 ps    17.9 ps
-``clk`` at ``clock_trunk_1``   79.9 ps    61.4 ps    52.0 ps
-``clk`` insertion delay        279.0 ps   216.8 ps   184.4 ps
-``clk`` skew                   31.7 ps    26.1 ps    24.8 ps
-``ring_clk`` insertion delay   114.0 ps   89.6 ps    77.6 ps
-``ring_clk`` skew              6.7 ps     7.7 ps     8.9 ps
+``clk`` at ``clock_trunk_0``   33.1 ps    22.8 ps    17.8 ps
+``clk`` at ``clock_trunk_1``   77.7 ps    60.0 ps    51.1 ps
+``clk`` insertion delay        285.6 ps   227.0 ps   197.0 ps
+``clk`` skew                   33.5 ps    31.1 ps    30.2 ps
+``ring_clk`` insertion delay   117.8 ps   91.8 ps    78.4 ps
+``ring_clk`` skew              3.5 ps     2.5 ps     2.1 ps
 ============================== ========== ========== ==========
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
-at SS. The SS figures equal those of run record *Sign-off pass*, whose own
-latency over the registers alone was 263 ps. Balance the parser, dispatcher,
+at SS. These figures are those of the layout that run record *Release 1.0*
+signs off. Balance the parser, dispatcher,
 AXI and upload neighbours against the block's insertion delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
 registers.
@@ -167,18 +167,18 @@ at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
 layout with its extracted parasitics and the 5% derates, one corner at a time
-(run record *Hand-off views*). The mean is taken over every register of the
+(hand-off views of the layout of run record *Hold repair*). The mean is taken over every register of the
 clock, with SRAM clock pins and clock gates left out. The constraints use the
 early and late arrival of the register nearest the mean.
 
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,172 registers              241.9 ps        187.1 ps        158.3 ps
-``clk``, register nearest the mean, early, late 224.2, 259.6 ps 173.9, 200.2 ps 147.1, 169.5 ps
-``clk``, earliest and latest register           214.1, 279.0 ps 164.4, 216.8 ps 137.2, 184.4 ps
-``ring_clk``, mean over 142 registers           104.5 ps        82.1 ps         71.0 ps
-``ring_clk``, register nearest the mean,        95.9, 113.2 ps  75.6, 88.7 ps   65.4, 76.6 ps
+``clk``, mean over 9,172 registers              244.8 ps        192.0 ps        164.7 ps
+``clk``, register nearest the mean, early, late 225.9, 263.6 ps 178.1, 205.9 ps 153.0, 176.5 ps
+``clk``, earliest and latest register           217.0, 285.6 ps 169.5, 227.1 ps 144.8, 197.0 ps
+``ring_clk``, mean over 142 registers           108.1 ps        84.3 ps         71.9 ps
+``ring_clk``, register nearest the mean,        99.3, 116.8 ps  77.8, 90.8 ps   66.6, 77.3 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -324,20 +324,21 @@ The block has 16 muxed scan chains, each from ``scan_in[k]`` to
 south edge. Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` high.
 ``scan_en`` also opens every clock gate, so you must hold it low in functional
 operation. ASAP7's scan flop has only an inverted output, so data inverts along
-a chain. The lengths below come from the stitch record (``scan_chains.csv``)
-of the final layout of run record *Hand-off intake*.
+a chain. The clock tree stage stitches the chains again along the tree's
+leaves, and the lengths below come from its record (``9_scan_chains.csv``)
+of the final layout of run record *Hold repair*.
 
 ======= ============ ============ ==============
 Chains  Clock        Flops each   Flops in all
 ======= ============ ============ ==============
-0, 1,   ``clk``      611          5,499
-3, 5,
-6, 8,
-10, 11,
-13
-2, 4,   ``clk``      610          3,660
+0, 2,   ``clk``      611          5,499
+4, 5,
 7, 9,
-12, 14
+10, 12,
+14
+1, 3,   ``clk``      610          3,660
+6, 8,
+11, 13
 15      ``ring_clk`` 142          142
 ======= ============ ============ ==============
 

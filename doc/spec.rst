@@ -412,16 +412,21 @@ measured at SS with the 5% late derate over every ``clk`` sink, macro clock
 pins included. The budget is 70 ps for the trunk, 250 ps for the tree and
 30 ps of margin. The first clock-tree run (run record *First clock tree*)
 measured 269.3 ps of insertion and 34.2 ps of skew, with 79.3 ps in the trunk
-and about 190 ps below it.
+and about 190 ps below it. The final database (run record *Hold repair*,
+``make clock-split`` on the extracted wires) splits as follows. The trunk is
+the late arrival at the output of its last buffer, ``clock_trunk_1``.
 
-============== =======
-Part           Budget
-============== =======
-Trunk          70 ps
-Tree           250 ps
-Margin         30 ps
-Total          350 ps
-============== =======
+============== ======= ============ ============
+Part           Budget  Final, SS    Final, FF
+============== ======= ============ ============
+Trunk          70 ps   77.7 ps      51.1 ps
+Tree           250 ps  208.0 ps     145.9 ps
+Margin         30 ps   64.4 ps      153.0 ps
+Total          350 ps  285.6 ps     197.0 ps
+============== ======= ============ ============
+
+The trunk takes 7.7 ps more than its share at SS, and the tree 42 ps less,
+so the total keeps 64.4 ps of margin. Skew is 33.5 ps at SS and 30.2 ps at FF.
 
 ``ring_clk`` drives only the ring node beside the south pins. It has no
 insertion cap of its own.

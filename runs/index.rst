@@ -13,6 +13,7 @@ grid_fix         2e06535  sign-off, layout    +0.101   0      +0.010   83       
 signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
 handoff_intake   c0c37af  hand-off intake     --       --     --       --         --    37,940
 handoff_views    c0c37af  hand-off views      +0.124   0      +0.004   --         --    37,940
+hold_repair      ae9140d  sign-off timing     +0.104   0      +0.008   95         --    37,940
 ================ ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -28,3 +29,7 @@ the intake check and measured the clock entry at SS, TT and FF. It times
 nothing new, so its slack columns are empty.
 handoff_views rebuilt the hand-off constraints and timing models and read them
 back. Its slacks are those of the sign-off timing run that it compared with.
+hold_repair rebuilt the layout with the chains stitched again on the clock
+tree and with hold cells in the repair, and ran sign-off's timing, placement,
+routing and power checks; its overflow is that of the first global route of
+the repair stage, with no edge short of tracks.
