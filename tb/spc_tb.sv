@@ -229,6 +229,7 @@ module spc_tb;
   bit         retire_busy = 0;
   bit         collision_mode = 0;
   int         collision_delay_max = 4;
+  int         collision_delay = -1;
   retire_t    timed_retires[$];
   longint     retires_accepted = 0;
   longint     last_retire_cycle_of[int];
@@ -543,11 +544,13 @@ module spc_tb;
   endtask
 
   // Move one held retire of the address to a cycle near the count raise of the draw just accepted
+  // A collision delay of 0 or more fixes the distance, and -1 draws it up to the maximum.
   task automatic schedule_collision(logic [31:0] address);
+    int delay;
+    delay = (collision_delay >= 0) ? collision_delay : int'(random_range(collision_delay_max));
     foreach (retire_queue[index]) begin
       if (retire_queue[index].address == address) begin
-        timed_retires.push_back('{retire_queue[index].entry, address,
-                                  cycle + longint'(random_range(collision_delay_max))});
+        timed_retires.push_back('{retire_queue[index].entry, address, cycle + longint'(delay)});
         retire_queue.delete(index);
         return;
       end
@@ -1982,6 +1985,103 @@ module spc_tb;
       wait_quiet(what);
     endtask
 
+    // Least recently allocated victim in every set, with allocations of other sets between the misses of one set
+    // Set s starts s % 4 steps late, so that the sets of one step allocate different ways.
+    localparam int PROGRAMS_PER_SET = 10;
+
+    task automatic case_victim_order_all_sets();
+      logic [31:0] programs[64 * PROGRAMS_PER_SET];
+      int          entries[64 * PROGRAMS_PER_SET];
+      int          log_set[$];
+      int          log_way[$];
+      int          covered[64];
+      int          number;
+      int          index;
+      int          later;
+      bit          differs;
+      logic [31:0] address;
+      take_snapshot();
+      for (int set = 0; set < 64; set++) begin
+        covered[set] = 0;
+        for (int program_number = 0; program_number < PROGRAMS_PER_SET; program_number++) begin
+          programs[set * PROGRAMS_PER_SET + program_number] = fresh_address(set);
+        end
+      end
+
+      // Each step draws the next program of every set, and every program misses and retires before the next step
+      for (int step = 0; step < PROGRAMS_PER_SET + 3; step++) begin
+        for (int set = 0; set < 64; set++) begin
+          number = step - set % 4;
+          if (number >= 0 && number < PROGRAMS_PER_SET) begin
+            draw(programs[set * PROGRAMS_PER_SET + number]);
+          end
+        end
+        wait_quiet($sformatf("victim order step %0d", step), 12000);
+        $display("[%0t] victim order: step %0d of %0d done", $time, step + 1, PROGRAMS_PER_SET + 3);
+        for (int set = 0; set < 64; set++) begin
+          number = step - set % 4;
+          if (number < 0 || number >= PROGRAMS_PER_SET) begin
+            continue;
+          end
+          address = programs[set * PROGRAMS_PER_SET + number];
+          if (!last_entry_of.exists(address) || !fetch_count_of.exists(address) || fetch_count_of[address] != 1) begin
+            fail($sformatf("victim order: program %0d of set %0d was not fetched exactly once", number, set));
+            continue;
+          end
+          entries[set * PROGRAMS_PER_SET + number] = last_entry_of[address];
+          log_set.push_back(set);
+          log_way.push_back(last_entry_of[address] % 4);
+          if (number >= 4 && entries[set * PROGRAMS_PER_SET + number] != entries[set * PROGRAMS_PER_SET + number - 4]) begin
+            fail($sformatf("victim order: program %0d of set %0d took entry %0d, expected entry %0d of program %0d, the least recently allocated",
+                           number, set, entries[set * PROGRAMS_PER_SET + number], entries[set * PROGRAMS_PER_SET + number - 4], number - 4));
+          end
+          for (int earlier = 0; earlier < number && number < 4; earlier++) begin
+            if (entries[set * PROGRAMS_PER_SET + earlier] == entries[set * PROGRAMS_PER_SET + number]) begin
+              fail($sformatf("victim order: programs %0d and %0d of set %0d share entry %0d among the first four",
+                             earlier, number, set, entries[set * PROGRAMS_PER_SET + number]));
+            end
+          end
+        end
+      end
+
+      // Every set must have seen another set allocate a different way between two of its misses
+      for (index = 0; index < log_set.size(); index++) begin
+        differs = 0;
+        for (later = index + 1; later < log_set.size() && log_set[later] != log_set[index]; later++) begin
+          differs |= (log_way[later] != log_way[index]);
+        end
+        if (differs && later < log_set.size()) begin
+          covered[log_set[index]]++;
+        end
+      end
+      foreach (covered[set]) begin
+        if (covered[set] == 0) begin
+          fail($sformatf("victim order: no other set allocated a different way between two misses of set %0d, so the case was not reached",
+                         set));
+        end
+      end
+
+      // The last four programs of every set are still cached where they were allocated
+      for (int set = 0; set < 64; set++) begin
+        for (int number_left = PROGRAMS_PER_SET - 4; number_left < PROGRAMS_PER_SET; number_left++) begin
+          draw(programs[set * PROGRAMS_PER_SET + number_left]);
+        end
+      end
+      wait_quiet("victim order hits", 12000);
+      for (int set = 0; set < 64; set++) begin
+        for (int number_left = PROGRAMS_PER_SET - 4; number_left < PROGRAMS_PER_SET; number_left++) begin
+          if (last_entry_of[programs[set * PROGRAMS_PER_SET + number_left]] != entries[set * PROGRAMS_PER_SET + number_left]) begin
+            fail($sformatf("victim order: program %0d of set %0d moved from entry %0d to %0d on a hit", number_left, set,
+                           entries[set * PROGRAMS_PER_SET + number_left], last_entry_of[programs[set * PROGRAMS_PER_SET + number_left]]));
+          end
+        end
+      end
+      expect_delta(REG_MISSES, 64 * PROGRAMS_PER_SET, "victim order in every set");
+      expect_delta(REG_HITS, 64 * 4, "victim order in every set");
+      expect_delta(REG_FETCHES, 64 * PROGRAMS_PER_SET, "victim order in every set");
+      $display("[%0t] victim order: %0d misses in 64 sets took the least recently allocated way", $time, 64 * PROGRAMS_PER_SET);
+    endtask
+
     task automatic test_misses();
       traffic_t    profile;
       logic [31:0] addresses[$];
@@ -2087,6 +2187,9 @@ module spc_tb;
         fail($sformatf("victim order: sixth program took entry %0d, expected %0d", last_entry_of[addresses[5]],
                        entries[1]));
       end
+
+      $display("[%0t] misses: victim order in every set", $time);
+      case_victim_order_all_sets();
 
       // Back-pressure from both sides
       $display("[%0t] misses: dispatcher and AXI back-pressure", $time);
@@ -2756,8 +2859,199 @@ module spc_tb;
       expect_delta(REG_REPLAYS, 1, "count replay", 1);
     endtask
 
+    // Open uploads added one at a time until the window is full. At each size, an upload that is acknowledged at
+    // once must let its program be fetched, and an upload whose lookup waits for a draw's tag write must let its
+    // acknowledgement and the next handles through.
+    task automatic case_window_sweep(output logic [31:0] last_opened);
+      logic [31:0] opened[$];
+      logic [31:0] address;
+      logic [31:0] missing;
+      int          target;
+      int          waited;
+      longint      start;
+      for (int open = 0; open < WINDOW_ENTRIES; open++) begin
+        // Upload acknowledged as soon as the port allows, then a draw of its program
+        address = fresh_address();
+        upload_begin(address, target);
+        upload_finish(address, 200);
+        draw(address);
+        wait_dispatched($sformatf("draw after an acknowledgement with %0d uploads open", open), 400);
+        if (!fetch_count_of.exists(address) || fetch_count_of[address] != 1) begin
+          fail($sformatf("window sweep: program acknowledged with %0d uploads open was fetched %0d times, expected once",
+                         open, fetch_count_of.exists(address) ? fetch_count_of[address] : 0));
+        end
+
+        // Upload of a cached program two, three and four cycles after a missing draw
+        for (int offset = 2; offset <= 4; offset++) begin
+          address = fresh_address();
+          missing = fresh_address();
+          draw(address);
+          wait_dispatched("window sweep caching", 400);
+          wait_cycles(4);
+          start = cycle + 3;
+          upload_manual = 1;
+          draw(missing, start);
+          upload(address, start + longint'(offset));
+          waited = 0;
+          while (!(last_upload_cycle_of.exists(address) && last_accept_cycle_of.exists(missing))) begin
+            @(posedge clk);
+            if (++waited > 100) begin
+              fail($sformatf("window sweep: draw or upload start not accepted with %0d uploads open", open));
+              break;
+            end
+          end
+          upload_manual = 0;
+          if (!last_upload_cycle_of.exists(address) || !last_accept_cycle_of.exists(missing)) begin
+            return;
+          end
+          if (last_upload_cycle_of[address] - last_accept_cycle_of[missing] != longint'(offset)) begin
+            fail($sformatf("window sweep: upload start %0d cycles after the missing draw, expected %0d, so the case was not reached",
+                           last_upload_cycle_of[address] - last_accept_cycle_of[missing], offset));
+          end
+          target = last_target_of[address];
+          upload_finish(address, 200);
+          draw(address);
+          wait_dispatched($sformatf("draw after an upload %0d cycles after a miss, with %0d uploads open", offset, open), 400);
+          expect_version(address, target, $sformatf("upload %0d cycles after a miss with %0d uploads open", offset, open));
+          if (!fetch_count_of.exists(address) || fetch_count_of[address] != 2) begin
+            fail($sformatf("window sweep: uploaded program fetched %0d times, expected twice",
+                           fetch_count_of.exists(address) ? fetch_count_of[address] : 0));
+          end
+        end
+        $display("[%0t] window sweep: %0d uploads open, acknowledgement at once and uploads 2 to 4 cycles after a miss served",
+                 $time, open);
+
+        // One more upload stays open
+        address = fresh_address();
+        upload_begin(address, target);
+        opened.push_back(address);
+      end
+      $display("[%0t] window sweep: acknowledgements with 0 to %0d uploads open, %0d open now", $time,
+               WINDOW_ENTRIES - 1, model.open_uploads());
+      last_opened = opened[WINDOW_ENTRIES - 1];
+      foreach (opened[index]) begin
+        upload_finish(opened[index]);
+      end
+      wait_quiet("window sweep");
+    endtask
+
+    // The program of the upload that filled the window is fetched with 0 to 7 fetch slots holding bursts, after the
+    // window has emptied and the program has been uploaded again
+    task automatic case_window_slots(logic [31:0] address);
+      logic [31:0] held[$];
+      int          target;
+      int          waited;
+      int          fetches_before;
+      int          slot;
+      for (int busy = 0; busy < FETCH_SLOTS; busy++) begin
+        upload_begin(address, target);
+        upload_finish(address, 200);
+        stall_expected = 1;
+        held.delete();
+        for (int index = 0; index < busy; index++) begin
+          held.push_back(fresh_address());
+          r_hold[held[index]] = 1;
+          draw(held[index]);
+        end
+        waited = 0;
+        while (busy > 0 && !fetch_count_of.exists(held[busy - 1])) begin
+          @(posedge clk);
+          if (++waited > 300) begin
+            fail($sformatf("window slots: %0d held misses never issued their read addresses", busy));
+            break;
+          end
+        end
+        fetches_before = fetch_count_of.exists(address) ? fetch_count_of[address] : 0;
+        draw(address);
+        waited = 0;
+        while (!fetch_count_of.exists(address) || fetch_count_of[address] == fetches_before) begin
+          @(posedge clk);
+          if (++waited > 200) begin
+            fail($sformatf("window slots: read address of 0x%08h00 not accepted with %0d fetch slots holding bursts",
+                           address, busy));
+            break;
+          end
+        end
+        slot = -1;
+        for (int id = 0; id < FETCH_SLOTS; id++) begin
+          if (bursts[id].busy && bursts[id].address == address) begin
+            slot = id;
+          end
+        end
+        $display("[%0t] window slots: 0x%08h00 fetched with ID %0d while %0d bursts are held", $time, address, slot, busy);
+        r_hold.delete();
+        stall_expected = 0;
+        wait_dispatched("window slots");
+        expect_version(address, target, "window slots");
+        wait_quiet("window slots");
+      end
+    endtask
+
+    // A draw held at a count of 63 with handles waiting behind it, while upload lookups of other programs take the
+    // tag port in three consecutive cycles
+    task automatic case_count_hold_uploads();
+      logic [31:0] address;
+      longint      accepted;
+      longint      retires_before;
+      int          ready_cycles;
+      int          waited;
+      int          lead;
+      address = fresh_address(PRISTINE_FIRST + 3);
+      hold_retires(address);
+      for (int copy = 0; copy < COUNT_MAX; copy++) begin
+        draw(address);
+      end
+      wait_dispatched("count hold set-up", 8000);
+      for (int round = 0; round < 6; round++) begin
+        stall_expected = 1;
+        accepted = handles_accepted;
+        draw(address);
+
+        // From round 3 on, a younger draw is replayed with the held one. The waiting handle comes once
+        // hdl_ready is low, so that it is not taken into the handle register.
+        if (round >= 3) begin
+          draw(fresh_address());
+        end
+        draw(fresh_address(), cycle + 12);
+        wait_cycles(30);
+        if (!hdl_valid || handle_queue.size() != 1 || handles_accepted != accepted + 1 + (round >= 3)) begin
+          fail("count hold: the held draw has no handle waiting behind it on the port, so the case was not reached");
+        end
+
+        // Upload starts in three consecutive cycles, while hdl_ready must stay low until a retire
+        accepted = handles_accepted;
+        lead = 2 + round % 3;
+        for (int index = 0; index < 3; index++) begin
+          upload(fresh_address(), cycle + longint'(lead));
+        end
+        ready_cycles = 0;
+        for (int step = 0; step < 40; step++) begin
+          @(posedge clk);
+          ready_cycles += (hdl_ready === 1'b1);
+        end
+        retires_before = retires_accepted;
+        allow_retires(address, 1);
+        waited = 0;
+        while (retires_accepted == retires_before && waited < 100) begin
+          @(posedge clk);
+          ready_cycles += (hdl_ready === 1'b1);
+          waited++;
+        end
+        if (ready_cycles != 0 || handles_accepted != accepted) begin
+          fail($sformatf("count hold: hdl_ready high in %0d cycles and %0d handles taken while a draw waited at a count of 63",
+                         ready_cycles, handles_accepted - accepted));
+        end
+        stall_expected = 0;
+        wait_dispatched("count hold");
+        $display("[%0t] count hold round %0d: hdl_ready low through three upload lookups until the retire", $time, round);
+      end
+      release_retires();
+      wait_quiet("count hold", 8000);
+    endtask
+
     task automatic test_window();
-      traffic_t profile;
+      traffic_t    profile;
+      logic [31:0] last_opened;
       latency_min = 2;
       latency_max = 10;
       for (int index = 0; index < 8; index++) begin
@@ -2774,6 +3068,12 @@ module spc_tb;
       case_slot_replay();
       $display("[%0t] window: upload start during a count-63 replay (R2-1)", $time);
       case_count_replay();
+      $display("[%0t] window: upload lookups during a count-63 hold", $time);
+      case_count_hold_uploads();
+      $display("[%0t] window: acknowledgements with 0 to 31 uploads open", $time);
+      case_window_sweep(last_opened);
+      $display("[%0t] window: program of the last window entry in every fetch slot", $time);
+      case_window_slots(last_opened);
 
       // Many uploads with random traffic, window often full
       $display("[%0t] window: random uploads", $time);
@@ -2937,6 +3237,60 @@ module spc_tb;
       expect_delta(REG_FETCHES, 1, "four ways at 63");
     endtask
 
+    // Every entry raised to a count of 17, so that each count loses bit 4 on its first retire, then one hit of every
+    // entry at each of five distances from a retire of that entry, one of which puts both into the same cycle
+    task automatic case_count_seventeen(logic [31:0] programs[$]);
+      int          copies;
+      int          spacing;
+      int          total;
+      longint      start;
+      logic [31:0] status;
+      copies = 17;
+      spacing = 5;
+      total = 256 * (copies + 5);
+      take_snapshot();
+      retire_hold_all = 1;
+      for (int copy = 0; copy < copies; copy++) begin
+        foreach (programs[index]) begin
+          draw(programs[index]);
+        end
+      end
+      wait_dispatched("count 17 on every entry", 40000);
+      for (int entry = 0; entry < 256; entry++) begin
+        if (model.outstanding[entry] != copies) begin
+          fail($sformatf("count 17: entry %0d holds %0d unretired programs, expected %0d", entry,
+                         model.outstanding[entry], copies));
+        end
+      end
+      $display("[%0t] count 17: every entry holds 17 unretired programs", $time);
+
+      // Hits spaced so that no queue replay moves their count raise, each with a retire at a fixed distance
+      collision_mode = 1;
+      for (int delay = 0; delay < 5; delay++) begin
+        collision_delay = delay;
+        start = cycle + 3;
+        foreach (programs[index]) begin
+          draw(programs[index], start + longint'(spacing * index));
+        end
+        wait_dispatched($sformatf("count collisions at distance %0d", delay), 8000);
+        $display("[%0t] count collisions: one hit of every entry with a retire transferred %0d cycles after the handle",
+                 $time, delay + 1);
+      end
+      collision_mode = 0;
+      collision_delay = -1;
+      retire_hold_all = 0;
+      wait_quiet("count 17 retired", 20000);
+      expect_delta(REG_HITS, longint'(total), "count 17 on every entry");
+      expect_delta(REG_FETCHES, 0, "count 17 on every entry");
+      expect_delta(REG_RETIRES, longint'(total), "count 17 retired");
+      register_read(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        fail("count 17: retires of entries at counts 22 to 1 set STATUS.STRAY_RETIRE");
+      end
+      $display("[%0t] count 17: %0d programs on 256 entries retired, STATUS 0x%08h", $time, total, status);
+      sweep_retires("after count 17 and collisions");
+    endtask
+
     // Program queue full behind a waiting fill
     task automatic case_full_queue();
       logic [31:0] address;
@@ -3005,6 +3359,8 @@ module spc_tb;
       $display("[%0t] pinning: full cache and count collisions", $time);
       case_full_cache(0, programs);
       case_count_collisions(programs);
+      $display("[%0t] pinning: count 17 on every entry", $time);
+      case_count_seventeen(programs);
 
       // Retire hold-back and dispatcher back-pressure in a small set range
       $display("[%0t] pinning: hold-back and back-pressure", $time);
@@ -3022,6 +3378,150 @@ module spc_tb;
     // AXI error responses
     //--------------------------------------------------------------------------
 
+    // The stale way of an error fill is the only victim of its set, while the other three ways are pinned
+    task automatic case_error_victim(int set);
+      logic [31:0] failing;
+      logic [31:0] pinned[$];
+      logic [31:0] newcomer;
+      longint      fetches_before;
+      failing = fresh_address(set);
+      model.set_error(failing, 2'd2, 0);
+      draw(failing);
+      wait_quiet("error victim set-up");
+      model.clear_error(failing);
+      if (last_error_of[failing] !== 1'b1) begin
+        fail($sformatf("error victim: program 0x%08h00 was not streamed as an error program", failing));
+      end
+      for (int index = 0; index < 3; index++) begin
+        pinned.push_back(fresh_address(set));
+        hold_retires(pinned[index]);
+        draw(pinned[index]);
+      end
+      wait_quiet("error victim pins", 8000, 0);
+
+      // With every retire held, the new program can only take the stale way of the error fill
+      newcomer = fresh_address(set);
+      fetches_before = ar_transfers;
+      draw(newcomer);
+      wait_dispatched($sformatf("error victim in set %0d with three ways pinned", set), 400);
+      if (ar_transfers != fetches_before + 1 || !last_entry_of.exists(newcomer) ||
+          last_entry_of[newcomer] != last_entry_of[failing]) begin
+        fail($sformatf("error victim: new program took entry %0d with %0d fetches, expected entry %0d of the error fill",
+                       last_entry_of.exists(newcomer) ? last_entry_of[newcomer] : -1, ar_transfers - fetches_before,
+                       last_entry_of[failing]));
+      end
+      $display("[%0t] error victim in set %0d: new program took entry %0d of the error fill", $time, set,
+               last_entry_of.exists(newcomer) ? last_entry_of[newcomer] : -1);
+      release_retires();
+      wait_quiet("error victim");
+      register_write(REG_STATUS, 32'h4);
+      model.axi_error = 0;
+    endtask
+
+    // An error fill in every entry, each then the only victim of its set while the other three ways are pinned
+    // Four programs fill each set first. Each round's error fill takes the way allocated longest ago, so four rounds
+    // reach all four ways. The error fills of a round complete one at a time, so that each takes the next error
+    // queue slot, and the second pass takes the sets in pairs swapped, so that every entry's error fill meets both
+    // an even and an odd slot.
+    task automatic case_error_victim_every_entry();
+      logic [31:0] resident[256];
+      logic [31:0] failing[64];
+      logic [31:0] newcomer[64];
+      bit          reached[256];
+      int          entry;
+      int          shuffled;
+      int          missed;
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          resident[set * 4 + way] = '0;
+        end
+      end
+      for (entry = 0; entry < 256; entry++) begin
+        reached[entry] = 0;
+      end
+
+      // Four good programs in every set
+      for (int index = 0; index < 4; index++) begin
+        for (int set = 0; set < 64; set++) begin
+          draw(fresh_address(set));
+        end
+      end
+      wait_quiet("error victim fill", 12000);
+      foreach (last_entry_of[program_address]) begin
+        if (model.owner[last_entry_of[program_address]] == program_address && !last_error_of[program_address]) begin
+          resident[last_entry_of[program_address]] = program_address;
+        end
+      end
+      for (entry = 0; entry < 256; entry++) begin
+        if (resident[entry] == '0) begin
+          fail($sformatf("error victim fill: entry %0d holds none of the programs just drawn", entry));
+          return;
+        end
+      end
+
+      for (int round = 0; round < 8; round++) begin
+        // An error fill in every set, each streamed before the next is drawn
+        for (int position = 0; position < 64; position++) begin
+          shuffled = (round < 4) ? position : (position ^ 1);
+          failing[shuffled] = fresh_address(shuffled);
+          model.set_error(failing[shuffled], 2'(random_range(3, 2)), random_range(4));
+          draw(failing[shuffled]);
+          wait_dispatched("error victim error fill", 400);
+        end
+        wait_quiet("error victim error fills", 12000);
+
+        // The other three ways of each set pinned by held hits
+        for (int set = 0; set < 64; set++) begin
+          model.clear_error(failing[set]);
+          entry = last_entry_of[failing[set]];
+          reached[entry] = 1;
+          for (int way = 0; way < 4; way++) begin
+            if (set * 4 + way != entry) begin
+              hold_retires(resident[set * 4 + way]);
+              draw(resident[set * 4 + way]);
+            end
+          end
+        end
+        wait_quiet("error victim pins", 12000, 0);
+        for (int set = 0; set < 64; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            if (set * 4 + way != last_entry_of[failing[set]] && last_entry_of[resident[set * 4 + way]] != set * 4 + way) begin
+              fail($sformatf("error victim: program of entry %0d streamed from entry %0d", set * 4 + way,
+                             last_entry_of[resident[set * 4 + way]]));
+            end
+          end
+        end
+
+        // With every retire held, each new program can only take the stale way of its set's error fill
+        for (int set = 0; set < 64; set++) begin
+          newcomer[set] = fresh_address(set);
+          draw(newcomer[set]);
+        end
+        wait_dispatched($sformatf("error victims of round %0d with three ways of every set pinned", round), 2000);
+        for (int set = 0; set < 64; set++) begin
+          entry = last_entry_of[failing[set]];
+          if (!last_entry_of.exists(newcomer[set]) || last_entry_of[newcomer[set]] != entry) begin
+            fail($sformatf("error victim: new program of set %0d took entry %0d, expected entry %0d of the error fill", set,
+                           last_entry_of.exists(newcomer[set]) ? last_entry_of[newcomer[set]] : -1, entry));
+          end
+          resident[entry] = newcomer[set];
+        end
+        release_retires();
+        wait_quiet("error victim round", 12000);
+        $display("[%0t] error victim round %0d: 64 new programs took the stale ways of 64 error fills", $time, round);
+      end
+
+      missed = 0;
+      for (entry = 0; entry < 256; entry++) begin
+        missed += !reached[entry];
+      end
+      if (missed != 0) begin
+        fail($sformatf("error victim: %0d entries never took an error fill, so the case was not reached for them", missed));
+      end
+      register_write(REG_STATUS, 32'h4);
+      model.axi_error = 0;
+    endtask
+
     task automatic test_errors();
       traffic_t    profile;
       logic [31:0] address;
@@ -3031,6 +3531,12 @@ module spc_tb;
       logic [31:0] status;
       latency_min = 2;
       latency_max = 16;
+
+      // The first three error fills since the reset, each the only victim of its set
+      for (int round = 0; round < 3; round++) begin
+        $display("[%0t] errors: error way as the only victim, error fill %0d since the reset", $time, round + 1);
+        case_error_victim(10 + 13 * round);
+      end
 
       // Error fills give dsp_error on every program streamed from them
       for (int round = 0; round < 5; round++) begin
@@ -3089,6 +3595,10 @@ module spc_tb;
       end
       register_write(REG_STATUS, 32'h4);
       model.axi_error = 0;
+
+      // Error fills in every entry
+      $display("[%0t] errors: error way as the only victim in every entry", $time);
+      case_error_victim_every_entry();
 
       // Every entry filled, half of them by failing bursts
       $display("[%0t] errors: full cache with failing fills", $time);
@@ -3275,6 +3785,60 @@ module spc_tb;
       register_expect(REG_CONTROL, 32'h1, "after a short core reset");
     endtask
 
+    // Three-cycle core reset started 0 to 59 clk cycles after the node samples a read of ID, then a read with no reset
+    task automatic case_reset_sweep_read();
+      int      serial;
+      int      responses;
+      int      refusals;
+      realtime sample_edge_time;
+      responses = 0;
+      refusals = 0;
+      for (int delay = 0; delay < 60; delay++) begin
+        ring_background_percent = 0;
+        repeat (3) @(posedge ring_clk);
+        serial = ring_enqueue(OP_READ, REG_ID, 32'd0, ring_cycle + 1);
+        @(posedge ring_clk);
+
+        // The node samples the read at the next ring edge, 5 ns from here
+        #5.0;
+        sample_edge_time = $realtime;
+        repeat (delay) @(posedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        ring_wait(serial, $sformatf("read of ID with a core reset %0d cycles after it", delay));
+        if (ring_results[serial].sample_time < sample_edge_time - 0.001 ||
+            ring_results[serial].sample_time > sample_edge_time + 0.001) begin
+          fail($sformatf("reset sweep: read sampled at %0.3f ns, expected %0.3f ns, so the sweep is off",
+                         ring_results[serial].sample_time, sample_edge_time));
+        end
+        if (ring_results[serial].op == OP_RESPONSE && ring_results[serial].data == ID_VALUE) begin
+          responses++;
+        end else if (ring_results[serial].op == OP_ERROR && ring_results[serial].data == CODE_CORE_RESET) begin
+          refusals++;
+        end else begin
+          fail($sformatf("read of ID with a core reset %0d cycles after it answered op %0d data %08h, expected RESPONSE %08h or ERROR 2",
+                         delay, ring_results[serial].op, ring_results[serial].data, ID_VALUE));
+        end
+        $display("[%0t] reset sweep: core reset %0d cycles after the read, answer op %0d data %08h", $time, delay,
+                 ring_results[serial].op, ring_results[serial].data);
+        wait_walk("reset sweep");
+        repeat (10) @(posedge ring_clk);
+        serial = ring_enqueue(OP_READ, REG_ID, 32'd0);
+        ring_wait(serial, "read of ID after the reset sweep walk");
+        if (ring_results[serial].op != OP_RESPONSE || ring_results[serial].data != ID_VALUE) begin
+          fail($sformatf("read of ID after a core reset %0d cycles into the last read answered op %0d data %08h", delay,
+                         ring_results[serial].op, ring_results[serial].data));
+        end
+      end
+      ring_background_percent = 25;
+      $display("[%0t] reset sweep over a register read: %0d responses and %0d ERROR 2 answers in 60 resets", $time,
+               responses, refusals);
+      if (responses == 0 || refusals == 0) begin
+        fail("reset sweep: every read got the same answer, so the sweep did not cross the reply");
+      end
+    endtask
+
     // Core reset that reaches the node just after it takes an access, while it waits to see the acknowledge low
     task automatic case_reset_after_take(real lead_ns);
       int serial;
@@ -3377,6 +3941,9 @@ module spc_tb;
       case_reset_during_access(2.0 * clk_period_ns, 1);
       case_reset_during_access(-1.0 * clk_period_ns, 0);
       case_reset_during_access(-3.0 * clk_period_ns, 0);
+
+      $display("[%0t] core reset: three-cycle pulse at every cycle across a register read", $time);
+      case_reset_sweep_read();
 
       // Sweep one ring cycle, so that one of the resets reaches the node in the cycle after it takes the read
       $display("[%0t] core reset: core reset as the node takes a register access", $time);
@@ -3559,6 +4126,63 @@ module spc_tb;
     // Registers through the ring
     //--------------------------------------------------------------------------
 
+    // Write every unused address while every counter is non-zero, and expect ERROR 3 and no register change
+    task automatic case_unused_writes();
+      logic [31:0] values[logic [7:0]];
+      logic [31:0] value;
+      logic [31:0] echo;
+      logic [1:0]  op;
+      logic [31:0] replayed[$];
+      int          writes;
+      int          background;
+
+      // A fifth miss of a set whose four ways wait for their fills is replayed, so REPLAYS counts too
+      r_hold_all = 1;
+      stall_expected = 1;
+      for (int index = 0; index < 5; index++) begin
+        replayed.push_back(fresh_address(PRISTINE_FIRST + 4));
+        draw(replayed[index]);
+      end
+      wait_cycles(60);
+      r_hold_all = 0;
+      stall_expected = 0;
+      wait_quiet("unused writes set-up");
+
+      // Take every register's value, each counter above zero
+      for (int address = int'(REG_DRAWS); address <= REG_RETIRES; address++) begin
+        register_read(8'(address), value);
+        values[8'(address)] = value;
+        if (value == 32'd0) begin
+          fail($sformatf("unused writes: %s is zero before the writes, so a clearing write would not show",
+                         register_name(8'(address))));
+        end
+      end
+      register_read(REG_CONTROL, value);
+      values[REG_CONTROL] = value;
+      register_read(REG_STATUS, value);
+      values[REG_STATUS] = value;
+
+      background = ring_background_percent;
+      ring_background_percent = 0;
+      writes = 0;
+      for (int address = 0; address < 256; address++) begin
+        if (register_exists(8'(address))) begin
+          continue;
+        end
+        register_access(OP_WRITE, 8'(address), random32(), op, echo);
+        writes++;
+        if (op != OP_ERROR || echo != CODE_NO_REGISTER) begin
+          fail($sformatf("write of unused address 0x%02h answered op %0d data %0h, expected ERROR 3", address, op, echo));
+        end
+      end
+      ring_background_percent = background;
+      foreach (values[address]) begin
+        register_expect(address, values[address], "after writes to every unused address");
+      end
+      $display("[%0t] unused writes: %0d writes answered with ERROR 3, counters, CONTROL and STATUS unchanged", $time,
+               writes);
+    endtask
+
     task automatic test_registers();
       logic [31:0] value;
       logic [31:0] addresses[$];
@@ -3680,6 +4304,10 @@ module spc_tb;
       latency_max = 4;
       case_held_ar();
       check_counters("after counter cases");
+
+      // Writes to unused addresses with every counter non-zero
+      $display("[%0t] registers: writes to every unused address", $time);
+      case_unused_writes();
 
       // Counters clear on write
       for (int counter = int'(REG_DRAWS); counter <= REG_RETIRES; counter++) begin
