@@ -5,10 +5,9 @@ The cache is verified at its pins by the self-checking testbench ``spc_tb``.
 Its agents stand for the command parser, the shader dispatcher, the AXI memory,
 the upload source and the other nodes of the register ring, and it compares
 everything that leaves the block with a reference model. The reference model
-came before the RTL, and both it and the testbench were written from
-*Shader program cache: specification* and *Shader program cache: interface*,
-by a different author from the RTL's. The testbench does not reach inside
-the design, so every check is made at the ports.
+and the testbench follow *Shader program cache: specification* and
+*Shader program cache: interface*, not the RTL. The testbench does not reach
+inside the design, so every check is made at the ports.
 
 Testbench and reference model
 -----------------------------
@@ -48,9 +47,13 @@ Runs
 
 ``design.json`` lists twelve runs, each named after its options, which is the
 most that the sign-off command takes, so new cases go into the run of their
-subject. All twelve pass in Verilator in the sign-off function check of commit
-``1a87010`` (lock, design, bench and coverage), where they took 3.8 s together,
-and in the four-state simulator (``make sim``) on the same commit.
+subject. All twelve pass in Verilator in the sign-off function check (lock,
+design, bench and coverage) of commit ``7c91822``, where they took 9.6 s together, and in the four-state simulator
+(``make sim``) on the same tree. The ``pinning`` run takes 3.3 s of that, most
+of it in the 5,632 hits of tests 8 and 10 (*Coverage and mutants*), and the
+``errors`` run 1.7 s. The check was run as::
+
+   signoff run signoff/spc.toml --only lock,design,bench,coverage -j 4 --out DIR/so_bench
 
 ======================= ========================================================== ==================
 Run                     What it covers                                             Review rows
@@ -59,7 +62,9 @@ Run                     What it covers                                          
                         the hit latency and program interval, activity for power
 ``misses``              AXI back-pressure and interleaved IDs, all eight fetch     DR-5
                         slots busy with a ninth miss waiting, victim order,
-                        handles around tag writes, dispatcher stall bursts
+                        handles around tag writes, dispatcher stall bursts,
+                        ten misses in each of the 64 sets, each taking the way
+                        allocated longest ago
 ``hints``               Hint miss then draw, hint hit, ``hint_enable`` clear, no   DR-2
                         free fetch slot, every way pinned, hint during an upload
 ``uploads``             Uploads racing fetches and draws, refetch of an            DR-3, DR-4, DR-6,
@@ -71,21 +76,31 @@ Run                     What it covers                                          
 ``window``              All 32 window entries taken with a hint for each and one   DR-9, R2-1
                         more upload waiting, draws with the window full, upload
                         start during a replay for each of the four causes,
-                        random uploads
+                        upload lookups during a count-63 hold with a handle
+                        waiting, acknowledgements and upload lookups that wait
+                        for a tag write with 0 to 31 uploads open, the last
+                        window entry's program in every fetch slot, random
+                        uploads
 ``pinning``             Forwarded pin in three sets, count 62 then two hits, count DR-1
                         63 holding a draw, every way of a set at 63, full
                         program queue, stray retires, full cache, raise and
-                        retire of one entry in one cycle
-``errors``              SLVERR and DECERR on each beat, error fill of a hint,
-                        error entry reused as the stale victim, full cache with
-                        half the fills failing
+                        retire of one entry in one cycle, every entry at a
+                        count of 17 retired to zero, a hit of every entry at
+                        five distances from a retire of that entry
+``errors``              The first three error fills after the reset, each the
+                        only victim of its set, SLVERR and DECERR on each beat,
+                        error fill of a hint, error entry reused as the stale
+                        victim, an error fill in every entry as the only
+                        victim of its set, full cache with half the fills
+                        failing
 ``core_reset``          Quiet core reset then a full cache, three mid-traffic      DR-7, DR-8, R2-3
                         core resets with the bench's models reset, read during
                         the walk, an access on every port in the first cycle
                         after it, stray retire and acknowledgement, ring resets
                         during the walk, three-cycle ``rst_n`` pulses around a
-                        register access, core resets as the node takes an
-                        access and while it waits for an acknowledge to fall
+                        register access, the same pulse at each of 60 cycles
+                        across a read, core resets as the node takes an access
+                        and while it waits for an acknowledge to fall
 ``ring_reset``          Ring reset alone in mid-traffic with an access open,       DR-8
                         one-cycle pulses at six points of an access and just
                         after the core acknowledges one, requests in every slot
@@ -94,8 +109,9 @@ Run                     What it covers                                          
 ``registers``           Whole register map and reset values, writes to read-only
                         registers and reserved bits, ERROR 3 at unused
                         addresses, retry for a second access, counters against
-                        known events, clearing writes, ``STATUS`` write-one-to-
-                        clear, replies held back by a full ring
+                        known events, writes to every unused address with every
+                        counter non-zero, clearing writes, ``STATUS``
+                        write-one-to-clear, replies held back by a full ring
 ``stress +seed=2``      Everything at random, with error programs, one ring reset
                         and one core reset
 ======================= ========================================================== ==================
@@ -257,13 +273,13 @@ and did not fire in those runs. Gate-level netlists carry no assertions.
 Coverage and mutants
 --------------------
 
-Coverage comes from the sign-off function check of commit ``1a87010``.
+Coverage comes from the sign-off function check of commit ``7c91822``, given under *Runs*.
 
 ============================ ========================= ==============
 Measure                      Result                    Bar
 ============================ ========================= ==============
-Lines                        812 of 812, 100%          90%
-Branches                     326 of 326, 100%          90%
+Lines                        808 of 808, 100%          90%
+Branches                     318 of 318, 100%          90%
 ============================ ========================= ==============
 
 Every line and branch is reached, among them the node's move to an error
@@ -271,31 +287,46 @@ answer when it sees a core reset while it waits for the acknowledge of the last
 access to fall, and its wait while that acknowledge is still high.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic,
-and the testbench must catch 26 and 14 of them. Seed 0 is the draw of the
-sign-off function run recorded with run *trial placement*. Seeds 2 and 3 were
-drawn for review on commit ``c0c37af``, with the testbench of that commit, by
-these commands (``DIR`` is your build folder)::
+and the testbench must catch 26 and 14 of them. In the first draws, seed 0 is
+the draw of the sign-off function run recorded with run *trial placement*,
+and seeds 2 and 3 were drawn for review on commit ``c0c37af``, each with the
+testbench of its commit. The three seeds were drawn again on commit ``7c91822``, with the tests described below, side by
+side in folders of their own, by this command for N = 0, 2 and 3 (``DIR`` is
+your build folder)::
 
-   signoff run signoff/spc.toml --only mutants --seed 2 -j 2 --out DIR/seed2
-   signoff run signoff/spc.toml --only mutants --seed 3 -j 2 --out DIR/seed3
+   signoff run signoff/spc.toml --only mutants --seed N -j 2 --out DIR/mutants_N
 
-==== ============= ============= ==========================================================
-Seed All modules   Control logic Replaced by the sign-off command and redrawn
-==== ============= ============= ==========================================================
-0    27 of 30      19 of 20      Two control mutants, proved to change no output
-2    24 of 30      17 of 20      One control mutant, proved to change no output. Two set
-                                 aside: a clock gate's test pin held at 0, and a RAM enable
-                                 held high while idle
-3    24 of 30      19 of 20      One set aside: an address bit of the header RAM inverted
-                                 at every access
-==== ============= ============= ==========================================================
+Each redraw took between 9.4 and 9.7 minutes. A draw depends on the RTL
+alone, so the redraws hold the same mutants, and the sign-off command
+replaced the same ones as before.
 
-Seeds 2 and 3 fall below the bar of 26 for all modules. The sign-off run uses
-seed 0.
+==== ========== ========== =============== =============== ================================================
+Seed All, first All,       Control, first  Control,        Replaced by the sign-off command and redrawn
+     draw       redraw     draw            redraw
+==== ========== ========== =============== =============== ================================================
+0    27 of 30   27 of 30   19 of 20        20 of 20        Two control mutants, proved to change no output
+2    24 of 30   30 of 30   17 of 20        19 of 20        One control mutant, proved to change no output.
+                                                           Two set aside: a clock gate's test pin held at 0,
+                                                           and a RAM enable held high while idle
+3    24 of 30   29 of 30   19 of 20        19 of 20        One set aside: an address bit of the header RAM
+                                                           inverted at every access
+==== ========== ========== =============== =============== ================================================
 
-Every survivor of the three draws is listed below as seed and number, with its
-patch in ``tests/cases/mutants/`` under the name ``NUMBER_seedSEED.patch``.
-A survivor that the ports can show needs one of the tests described after the
+Every seed now meets both bars. The sign-off run uses seed 0. The survivors
+of the redraws are exactly the six undecided ones of the table below (0-7,
+0-10, 0-24, 2-98, 3-2 and 3-106). An earlier redraw on the same tree, made
+before the every-entry part of test 2 and test 10 were written, had four
+more: 0-19, 0-91 and 0-96, which the first draw of seed 0 did not list, and
+3-27, whose patch is wider than the mutant. Seed 0 then gave 26 of 30 and
+18 of 20, and seed 3 gave 28 of 30. A second one, with the every-entry part in
+four rounds whose error fills overlapped, still let 2-0 through (29 of 30 for
+seed 2). Entry 176 took one error fill there, and the mutant fails only when
+the stale write of that fill comes from an even slot of the error queue.
+
+Every survivor of the first draws, and of the earlier redraws, is listed
+below as seed and number, with its patch in ``tests/cases/mutants/`` under
+the name ``NUMBER_seedSEED.patch``.
+A survivor that the ports can show has one of the tests described after the
 table. For one that the ports cannot show, ``make BUILD=DIR mutant-proof-NAME``
 applies its patch to a copy of the RTL, synthesizes the copy, and asks the
 equivalence checker to prove it equal to the unmutated RTL with ``scan_en``
@@ -308,7 +339,9 @@ testbench catches, it must end with a difference or no answer.
 
 Each survivor was also run against the testbench of commit ``1a87010``, which
 adds the cases of *Cases at the limits and the reset edges*. It catches
-mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
+mutant 9 of seed 2 in its ``ring_reset`` run and none of the others. The tests
+were then added to the runs that the table names, and each of them catches
+its mutants (table after the tests).
 
 .. list-table::
    :header-rows: 1
@@ -327,28 +360,44 @@ mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
      - ``rtl/spc_output.sv:137``
      - Bank 3 also written when a fill writes bank 2
      - Undecided (B), not equal at bank 3's pins in ``mutant-proof-10_seed0``
+   * - 0-19
+     - ``rtl/spc_lookup.sv:582``
+     - Entry 98: an error fill's stale write sets the pending flag again
+       instead of clearing it. New in the redraw
+     - Caught by test 2 in run ``errors``
    * - 0-24
      - ``rtl/spc_lookup.sv:283``
      - Error stale write no longer held off during the reset walk
      - Undecided (C), no answer in ``mutant-proof-24_seed0``
+   * - 0-91
+     - ``rtl/spc_refcount.sv:70``
+     - Entry 229: a raise and a retire in one cycle lower the count. New in
+       the redraw
+     - Caught by test 10 in run ``pinning``
+   * - 0-96
+     - ``rtl/spc_refcount.sv:68``
+     - Entry 42: a raise and a retire in one cycle raise the count. New in
+       the redraw
+     - Caught by test 10 in run ``pinning``
    * - 0-107
      - ``rtl/spc_ring_node.sv:180``
      - Reply data captured in every ring cycle, not only on the acknowledge
-     - Needs test 1
+     - Caught by test 1 in run ``core_reset``
    * - 2-0
      - ``rtl/spc_lookup.sv:575``
-     - An error fill whose stale write comes from error queue slot 0 or 2
-       clears the pending flag of the entry named by slot 1's address
-     - Needs test 2
+     - Entry 176: an error fill whose stale write comes from error queue slot
+       0 or 2 clears the pending flag of the entry named by slot 1 or 3. The
+       patch does so in every entry
+     - Caught by test 2 in run ``errors``
    * - 2-1
      - ``rtl/spc_upload.sv:103``
      - With window entries 0 to 17 taken, an upload start also takes entry 21
        (or no entry, when 21 is the lowest free one)
-     - Needs test 3
+     - Caught by test 3 in run ``window``
    * - 2-7
      - ``rtl/spc_miss_slot.sv:58``
      - Fetch slot 4 compares with window entry 31 as if it were valid
-     - Needs test 4
+     - Caught by test 4 in run ``window``
    * - 2-9
      - ``rtl/spc_ring_node.sv:159``
      - Held request write flag inverted, and toggled in every ring cycle
@@ -357,12 +406,12 @@ mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
    * - 2-19
      - ``rtl/spc_lookup.sv:81``
      - Set 60: an allocation of way 3 leaves the order bit of ways 1 and 3
-     - Needs test 5
+     - Caught by test 5 in run ``misses``
    * - 2-26
      - ``rtl/spc_lookup.sv:692``
      - ``hdl_ready`` not held low for replayed lookups that wait in the
        replay queue
-     - Needs test 6
+     - Caught by test 6 in run ``window``
    * - 2-98
      - ``rtl/spc_ring_node.sv:106``
      - A core reset seen in the guard wait moves the node to the wait state
@@ -371,11 +420,11 @@ mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
    * - 2-102
      - ``rtl/spc_lookup.sv:585``
      - Set 45: allocation order never updated
-     - Needs test 5
+     - Caught by test 5 in run ``misses``
    * - 2-104
      - ``rtl/spc_lookup.sv:585``
      - Set 0: allocation order updated by every allocation in any set
-     - Needs test 5
+     - Caught by test 5 in run ``misses``
    * - 3-2
      - ``rtl/spc_output.sv:137``
      - Bank 0 also written when a fill writes the header
@@ -383,23 +432,25 @@ mutant 9 of seed 2 in its ``ring_reset`` run and none of the others.
    * - 3-18
      - ``rtl/spc_lookup.sv:81``
      - Set 53: every allocation marks way 1 as older than way 2
-     - Needs test 5
+     - Caught by test 5 in run ``misses``. In the redraw the ``window`` run
+       fails first
    * - 3-21
      - ``rtl/spc_ring_regs.sv:111``
      - ``HINT_DROPS`` also selected by address ``0x94``
-     - Needs test 7
+     - Caught by test 7 in run ``registers``
    * - 3-23
      - ``rtl/spc_refcount.sv:56``
      - Entry 155: bit 4 of the count ignored when a retire lowers it
-     - Needs test 8
+     - Caught by test 8 in run ``pinning``
    * - 3-27
      - ``rtl/spc_lookup.sv:575``
-     - Pending flag of an error fill never cleared
-     - Needs test 2
+     - Entry 66: pending flag of an error fill never cleared. The patch
+       leaves it set in every entry
+     - Caught by test 2 in run ``errors``
    * - 3-29
      - ``rtl/spc_upload.sv:129``
      - Window entry 24 always taken as the next upload lookup to offer
-     - Needs test 9
+     - Caught by test 9 in run ``window``
    * - 3-106
      - ``rtl/spc_ring_regs.sv:219``
      - Response data reloaded in every ``clk`` cycle, not only when an
@@ -416,7 +467,8 @@ requires, and the way each mutant breaks it.
    get exactly one answer, either RESPONSE ``32'h5350_4301`` or ERROR code 2,
    and every second READ must get the RESPONSE. Mutant 0-107 answers RESPONSE
    with data 0 when the reset reaches the core in the ring cycle before the
-   reply leaves.
+   reply leaves. The ``core_reset`` run also fails if all 60 reads get the
+   same answer, because the sweep would then not cross the reply.
 2. **Error way as the only victim.** After a core reset, with no fill since,
    draw A of set S and return SLVERR on its header beat. Take and retire its
    error program. Then draw B, C and D of set S, take their programs and hold
@@ -424,19 +476,36 @@ requires, and the way each mutant breaks it.
    address is raised and its program leaves while B, C and D are unretired.
    Mutants 2-0 and 3-27 leave A's way pending, so E is replayed with
    ``hdl_ready`` low until a retire. For 2-0 the error must be the first or
-   the third since the reset.
+   the third since the reset. The ``errors`` run begins with the first three
+   error fills after its reset, in sets 10, 23 and 36. It then repeats the
+   case on every entry: four programs fill each set, and in each of eight
+   rounds an error fill in every set takes the way allocated longest ago, the
+   other three ways are pinned, and a new program of the set must take the
+   error fill's way. The error fills of a round are drawn one at a time, each
+   after the last has been streamed, so that each takes the next slot of the
+   error queue. The last four rounds take the sets in pairs swapped, so that
+   every entry has one error fill in an even slot and one in an odd slot. The
+   run fails if some entry never took an error fill. As the sign-off command
+   draws them, mutants 2-0 and 3-27 act on one entry each (176 and 66), as
+   does 0-19, new in the redraw (entry 98), and only this part reaches those
+   entries. For 2-0 it is the even slot that fails.
 3. **Acknowledgement with 18 uploads open.** With the window empty, start
    uploads of 18 different addresses and leave them open. Start an upload of
    X, acknowledge it as soon as ``upl_ack_ready`` allows, and then draw X.
    The burst for X must be issued and X dispatched while the 18 uploads stay
    open. Mutant 2-1 also put X into entry 21, which the acknowledgement does
-   not free, so the read address of X is held.
+   not free, so the read address of X is held. The ``window`` run does this
+   with each number of open uploads from 0 to 31, and leaves one more upload
+   open after each step, so that X takes every entry in turn.
 4. **Window entry 31 and fetch slot 4.** With the window empty, start 32
    uploads, the last of X, so that X takes entry 31, and acknowledge all of
    them. Keep fetch slots 0 to 3 busy with four misses whose read addresses
    were accepted and whose R beats are held back, and draw X. Its read address
    must be raised with ``axi_arid`` 4 and accepted, and X dispatched. Mutant
-   2-7 holds slot 4 on the freed entry 31.
+   2-7 holds slot 4 on the freed entry 31. The ``window`` run takes as X the
+   upload that fills the window at the end of test 3. Before each draw of X
+   it uploads and acknowledges X again, so that the draw misses, and it keeps
+   0 to 7 slots busy in turn, so that X is fetched by every slot.
 5. **Replacement order in sets 0, 45, 53 and 60.** After a core reset, fill
    the four ways of the set with draws of A, B, C and D, retiring each before
    the next draw. Then draw six more programs of the set, E to J, each retired
@@ -447,7 +516,12 @@ requires, and the way each mutant breaks it.
    allocated just before it must hit, with no read address and the same
    ``dsp_entry`` as before. Mutants 2-19, 2-102, 2-104 and 3-18 evict another
    way or find no victim. Running the case on all 64 sets catches the same
-   fault in any set.
+   fault in any set. The ``misses`` run does so without a reset: it has no
+   uploads or error fills, so no way is stale, and the first four draws of a
+   quiet set take its four ways whatever it held. It draws the programs step
+   by step in every set, with set s starting s modulo 4 steps late, so that
+   the sets of one step allocate different ways, and it fails if some set
+   never saw another set allocate a different way between two of its misses.
 6. **Upload lookup during a count-63 replay.** Hold a draw at count 63 (63
    unretired programs of one entry and one more draw of it) while another
    handle waits on ``hdl_valid``. During the hold, start uploads of an
@@ -455,18 +529,27 @@ requires, and the way each mutant breaks it.
    takes the tag port in the cycle in which the replayed draw would read.
    ``hdl_ready`` must stay low, and the waiting handle must not be taken,
    until a retire of that entry has transferred. Mutant 2-26 raises
-   ``hdl_ready`` for a cycle and takes the handle.
+   ``hdl_ready`` for a cycle and takes the handle. The waiting handle must be
+   offered only after ``hdl_ready`` has fallen, because a handle taken into
+   the handle register keeps ``hdl_ready`` low by itself. The ``window`` run
+   has six rounds, with the upload starts one cycle later in each of three,
+   and in the last three a younger draw replayed together with the held one.
 7. **Writes to unused addresses.** Make every counter non-zero, then WRITE
    every unused address (``0x04`` to ``0x0F`` and ``0x1B`` to ``0xFF``) with
    no traffic running. Each must be answered with ERROR code 3, and every
    counter and ``CONTROL`` must read as before. Mutant 3-21 clears
-   ``HINT_DROPS`` on the write to ``0x94``.
+   ``HINT_DROPS`` on the write to ``0x94``. In the ``registers`` run, a
+   fifth miss of a set whose four fills are held is replayed first, so that
+   ``REPLAYS`` is non-zero too.
 8. **Counts above 16 retired.** After a core reset, draw four programs of set
    38 and find the one dispatched with ``dsp_entry`` 155. Draw it 16 more
    times without retiring, so that its count is 17, then retire all 17.
    ``RETIRES`` must rise by 17 and ``STATUS.STRAY_RETIRE`` stay 0. Mutant 3-23
    lowers the count from 17 to 0 on the first retire, so 16 retires are stray.
-   Running the case on every entry catches the same fault in any counter.
+   Running the case on every entry catches the same fault in any counter. The
+   ``pinning`` run does so on the full cache that it has built, whose 256
+   programs each own one entry, with every retire held until all 4,352 draws
+   have left.
 9. **Upload lookup that waits with 25 uploads open.** With the window empty,
    start uploads of 25 different addresses and leave them open. Cache X, then
    start an upload of X two, three and four cycles after the handle transfer
@@ -475,7 +558,115 @@ requires, and the way each mutant breaks it.
    must return high, and the draw must miss and be served a burst issued
    after the acknowledgement. Mutant 3-29 offers entry 24 again and again, so
    the lookup of X never runs and ``upl_ack_ready`` and ``hdl_ready`` stay
-   low.
+   low. The ``window`` run makes the three uploads at each step of test 3, so
+   that X takes every entry.
+10. **Raise and retire of one entry in one cycle, on every entry.** With
+    every entry of a full cache holding 17 unretired programs, draw each
+    entry's program once more, with the handles five cycles apart so that no
+    queue replay moves a count raise, and transfer a retire of the same entry
+    1, 2, 3, 4 or 5 cycles after the handle, one distance for each round of
+    256 draws. At one distance the raise of cycle 3 and the retire fall into
+    the same cycle and must leave the count unchanged. After every retire,
+    ``RETIRES`` must have risen by the number of programs,
+    ``STATUS.STRAY_RETIRE`` must be 0, and a retire of every entry must then
+    be dropped as stray. Mutant 0-91 lowers the count of entry 229 in that
+    cycle, so one retire is stray, and 0-96 raises the count of entry 42, so
+    it never returns to zero. The ``pinning`` run has it after test 8. The
+    random collisions of that run reach each entry only by chance, which is
+    how both survived.
+
+Each test was run on its mutants in a copy of the repository's ``rtl``,
+``tb`` and ``design.json``, with the patch applied by ``patch -p1``, using the
+commands of ``make sim-verilator`` and ``make sim`` for the one run that the
+table names. Mutants 2-0 and 3-27 were run both as their patches and as
+``0_seed2_entry176.patch`` and ``27_seed3_entry66.patch``, the forms that the
+sign-off command draws. Every
+mutant fails its run in both simulators, and the same runs pass without a
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Mutant
+     - Run
+     - First failure in Verilator
+     - Four-state simulator
+   * - 0-107
+     - ``core_reset``
+     - At 22,811 ns, ``ID`` read 0 in the reset sweep
+     - The same, at 22,791 ns
+   * - 2-0, 3-27
+     - ``errors``
+     - At 4,661 ns, no program beat for 4,000 cycles: the new program of
+       set 10 waits for a victim
+     - The same
+   * - 2-0 (entry 176)
+     - ``errors``
+     - At 10,038 ns, in the every-entry part, an error program not streamed
+       within 400 cycles
+     - The same
+   * - 3-27 (entry 66)
+     - ``errors``
+     - At 17,200 ns, the same
+     - The same, at 17,247 ns
+   * - 0-19
+     - ``errors``
+     - At 17,530 ns, the same
+     - The same, at 17,538 ns
+   * - 2-1
+     - ``window``
+     - At 12,964 ns, the draw after an acknowledgement with 18 uploads open
+       not served within 400 cycles
+     - The same, at 12,934 ns
+   * - 2-7
+     - ``window``
+     - At 17,371 ns, the read address of X not accepted with four fetch
+       slots holding bursts
+     - At 4,705 ns, in the run's set-up. Entry 31 holds no address before
+       its first upload, so the forced compare is unknown and slot 4 waits
+   * - 2-26
+     - ``window``
+     - At 6,365 ns, ``hdl_ready`` high for one cycle and one handle taken
+       during the count-63 hold
+     - The same
+   * - 3-29
+     - ``window``
+     - At 14,942 ns, the acknowledgement not taken within 200 cycles with 25
+       uploads open
+     - The same, at 14,879 ns
+   * - 2-19
+     - ``misses``
+     - At 14,052 ns, program 5 of set 60 took entry 240, expected 241
+     - The same
+   * - 2-102
+     - ``misses``
+     - At 14,052 ns, program 4 of set 45 took entry 183, expected 180
+     - The same
+   * - 2-104
+     - ``misses``
+     - At 11,743 ns, programs 0 and 2 of set 0 share entry 3
+     - The same, at 11,724 ns
+   * - 3-18
+     - ``misses``
+     - At 15,573 ns, program 6 of set 53 took entry 212, expected 214
+     - The same
+   * - 3-21
+     - ``registers``
+     - At 21,076 ns, ``HINT_DROPS`` reads 0 after the writes, expected 3
+     - The same
+   * - 3-23
+     - ``pinning``
+     - At 54,736 ns, ``RETIRES`` rose by 5,616, expected 5,632
+     - The same, at 54,766 ns
+   * - 0-91
+     - ``pinning``
+     - At 54,736 ns, ``RETIRES`` rose by 5,631, expected 5,632
+     - The same, at 54,766 ns
+   * - 0-96
+     - ``pinning``
+     - At 55,316 ns, one of 256 retires of idle entries applied
+     - The same, at 55,341 ns
 
 The undecided survivors are argued as follows. None of these arguments is a
 proof.
@@ -585,7 +776,10 @@ What is not verified
   check, from three random starts and from all ones, with hit latency 6 and
   program interval 4.00 on both. Those netlists were built before the
   ``STATUS[8]`` change, so they still drive the old walk-busy bit, which no
-  run can see.
+  run can see. The tests added for the mutant survivors (*Coverage and
+  mutants*) have not been run on a netlist. They drive and observe only the
+  ports, through the same agents as every other case, and rely on no start
+  value inside the design, so on a netlist only their run time changes.
 * The tag-port rule of design review DR-5 is asserted in ``spc_lookup``, at
   the four tag macro instances, not inside the macro model. The macro has one
   port, and the lookup gives a tag write the port ahead of a read, so a read
@@ -619,17 +813,27 @@ What is not verified
   two-cycle pulse can occur only among the random mid-traffic resets, and not
   during an access.
 * The replays of the ``window`` run are built by holding the memory and the
-  retires. The cycle in which the upload start meets the replay is not
-  swept.
+  retires. The cycle in which the upload start meets the replay is swept
+  only for a count-63 hold, where test 6 starts uploads in three consecutive
+  cycles at three offsets, and not for the other three causes.
 * Random start states of the RTL were run for three seeds only, and the
   assertion in ``spc_output`` could still fire from a start state that these
   seeds did not draw.
 * A slave that returns other than five beats per burst is not tested. It
   breaks the protocol, and the block does not guard against it.
+* The patches in ``tests/cases/mutants/`` are written by hand from the
+  sign-off report's place and change, which does not name the instance of a
+  loop. ``0_seed2.patch`` and ``27_seed3.patch`` act on every entry, where
+  the sign-off command's mutants act on entries 176 and 66 alone
+  (``0_seed2_entry176.patch``, ``27_seed3_entry66.patch``), and other
+  patches may differ from their mutants in the same way. These entries, and
+  those of 0-19, 0-91 and 0-96, were read from the mutated netlist that the
+  sign-off command writes. A test that catches a wider patch need not catch the
+  mutant, so the redraws, not the patches, decide which mutants are caught.
 * Six mutant survivors of seeds 0, 2 and 3 are undecided, and their
-  arguments in *Coverage and mutants* are not proved. Thirteen wait for the
-  tests described there. Seeds 2 and 3 fall below the bar for all modules.
-  The clock-gate survivor changes timing, and no static timing run of the
+  arguments in *Coverage and mutants* are not proved. They are the only
+  survivors of the redraws, in which every seed meets both bars. The
+  clock-gate survivor changes timing, and no static timing run of the
   mutated design was made.
 
 Protocol models
