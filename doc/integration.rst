@@ -200,8 +200,8 @@ clock arrival, which a plain file cannot name. Each port delay in the hand-off
 files is therefore the budget with that register's arrival at the corner added
 to an input delay and taken off an output delay, the late arrival for a
 maximum delay and the early one for a minimum. At SS, for example, the handle
-inputs get a maximum input delay of 400 + 259.55 = 659.55 ps and the dispatch
-outputs a maximum output delay of 450 - 259.55 = 190.45 ps. The arrivals stand
+inputs get a maximum input delay of 400 + 263.59 = 663.59 ps and the dispatch
+outputs a maximum output delay of 450 - 263.59 = 186.41 ps. The arrivals stand
 in a comment of each file.
 
 ``make check-handoff-sdc`` reads every file with the hand-off netlist and SPEF,
@@ -213,7 +213,12 @@ than sign-off's. It is mostly worse, because sign-off's reference register
 shares its clock path with the port's own register and earns a reconvergence
 credit that a port delay cannot, up to the early to late spread of the shared
 path. The two timing tools may also pick different registers nearest the mean.
-In run record *Hand-off views* the differences were -19.7 to +7.4 ps.
+In run record *Hand-off views* the differences were -19.7 to +7.4 ps. On the
+final layout (run record *Release 1.0*) they were -20.6 to +10.6 ps, and the
+check fails: the AXI output setup at SS reads +124.5 ps against sign-off's
++113.9 ps, in both modes. Until that is settled, take 10.6 ps off the AXI
+output paths at SS when you time with these files, or time those paths from
+the timing model.
 
 Timing models
 -------------
@@ -361,14 +366,15 @@ A connection at a few points adds the drop along the thin M9 straps.
 The drops of the levels of the chip's hierarchy add, so the specification's
 static IR limit of 3% per rail is shared between the block and the levels
 above it (the GPU top's grid from the bumps to the block's pins, and any level
-between). At run *Sign-off pass* the block's worst rail, ``VDD``, dropped
-1.57% (11.0 mV) of the 0.7 V supply at which sign-off computes the drop. That
+between). In the final sign-off run (run record *Release 1.0*) the block's
+worst rail, ``VDD``, dropped 1.57% (11.0 mV) of the 0.7 V supply at which
+sign-off computes the drop. That
 leaves 1.43% (10.0 mV) to the levels above. On the specification's own basis of
 3% of the 0.63 V SS supply (18.9 mV), it leaves 7.9 mV. ``VSS`` dropped 1.34%
-(9.4 mV) in run *Power grid fix*, on the same grid.
+(9.4 mV) in the same run.
 
 The block's 13 macros draw about 23 mA at full rate and 0.63 V, and the block
-drew 61.9 mW on the testbench's workload. These figures rest on the SRAMs'
+drew 61.6 mW on the testbench's workload (run record *Release 1.0*). These figures rest on the SRAMs'
 Liberty power and the specified macro powers, so they are estimates.
 
 SRAM timing
@@ -378,8 +384,8 @@ The SRAM macros have typical Liberty views only. Sign-off uses them at every
 corner with a 10% derate, so every figure that rests on them is an estimate.
 This covers the block's setup and hold slack on paths that start or end at an
 SRAM (the tag compare, the bank and header registers and the fill writes), the
-power and the IR drop. Note that hold at FF has 3.6 ps of margin (run record
-*Sign-off pass*), and on an SRAM path that margin rests on a typical view with
+power and the IR drop. Note that hold at FF has 7.7 ps of margin (run record
+*Release 1.0*), and on an SRAM path that margin rests on a typical view with
 a 10% early derate. The port arcs of the timing models start or end at the
 registers beside the pins, so no port arc passes through an SRAM.
 

@@ -14,6 +14,8 @@ signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --       
 handoff_intake   c0c37af  hand-off intake     --       --     --       --         --    37,940
 handoff_views    c0c37af  hand-off views      +0.124   0      +0.004   --         --    37,940
 hold_repair      ae9140d  sign-off timing     +0.104   0      +0.008   95         --    37,940
+drc_coverage     ae9140d  sign-off DRC        --       --     --       --         0     37,940
+release_1_0      cd47490  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
 ================ ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -33,3 +35,8 @@ hold_repair rebuilt the layout with the chains stitched again on the clock
 tree and with hold cells in the repair, and ran sign-off's timing, placement,
 routing and power checks; its overflow is that of the first global route of
 the repair stage, with no edge short of tracks.
+drc_coverage ran the sign-off DRC check alone on the final layout with seeds
+1 to 7, and maps the windows of those draws and of the release run's seed 0.
+release_1_0 is ``make signoff`` with ``--record`` on a clean checkout of
+``70fe20d`` and the ``--release`` run on ``cd47490``, both SIGNOFF PASS on the
+same layout; its figures are in ``signoff.csv``.
