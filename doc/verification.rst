@@ -771,15 +771,12 @@ What is not verified
 --------------------
 
 * Gate-level runs start from random states and all ones with no cell
-  delays; timing is left to static analysis. Every run of commit ``1a87010``
-  passed on the synthesized and the routed netlist in the sign-off gate-level
-  check, from three random starts and from all ones, with hit latency 6 and
-  program interval 4.00 on both. Those netlists were built before the
-  ``STATUS[8]`` change, so they still drive the old walk-busy bit, which no
-  run can see. The tests added for the mutant survivors (*Coverage and
-  mutants*) have not been run on a netlist. They drive and observe only the
-  ports, through the same agents as every other case, and rely on no start
-  value inside the design, so on a netlist only their run time changes.
+  delays; timing is left to static analysis. In the release run (run record
+  *Release 1.0*, commit ``cd47490``) every run of the testbench of commit
+  ``7c91822``, the cases for the mutant survivors included, passed on the
+  synthesized and the routed netlist of the final layout in the sign-off
+  gate-level check (24 of 24), from three random starts and from all ones,
+  with hit latency 6 and program interval 4.00.
 * The tag-port rule of design review DR-5 is asserted in ``spc_lookup``, at
   the four tag macro instances, not inside the macro model. The macro has one
   port, and the lookup gives a tag write the port ahead of a read, so a read
