@@ -193,6 +193,9 @@ a reset clears, or a budget that does not close.
        SS over every ``clk`` sink, macro pins included. The trunk took
        79.3 ps, 9.3 ps over its share, and the tree below it about 190 ps, so
        the total stays 81 ps under the cap. Sign-off's clock check passed.
+       The final database of release 1.0 took 77.7 ps in the trunk, so the
+       specification moved the trunk's share to 85 ps and the tree's to 235 ps
+       (section Clock tree).
    * - R2-1
      - Draws of four programs of set S miss and take all four ways. An upload
        start for the first marks its fetch for refetch. A draw of a fifth
