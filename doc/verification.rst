@@ -337,6 +337,22 @@ undecided. ``make BUILD=DIR mutant-control`` runs the same proof twice. On
 of seed 0 (``start_head`` stuck at 0 in the program queue), which the
 testbench catches, it must end with a difference or no answer.
 
+``make BUILD=DIR mutant-proofs`` runs the proof of every other patch, up to
+``MUTANT_JOBS`` at a time, and holds each result to the mutant's row in
+``tests/cases/mutants/outcomes.csv``, which lists it as caught by the testbench
+or undecided. A caught mutant must not prove equal. An undecided one is
+reported as UNDECIDED while its proof ends with a difference or no answer, and
+a proof of it fails the target until the list and this guide are brought up to
+date. A patch without a row, or one not named ``NUMBER_seedSEED``, fails the
+target before any proof runs. On the tree of release 1.0.1, with three jobs of
+one thread, it took 40 minutes and passed. Of the 17 caught mutants, 12 ended
+with a difference and five with no answer (2-7, 3-21, 3-23, 0-91 and 0-96),
+and the six survivors were reported undecided: five with a difference and 0-24
+with no answer. Fed an outcome list that names the equal rewrite as a caught
+mutant ``999_seed9``, the target failed with ``999_seed9 proved equal, but the
+list has it caught``, and with a patch named ``3_seed0_copy`` it failed at
+once.
+
 Each survivor was also run against the testbench of commit ``1a87010``, which
 adds the cases of *Cases at the limits and the reset edges*. It catches
 mutant 9 of seed 2 in its ``ring_reset`` run and none of the others. The tests
@@ -578,9 +594,10 @@ requires, and the way each mutant breaks it.
 Each test was run on its mutants in a copy of the repository's ``rtl``,
 ``tb`` and ``design.json``, with the patch applied by ``patch -p1``, using the
 commands of ``make sim-verilator`` and ``make sim`` for the one run that the
-table names. Mutants 2-0 and 3-27 were run both as their patches and as
-``0_seed2_entry176.patch`` and ``27_seed3_entry66.patch``, the forms that the
-sign-off command draws. Every
+table names. Mutants 2-0 and 3-27 were run both as their patches, the forms
+that the sign-off command draws, and as the wider forms that act on every
+entry (``wide/0_seed2_every_entry.patch``, ``wide/27_seed3_every_entry.patch``).
+Every
 mutant fails its run in both simulators, and the same runs pass without a
 patch.
 
@@ -820,10 +837,10 @@ What is not verified
   breaks the protocol, and the block does not guard against it.
 * The patches in ``tests/cases/mutants/`` are written by hand from the
   sign-off report's place and change, which does not name the instance of a
-  loop. ``0_seed2.patch`` and ``27_seed3.patch`` act on every entry, where
-  the sign-off command's mutants act on entries 176 and 66 alone
-  (``0_seed2_entry176.patch``, ``27_seed3_entry66.patch``), and other
-  patches may differ from their mutants in the same way. These entries, and
+  loop. ``0_seed2.patch`` and ``27_seed3.patch`` act on entries 176 and 66
+  alone, as the sign-off command's mutants do, and the first patches, which
+  act on every entry, are kept under ``wide/``. Other patches may act on more
+  instances than their mutants. These entries, and
   those of 0-19, 0-91 and 0-96, were read from the mutated netlist that the
   sign-off command writes. A test that catches a wider patch need not catch the
   mutant, so the redraws, not the patches, decide which mutants are caught.
