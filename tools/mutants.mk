@@ -4,6 +4,7 @@ MUTANT_DIR ?= $(BUILD)/mutants
 MUTANT_CASES ?= tests/cases/mutants
 MUTANT_THREADS ?= 2
 MUTANT_NAMES := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
+MUTANT_OUTCOMES ?= $(MUTANT_CASES)/outcomes.csv
 
 # Controls of the proof: a mutant that the testbench catches, and a rewrite that keeps the logic
 MUTANT_CONTROL ?= 3_seed0
@@ -47,12 +48,41 @@ $(addprefix mutant-proof-,$(MUTANT_NAMES)): mutant-proof-%: $(MUTANT_CASES)/%.pa
 	echo $$status > $$work/run/exit_status; \
 	test $$status -eq 0
 
-# Every mutant but the controls
+# Every mutant but the controls, against the outcome that the verification guide lists for it
+# A mutant that the testbench catches must not prove equal. A survivor listed as undecided is reported as such
+# while its proof ends with a difference or no answer, and a proof of it fails the target until the list is
+# brought up to date. A patch outside NUMBER_seedSEED, or without a row, fails at once.
+MUTANT_JOBS ?= 1
+MUTANT_PROVED = $(shell awk -F, 'NR > 1 && $$3 != "control" { print $$1 }' $(MUTANT_OUTCOMES))
+
 mutant-proofs:
 	@status=0; \
-	for name in $(filter-out $(MUTANT_CONTROL) $(MUTANT_EQUAL),$(MUTANT_NAMES)); do \
-		$(MAKE) --no-print-directory mutant-proof-$$name || status=1; \
+	for name in $(MUTANT_NAMES); do \
+		grep -q "^$$name," $(MUTANT_OUTCOMES) || { echo "mutant-proofs: FAIL $$name has no row in $(MUTANT_OUTCOMES)"; status=1; }; \
 	done; \
+	for name in $(MUTANT_PROVED); do \
+		echo $$name | grep -Eq '^[0-9]+_seed[0-9]+$$' || { echo "mutant-proofs: FAIL $$name is not named NUMBER_seedSEED"; status=1; }; \
+		[ -f $(MUTANT_CASES)/$$name.patch ] || { echo "mutant-proofs: FAIL the list names $$name, which has no patch"; status=1; }; \
+		rm -f $(abspath $(MUTANT_DIR))/$$name/run/exit_status; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) --no-print-directory -k -j $(MUTANT_JOBS) $(addprefix mutant-proof-,$(MUTANT_PROVED)); \
+	caught=0; undecided=""; \
+	for name in $(MUTANT_PROVED); do \
+		outcome=$$(awk -F, -v name=$$name '$$1 == name { print $$3 }' $(MUTANT_OUTCOMES)); \
+		result=$$(cat $(abspath $(MUTANT_DIR))/$$name/run/exit_status 2>/dev/null || echo none); \
+		case $$outcome:$$result in \
+			caught:1) echo "mutant-proofs: $$name caught by the testbench, and the proof finds a difference"; \
+				caught=$$((caught + 1)) ;; \
+			caught:2) echo "mutant-proofs: $$name caught by the testbench, and the proof gives no answer"; \
+				caught=$$((caught + 1)) ;; \
+			undecided:1|undecided:2) echo "mutant-proofs: $$name UNDECIDED, no proof (eqcheck exit $$result)"; \
+				undecided="$$undecided $$name" ;; \
+			*:0) echo "mutant-proofs: FAIL $$name proved equal, but the list has it $$outcome"; status=1 ;; \
+			*) echo "mutant-proofs: FAIL $$name ($$outcome) gave no answer of the checker (status $$result)"; status=1 ;; \
+		esac; \
+	done; \
+	echo "mutant-proofs: $$caught caught mutants not proved equal; undecided:$${undecided:- none}"; \
 	exit $$status
 
 # The proof must pass on the rewrite, and end not equal or undecided on the caught mutant.
