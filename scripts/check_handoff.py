@@ -19,6 +19,13 @@ SUPPLY_LAYER = "M9"
 SOUTHWEST_PINS = ["rst_n", "clk", "ring_rst_n", "ring_clk"]
 SOUTHWEST_SPAN_UM = 10.0
 
+# Clearance that a wire landing on a pin needs from the obstruction
+# The signal figure is the largest entry of the kit's M4 and M5 spacing tables, so it holds for an obstruction of any
+# width. The supply figure is M9's spacing beside a strap wider than 1 um over a run longer than 1.8 um.
+SIGNAL_CLEARANCE_UM = 0.072
+SUPPLY_CLEARANCE_UM = 1.0
+SUPPLY_ONLY_LAYERS = ("M8", "M9")
+
 # Pin plan: edge by name, and the pin layer of each edge
 EDGE_BY_NAME = [
     (r"hdl_", "west"),
@@ -376,27 +383,107 @@ def check_pins(pins, layers, size, faults):
         faults.append(f"{name} is a {pins[name]['use'].lower()} pin that the plan does not have")
 
 
+def signal_corridor(box, edge, size, clearance):
+    """The pin, the stretch from its edge to it and the clearance around both, within the outline."""
+    width, height = size
+    x0, y0, x1, y1 = box
+    corridor = {"west": (0.0, y0 - clearance, x1 + clearance, y1 + clearance),
+                "east": (x0 - clearance, y0 - clearance, width, y1 + clearance),
+                "south": (x0 - clearance, 0.0, x1 + clearance, y1 + clearance),
+                "north": (x0 - clearance, y0 - clearance, x1 + clearance, height)}[edge]
+    return (max(corridor[0], 0.0), max(corridor[1], 0.0), min(corridor[2], width), min(corridor[3], height))
+
+
+def supply_corridor(box, size, clearance):
+    """A south to north strap with its clearance, carried to both edges."""
+    width, height = size
+    return (max(box[0] - clearance, 0.0), 0.0, min(box[2] + clearance, width), height)
+
+
+def overlap_box(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+    if box[2] - box[0] > TOLERANCE_UM and box[3] - box[1] > TOLERANCE_UM:
+        return box
+    return None
+
+
+def corridors(pins, layers, size):
+    """Every pin corridor by layer, as (pin name, corridor, pin shape, edge or None for a supply strap)."""
+    width, height = size
+    result = {}
+    for name, pin in sorted(pins.items()):
+        supply = pin["use"] not in SIGNAL_USES
+        for layer, box in pin["shapes"]:
+            if layer not in layers:
+                continue
+            if supply:
+                if layer == SUPPLY_LAYER:
+                    corridor = supply_corridor(box, size, SUPPLY_CLEARANCE_UM)
+                    result.setdefault(layer, []).append((name, corridor, box, None))
+                continue
+            touching = edge_of(box, width, height)
+            edge = touching[0] if touching else planned_edge(base_name(name))
+            if edge is None:
+                continue
+            corridor = signal_corridor(box, edge, size, SIGNAL_CLEARANCE_UM)
+            result.setdefault(layer, []).append((name, corridor, box, edge))
+    return result
+
+
+def check_pin_access(pins, obstructions, layers, size, faults):
+    """No obstruction on a pin's layer over the pin, its corridor to the edge or the clearance around them."""
+    signal_count = 0
+    supply_count = 0
+    for layer, entries in sorted(corridors(pins, layers, size).items()):
+        blocked = obstructions.get(layer, [])
+        for name, corridor, box, edge in entries:
+            hits = [hit for hit in (overlap_box(block, corridor) for block in blocked) if hit]
+            if edge is None:
+                supply_count += 1
+            else:
+                signal_count += 1
+            if not hits:
+                continue
+            first = min(hits, key=lambda hit: (hit[1], hit[0]))
+            where = f"({first[0]:.3f}, {first[1]:.3f}) to ({first[2]:.3f}, {first[3]:.3f})"
+            if edge is not None:
+                faults.append(f"{name}: the {layer} obstruction covers the pin or its corridor from the {edge} edge "
+                              f"at {where}")
+                continue
+            places = []
+            if any(hit[1] < box[1] - TOLERANCE_UM for hit in hits):
+                places.append("toward the south edge")
+            if any(hit[3] > box[3] + TOLERANCE_UM for hit in hits):
+                places.append("toward the north edge")
+            if any(hit[1] < box[3] and hit[3] > box[1] for hit in hits):
+                places.append("beside or over the strap")
+            faults.append(f"{name}: the {layer} strap at x {box[0]:.3f} to {box[2]:.3f} um is obstructed "
+                          f"{' and '.join(places)}, first at {where}")
+    print(f"check handoff: {signal_count} signal pins checked for a clear corridor and {SIGNAL_CLEARANCE_UM:g} um "
+          f"around it, {supply_count} supply straps for a clear run of {SUPPLY_CLEARANCE_UM:g} um each side to the "
+          "north and south edges")
+
+
 def check_obstructions(pins, obstructions, layers, size, faults):
+    """Obstruction everywhere on M1 to M7 but the signal corridors, and on M8 and M9 but the supply corridors."""
     width, height = size
     top_level = layers[TOP_SIGNAL_LAYER]
-    overlapped = 0
-    for layer in sorted((name for name in layers if layers[name] <= top_level), key=layers.get):
-        shapes = [box for pin in pins.values() for shape_layer, box in pin["shapes"] if shape_layer == layer]
-        blocked = obstructions.get(layer, [])
+    allowed = corridors(pins, layers, size)
+    checked = [name for name in layers if layers[name] <= top_level or name in SUPPLY_ONLY_LAYERS]
+    for layer in sorted(checked, key=layers.get):
+        supply_only = layer in SUPPLY_ONLY_LAYERS
+        openings = [corridor for _, corridor, _, edge in allowed.get(layer, []) if (edge is None) == supply_only]
+        kind = "the supply pins and their corridors" if supply_only else "the pins and their corridors"
         open_area = [(0.0, 0.0, width, height)]
-        for box in blocked + shapes:
+        for box in obstructions.get(layer, []) + openings:
             open_area = subtract(open_area, box)
         open_area = [box for box in open_area if box[2] - box[0] > TOLERANCE_UM and box[3] - box[1] > TOLERANCE_UM]
         if open_area:
             area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in open_area)
-            first = min(open_area)
-            faults.append(f"{layer}: the obstruction leaves {area:.3f} um2 open outside the pins, "
+            first = min(open_area, key=lambda box: (box[1], box[0]))
+            faults.append(f"{layer}: the obstruction leaves {area:.3f} um2 open outside {kind}, "
                           f"first at ({first[0]:.3f}, {first[1]:.3f}) to ({first[2]:.3f}, {first[3]:.3f})")
-        overlapped += sum(1 for box in shapes if any(covers(block, box) for block in blocked))
-    print(f"check handoff: obstructions checked on every layer up to {TOP_SIGNAL_LAYER}")
-    if overlapped:
-        print(f"check handoff: note: {overlapped} pin shapes lie under the obstruction of their own layer, "
-              "so the top level's router must reach them from the outline")
+    print(f"check handoff: obstructions checked on {', '.join(sorted(checked, key=layers.get))}")
 
 
 def check_arcs(label, bits, faults):
@@ -449,7 +536,7 @@ def main():
         options.work.mkdir(parents=True, exist_ok=True)
         layers, size, pins, obstructions, model_pins = read_abstract(
             options.reader, options.script, options.tech_lef, lef, models, options.work / "abstract.csv")
-        for layer in (TOP_SIGNAL_LAYER, SUPPLY_LAYER):
+        for layer in (TOP_SIGNAL_LAYER, SUPPLY_LAYER, *SUPPLY_ONLY_LAYERS):
             if layer not in layers:
                 raise CheckError(f"the technology has no layer {layer}")
         netlist = read_netlist_ports(netlist_path)
@@ -490,6 +577,7 @@ def main():
                         faults.append(f"{label}: {bit} lacks {kind} from {related or 'no pin'}, which {other} has")
 
         check_pins(pins, layers, size, faults)
+        check_pin_access(pins, obstructions, layers, size, faults)
         check_obstructions(pins, obstructions, layers, size, faults)
     except (CheckError, OSError) as error:
         print(f"check handoff: FAIL {error}")

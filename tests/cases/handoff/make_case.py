@@ -67,13 +67,62 @@ def set_pin_layer(text, edit):
     return text[:match.start(1)] + body + text[match.end(1):]
 
 
-def set_obstruction(text, edit):
-    obstructions = text.index("\n  OBS")
-    pattern = rf"(LAYER {edit['layer']} ;\s*RECT )[^;]*;"
-    edited, count = re.subn(pattern, lambda match: match.group(1) + edit["rect"] + " ;", text[obstructions:], count=1)
-    if not count:
+def obstruction_layers(text):
+    """Start and end of the obstruction block, and its rectangles by layer in their order."""
+    start = text.index("\n  OBS\n") + len("\n  OBS\n")
+    end = text.index("\n  END\n", start)
+    layers = {}
+    layer = None
+    for line in text[start:end].splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = layers.setdefault(words[1], [])
+        elif words[:1] == ["RECT"]:
+            layer.append(tuple(float(value) for value in words[1:5]))
+    return start, end, layers
+
+
+def write_obstructions(text, start, end, layers):
+    lines = []
+    for layer, boxes in layers.items():
+        lines.append(f"    LAYER {layer} ;")
+        lines.extend("     RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;" for box in boxes)
+    return text[:start] + "\n".join(lines) + text[end:]
+
+
+def add_obstruction(text, edit):
+    start, end, layers = obstruction_layers(text)
+    if edit["layer"] not in layers:
         raise ValueError(f"no obstruction on {edit['layer']}")
-    return text[:obstructions] + edited
+    layers[edit["layer"]].append(tuple(float(value) for value in edit["rect"].split()))
+    return write_obstructions(text, start, end, layers)
+
+
+def open_obstruction(text, edit):
+    """Cut the rectangle out of every obstruction of the layer."""
+    start, end, layers = obstruction_layers(text)
+    if edit["layer"] not in layers:
+        raise ValueError(f"no obstruction on {edit['layer']}")
+    left, bottom, right, top = (float(value) for value in edit["rect"].split())
+    pieces = []
+    for x0, y0, x1, y1 in layers[edit["layer"]]:
+        if left >= x1 or right <= x0 or bottom >= y1 or top <= y0:
+            pieces.append((x0, y0, x1, y1))
+            continue
+        middle_bottom, middle_top = max(y0, bottom), min(y1, top)
+        pieces.extend(box for box in ((x0, y0, x1, bottom), (x0, top, x1, y1), (x0, middle_bottom, left, middle_top),
+                                      (right, middle_bottom, x1, middle_top)) if box[2] > box[0] and box[3] > box[1])
+    layers[edit["layer"]] = pieces
+    return write_obstructions(text, start, end, layers)
+
+
+def cover_pin(text, edit):
+    """Put an obstruction over the pin's first shape, on its own layer."""
+    match = lef_pin(text, edit["pin"])
+    shape = re.search(r"LAYER (\w+) ;\s*RECT\s+([^;]*);", match.group(1))
+    if not shape:
+        raise ValueError(f"pin {edit['pin']} has no rectangle")
+    return add_obstruction(text, {"layer": shape.group(1), "rect": shape.group(2)})
 
 
 def replace_once(text, edit):
@@ -87,8 +136,8 @@ def set_size(text, edit):
 
 
 ACTIONS = {"drop_liberty_pin": drop_liberty_pin, "drop_liberty_arc": drop_liberty_arc, "move_pin": move_pin,
-           "set_pin_layer": set_pin_layer, "set_obstruction": set_obstruction, "set_size": set_size,
-           "replace_once": replace_once}
+           "set_pin_layer": set_pin_layer, "add_obstruction": add_obstruction, "open_obstruction": open_obstruction,
+           "cover_pin": cover_pin, "set_size": set_size, "replace_once": replace_once}
 
 
 def main():
