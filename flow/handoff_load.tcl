@@ -13,13 +13,23 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
+# Silence the warning about timing groups on output pins, which every SIMPLE library of the kit gives
+suppress_message STA 1212
+
 # Read the cells and macros of this corner alone
 # The dates are held to 2021 and 2022, as in the layout stages, because the platform's later RVT SIMPLE copy at FF
-# is left out of its own lists.
+# is left out of its own lists. A session may give edited copies of some libraries in VIEW_LIB_DIR, under the
+# platform's names.
 set view_corner $::env(VIEW_CORNER)
 set view_tag [dict get {slow SS typical TT fast FF} $view_corner]
 foreach vt $ASAP7_USE_VT {
   foreach lib [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_${view_tag}_nldm_2\[12\]*.lib*]] {
+    if {[info exists ::env(VIEW_LIB_DIR)]} {
+      set copy [file join $::env(VIEW_LIB_DIR) [regsub {\.gz$} [file tail $lib] {}]]
+      if {[file exists $copy]} {
+        set lib $copy
+      }
+    }
     read_liberty $lib
   }
 }
@@ -27,6 +37,6 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
   read_liberty $lib
 }
 
-# Parasitics of this corner
-# The kit has one set of RC rules, so the maximum and minimum files hold the same values.
-set view_spef [dict get {slow spc_max.spef typical spc_max.spef fast spc_min.spef} $view_corner]
+# Parasitics of the layout
+# The kit has one set of RC rules, so the hand-off extraction serves every corner.
+set view_spef spc.spef

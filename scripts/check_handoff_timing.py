@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import shlex
@@ -33,6 +34,9 @@ UNTIMED = {**{f"axi_araddr[{bit}]": "constant output, 256-byte-aligned fetch" fo
            "axi_rresp[0]": "unread input, only bit 1 tells an error"}
 
 CONSTRAINT_MESSAGE = re.compile(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b")
+
+# Sign-off's timing facts give times in ns to six places, so a comparison is only good to 0.001 ps
+RESOLUTION = 0.001
 
 
 def fail(text):
@@ -150,41 +154,123 @@ def worst(slacks, group, direction, side):
     return min(values) if values else None
 
 
-def signoff_slacks(folder, ports):
-    """Worst setup and hold slack of each port in sign-off's timing facts (paths that start or end at the port)."""
+def signoff_rows(folder):
+    """The slack rows of sign-off's timing facts, after checking that the run wrote them to the end."""
     path = folder / "sta.tsv"
     if not path.is_file():
         fail(f"no sign-off timing facts at {path}")
-    found = {}
-    rows = 0
+    rows = []
+    last = None
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack":
-                continue
-            rows += 1
-            side, _role, at_port, slack, end, start = fields[1:7]
-            index = 1 if side == "max" else 2
-            port = end if at_port == "1" else start
-            if port not in ports:
-                continue
-            entry = found.setdefault(port, [ports[port], None, None])
-            value = float(slack) * 1000.0
-            entry[index] = value if entry[index] is None else min(entry[index], value)
+            last = fields[0]
+            if fields[0] == "slack":
+                rows.append(fields)
     if not rows:
         fail(f"{path} holds no slack rows")
-    if fields[0] != "end":
+    if last != "end":
         fail(f"{path} does not end with its end row, so the sign-off run is unfinished or broke off")
+    return rows
+
+
+def signoff_slacks(folder, ports):
+    """Worst setup and hold slack of each port in sign-off's timing facts (paths that start or end at the port)."""
+    found = {}
+    for fields in signoff_rows(folder):
+        side, _role, at_port, slack, end, start = fields[1:7]
+        index = 1 if side == "max" else 2
+        port = end if at_port == "1" else start
+        if port not in ports:
+            continue
+        entry = found.setdefault(port, [ports[port], None, None])
+        value = float(slack) * 1000.0
+        entry[index] = value if entry[index] is None else min(entry[index], value)
     return {port: tuple(entry) for port, entry in found.items()}
 
 
-def text_slack(value):
-    return "--" if value is None else f"{value:+.1f}"
+def spreads(log):
+    """Early and late arrival at the register nearest the mean of each clock, as the timing session measured them."""
+    found = {}
+    for line in log.read_text(errors="replace").splitlines():
+        match = re.fullmatch(r"handoff-timing: spread (\S+) (.+) (-?[\d.]+) (-?[\d.]+)", line)
+        if match:
+            found[match[1]] = (match[2], float(match[3]), float(match[4]))
+    return found
+
+
+def holds_when_enabled(condition, enable):
+    """Whether a Liberty when condition holds with the clock gate's enable high and every other pin low."""
+    words = re.sub(r"\w+", lambda name: "True" if name[0] == enable else "False", condition)
+    return eval(words.replace("!", " not ").replace("*", " and ").replace("+", " or "), {"__builtins__": {}})
+
+
+def liberty_groups(lines):
+    """Each line of a Liberty file with the groups open at its start, outermost first, as (kind, name) pairs."""
+    groups = []
+    for line in lines:
+        yield line, list(groups)
+        header = re.match(r'\s*(\w+)\s*\(\s*"?([\w\[\]]*)', line)
+        for brace in re.findall(r"[{}]", re.sub(r'"[^"]*"', '""', line)):
+            if brace == "}":
+                if groups:
+                    groups.pop()
+                continue
+            groups.append((header[1], header[2]) if header else ("", ""))
+            header = None
+
+
+def unconditional_gates(platform, tag, folder):
+    """Copies of the corner's sequential libraries in which the clock gates pass the clock with no condition. The
+    timer disables a gate's clock arc on its when condition once scan_en is held high, so in shift every gated
+    register would lose its clock. Only the arcs whose condition holds with the gate enabled lose it."""
+    sources = sorted((Path(platform) / "lib" / "NLDM").glob(f"asap7sc7p5t_SEQ_*_{tag}_nldm_2[12]*.lib*"))
+    if not sources:
+        fail(f"no sequential libraries of {tag} in {platform}")
+    folder.mkdir(parents=True, exist_ok=True)
+    removed = 0
+    for source in sources:
+        with (gzip.open if source.suffix == ".gz" else open)(source, "rt") as handle:
+            lines = handle.read().splitlines(keepends=True)
+
+        # Find each gate's enable pin and output pin
+        enables = {}
+        outputs = set()
+        for line, groups in liberty_groups(lines):
+            if len(groups) >= 2 and groups[-1][0] == "pin" and groups[-2][0] == "cell":
+                if re.match(r"\s*clock_gate_enable_pin\s*:\s*true", line):
+                    enables[groups[-2][1]] = groups[-1][1]
+                if re.match(r"\s*clock_gate_out_pin\s*:\s*true", line):
+                    outputs.add((groups[-2][1], groups[-1][1]))
+
+        # Drop the when of every output arc that passes the clock with the gate enabled
+        kept = []
+        for line, groups in liberty_groups(lines):
+            condition = re.match(r'\s*when\s*:\s*"([^"]*)"', line)
+            if condition and len(groups) >= 3 and groups[-1][0] == "timing" and \
+                    (groups[-3][1], groups[-2][1]) in outputs:
+                cell = groups[-3][1]
+                if cell not in enables:
+                    fail(f"{source}: clock gate {cell} has no enable pin")
+                if holds_when_enabled(condition[1], enables[cell]):
+                    removed += 1
+                    continue
+            kept.append(line)
+        (folder / source.name.removesuffix(".gz")).write_text("".join(kept))
+    if not removed:
+        fail(f"no clock gate output arc with a when condition in the {tag} sequential libraries")
+    print(f"handoff timing: {removed} clock gate arcs made unconditional in {len(sources)} {tag} libraries")
+    return folder
+
+
+def text_slack(value, digits=1):
+    return "--" if value is None else f"{value:+.{digits}f}"
 
 
 def compare(options):
     rows = []
-    status = 0
+    bounds = {}
+    libraries = {}
     for sdc in options.sdc:
         name = Path(sdc).stem
         match = re.fullmatch(r"spc_(\w+)_(ss|tt|ff)", name)
@@ -194,11 +280,31 @@ def compare(options):
         role = {"ss": "slow", "tt": "typical", "ff": "fast"}[corner]
         check_static(sdc)
         macros = (options.memory / f"macro_lib_{role}.list").read_text().split()
-        ours = run_session(options, sdc, options.work / name,
-                           {"VIEW_CORNER": role, "VIEW_MACRO_LIBS": " ".join(macros), "HANDOFF_DIR": str(options.handoff)})
+        if corner not in libraries:
+            libraries[corner] = unconditional_gates(os.environ["PLATFORM_DIR"], corner.upper(),
+                                                    options.work / "libraries" / corner)
+        environment = {"VIEW_CORNER": role, "VIEW_MACRO_LIBS": " ".join(macros), "HANDOFF_DIR": str(options.handoff),
+                       "VIEW_LIB_DIR": str(libraries[corner])}
+        if options.signoff is not None:
+            environment["HANDOFF_HELPER"] = str(options.helper)
+        ours = run_session(options, sdc, options.work / name, environment)
         ports = {port: entry[0] for port, entry in ours.items()}
         if options.signoff is None:
             continue
+
+        # A port delay carries the arrival of the register nearest the mean, so a port may read worse than sign-off
+        # by up to that register's early to late spread, the largest of any clock at the corner.
+        measured = spreads(options.work / name / "session.log")
+        clocks = sorted(set(re.findall(r"^create_clock .*-name (\S+)", Path(sdc).read_text(), re.M)))
+        missing = [clock for clock in clocks if clock not in measured]
+        if not clocks or missing:
+            fail(f"{sdc}: no measured spread for clock {', '.join(missing) or 'any'}")
+        spread = max(late - early for _pin, early, late in measured.values())
+        for clock, (pin, early, late) in sorted(measured.items()):
+            print(f"      {mode} {corner.upper()} {clock}: early {early:.3f}, late {late:.3f} ps at {pin}, "
+                  f"spread {late - early:.3f} ps")
+        bounds[corner.upper()] = spread
+
         theirs = signoff_slacks(options.signoff / "timing" / mode / corner.upper(), ports)
         for group, _prefixes in GROUPS:
             for direction in ("input", "output"):
@@ -208,30 +314,67 @@ def compare(options):
                     if mine is None and reference is None:
                         continue
                     difference = None if mine is None or reference is None else mine - reference
-                    bad = difference is None or not -options.pessimism <= difference <= options.tolerance
-                    status |= bad
-                    rows.append((mode, corner.upper(), group, direction, label, mine, reference, difference, bad))
-                    if bad:
-                        print(f"FAIL  {mode} {corner.upper()} {group} {direction} {label}: read {text_slack(mine)}, "
-                              f"sign-off {text_slack(reference)} ps")
+                    margin = None if difference is None else min(options.tolerance - difference, difference + spread)
+                    rows.append((mode, corner.upper(), group, direction, label, mine, reference, difference, spread,
+                                 margin))
+                    if margin is None or margin < -RESOLUTION:
+                        print(f"FAIL  {mode} {corner.upper()} {group} {direction} {label}: read {text_slack(mine, 3)}, "
+                              f"sign-off {text_slack(reference, 3)} ps, allowed -{spread:.3f} to +{options.tolerance:g} ps")
     if options.signoff is None:
         print("handoff timing: no sign-off run given, so the slacks were not compared")
         return 0
 
-    # Table of the comparison
+    # Table of the comparison, and the five nearest their bounds
     table = options.work / "comparison.tsv"
     with open(table, "w") as handle:
-        handle.write("mode\tcorner\tgroup\tdirection\tcheck\tread_ps\tsignoff_ps\tdifference_ps\n")
-        for mode, corner, group, direction, label, mine, reference, difference, bad in rows:
-            handle.write(f"{mode}\t{corner}\t{group}\t{direction}\t{label}\t{text_slack(mine)}\t{text_slack(reference)}\t"
-                         f"{text_slack(difference)}\n")
+        handle.write("mode\tcorner\tgroup\tdirection\tcheck\tread_ps\tsignoff_ps\tdifference_ps\tspread_ps\tmargin_ps\n")
+        for row in rows:
+            handle.write("\t".join([*row[:5], *(text_slack(value, 3) for value in row[5:8]), f"{row[8]:.3f}",
+                                    text_slack(row[9], 3)]) + "\n")
     differences = [row[7] for row in rows if row[7] is not None]
     print(f"handoff timing: {len(rows)} worst port slacks compared, differences {min(differences, default=0):+.1f} to "
-          f"{max(differences, default=0):+.1f} ps (allowed -{options.pessimism:g} to +{options.tolerance:g} ps), "
-          f"table in {table}")
-    if status:
+          f"{max(differences, default=0):+.1f} ps, allowed down to the spread "
+          f"({', '.join(f'{corner} {value:.1f}' for corner, value in bounds.items())} ps) and up to "
+          f"+{options.tolerance:g} ps, each to {RESOLUTION:g} ps, table in {table}")
+    ranked = sorted(rows, key=lambda row: float("-inf") if row[9] is None else row[9])
+    for row in ranked[:5]:
+        print(f"      nearest: {' '.join(row[:5])}, difference {text_slack(row[7], 3)} ps, "
+              f"margin {text_slack(row[9], 3)} ps")
+    if any(row[9] is None or row[9] < -RESOLUTION for row in rows):
         fail("hand-off constraints do not reproduce sign-off's port slacks")
     print("pass  hand-off constraints reproduce sign-off's port slacks")
+    return 0
+
+
+def extract(options):
+    """Writes the sign-off rows that a comparison needs for one mode and corner: the worst setup and hold row of
+    each port group and direction, for a test case that keeps a sign-off run's figures."""
+    folder = options.signoff / "timing" / options.mode / options.corner
+    directions = {}
+    with open(folder / "sta.tsv") as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "port":
+                directions[fields[1]] = fields[2]
+    if not directions:
+        fail(f"{folder / 'sta.tsv'} lists no ports")
+    chosen = {}
+    for fields in signoff_rows(folder):
+        side, _role, at_port, slack, end, start = fields[1:7]
+        port = end if at_port == "1" else start
+        if port not in directions or group_of(port) is None:
+            continue
+        key = (group_of(port), directions[port], side)
+        if key not in chosen or float(slack) < float(chosen[key][4]):
+            chosen[key] = fields
+    options.out.parent.mkdir(parents=True, exist_ok=True)
+    with open(options.out, "w") as handle:
+        handle.write(f"# Generated by scripts/check_handoff_timing.py extract from the timing facts of the sign-off run of "
+                     f"{options.run}, {options.mode} at {options.corner}: the worst setup and hold row of each port group\n")
+        for key in sorted(chosen):
+            handle.write("\t".join(chosen[key]) + "\n")
+        handle.write("end\n")
+    print(f"handoff timing: {len(chosen)} rows of {options.mode} {options.corner} written to {options.out}")
     return 0
 
 
@@ -318,25 +461,38 @@ def check_model(options):
 
 def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off constraints and timing models in the timing tool.")
-    parser.add_argument("what", choices=["sdc", "model"])
-    parser.add_argument("--sdc", nargs="+", required=True, help="hand-off constraints, spc_MODE_CORNER.sdc")
+    parser.add_argument("what", choices=["sdc", "model", "extract"])
+    parser.add_argument("--sdc", nargs="+", default=[], help="hand-off constraints, spc_MODE_CORNER.sdc")
     parser.add_argument("--model", nargs="*", default=[], help="timing models, one for each constraint file")
     parser.add_argument("--libs", nargs="*", default=[], help="Liberty of the cells that the constraints name")
     parser.add_argument("--handoff", type=Path, help="hand-off folder with spc.v and the SPEF")
     parser.add_argument("--memory", type=Path, help="folder with the macro Liberty lists")
     parser.add_argument("--signoff", type=Path, help="sign-off output folder of a timing run")
-    parser.add_argument("--tolerance", type=float, default=10.0,
-                        help="most that a slack read here may exceed sign-off's, in ps")
-    parser.add_argument("--pessimism", type=float, default=25.0,
-                        help="most that a slack read here may fall short of sign-off's, in ps")
-    parser.add_argument("--timer", required=True, help="timing tool command, with {script}")
+    parser.add_argument("--tolerance", type=float, default=1.0,
+                        help="most that a slack read here may exceed sign-off's, in ps, for rounding")
+    parser.add_argument("--helper", type=Path,
+                        help="sign-off's constraint helper, which picks the register nearest the mean arrival")
+    parser.add_argument("--mode", help="mode of the sign-off rows to extract")
+    parser.add_argument("--corner", help="corner of the sign-off rows to extract (SS, TT or FF)")
+    parser.add_argument("--out", type=Path, help="file that takes the extracted rows")
+    parser.add_argument("--run", default="an unnamed build", help="name of the sign-off run, for the extract's title")
+    parser.add_argument("--timer", help="timing tool command, with {script}")
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--work", type=Path)
     options = parser.parse_args()
+
+    if options.what == "extract":
+        if options.signoff is None or options.mode is None or options.corner is None or options.out is None:
+            fail("extract needs --signoff, --mode, --corner and --out")
+        return extract(options)
+    if not options.sdc or options.timer is None or options.work is None:
+        fail(f"{options.what} needs --sdc, --timer and --work")
 
     if options.what == "sdc":
         if options.handoff is None or options.memory is None:
             fail("sdc needs --handoff and --memory")
+        if options.signoff is not None and (options.helper is None or not options.helper.is_file()):
+            fail("a comparison with sign-off needs --helper, the constraint helper that picks the reference register")
         return compare(options)
     if len(options.model) != len(options.sdc):
         fail("give one constraint file for each model")

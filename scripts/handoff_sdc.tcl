@@ -46,7 +46,7 @@ if {[catch {dict size $arrival}]} { fail "$option(--arrival) is not a Tcl dictio
 proc number {value} {
   if {![string is double -strict $value]} { fail "not a number: $value" }
   if {$value == round($value)} { return [expr {round($value)}] }
-  return [string trimright [string trimright [format %.3f $value] 0] .]
+  return [string trimright [string trimright [format %.4f $value] 0] .]
 }
 
 # Objects are tagged names, so that a list remembers what it holds
@@ -256,9 +256,13 @@ proc port_delay {command words} {
   if {$mean ne ""} {
     if {$side eq ""} { fail "$command with the mean arrival needs -max or -min" }
     set times [dict get $::arrival $mean]
-    set edge [expr {$side eq "-max" ? "late" : "early"}]
+
+    # The reference register launches an input and captures an output. Setup launches late and captures early,
+    # and hold does the reverse, so only an input's maximum delay and an output's minimum take the late arrival.
+    set input [expr {$command eq "set_input_delay"}]
+    set edge [expr {($side eq "-max") == $input ? "late" : "early"}]
     set shift [dict get $times $edge]
-    set delay [expr {$command eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
+    set delay [expr {$input ? $delay + $shift : $delay - $shift}]
   }
   set line [list $command -clock $clock]
   if {$side ne ""} { lappend line $side }
@@ -285,8 +289,10 @@ proc plain {command words} {
 proc arrival_note {} {
   set lines [list "# Port budgets count from the mean clock arrival at the registers" \
     "# A port has no clock tree, so each budget below has the arrival at the register nearest the mean added to" \
-    "# an input delay and taken off an output delay: the late arrival for a maximum delay and the early one for a" \
-    "# minimum, as a reference register gives them. Measured on the routed layout at $::option(--corner), in ps:"]
+    "# an input delay and taken off an output delay. That register launches the inputs and captures the outputs," \
+    "# so an input takes the late arrival into its maximum delay and the early one into its minimum, and an output" \
+    "# the early arrival into its maximum and the late one into its minimum, as the block's own setup and hold" \
+    "# checks take them. Measured on the routed layout at $::option(--corner), in ps:"]
   dict for {clock times} $::arrival {
     lappend lines [format "#   %-9s early %7s  late %7s  mean of all registers %7s" $clock \
       [number [dict get $times early]] [number [dict get $times late]] [number [dict get $times mean]]]

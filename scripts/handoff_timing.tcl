@@ -15,7 +15,7 @@ if {[info exists ::env(MODEL_TOP)]} {
   source [file join [file dirname [info script]] .. flow handoff_load.tcl]
   read_verilog $::env(HANDOFF_DIR)/spc.v
   link_design spc
-  read_spef $::env(HANDOFF_DIR)/$view_spef
+  read_spef $::env(HANDOFF_DIR)/spc.spef
 }
 
 # Read the constraints between markers, so that the check can tell their messages from the rest
@@ -25,15 +25,34 @@ puts "handoff-timing: constraints read"
 check_setup -verbose
 puts "handoff-timing: setup checked"
 
+# Measure the early and late arrival at the register nearest the mean arrival of each clock
+# The port delays carry this register's arrival, so its early to late spread bounds how much worse than sign-off a
+# port can read. It is picked here as the block's own constraints pick it, from the netlist and parasitics alone.
+if {[info exists ::env(HANDOFF_HELPER)]} {
+  set ::clock_tree_built 1
+  source $::env(HANDOFF_HELPER)
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {[llength $words] != 4} { error "no register nearest the mean arrival of $name" }
+    set pin [lindex $words end]
+    puts [format "handoff-timing: spread %s %s %.4f %.4f" $name [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # Write the worst setup and hold slack through every port
-# A port that no path reaches has no slack and is written as none.
+# A port that no path reaches has no slack and is written as none. So is a port whose net reaches no cell (the
+# unread axi_rresp[0]), to which openroad's timer still gives its own input delay as a negative slack.
 set handle [open $::env(HANDOFF_SLACKS) w]
 puts $handle "port\tdirection\tsetup\thold"
 foreach port [get_ports *] {
+  set connected [llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]
   set slacks {}
   foreach side {slack_max slack_min} {
     set slack [get_property $port $side]
-    lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.2f $slack] : "none"}]
+    set timed [expr {$connected && [string is double -strict $slack] && abs($slack) < 1e6}]
+    lappend slacks [expr {$timed ? [format %.4f $slack] : "none"}]
   }
   puts $handle "[get_full_name $port]\t[get_property $port direction]\t[join $slacks \t]"
 }
