@@ -15,6 +15,7 @@ all: place
 -include tools/own_checks.mk
 -include tools/handoff.mk
 -include tools/mutants.mk
+-include tools/trial.mk
 
 # Protocol models, run outside CI
 model:
@@ -27,6 +28,7 @@ help:
 	@echo "make place     floorplan, power grid, scan and global placement"
 	@echo "make model     protocol models"
 	@echo "make signoff   full rebuild to GDS and the complete sign-off run"
+	@echo "make trial-top the project's trial top level of two instances on the hand-off views (TRIAL_VIEWS)"
 
 clean:
 	rm -rf $(BUILD)/*

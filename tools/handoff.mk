@@ -44,7 +44,8 @@ test-check-handoff: $(HANDOFF_STEP)
 # Clock entry, insertion and skew of the final layout at each corner
 CLOCK_ENTRY_DIR = $(INTAKE_DIR)/clock
 
-clock-entry: $(FINAL_STEP) memory
+# The arrivals are read on the hand-off extraction, which follows the kit's rules.
+clock-entry: $(if $(FINAL_STEP),layout-extract) memory
 	@mkdir -p $(CLOCK_ENTRY_DIR)
 	@status=0; \
 	for corner in ss tt ff; do \

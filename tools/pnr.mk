@@ -160,9 +160,10 @@ check-clock-final: layout-finish
 		--summary $(LAYOUT_DIR)/13_clock_summary.txt
 
 # Clock budget split of the final layout: trunk, tree below it and margin, at the slow and the fast corner
-clock-split: layout-eco
-	$(call pnr_stage,15_clock_split_slow,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl,15_clock_sinks_slow.csv 15_clock_registers_slow.csv 15_clock_trunk_slow.csv,CORNERS=slow SPEF_FILE=$(LAYOUT_DIR)/spc_max.spef)
-	$(call pnr_stage,15_clock_split_fast,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_min.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl $(MEMORY_DIR)/macro_lib_fast.list,15_clock_sinks_fast.csv 15_clock_registers_fast.csv 15_clock_trunk_fast.csv,CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)" SPEF_FILE=$(LAYOUT_DIR)/spc_min.spef)
+# The split reads the hand-off extraction, which follows the kit's rules, not the layout tool's estimate.
+clock-split: layout-extract
+	$(call pnr_stage,15_clock_split_slow,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl,15_clock_sinks_slow.csv 15_clock_registers_slow.csv 15_clock_trunk_slow.csv,CORNERS=slow SPEF_FILE=$(LAYOUT_DIR)/spc.spef)
+	$(call pnr_stage,15_clock_split_fast,clock_split,$(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc.spef $(LAYOUT_SDC_FILES) flow/clock_report.tcl $(MEMORY_DIR)/macro_lib_fast.list,15_clock_sinks_fast.csv 15_clock_registers_fast.csv 15_clock_trunk_fast.csv,CORNERS=fast ADDITIONAL_LIBS_FAST="$$(cat $(MEMORY_DIR)/macro_lib_fast.list)" SPEF_FILE=$(LAYOUT_DIR)/spc.spef)
 	@for corner in slow fast; do \
 		echo "clock split at the $$corner corner"; \
 		$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/15_clock_sinks_$$corner.csv $(LAYOUT_DIR)/15_clock_registers_$$corner.csv \
@@ -189,18 +190,22 @@ layout-gds: layout-eco
 
 # Views for the top level, each corner in a session of its own
 # The first session measures the clock arrival that the port budgets count from, the constraint writer turns it
-# into plain hand-off constraints, and the second session writes the corner's timing model from them.
+# into plain hand-off constraints, and the second session writes the corner's timing model from them. openroad
+# measures the arrival, because the layout tool's timer picks other registers nearest the mean than sign-off's.
 HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift
 VIEW_TAG = $(patsubst slow,ss,$(patsubst typical,tt,$(patsubst fast,ff,$(1))))
 VIEW_NAME = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 VIEW_ENV = VIEW_CORNER=$(1) VIEW_MACRO_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_$(1).list)"
-VIEW_INPUTS = flow/handoff_load.tcl $(MEMORY_DIR)/macro_lib_$(1).list $(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc_max.spef \
-	$(LAYOUT_DIR)/spc_min.spef
+VIEW_INPUTS = flow/handoff_load.tcl $(MEMORY_DIR)/macro_lib_$(1).list $(LAYOUT_DIR)/spc.odb $(LAYOUT_DIR)/spc.spef
 
 # corner
 define view_corner
-	$(call pnr_stage,16_arrival_$(call VIEW_TAG,$(1)),views,$(call VIEW_INPUTS,$(1)) $(LAYOUT_SDC_FILES),arrival_$(call VIEW_TAG,$(1)).tcl ports.tsv,VIEW=arrival $(call VIEW_ENV,$(1)))
+	@$(STAMP) --stamp $(LAYOUT_DIR)/16_arrival_$(call VIEW_TAG,$(1)).stamp --log $(LAYOUT_DIR)/16_arrival_$(call VIEW_TAG,$(1)).log \
+		--inputs flow/arrival.tcl $(FLOW_COMMON) flow/handoff_load.tcl $(MEMORY_DIR)/macro_lib_$(1).list $(LAYOUT_DIR)/spc.v \
+		$(LAYOUT_DIR)/spc.spef $(LAYOUT_SDC_FILES) \
+		--outputs $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl $(LAYOUT_DIR)/ports.tsv -- \
+		$(PNR_ENV) $(call VIEW_ENV,$(1)) $(OPENROAD) -exit flow/arrival.tcl
 	$(foreach mode,$(HANDOFF_MODES),@$(STAMP) --stamp $(LAYOUT_DIR)/16_sdc_$(mode)_$(call VIEW_TAG,$(1)).stamp \
 		--inputs scripts/handoff_sdc.tcl sdc/spc_$(mode).sdc sdc/spc_common.sdc $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl \
 		$(LAYOUT_DIR)/ports.tsv --outputs $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc -- \
@@ -208,39 +213,59 @@ define view_corner
 		--arrival $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl --corner $(call VIEW_NAME,$(1)) \
 		--helper $(HANDOFF_SDC_HELPER) --out $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc
 	)
-	$(call pnr_stage,16_views_$(call VIEW_TAG,$(1)),views,$(call VIEW_INPUTS,$(1)) $(LAYOUT_DIR)/spc_func_$(call VIEW_TAG,$(1)).sdc,spc_$(call VIEW_TAG,$(1)).lib $(if $(filter slow,$(1)),spc.lef),VIEW=model $(call VIEW_ENV,$(1)))
+	$(call pnr_stage,16_views_$(call VIEW_TAG,$(1)),views,$(call VIEW_INPUTS,$(1)) $(LAYOUT_DIR)/spc_func_$(call VIEW_TAG,$(1)).sdc $(if $(filter slow,$(1)),scripts/abstract_lef.py $(LAYOUT_DIR)/spc.def),spc_$(call VIEW_TAG,$(1)).lib $(if $(filter slow,$(1)),spc.lef),VIEW=model PYTHON=$(PYTHON) $(call VIEW_ENV,$(1)))
 endef
 
 # Empty VIEWS_STEP to write the views from the layout that the build folder holds now
 VIEWS_STEP ?= layout-eco
 
-layout-views: $(VIEWS_STEP)
+# Hand-off parasitics, extracted again from the final DEF with the kit's rules by openroad
+# The layout tool's own extraction gives each net a star without coupling capacitance, on which the clock arrives
+# 22 to 25 ps earlier than on the kit's rules. The kit has one rule set, so this one file serves SS, TT and FF.
+.PHONY: layout-extract
+
+layout-extract: $(VIEWS_STEP)
+	@$(STAMP) --stamp $(LAYOUT_DIR)/16_extract.stamp --log $(LAYOUT_DIR)/16_extract.log \
+		--inputs flow/extract.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
+		$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --outputs $(LAYOUT_DIR)/spc.spef -- \
+		$(PNR_ENV) EXTRACT_DEF=$(LAYOUT_DIR)/spc.def EXTRACT_SPEF=$(LAYOUT_DIR)/spc.spef $(OPENROAD) -exit flow/extract.tcl
+
+layout-views: layout-extract
 	$(call view_corner,slow)
 	$(call view_corner,typical)
 	$(call view_corner,fast)
 
 HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,spc_$(mode)_$(corner).sdc))
-HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc_max.spef spc_min.spef $(HANDOFF_SDC_FILES) \
-	pin_order.csv
+HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc.spef $(HANDOFF_SDC_FILES) pin_order.csv
 
+# Remove the two SPEF files that earlier builds handed off under the slow and fast corners' names
 handoff: layout-gds layout-views
 	@mkdir -p $(BUILD)/handoff
-	cp $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) $(BUILD)/handoff/
+	rm -f $(BUILD)/handoff/spc_max.spef $(BUILD)/handoff/spc_min.spef
+	$(PYTHON) scripts/handoff_copy.py $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) --out $(BUILD)/handoff
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff"
 
-# Hand-off constraints and timing models, read back in the layout tool's timer
+# The views that a release commits, which the sign-off command holds to the build
+COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) pin_order.csv
+
+.PHONY: handoff-views
+
+handoff-views: $(HANDOFF_STEP)
+	cp $(addprefix $(BUILD)/handoff/,$(COMMITTED_VIEWS)) handoff/
+	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views copied into handoff/"
+
+# Hand-off constraints, read back in openroad's timer, and timing models, read back in the layout tool's
 # The constraints are read with the hand-off netlist and SPEF at every corner and must give the port slacks of the
-# sign-off run in SIGNOFF_TIMING_DIR, at most HANDOFF_TOLERANCE ps better and HANDOFF_PESSIMISM ps worse. A sign-off
-# budget counts from a reference register that shares its clock path with the port's own register, which earns a
-# reconvergence credit that a plain port delay cannot.
+# sign-off run in SIGNOFF_TIMING_DIR, at most HANDOFF_TOLERANCE ps better, for rounding, and at most the early to
+# late spread of the register nearest the mean arrival worse, as the check measures it at each corner.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_timing
 HANDOFF_THREADS ?= 2
-HANDOFF_TOLERANCE ?= 10
-HANDOFF_PESSIMISM ?= 25
+HANDOFF_TOLERANCE ?= 1
 SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/spc
 HANDOFF_STEP ?= handoff
 HANDOFF_TIMER = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit {script}
+HANDOFF_SDC_TIMER = $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit {script}
 HANDOFF_TIMING = env NUM_CORES=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" \
 	$(PYTHON) scripts/check_handoff_timing.py
@@ -250,8 +275,7 @@ HANDOFF_TIMING = env NUM_CORES=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 check-handoff-sdc: $(HANDOFF_STEP)
 	$(HANDOFF_TIMING) sdc --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES)) --handoff $(HANDOFF_DIR) \
 		--memory $(MEMORY_DIR) --signoff $(SIGNOFF_TIMING_DIR) --tolerance $(HANDOFF_TOLERANCE) \
-		--pessimism $(HANDOFF_PESSIMISM) \
-		--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/sdc
+		--helper $(HANDOFF_SDC_HELPER) --timer '$(HANDOFF_SDC_TIMER)' --work $(HANDOFF_CHECK_DIR)/sdc
 
 # Each model in a top of one instance, under its own corner's functional constraints
 check-handoff-models: $(HANDOFF_STEP)
@@ -275,8 +299,9 @@ test-handoff-timing:
 			output=$$($(HANDOFF_TIMING) model --model $$case/spc_ss.lib --sdc $$case/spc_func_ss.sdc \
 				--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/cases/$$name 2>&1); \
 		else \
+			signoff=; [ -d $$case/signoff ] && signoff="--signoff $$case/signoff --helper $(HANDOFF_SDC_HELPER)"; \
 			output=$$($(HANDOFF_TIMING) sdc --sdc $$case/spc_func_ss.sdc --handoff $(HANDOFF_DIR) --memory $(MEMORY_DIR) \
-				--timer '$(HANDOFF_TIMER)' --work $(HANDOFF_CHECK_DIR)/cases/$$name 2>&1); \
+				$$signoff --timer '$(HANDOFF_SDC_TIMER)' --work $(HANDOFF_CHECK_DIR)/cases/$$name 2>&1); \
 		fi; \
 		code=$$?; \
 		want=1; [ $$(basename $$case) = good ] && want=0; \
