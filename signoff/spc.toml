@@ -73,6 +73,24 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Committed hand-off views
+# A release commits the views that a top level takes, and each must equal the one that the build has just written.
+[[rebuilt]]
+committed = "handoff/spc.lef"
+built = "build/handoff/spc.lef"
+
+[[rebuilt]]
+committed = "handoff/spc_*.lib"
+built = "build/handoff/spc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/spc_*.sdc"
+built = "build/handoff/spc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
 # SRAM macros
 # The kit's models OR each write into the old word, and the 64x28 ships an empty stub, so the project's own
 # models stand in for all three.
