@@ -193,9 +193,9 @@ a reset clears, or a budget that does not close.
        SS over every ``clk`` sink, macro pins included. The trunk took
        79.3 ps, 9.3 ps over its share, and the tree below it about 190 ps, so
        the total stays 81 ps under the cap. Sign-off's clock check passed.
-       The final database of release 1.0 took 77.7 ps in the trunk, so the
-       specification moved the trunk's share to 85 ps and the tree's to 235 ps
-       (section Clock tree).
+       On the kit's extraction rules the final database of release 1.0 takes
+       100.9 ps in the trunk, so the specification moved the trunk's share to
+       105 ps and the tree's to 215 ps (section Clock tree).
    * - R2-1
      - Draws of four programs of set S miss and take all four ways. An upload
        start for the first marks its fetch for refetch. A draw of a fifth
@@ -253,3 +253,77 @@ a reset clears, or a budget that does not close.
        ERROR code 2 as required and two free to get either answer, then
        accesses after the walk. The pulse is three cycles, not the two of the
        case. It was run and passes.
+
+Review after release 1.0
+------------------------
+
+The plan for the hand-off release 1.0.1 and the 1.0 GHz speed grade was read
+once more against the specification, the locked files and the sign-off rules
+before the work began, looking for failures at limits, errors and mode changes
+and against the budgets. Rows PR-1 to PR-5 came from that reading. PR-2 was
+refuted by a probe, and PR-3 was settled by taking the runs out of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The hand-off SDC adds the reference register's late arrival to every
+       maximum port delay and its early arrival to every minimum one. An
+       output captures at the port, so its setup reads better than sign-off
+       (10.6 ps on the AXI outputs at SS), and some output hold groups read
+       better too. Swapping both sides for every port would hide input hold
+       misses instead.
+     - High
+     - Inputs take the late arrival in the maximum and the early one in the
+       minimum delay, outputs the early arrival in the maximum and the late
+       one in the minimum delay. The read-back allows 1 ps on the optimistic
+       side and, on the pessimistic side, the reference register's
+       early-to-late spread as measured at each corner.
+     - PR1_COVERAGE
+   * - PR-2
+     - With the testbench locked beside a pending list of one row ``*``, the
+       project might be unable to list a failing item of its own.
+     - Low, refuted
+     - The pending list stays in ``signoff/pending`` alone, and the
+       testbench has none.
+     - A probe clone of the project, with a row of the speed grade and an own
+       row added to ``signoff/pending``, passed the lock check (3 of 3 items).
+       With the locked testbench list copied in beside it, the command stopped
+       with ``there are two lists of open items, tb/pending and
+       signoff/pending; keep one``. The lock check of every sign-off run
+       compares the testbench and both limit files with the locked copies.
+   * - PR-3
+     - An own run of the kit's DRC deck over the whole die, or an own IR
+       figure, would repeat checks that the sign-off command makes.
+     - High
+     - Taken out of the plan. The windows that sign-off's DRC draws have not
+       reached stay on the README's open list, and IR drop is sign-off's
+       figure alone.
+     - None. The plan no longer holds these runs.
+   * - PR-4
+     - If M8 and M9 are obstructed everywhere but the supply pins, a top-level
+       M9 strap cannot reach them, because the pins stop 2.151 um short of the
+       north and south edges.
+     - High
+     - Each M9 supply pin has a corridor in the M9 obstruction, 1.0 um wider
+       than the pin on each side, that reaches both edges. The block's metal
+       does not change.
+     - ``make trial-top`` (run record *Trial top level*): the top's M9 straps
+       join all 42 supply pins of both instances with no router violation,
+       and on the release 1.0 abstract none is joined. ``make check-handoff``
+       holds each corridor to both edges, and its ``supply_corridor_covered``
+       case fails on a corridor that does not.
+   * - PR-5
+     - A speed-grade configuration that shared ``design.json`` would run the
+       testbench at 1.111 ns, so the power check, which needs the workload at
+       the constraints' period, would fail.
+     - High
+     - ``signoff/spc_1g.toml`` names a design file of its own, with ``clk`` at
+       1.0 ns.
+     - PR5_COVERAGE

@@ -409,32 +409,32 @@ are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
 measured at SS with the 5% late derate over every ``clk`` sink, macro clock
-pins included. The budget is 85 ps for the trunk, 235 ps for the tree and
+pins included. The budget is 105 ps for the trunk, 215 ps for the tree and
 30 ps of margin.
 
-The trunk's share was 70 ps until release 1.0, and both layouts that measured
-it took more. The first clock-tree run (run record *First clock tree*)
-measured 269.3 ps of insertion and 34.2 ps of skew, with 79.3 ps in the trunk
-and about 190 ps below it, and the final database of release 1.0 took 77.7 ps.
-The trunk's length is set by the southwest clock pin and the far-half
-centroid, and its width by the kit's gap between 0.032 um and 0.16 um, so a
-shorter trunk would need a different floorplan. The share therefore moved to
-85 ps, and the tree's share, which both layouts met with over 40 ps to spare,
-to 235 ps. The final database (run record *Hold repair*, ``make clock-split``
-on the extracted wires) splits as follows. The trunk is the late arrival at the
+The trunk's share was 70 ps until release 1.0. The first clock-tree run (run
+record *First clock tree*) measured 269.3 ps of insertion and 34.2 ps of skew,
+with 79.3 ps in the trunk, on the layout tool's own estimate of the wires. That
+estimate gives each net a star without coupling capacitance. On the kit's
+extraction rules, with coupling, the final database of release 1.0 takes
+100.9 ps in the trunk at SS. The trunk's length is set by the southwest clock
+pin and the far-half centroid, and its width by the kit's gap between
+0.032 um and 0.16 um, so a shorter trunk would need a different floorplan. The
+trunk's share therefore moved to 105 ps and the tree's to 215 ps. The table
+gives the split of the final database (``make clock-split`` on the hand-off
+extraction, run record *Release 1.0.1*). The trunk is the late arrival at the
 output of its last buffer, ``clock_trunk_1``.
 
 ============== ======= ============ ============
 Part           Budget  Final, SS    Final, FF
 ============== ======= ============ ============
-Trunk          85 ps   77.7 ps      51.1 ps
-Tree           235 ps  208.0 ps     145.9 ps
-Margin         30 ps   64.4 ps      153.0 ps
-Total          350 ps  285.6 ps     197.0 ps
+Trunk          105 ps  100.9 ps     76.6 ps
+Tree           215 ps  210.9 ps     148.8 ps
+Margin         30 ps   38.1 ps      124.5 ps
+Total          350 ps  311.9 ps     225.5 ps
 ============== ======= ============ ============
 
-Every part meets its share, and the total keeps 64.4 ps of margin. Skew is
-33.5 ps at SS and 30.2 ps at FF.
+Every part meets its share. Skew is 35.7 ps at SS and 32.2 ps at FF.
 
 ``ring_clk`` drives only the ring node beside the south pins. It has no
 insertion cap of its own.

@@ -21,7 +21,7 @@ foreach lib $::env(MACRO_LIBS) {
 # Time the final layout on its extracted wires, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(RESULTS_DIR)/spc_max.spef
+read_spef $::env(RESULTS_DIR)/spc.spef
 
 # Record the entry pin and the trunk's first buffer
 set block [ord::get_db_block]
