@@ -16,6 +16,15 @@ below does not allow for. Each instance needs its own clock from its front
 end's spine at the southwest corner, its own supply connection on its M9 straps
 and its own ``ring_node_id``.
 
+Put each instance's origin on a multiple of 0.432 um in x and 2.16 um in y.
+The block's pins sit on its own M4 and M5 tracks (0.048 um pitch), and an
+origin off that grid puts them between the top's tracks, where the router finds
+no access point to any of them. The grid above also keeps the outline on the
+top's site and row grid. Two instances that share one M9 grid must stand a
+multiple of 21.6 um apart in x, the pitch of each supply net's straps. The
+project's trial top level (run record *Trial top level*) places them at
+(17.28, 17.28) and (276.48, 17.28) um.
+
 Hand-off views
 --------------
 
@@ -27,15 +36,26 @@ View         File                   Notes
 ============ ====================== ==================================================
 GDS          ``spc.gds``            Merged with the SRAM macros' layout
 LEF          ``spc.lef``            Abstract with pins, obstructions and M9 supply pins
-Liberty      ``spc_ss.lib``         SS, 0.63 V, 100 C, maximum RC
+Liberty      ``spc_ss.lib``         SS, 0.63 V, 100 C
 Liberty      ``spc_tt.lib``         TT, 0.70 V, 25 C
-Liberty      ``spc_ff.lib``         FF, 0.77 V, 0 C, minimum RC
+Liberty      ``spc_ff.lib``         FF, 0.77 V, 0 C
 Netlist      ``spc.v``              Final netlist, scan chains included
-SPEF         ``spc_max.spef``,      Maximum and minimum RC (the kit has one set of RC
-             ``spc_min.spef``       rules, so both hold the same values)
+SPEF         ``spc.spef``           Parasitics of the final layout, coupling
+                                    included, for SS, TT and FF
 SDC          ``spc_func_ss.sdc``    Plain constraints of each mode (``func``,
              and the other five     ``shift``) and corner (``ss``, ``tt``, ``ff``)
 ============ ====================== ==================================================
+
+ASAP7 has one set of RC rules, so one extraction serves all three corners and
+there is no separate minimum or maximum SPEF. ``spc.spef`` is extracted from
+the final layout's DEF with OpenROAD's extractor, the kit's rules
+(``rcx_patterns.rules``) and the via resistances of the platform's RC settings,
+and it holds 56,825 nets with 951,409 coupling capacitors. Apart from its date
+line it is the same file as the sign-off run's extraction of the layout. The
+timing models, the arrivals in the constraints and the read-back below all
+come from it. The layout stages keep their own quicker extraction, a star of
+each net without coupling, which is not handed off because the clock arrives
+22 to 25 ps earlier on it (run record *Hand-off constraints*).
 
 The constraints and the timing models are described in the sections
 Constraints and Timing models below.
@@ -94,9 +114,27 @@ gives the plan. The share of slots used counts a slot on every second track
 The block has 908 signal pins and two supply pins. Every data and handshake
 pin has its register within a few microns inside the block. Do not route
 signals across the block, because it uses M1 to M7 for its own signals and M8
-and M9 for its power grid. The abstract obstructs M1 to M9 over the whole die,
-including the pin shapes, so your router must reach each pin from outside the
-outline on the pin's own layer.
+and M9 for its power grid.
+
+The abstract obstructs M1 to M9 over the whole die except where your wires
+land on the pins. Each signal pin is cut out of the obstruction of its own
+layer with a margin of 0.072 um on both sides and beyond its inner end, which
+is the largest spacing in the kit's M4 and M5 spacing tables. A cut-out is
+0.168 um wide along the edge and 0.156 um deep. Your router reaches the pin
+from outside the outline on the pin's layer and along its track. Inside a
+cut-out the block has metal of the pin's own net only, and its metal of every
+other net stays under the obstruction.
+
+Each M9 supply strap is cut out of the M9 obstruction from the south edge to
+the north edge, together with 1.0 um on both sides, which is the M9 spacing
+beside a strap wider than 1 um over a long run. The straps stop 2.151 um short
+of both edges, but the block has no M9 metal in those gaps. A strap of your
+grid on the same track and no wider than the block's (1.6 um) therefore runs
+over the gap onto the block's strap and keeps its spacing to the obstruction.
+M8 is obstructed over the whole die. ``scripts/abstract_lef.py`` cuts these
+openings from the final layout's DEF into the abstract that the layout tool
+writes, and ``make check-handoff`` fails when a pin, its cut-out or a strap's
+corridor is obstructed, or when any other part of M1 to M9 is open.
 
 Clocks
 ------
@@ -119,27 +157,34 @@ From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
 (173.448, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
 far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
-``clk`` included. They were measured on the final layout with its extracted
-parasitics, one corner at a time, with the 5% cell and net derates of the
-constraints (``make clock-entry`` on the layout of run record *Hold repair*).
+``clk`` included. They were measured on the final layout with the hand-off
+extraction, one corner at a time, with the 5% cell and net derates of the
+constraints (``make clock-entry``, run record *Release 1.0.1*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
-``clk`` at ``clock_trunk_0``   33.1 ps    22.8 ps    17.8 ps
-``clk`` at ``clock_trunk_1``   77.7 ps    60.0 ps    51.1 ps
-``clk`` insertion delay        285.6 ps   227.0 ps   197.0 ps
-``clk`` skew                   33.5 ps    31.1 ps    30.2 ps
-``ring_clk`` insertion delay   117.8 ps   91.8 ps    78.4 ps
-``ring_clk`` skew              3.5 ps     2.5 ps     2.1 ps
+``clk`` at ``clock_trunk_0``   27.2 ps    19.5 ps    15.8 ps
+``clk`` at ``clock_trunk_1``   100.9 ps   84.7 ps    76.6 ps
+``clk`` insertion delay        311.9 ps   254.5 ps   225.5 ps
+``clk`` skew                   35.7 ps    33.2 ps    32.2 ps
+``ring_clk`` insertion delay   118.8 ps   92.9 ps    79.6 ps
+``ring_clk`` skew              2.8 ps     2.0 ps     2.0 ps
 ============================== ========== ========== ==========
+
+Release 1.0 gave figures up to 26.3 ps lower, taken on the layout tool's own
+estimate of the wires, which has no coupling capacitance.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
 at SS. These figures are those of the layout that run record *Release 1.0*
 signs off. Balance the parser, dispatcher,
 AXI and upload neighbours against the block's insertion delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
-registers.
+registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
+that give the block's insertion, so a tree builder that reads them (OpenROAD's
+does) taps the ``clk`` pin early and clocks the neighbours about one block
+insertion later. In the trial top level the neighbours so came within 11.1 ps
+of the block's mean register arrival at SS and FF.
 
 Port budgets
 ------------
@@ -166,19 +211,20 @@ own clock tree. Clock the parser, dispatcher, AXI, upload and ring neighbours
 at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
-layout with its extracted parasitics and the 5% derates, one corner at a time
-(hand-off views of the layout of run record *Hold repair*). The mean is taken over every register of the
-clock, with SRAM clock pins and clock gates left out. The constraints use the
-early and late arrival of the register nearest the mean.
+layout with ``spc.spef`` and the 5% derates, one corner at a time (run record
+*Hand-off constraints*, on the layout of run record *Hold repair*). The mean
+is taken over every register of the clock, with SRAM clock pins and clock
+gates left out. The constraints use the early and late arrival of the register
+nearest the mean, which is the register that the sign-off run picks.
 
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,172 registers              244.8 ps        192.0 ps        164.7 ps
-``clk``, register nearest the mean, early, late 225.9, 263.6 ps 178.1, 205.9 ps 153.0, 176.5 ps
-``clk``, earliest and latest register           217.0, 285.6 ps 169.5, 227.1 ps 144.8, 197.0 ps
-``ring_clk``, mean over 142 registers           108.1 ps        84.3 ps         71.9 ps
-``ring_clk``, register nearest the mean,        99.3, 116.8 ps  77.8, 90.8 ps   66.6, 77.3 ps
+``clk``, mean over 9,159 registers              266.9 ps        215.5 ps        189.3 ps
+``clk``, register nearest the mean, early, late 246.6, 287.1 ps 198.8, 232.2 ps 174.6, 204.0 ps
+``clk``, earliest and latest register           238.0, 311.8 ps 191.7, 254.5 ps 167.8, 225.4 ps
+``ring_clk``, mean over 142 registers           108.9 ps        85.2 ps         73.0 ps
+``ring_clk``, register nearest the mean,        100.0, 117.7 ps 78.7, 91.7 ps   67.6, 78.4 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -198,27 +244,44 @@ other file. Times are in ps and capacitances in fF.
 The block's own constraints count each budget from a register near the mean
 clock arrival, which a plain file cannot name. Each port delay in the hand-off
 files is therefore the budget with that register's arrival at the corner added
-to an input delay and taken off an output delay, the late arrival for a
-maximum delay and the early one for a minimum. At SS, for example, the handle
-inputs get a maximum input delay of 400 + 263.59 = 663.59 ps and the dispatch
-outputs a maximum output delay of 450 - 263.59 = 186.41 ps. The arrivals stand
-in a comment of each file.
+to an input delay and taken off an output delay. The register launches the
+inputs and captures the outputs. A setup check launches late and captures
+early, and a hold check does the reverse, so an input takes the late arrival
+into its maximum delay and the early arrival into its minimum delay, and an
+output takes the early arrival into its maximum delay and the late arrival into
+its minimum delay. At SS, for example, the handle inputs get a maximum input
+delay of 400 + 287.0867 = 687.0867 ps and the dispatch outputs a maximum output
+delay of 450 - 246.643 = 203.357 ps. The arrivals stand in a comment of each
+file, to 0.1 fs so that rounding does not move a slack.
 
-``make check-handoff-sdc`` reads every file with the hand-off netlist and SPEF,
-the kit's cells and the SRAMs' views of its corner. It fails on an error, a
-message about the constraints or a finding of ``check_setup``, and compares
-the worst setup and hold slack of each port group with those of a sign-off
-timing run. A slack read here may be at most 10 ps better and 25 ps worse
-than sign-off's. It is mostly worse, because sign-off's reference register
-shares its clock path with the port's own register and earns a reconvergence
-credit that a port delay cannot, up to the early to late spread of the shared
-path. The two timing tools may also pick different registers nearest the mean.
-In run record *Hand-off views* the differences were -19.7 to +7.4 ps. On the
-final layout (run record *Release 1.0*) they were -20.6 to +10.6 ps, and the
-check fails: the AXI output setup at SS reads +124.5 ps against sign-off's
-+113.9 ps, in both modes. Until that is settled, take 10.6 ps off the AXI
-output paths at SS when you time with these files, or time those paths from
-the timing model.
+Note that the sign-off run times an output against the late arrival of its
+reference register for setup and against the early arrival for hold, with no
+reconvergence credit. Read with these files, every output therefore comes out
+worse than in sign-off by the early to late spread of that register, which is
+40.4 ps at SS, 33.4 ps at TT and 29.3 ps at FF, so your output paths are up to
+that spread more pessimistic than the block's sign-off. The inputs come out as
+in sign-off.
+
+``make check-handoff-sdc`` reads every file with the hand-off netlist and
+``spc.spef``, the kit's cells and the SRAMs' views of its corner, in
+OpenROAD's timer, which the sign-off run uses as well. It fails on an error, a
+message about the
+constraints or a finding of ``check_setup``, and compares the worst setup and
+hold slack of each port group with those of a sign-off timing run. A slack read
+here may be at most 1 ps better than sign-off's, for rounding, and at most the
+spread worse. The check measures the spread itself, at the register nearest
+the mean arrival of each clock, and takes the larger of the two clocks at each
+corner. Sign-off's timing figures are given to 0.001 ps, so each comparison is
+made to that resolution. The timer disables the clock gates' clock arc on its
+``when`` condition in the kit's sequential libraries once ``scan_en`` is held
+high, so the check reads copies of those libraries without that condition on
+the arc. If you time shift mode in OpenROAD with the kit's own libraries, the
+registers behind the clock gates lose their clock in the same way.
+
+On the final layout the check passes (run record *Hand-off constraints*). The
+inputs read between 0.002 ps worse and 0.004 ps better than in sign-off. The
+outputs read 10.8 to 40.4 ps worse, and none exceeds the spread of its corner
+by more than 0.0008 ps.
 
 Timing models
 -------------
@@ -230,10 +293,11 @@ your own driving cell at the top. The arcs count from the ``clk`` and
 ``ring_clk`` pins and hold the block's clock tree. An input therefore fits its
 budget when its setup arc, the budget, the late arrival of the table above and
 the 35 ps setup uncertainty fit in the period. An output fits when its
-clock-to-output arc less that arrival, the budget and the uncertainty fit in the
-period. For hold, the minimum delays are zero, so an input's hold arc with the
-8 ps hold uncertainty must stay below the early arrival, and an output's
-minimum clock-to-output less the early arrival must stay above 8 ps.
+clock-to-output arc less the early arrival, the budget and the uncertainty fit
+in the period. For hold, the minimum delays are zero, so an input's hold arc
+with the 8 ps hold uncertainty must stay below the early arrival, and an
+output's minimum clock-to-output less the late arrival must stay above 8 ps.
+These are the conventions of the hand-off constraints.
 
 The clock-to-output arcs are written without the 5% late and early derates.
 Put the derates of the hand-off constraints on the instance, as they stand
@@ -358,6 +422,12 @@ lies over every M6 strap, M7 straps of 0.544 um run every 10.8 um, M5 and M6
 straps run every 5.4 um, and M1 and M2 carry the rails. Each SRAM has M5 straps
 of its own over its M4 supply pins.
 
+Carry your M9 straps across the block on the tracks of its supply pins, 1.6 um
+wide. The abstract leaves a corridor 3.6 um wide in its M9 obstruction over each
+supply pin, from the south edge to the north edge, and obstructs M8 over the
+whole block, so your M8 straps stop at its edges. Your grid generator may stop
+its straps at the instance outline, as OpenROAD's does, in which case you add
+the straps across the block yourself (the trial top level does so).
 Connect your grid to every strap along its length. Sign-off's IR analysis fed
 each net over its M9 pins along their whole length, so the block's figure
 assumes that every point of the straps sits at the supply that you deliver.
@@ -405,9 +475,15 @@ every timing model in the layout tool, and then checks the following:
 * Every signal pin is on its planned edge and layer and not above M7, the
   clock and reset pins lead the south edge from the southwest corner, and the
   supply pins are on M9 alone.
-* The obstructions cover M1 to M7 everywhere outside the pin shapes.
+* Every signal pin, its corridor from the die edge and 0.072 um around them
+  are clear of obstruction on the pin's layer, and M1 to M7 are obstructed
+  everywhere else.
+* M8 and M9 are obstructed everywhere except a corridor over each M9 supply
+  pin, 1.0 um wider than the pin on each side, which runs clear to the north
+  and the south edge.
 
-``make test-check-handoff`` runs the check on the good views and on twelve
-edited copies, each of which must fail with its own message. The top-level
-team has not accepted the abstract. Only this intake check has been run
-(run record *Hand-off intake*).
+``make test-check-handoff`` runs the check on the good views and on fifteen
+edited copies, each of which must fail with its own message. The project's
+trial top level (``make trial-top``, run record *Trial top level*) places,
+routes and times two instances on the views. It is the project's own trial,
+and the top-level team has not accepted the abstract.

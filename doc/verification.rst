@@ -344,7 +344,7 @@ or undecided. A caught mutant must not prove equal. An undecided one is
 reported as UNDECIDED while its proof ends with a difference or no answer, and
 a proof of it fails the target until the list and this guide are brought up to
 date. A patch without a row, or one not named ``NUMBER_seedSEED``, fails the
-target before any proof runs. On the tree of release 1.0.1, with three jobs of
+target before any proof runs. On the RTL of release 1.0, which 1.0.1 keeps, with three jobs of
 one thread, it took 40 minutes and passed. Of the 17 caught mutants, 12 ended
 with a difference and five with no answer (2-7, 3-21, 3-23, 0-91 and 0-96),
 and the six survivors were reported undecided: five with a difference and 0-24

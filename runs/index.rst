@@ -4,19 +4,21 @@ Runs
 Each row is a run that decided something. Slack is at SS in nanoseconds;
 hold before the clock tree is at ideal clocks and is not repaired.
 
-================ ======== =================== ======== ====== ======== ========== ===== ===========
-Run              Commit   Stage reached       WNS      TNS    Hold     Overflow   DRC   Area (um2)
-================ ======== =================== ======== ====== ======== ========== ===== ===========
-trial_placement  28c1c89  global route        +0.083   0      -0.009   36         --    20,172
-first_full_pass  5e1b90f  sign-off            +0.131   0      +0.005   41         572   37,940
-grid_fix         2e06535  sign-off, layout    +0.101   0      +0.010   83         0     37,940
-signoff_pass     fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
-handoff_intake   c0c37af  hand-off intake     --       --     --       --         --    37,940
-handoff_views    c0c37af  hand-off views      +0.124   0      +0.004   --         --    37,940
-hold_repair      ae9140d  sign-off timing     +0.104   0      +0.008   95         --    37,940
-drc_coverage     ae9140d  sign-off DRC        --       --     --       --         0     37,940
-release_1_0      cd47490  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
-================ ======== =================== ======== ====== ======== ========== ===== ===========
+=================== ======== =================== ======== ====== ======== ========== ===== ===========
+Run                 Commit   Stage reached       WNS      TNS    Hold     Overflow   DRC   Area (um2)
+=================== ======== =================== ======== ====== ======== ========== ===== ===========
+trial_placement     28c1c89  global route        +0.083   0      -0.009   36         --    20,172
+first_full_pass     5e1b90f  sign-off            +0.131   0      +0.005   41         572   37,940
+grid_fix            2e06535  sign-off, layout    +0.101   0      +0.010   83         0     37,940
+signoff_pass        fa35a08  SIGNOFF PASS        +0.124   0      +0.004   --         0     37,940
+handoff_intake      c0c37af  hand-off intake     --       --     --       --         --    37,940
+handoff_views       c0c37af  hand-off views      +0.124   0      +0.004   --         --    37,940
+hold_repair         ae9140d  sign-off timing     +0.104   0      +0.008   95         --    37,940
+drc_coverage        ae9140d  sign-off DRC        --       --     --       --         0     37,940
+release_1_0         cd47490  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
+handoff_constraints f64fae5  hand-off SDC        +0.104   0      +0.008   --         --    37,940
+trial_top           02b5d71  trial top level     +0.446   0      +0.025   --         0     103,054
+=================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
 is +0.015), and the area is the placed design area of cells and macros. For
@@ -40,3 +42,12 @@ drc_coverage ran the sign-off DRC check alone on the final layout with seeds
 release_1_0 is ``make signoff`` with ``--record`` on a clean checkout of
 ``70fe20d`` and the ``--release`` run on ``cd47490``, both SIGNOFF PASS on the
 same layout; its figures are in ``signoff.csv``.
+handoff_constraints rewrote the hand-off SDC of the release 1.0 layout with
+each port delay at the arrival of its own check, extracted the hand-off SPEF
+again with the kit's rules and read the files back against the release run,
+whose slacks it shows. The read-back passes.
+trial_top is the project's trial top level of two instances, built from the
+hand-off views with the reworked abstract. Its slacks are those of the paths
+that cross a block pin, setup at SS and hold at FF, and rest on the abstract
+and the timing models, so they are estimates. Its DRC count is the router's,
+and its area is the top's die. The same trial on the release 1.0 views fails.

@@ -21,6 +21,8 @@ CHECKS = [
     ("slvt-share", "make BUILD={build} check-vt", ["placement"]),
     ("equivalence", "make BUILD={build} equivalence-placed", ["placement"]),
     ("signoff-early", "make BUILD={build} signoff-early", ["placement"]),
+    ("trial-top", "make BUILD={build} trial-top TRIAL_VIEWS=handoff", []),
+    ("trial-top-cases", "make BUILD={build} test-trial-top TRIAL_VIEWS=handoff", ["trial-top"]),
 ]
 
 
