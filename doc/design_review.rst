@@ -285,7 +285,13 @@ refuted by a probe, and PR-3 was settled by taking the runs out of the plan.
        one in the minimum delay. The read-back allows 1 ps on the optimistic
        side and, on the pessimistic side, the reference register's
        early-to-late spread as measured at each corner.
-     - PR1_COVERAGE
+     - ``make check-handoff-sdc`` on the views of release 1.0.1 (run record
+       *Hand-off constraints*): the 180 port-group slacks lie 40.445 ps worse
+       to 0.004 ps better than sign-off's, inside the bounds, and the check
+       fails on the SDC of release 1.0 (case ``release_1_0`` of
+       ``make test-handoff-timing``). Sign-off times an output against the
+       reference register's late arrival with no reconvergence credit, so
+       the outputs read worse by that register's spread.
    * - PR-2
      - With the testbench locked beside a pending list of one row ``*``, the
        project might be unable to list a failing item of its own.
@@ -326,4 +332,5 @@ refuted by a probe, and PR-3 was settled by taking the runs out of the plan.
      - High
      - ``signoff/spc_1g.toml`` names a design file of its own, with ``clk`` at
        1.0 ns.
-     - PR5_COVERAGE
+     - Sign-off's power check of ``spc_1g`` (run record *Speed grade 1.0
+       GHz*).
