@@ -150,7 +150,7 @@ Pin                         south edge, second from the west   south edge, fourt
 Layer and centre            M5, (5.244, 0.042) um              M5, (7.260, 0.042) um
 First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_clk``
                             (``BUFx16f_ASAP7_75t_SL``), origin (``BUFx16f_ASAP7_75t_SL``), origin
-                            at (5.238, 2.160) um               at (36.180, 2.160) um
+                            at (5.238, 2.160) um               at (8.856, 2.160) um
 =========================== ================================== ==================================
 
 From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
@@ -183,8 +183,9 @@ because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
-insertion later. In the trial top level the neighbours so came within 11.1 ps
-of the block's mean register arrival at SS and FF.
+insertion later. In the trial top level on the views of release 1.0.1 the
+neighbours so came 15.2 ps (SS) and 29.1 ps (FF) ahead of the block's mean
+register arrival, which a tree that balances to the mean must add.
 
 Port budgets
 ------------

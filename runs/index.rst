@@ -18,6 +18,7 @@ drc_coverage        ae9140d  sign-off DRC        --       --     --       --    
 release_1_0         cd47490  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
 handoff_constraints f64fae5  hand-off SDC        +0.104   0      +0.008   --         --    37,940
 trial_top           02b5d71  trial top level     +0.446   0      +0.025   --         0     103,054
+release_1_0_1       4e7b18f  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -51,3 +52,6 @@ hand-off views with the reworked abstract. Its slacks are those of the paths
 that cross a block pin, setup at SS and hold at FF, and rest on the abstract
 and the timing models, so they are estimates. Its DRC count is the router's,
 and its area is the top's die. The same trial on the release 1.0 views fails.
+release_1_0_1 is ``make signoff`` with ``--record`` on a clean checkout of
+``4e7b18f`` and the ``--release`` run on the same commit, both SIGNOFF PASS on
+the layout of release 1.0 with the new hand-off views.
