@@ -4,6 +4,10 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
+# Core clock period of the build in ps, read by the functional constraints; empty for the 900 MHz part's 1111
+CLK_PERIOD_PS ?=
+export CLK_PERIOD_PS
+
 .PHONY: all ci lint sim model synth place signoff signoff-early clean help
 
 all: place
