@@ -15,11 +15,12 @@ STAMP = $(PYTHON) scripts/stamp.py
 FLOW_COMMON = flow/load.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(MEMORY_DIR)/macro_lib_slow.list
 LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard sdc/spc_common.sdc)) /opt/signoff/sdc.tcl
 
-# Every stage reads the platform, the memory lists and its predecessor's database.
+# Every stage reads the platform, the memory lists and its predecessor's database. The core period is named in the
+# command, so that a stage is redone when it changes.
 PNR_ENV = env NUM_CORES=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" ADDITIONAL_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_slow.list)" \
-	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)
+	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR) $(if $(CLK_PERIOD_PS),CLK_PERIOD_PS=$(CLK_PERIOD_PS))
 
 # stage NAME, inputs, outputs, more environment
 define pnr_stage
@@ -119,6 +120,20 @@ hold-classes: layout-cts
 			|| exit 1; \
 		cat $(LAYOUT_DIR)/hold_classes_$(HOLD_CLASS_TAG)_$$mode.rpt; \
 	done
+
+# Setup paths under CLASS_LIMIT ps at the slow corner, sorted by class, on the layout that the build folder holds
+# With CLASS_SPEF empty and CLASS_TREE_BUILT=0, a placed database is timed on the placement estimate.
+CLASS_DB ?= $(LAYOUT_DIR)/spc.odb
+CLASS_SPEF ?= $(LAYOUT_DIR)/spc_max.spef
+CLASS_TREE_BUILT ?= 1
+CLASS_LIMIT ?= 0
+CLASS_TAG ?= final
+
+.PHONY: setup-classes
+
+setup-classes:
+	$(call pnr_stage,setup_classes_$(CLASS_TAG),setup_classes,$(CLASS_DB) $(CLASS_SPEF) $(LAYOUT_SDC_FILES),setup_classes_$(CLASS_TAG).rpt,CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) CLASS_TREE_BUILT=$(CLASS_TREE_BUILT) CLASS_LIMIT=$(CLASS_LIMIT) CLASS_REPORT=$(LAYOUT_DIR)/setup_classes_$(CLASS_TAG).rpt)
+	@cat $(LAYOUT_DIR)/setup_classes_$(CLASS_TAG).rpt
 
 # Clock insertion and skew at the slow corner, on the tree's estimate and on the extracted layout
 check-clock: layout-cts
