@@ -4,18 +4,25 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $::env(CLASS_DB)
 
 # Time the layout on its extracted wires, or on the placement estimate before routing
-set ::clock_tree_built $::env(CLASS_TREE_BUILT)
-read_sdc $::env(SDC_FILE)
+# The wires come before the constraints, because the port budgets pick their reference register when the
+# constraints are read, and again after them, because the constraints' port loads change the annotation.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-  read_spef $::env(CLASS_SPEF)
-  set wires [file tail $::env(CLASS_SPEF)]
-} else {
-  set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
-  estimate_parasitics -placement
-  set wires "placement estimate"
+set extracted [expr {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""}]
+proc class_wires {} {
+  global extracted CLOCK_WIRE_LAYER
+  if {$extracted} {
+    read_spef $::env(CLASS_SPEF)
+  } else {
+    set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+    estimate_parasitics -placement
+  }
 }
+set ::clock_tree_built $::env(CLASS_TREE_BUILT)
+class_wires
+read_sdc $::env(SDC_FILE)
+class_wires
+set wires [expr {$extracted ? [file tail $::env(CLASS_SPEF)] : "placement estimate"}]
 set period [get_property [get_clocks clk] period]
 set uncertainty 35.0
 
@@ -64,7 +71,7 @@ proc path_stages {path} {
   set start [get_property [lindex $points 0] pin]
   set start_name [get_full_name $start]
   set stages [dict create launch 0.0 clock_to_output 0.0 cells 0 cell_delay 0.0 wire_delay 0.0 capture 0.0 \
-    setup 0.0 start_cell port fanout 0]
+    capture_late 0.0 setup 0.0 start_cell port fanout 0]
 
   # Launch clock and the first stage; an input port's arrival stands for the launch clock
   if {[get_ports -quiet $start_name] ne ""} {
@@ -102,6 +109,7 @@ proc path_stages {path} {
   set capture_pin [get_property $path endpoint_clock_pin]
   if {$capture_pin ne ""} {
     dict set stages capture [get_property $capture_pin arrival_min_rise]
+    dict set stages capture_late [get_property $capture_pin arrival_max_rise]
   }
   dict set stages setup [expr {$period + [dict get $stages capture] - $uncertainty - [get_property $path required]}]
   return $stages
@@ -148,8 +156,9 @@ foreach class $order {
   } elseif {[get_ports -quiet $end] ne ""} {
     puts $out [format "  launch clock %.1f ps, output port" [dict get $stages launch]]
   } else {
-    puts $out [format "  launch clock %.1f ps, capture clock %.1f ps, skew against the path %.1f ps" \
-      [dict get $stages launch] [dict get $stages capture] [expr {[dict get $stages launch] - [dict get $stages capture]}]]
+    puts $out [format "  launch clock %.1f ps late, capture clock %.1f ps early (%.1f ps late), %.1f ps against the path" \
+      [dict get $stages launch] [dict get $stages capture] [dict get $stages capture_late] \
+      [expr {[dict get $stages launch] - [dict get $stages capture]}]]
   }
   puts $out [format "  start %s, clock to output %.1f ps, %d loads" [dict get $stages start_cell] \
     [dict get $stages clock_to_output] [dict get $stages fanout]]

@@ -19,6 +19,7 @@ release_1_0         cd47490  SIGNOFF PASS        +0.104   0      +0.008   --    
 handoff_constraints f64fae5  hand-off SDC        +0.104   0      +0.008   --         --    37,940
 trial_top           02b5d71  trial top level     +0.446   0      +0.025   --         0     103,054
 release_1_0_1       4e7b18f  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
+speed_grade_1g      551323d  sign-off timing     -0.007   -0.041 +0.008   --         --    37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -55,3 +56,5 @@ and its area is the top's die. The same trial on the release 1.0 views fails.
 release_1_0_1 is ``make signoff`` with ``--record`` on a clean checkout of
 ``4e7b18f`` and the ``--release`` run on the same commit, both SIGNOFF PASS on
 the layout of release 1.0 with the new hand-off views.
+speed_grade_1g timed the release layout at the 1.0 ns core clock of the speed
+grade with sign-off's timing check alone, before any change for the grade.
