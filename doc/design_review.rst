@@ -6,7 +6,8 @@ through it step by step: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
 DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
-reading after the first fixes. Every fix is now part of
+reading after the first fixes. Row PR-5 comes from the review of the plan for
+the 1.0 GHz speed grade. Every fix is now part of
 *Shader program cache: specification*, and no requirement was eased.
 
 The last column names the runs that cover each row. Model runs are those of
@@ -326,11 +327,14 @@ refuted by a probe, and PR-3 was settled by taking the runs out of the plan.
        holds each corridor to both edges, and its ``supply_corridor_covered``
        case fails on a corridor that does not.
    * - PR-5
-     - A speed-grade configuration that shared ``design.json`` would run the
-       testbench at 1.111 ns, so the power check, which needs the workload at
-       the constraints' period, would fail.
+     - A sign-off configuration of the 1.0 GHz speed grade that shares
+       ``design.json`` runs the testbench at the 1.111 ns of its first clock.
+       The power check, which needs the workload at the constraints' period,
+       would then fail.
      - High
-     - ``signoff/spc_1g.toml`` names a design file of its own, with ``clk`` at
-       1.0 ns.
+     - ``signoff/spc_1g.toml`` names a design file of its own,
+       ``designs/spc_1g.json``, which differs from ``design.json`` only in
+       ``clk`` at 1.0 ns (period and target).
      - Sign-off's power check of ``spc_1g`` (run record *Speed grade 1.0
-       GHz*).
+       GHz*): ``the workload test=workload runs clk at 1 ns, and the mode func
+       signs it off at 1 ns``. It was run on the release layout and passes.
