@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 read_db $::env(RESULTS_DIR)/13_finish.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
@@ -52,6 +51,16 @@ if {$source eq "extracted"} {
   write_spef $results/14_eco_before.spef
   read_spef -corner ss $results/14_eco_before.spef
   read_spef -corner ff $results/14_eco_before.spef
+}
+
+# Read the constraints on those wires, as sign-off does, then the wires again for the port loads
+read_sdc $::env(SDC_FILE)
+if {$source eq "extracted"} {
+  read_spef -corner ss $results/14_eco_before.spef
+  read_spef -corner ff $results/14_eco_before.spef
+} else {
+  read_spef -corner ss $slow
+  read_spef -corner ff $fast
 }
 puts "eco: timing on $source parasitics"
 report_corners $reports/14_eco_timing.rpt before

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 read_db $::env(RESULTS_DIR)/12_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Fill every row around the taps and join the fillers to the supplies
@@ -38,6 +37,11 @@ write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/13_fini
 # reads the file on its own, because one read for both left the fast corner's hold a few ps off sign-off's.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/13_finish.spef
+read_spef -corner ss $results/13_finish.spef
+read_spef -corner ff $results/13_finish.spef
+
+# Read the constraints on the extracted wires, as sign-off does, then the wires again for the port loads
+read_sdc $::env(SDC_FILE)
 read_spef -corner ss $results/13_finish.spef
 read_spef -corner ff $results/13_finish.spef
 file delete $reports/13_finish_timing.rpt

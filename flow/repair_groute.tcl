@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 read_db $::env(RESULTS_DIR)/10_repair.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
@@ -15,7 +14,10 @@ file delete $reports/11_groute_timing.rpt
 tee -file $reports/11_groute_overflow.rpt \
   [list global_route -verbose -congestion_report_file $reports/11_congestion.rpt]
 
-# Repair setup and hold on the routed estimate
+# Read the constraints on the routed estimate, then repair setup and hold on it
+# The port budgets pick their reference register as the constraints are read, as sign-off does on its wires.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_corners $reports/11_groute_timing.rpt routed
 repair_timing -setup -setup_margin $SETUP_MARGIN

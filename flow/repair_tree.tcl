@@ -4,12 +4,15 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 read_db $::env(RESULTS_DIR)/9_cts.odb
 
-# Time the ports from the built tree
+# Time the ports from the built tree, on the estimated wires
+# The port budgets pick their reference register when the constraints are read. Sign-off picks it on its
+# extracted wires, so the constraints are read once the wires are estimated, not on a bare netlist.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 
 # Buffer every port that switches, so no port meets logic directly
 buffer_ports -inputs -outputs
