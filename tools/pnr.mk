@@ -15,12 +15,12 @@ STAMP = $(PYTHON) scripts/stamp.py
 FLOW_COMMON = flow/load.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(MEMORY_DIR)/macro_lib_slow.list
 LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard sdc/spc_common.sdc)) /opt/signoff/sdc.tcl
 
-# Every stage reads the platform, the memory lists and its predecessor's database. The core period is named in the
-# command, so that a stage is redone when it changes.
+# Every stage reads the platform, the memory lists and its predecessor's database. The core period of the layout
+# is named in the command, so that a stage is redone when it changes.
 PNR_ENV = env NUM_CORES=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" ADDITIONAL_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_slow.list)" \
-	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR) $(if $(CLK_PERIOD_PS),CLK_PERIOD_PS=$(CLK_PERIOD_PS))
+	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
 # stage NAME, inputs, outputs, more environment
 define pnr_stage
@@ -207,6 +207,7 @@ layout-gds: layout-eco
 # The first session measures the clock arrival that the port budgets count from, the constraint writer turns it
 # into plain hand-off constraints, and the second session writes the corner's timing model from them. openroad
 # measures the arrival, because the layout tool's timer picks other registers nearest the mean than sign-off's.
+# The constraints take the grade's period from CLK_PERIOD_PS, which is empty for the 900 MHz part.
 HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift
 VIEW_TAG = $(patsubst slow,ss,$(patsubst typical,tt,$(patsubst fast,ff,$(1))))
@@ -224,7 +225,7 @@ define view_corner
 	$(foreach mode,$(HANDOFF_MODES),@$(STAMP) --stamp $(LAYOUT_DIR)/16_sdc_$(mode)_$(call VIEW_TAG,$(1)).stamp \
 		--inputs scripts/handoff_sdc.tcl sdc/spc_$(mode).sdc sdc/spc_common.sdc $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl \
 		$(LAYOUT_DIR)/ports.tsv --outputs $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc -- \
-		tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$(mode).sdc --ports $(LAYOUT_DIR)/ports.tsv \
+		env CLK_PERIOD_PS=$(CLK_PERIOD_PS) tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$(mode).sdc --ports $(LAYOUT_DIR)/ports.tsv \
 		--arrival $(LAYOUT_DIR)/arrival_$(call VIEW_TAG,$(1)).tcl --corner $(call VIEW_NAME,$(1)) \
 		--helper $(HANDOFF_SDC_HELPER) --out $(LAYOUT_DIR)/spc_$(mode)_$(call VIEW_TAG,$(1)).sdc
 	)
