@@ -4,9 +4,10 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
-# Core clock period of the build in ps, read by the functional constraints; empty for the 900 MHz part's 1111
-CLK_PERIOD_PS ?=
-export CLK_PERIOD_PS
+# Core clock period in ps that synthesis and the layout are built for
+# The 1.0 GHz grade's layout serves the 900 MHz part too, so it is the default; empty gives the 900 MHz part's
+# 1111. Each sign-off configuration and the hand-off constraints take their own grade's period.
+LAYOUT_PERIOD_PS ?= 1000
 
 .PHONY: all ci lint sim model synth place signoff signoff-early clean help
 
