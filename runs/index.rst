@@ -20,6 +20,7 @@ handoff_constraints f64fae5  hand-off SDC        +0.104   0      +0.008   --    
 trial_top           02b5d71  trial top level     +0.446   0      +0.025   --         0     103,054
 release_1_0_1       4e7b18f  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
 speed_grade_1g      551323d  sign-off timing     -0.007   -0.041 +0.008   --         --    37,940
+speed_grade_1g      780a76c  sign-off, --only    +0.046   0      +0.009   134        0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -56,5 +57,10 @@ and its area is the top's die. The same trial on the release 1.0 views fails.
 release_1_0_1 is ``make signoff`` with ``--record`` on a clean checkout of
 ``4e7b18f`` and the ``--release`` run on the same commit, both SIGNOFF PASS on
 the layout of release 1.0 with the new hand-off views.
-speed_grade_1g timed the release layout at the 1.0 ns core clock of the speed
-grade with sign-off's timing check alone, before any change for the grade.
+speed_grade_1g first timed the release layout at the 1.0 ns core clock of the
+speed grade with sign-off's timing check alone, before any change for the
+grade. Its second row is the layout of its second attempt, which both grades
+ship, judged by every check of both configurations but coverage and mutants,
+run with ``--only``. Its slacks are at 1.0 ns (+0.157 ns of setup at
+1.111 ns), its overflow is that of the end of the repair stage's global route,
+with no edge short of tracks, and its DRC count is that of the judged rules.
