@@ -166,22 +166,40 @@ A retire is applied to its count one cycle after its transfer. A lower in
 flight is not forwarded into cycle 2, so a draw held at the count limit can be
 replayed once more than the retire needs.
 
-The main paths were estimated by hand at SS, and the cycle leaves 1,076 ps
-after the 35 ps setup uncertainty. Run *trial placement* met the clock after
-placement with a worst setup slack of +83.3 ps at SS (ideal clocks, 5% derates,
-10% on the SRAMs), and +15.1 ps after global route. Both the hand figures and
-these slacks are estimates, because the tag and bank paths rest on typical-only
-SRAM views.
+The main paths were estimated by hand at SS. The 900 MHz cycle leaves
+1,076 ps after the 35 ps setup uncertainty, and the 1.0 ns cycle of the
+1.0 GHz speed grade leaves 965 ps. Run *trial placement* met the 900 MHz clock
+after placement with a worst setup slack of +83.3 ps at SS (ideal clocks, 5%
+derates, 10% on the SRAMs), and +15.1 ps after global route. The table gives
+the hand estimates beside the worst path of each kind on the layout that both
+grades ship (run record *Speed grade 1.0 GHz*), timed at SS and 1.0 ns on
+sign-off's parasitics. The data path runs from the clock pin of the launching
+register or SRAM to the capture pin, so it holds the clock-to-output time, the
+cells and the wires. At 1.111 ns every slack is 111 ps larger. The hand figures
+and every figure through an SRAM are estimates, because the SRAM views are
+typical only.
 
-=============================================== ========
-Path                                            Estimate
-=============================================== ========
-Tag read, 26-bit compare, hit-way select        700 ps
-Bank register to output register                490 ps
-Pinned-flag read over 256 entries               625 ps
-Count raise and retire decode                   560 ps
-Sequencer to bank address, with hold buffers    790 ps
-=============================================== ========
+=============================================== ======== ========== =============
+Path                                            Estimate Data path  Slack, 1.0 ns
+=============================================== ======== ========== =============
+Tag read, 26-bit compare, hit-way select        700 ps   785.1 ps   +103.0 ps
+Bank register to output register                490 ps   607.6 ps   +269.7 ps
+Pinned-flag read over 256 entries               625 ps   554.6 ps   +374.0 ps
+Count raise and retire decode                   560 ps   660.9 ps   +255.2 ps
+Sequencer to bank address, with hold buffers    790 ps   640.4 ps   +266.2 ps
+Lookup address compare into ``hdl_ready`` and   --       846.9 ps   +80.1 ps
+the victim masks
+Upload-window address compare                   --       848.2 ps   +74.4 ps
+Fetch-slot address compare into ``hold_q``      --       843.5 ps   +58.6 ps
+=============================================== ======== ========== =============
+
+The three 40-bit address compares were left out of the hand estimate. In
+release 1.0 they were the five worst setup paths, all within 4 ps of +104 ps at
+1.111 ns, and they missed 1.0 ns by up to 7.2 ps. The layout that both grades
+ship meets 1.0 ns because every stage of the flow, from synthesis on, is
+constrained at the grade's period. Its worst setup paths are now the upload
+port inputs (+46.4 ps at 1.0 ns), where the 600 ps input budget and the hold
+delay cells at the port share the cycle.
 
 Ordering rules
 --------------
@@ -268,9 +286,14 @@ Clocks, resets and modes
 ============ ============ ========================= ===========================================
 Clock        Port         Period                    Notes
 ============ ============ ========================= ===========================================
-``clk``      ``clk``      1.111 ns (900 MHz)        Enters at the southwest corner
+``clk``      ``clk``      1.111 ns (900 MHz)        Enters at the southwest corner. 1.0 ns
+                                                    (1.0 GHz) in the speed grade
 ``ring_clk`` ``ring_clk`` 5.0 ns (200 MHz)          Asynchronous to ``clk``
 ============ ============ ========================= ===========================================
+
+The 1.0 GHz speed grade changes only the core clock period. Every other target
+stands, the port budgets in picoseconds included, and the macro powers for the
+IR analysis scale with the clock (section Power grid).
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` high. Setup uncertainty is 35 ps and hold uncertainty 8 ps in every
@@ -454,17 +477,18 @@ M7's tracks.
 Static IR drop must stay at or below 3% of the supply on each rail. The budget
 uses the SS supply, 0.63 V, which gives 18.9 mV. That is tighter than 3% of the
 0.7 V nominal supply (21 mV). The macro currents at full rate follow from the
-given powers at 0.63 V. The standard-cell current comes from the workload run
-at sign-off.
+given powers at 0.63 V, and the 1.0 GHz speed grade scales the powers with its
+clock. The standard-cell current comes from the workload run at sign-off, at
+each grade's own period.
 
-======================= ===== ========== ============ =========
-Macro                   Count Power each Current each Total
-======================= ===== ========== ============ =========
-``fakeram_256x128``     8     1.6 mW     2.54 mA      20.32 mA
-``fakeram_256x64``      1     0.9 mW     1.43 mA      1.43 mA
-``fakeram7_64x28``      4     0.2 mW     0.32 mA      1.27 mA
-All macros              13    14.5 mW                 23.02 mA
-======================= ===== ========== ============ =========
+======================= ===== =================== ===================
+Macro                   Count Each, 900 MHz       Each, 1.0 GHz
+======================= ===== =================== ===================
+``fakeram_256x128``     8     1.6 mW, 2.54 mA     1.78 mW, 2.83 mA
+``fakeram_256x64``      1     0.9 mW, 1.43 mA     1.0 mW, 1.59 mA
+``fakeram7_64x28``      4     0.2 mW, 0.32 mA     0.23 mW, 0.37 mA
+All macros, in total    13    14.5 mW, 23.02 mA   16.16 mW, 25.65 mA
+======================= ===== =================== ===================
 
 The sign-off IR analysis counts each macro twice. It takes the macro's own
 Liberty power and adds the figure above to it, so the analysis is pessimistic.
