@@ -357,7 +357,14 @@ What is open or weak
 * The flow's own extraction reads setup about 6 ps worse than sign-off at SS
   (+40.3 against +46.4 ps) and hold at FF about 1 ps better (+10.0 against
   +8.7 ps).
-* Hand-off views, their intake check and the hand-off SDC comparison were not
-  rebuilt for this layout.
+* The 900 MHz part's hand-off views were rebuilt on this layout only in a
+  clean clone of commit ``e005acd`` (``make layout-gds``, then ``make
+  handoff``), whose DEF and synthesized netlist equal those above and whose
+  GDS differs only in the time stamps of its records. There the intake check
+  and the timing models passed at SS, TT and FF, and ``make
+  check-handoff-sdc`` against the sign-off timing of ``spc`` above passed:
+  180 port slacks within -19.5 to +8.7 ps, the AXI output setup at SS
+  +2.1 ps where release 1.0 read +10.6 ps. The views of the 1.0 GHz grade were
+  not made.
 * The power figures rest on the SRAMs' typical-only views and are estimates,
   as are all slacks through the SRAMs.
