@@ -172,8 +172,8 @@ The main paths were estimated by hand at SS. The 900 MHz cycle leaves
 after placement with a worst setup slack of +83.3 ps at SS (ideal clocks, 5%
 derates, 10% on the SRAMs), and +15.1 ps after global route. The table gives
 the hand estimates beside the worst path of each kind on the layout that both
-grades ship (run record *Speed grade 1.0 GHz*), timed at SS and 1.0 ns on
-sign-off's parasitics. The data path runs from the clock pin of the launching
+grades ship (run record *Speed grade 1.0 GHz*), timed by the layout tool at SS
+and 1.0 ns on sign-off's parasitics. The data path runs from the clock pin of the launching
 register or SRAM to the capture pin, so it holds the clock-to-output time, the
 cells and the wires. At 1.111 ns every slack is 111 ps larger. The hand figures
 and every figure through an SRAM are estimates, because the SRAM views are
@@ -479,10 +479,11 @@ uses the SS supply, 0.63 V, which gives 18.9 mV. That is tighter than 3% of the
 0.7 V nominal supply (21 mV). The macro currents at full rate follow from the
 given powers at 0.63 V, and the 1.0 GHz speed grade scales the powers with its
 clock. The standard-cell current comes from the workload run at sign-off, at
-each grade's own period.
+each grade's own period. The table gives the power and current of each macro
+and the totals of all 13.
 
 ======================= ===== =================== ===================
-Macro                   Count Each, 900 MHz       Each, 1.0 GHz
+Macro                   Count 900 MHz             1.0 GHz
 ======================= ===== =================== ===================
 ``fakeram_256x128``     8     1.6 mW, 2.54 mA     1.78 mW, 2.83 mA
 ``fakeram_256x64``      1     0.9 mW, 1.43 mA     1.0 mW, 1.59 mA
