@@ -166,7 +166,9 @@ another folder. This is the layout that both grades ship.
 
 With sign-off's parasitics the layout tool's timer now reads the port paths
 within 0.1 ps of sign-off (+46.5 against +46.4 ps), where it read them up to
-7.5 ps worse before. Hold at FF is +8.7 ps, on the SRAM write data
+7.5 ps worse before. The ECO stage, given sign-off's parasitics of this layout
+(``ECO_SPEF_DIR``, in the clean clone below), read +46.6 ps of setup at SS and
++8.7 ps of hold at FF, left the layout as it was, and wrote the same DEF. Hold at FF is +8.7 ps, on the SRAM write data
 (``u_miss.write_data_q[80]`` into ``u_output.u_bank_2.u_macro_low``), and the
 worst port path holds +9.7 ps (``ret_entry[6]``). The repair put 116 more hold
 buffers on input ports than in attempt 1, which costs setup on them. The worst
