@@ -60,7 +60,8 @@ the layout of release 1.0 with the new hand-off views.
 speed_grade_1g first timed the release layout at the 1.0 ns core clock of the
 speed grade with sign-off's timing check alone, before any change for the
 grade. Its second row is the layout of its second attempt, which both grades
-ship, judged by every check of both configurations but coverage and mutants,
-run with ``--only``. Its slacks are at 1.0 ns (+0.157 ns of setup at
-1.111 ns), its overflow is that of the end of the repair stage's global route,
-with no edge short of tracks, and its DRC count is that of the judged rules.
+ship, judged by every check of ``spc_1g`` and the timing, power and drop
+checks of ``spc``, each run with ``--only``. Its slacks are at 1.0 ns
+(+0.157 ns of setup at 1.111 ns), its overflow is that of the end of the
+repair stage's global route, with no edge short of tracks, and its DRC count
+is that of the judged rules.
