@@ -255,11 +255,23 @@ HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,sp
 HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc.spef $(HANDOFF_SDC_FILES) pin_order.csv
 
 # Remove the two SPEF files that earlier builds handed off under the slow and fast corners' names
+# The 1.0 GHz grade ships the same layout, so its hand-off differs only in the constraints, which the writer
+# makes from the same arrivals at the grade's period into handoff/1g.
+SPEED_GRADE_PERIOD_PS = 1000
+
 handoff: layout-gds layout-views
-	@mkdir -p $(BUILD)/handoff
+	@mkdir -p $(BUILD)/handoff/1g
 	rm -f $(BUILD)/handoff/spc_max.spef $(BUILD)/handoff/spc_min.spef
 	$(PYTHON) scripts/handoff_copy.py $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) --out $(BUILD)/handoff
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff"
+	@for corner in ss tt ff; do \
+		for mode in $(HANDOFF_MODES); do \
+			env CLK_PERIOD_PS=$(SPEED_GRADE_PERIOD_PS) tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$$mode.sdc \
+				--ports $(LAYOUT_DIR)/ports.tsv --arrival $(LAYOUT_DIR)/arrival_$$corner.tcl \
+				--corner $$(echo $$corner | tr a-z A-Z) --helper $(HANDOFF_SDC_HELPER) \
+				--out $(BUILD)/handoff/1g/spc_$${mode}_$$corner.sdc || exit 1; \
+		done; \
+	done
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff, and the 1.0 GHz grade's constraints in $(BUILD)/handoff/1g"
 
 # The views that a release commits, which the sign-off command holds to the build
 COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) pin_order.csv
@@ -267,8 +279,10 @@ COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) 
 .PHONY: handoff-views
 
 handoff-views: $(HANDOFF_STEP)
+	@mkdir -p handoff/1g
 	cp $(addprefix $(BUILD)/handoff/,$(COMMITTED_VIEWS)) handoff/
-	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views copied into handoff/"
+	cp $(addprefix $(BUILD)/handoff/1g/,$(HANDOFF_SDC_FILES)) handoff/1g/
+	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views and the 1.0 GHz grade's constraints copied into handoff/"
 
 # Hand-off constraints, read back in openroad's timer, and timing models, read back in the layout tool's
 # The constraints are read with the hand-off netlist and SPEF at every corner and must give the port slacks of the
@@ -288,8 +302,10 @@ HANDOFF_TIMING = env NUM_CORES=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 .PHONY: check-handoff-sdc check-handoff-models test-handoff-timing
 
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+
 check-handoff-sdc: $(HANDOFF_STEP)
-	$(HANDOFF_TIMING) sdc --sdc $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES)) --handoff $(HANDOFF_DIR) \
+	$(HANDOFF_TIMING) sdc --sdc $(addprefix $(HANDOFF_SDC_DIR)/,$(HANDOFF_SDC_FILES)) --handoff $(HANDOFF_DIR) \
 		--memory $(MEMORY_DIR) --signoff $(SIGNOFF_TIMING_DIR) --tolerance $(HANDOFF_TOLERANCE) \
 		--helper $(HANDOFF_SDC_HELPER) --timer '$(HANDOFF_SDC_TIMER)' --work $(HANDOFF_CHECK_DIR)/sdc
 
@@ -347,4 +363,16 @@ signoff: handoff check-handoff check-handoff-models check-floorplan check-floorp
 		VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
 	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= || status=1; \
+	exit $$status
+
+# Sign-off of the 1.0 GHz grade on the layout that make signoff has built, then the read-back of its constraints
+SIGNOFF_1G_STEP ?= handoff
+
+.PHONY: signoff-1g
+
+signoff-1g: $(SIGNOFF_1G_STEP)
+	@status=0; \
+	signoff run signoff/spc_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= HANDOFF_SDC_DIR=$(BUILD)/handoff/1g \
+		SIGNOFF_TIMING_DIR=$(BUILD)/signoff/spc_1g HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g || status=1; \
 	exit $$status
