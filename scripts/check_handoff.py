@@ -407,8 +407,29 @@ def overlap_box(first, second):
     return None
 
 
-def corridors(pins, layers, size):
-    """Every pin corridor by layer, as (pin name, corridor, pin shape, edge or None for a supply strap)."""
+def minimum_spacing(tech_lef):
+    """The plain minimum spacing of each layer of the technology LEF."""
+    spacing = {}
+    layer = None
+    for line in tech_lef.read_text().splitlines():
+        start = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+        if start:
+            layer = start.group(1)
+            continue
+        if layer and re.match(rf"\s*END\s+{re.escape(layer)}\s*$", line):
+            layer = None
+            continue
+        value = re.match(r"\s*SPACING\s+([0-9.]+)\s*;", line)
+        if layer and value and layer not in spacing:
+            spacing[layer] = float(value.group(1))
+    return spacing
+
+
+def corridors(pins, layers, size, signal_clearance=None):
+    """Every pin corridor by layer, as (pin name, corridor, pin shape, edge or None for a supply strap).
+
+    A signal pin's corridor takes signal_clearance[layer] around it, or the widest opening that the abstract may
+    leave when none is given."""
     width, height = size
     result = {}
     for name, pin in sorted(pins.items()):
@@ -425,16 +446,20 @@ def corridors(pins, layers, size):
             edge = touching[0] if touching else planned_edge(base_name(name))
             if edge is None:
                 continue
-            corridor = signal_corridor(box, edge, size, SIGNAL_CLEARANCE_UM)
+            clearance = SIGNAL_CLEARANCE_UM if signal_clearance is None else signal_clearance.get(layer, SIGNAL_CLEARANCE_UM)
+            corridor = signal_corridor(box, edge, size, clearance)
             result.setdefault(layer, []).append((name, corridor, box, edge))
     return result
 
 
-def check_pin_access(pins, obstructions, layers, size, faults):
-    """No obstruction on a pin's layer over the pin, its corridor to the edge or the clearance around them."""
+def check_pin_access(pins, obstructions, layers, size, spacing, faults):
+    """No obstruction on a pin's layer over the pin, its corridor to the edge or the layer's spacing around them.
+
+    The abstract opens SIGNAL_CLEARANCE_UM around each pin, but keeps the block's own metal covered inside that,
+    which may stand at the layer's minimum spacing from the pin."""
     signal_count = 0
     supply_count = 0
-    for layer, entries in sorted(corridors(pins, layers, size).items()):
+    for layer, entries in sorted(corridors(pins, layers, size, spacing).items()):
         blocked = obstructions.get(layer, [])
         for name, corridor, box, edge in entries:
             hits = [hit for hit in (overlap_box(block, corridor) for block in blocked) if hit]
@@ -459,8 +484,11 @@ def check_pin_access(pins, obstructions, layers, size, faults):
                 places.append("beside or over the strap")
             faults.append(f"{name}: the {layer} strap at x {box[0]:.3f} to {box[2]:.3f} um is obstructed "
                           f"{' and '.join(places)}, first at {where}")
-    print(f"check handoff: {signal_count} signal pins checked for a clear corridor and {SIGNAL_CLEARANCE_UM:g} um "
-          f"around it, {supply_count} supply straps for a clear run of {SUPPLY_CLEARANCE_UM:g} um each side to the "
+    used = sorted({layer for layer, entries in corridors(pins, layers, size, spacing).items()
+                   if any(edge is not None for _, _, _, edge in entries)})
+    margins = ", ".join(f"{spacing.get(layer, SIGNAL_CLEARANCE_UM):g} um on {layer}" for layer in used)
+    print(f"check handoff: {signal_count} signal pins checked for a clear corridor and the layer's spacing "
+          f"({margins}) around it, {supply_count} supply straps for a clear run of {SUPPLY_CLEARANCE_UM:g} um each side to the "
           "north and south edges")
 
 
@@ -577,7 +605,11 @@ def main():
                         faults.append(f"{label}: {bit} lacks {kind} from {related or 'no pin'}, which {other} has")
 
         check_pins(pins, layers, size, faults)
-        check_pin_access(pins, obstructions, layers, size, faults)
+        spacing = minimum_spacing(options.tech_lef)
+        missing = [layer for layer in layers if layers[layer] <= layers[TOP_SIGNAL_LAYER] and layer not in spacing]
+        if missing:
+            raise CheckError(f"the technology LEF gives no spacing for {', '.join(missing)}")
+        check_pin_access(pins, obstructions, layers, size, spacing, faults)
         check_obstructions(pins, obstructions, layers, size, faults)
     except (CheckError, OSError) as error:
         print(f"check handoff: FAIL {error}")
