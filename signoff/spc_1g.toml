@@ -76,6 +76,25 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Committed hand-off views
+# The grade shares the abstract, the timing models and the pin order with the 900 MHz part, and its own
+# constraints stand in handoff/1g.
+[[rebuilt]]
+committed = "handoff/spc.lef"
+built = "build/handoff/spc.lef"
+
+[[rebuilt]]
+committed = "handoff/spc_*.lib"
+built = "build/handoff/spc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1g/spc_*.sdc"
+built = "build/handoff/1g/spc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
 # SRAM macros
 # The kit's models OR each write into the old word, and the 64x28 ships an empty stub, so the project's own
 # models stand in for all three.
