@@ -121,9 +121,12 @@ land on the pins. Each signal pin is cut out of the obstruction of its own
 layer with a margin of 0.072 um on both sides and beyond its inner end, which
 is the largest spacing in the kit's M4 and M5 spacing tables. A cut-out is
 0.168 um wide along the edge and 0.156 um deep. Your router reaches the pin
-from outside the outline on the pin's layer and along its track. Inside a
-cut-out the block has metal of the pin's own net only, and its metal of every
-other net stays under the obstruction.
+from outside the outline on the pin's layer and along its track. Where the
+block has metal of another net inside a cut-out, that metal stays under the
+obstruction. On the layout that both speed grades ship, this happens once:
+``scan_en`` runs on M5 0.024 um beside ``ring_out_data[10]``, which is the
+layer's minimum spacing, so a wire of the pin's width on its track still
+lands clear of it.
 
 Each M9 supply strap is cut out of the M9 obstruction from the south edge to
 the north edge, together with 1.0 um on both sides, which is the M9 spacing
@@ -150,30 +153,33 @@ Pin                         south edge, second from the west   south edge, fourt
 Layer and centre            M5, (5.244, 0.042) um              M5, (7.260, 0.042) um
 First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_clk``
                             (``BUFx16f_ASAP7_75t_SL``), origin (``BUFx16f_ASAP7_75t_SL``), origin
-                            at (5.238, 2.160) um               at (8.856, 2.160) um
+                            at (5.238, 2.160) um               at (9.072, 2.160) um
 =========================== ================================== ==================================
 
 From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
-(173.448, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
+(174.960, 51.570) um, carries ``clk`` on M6 and M7 toward the centroid of the
 far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with the hand-off
 extraction, one corner at a time, with the 5% cell and net derates of the
-constraints (``make clock-entry``, run record *Release 1.0.1*).
+constraints (``make clock-entry``, run record *Release 1.1*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
-``clk`` at ``clock_trunk_0``   27.2 ps    19.5 ps    15.8 ps
-``clk`` at ``clock_trunk_1``   100.9 ps   84.7 ps    76.6 ps
-``clk`` insertion delay        311.9 ps   254.5 ps   225.5 ps
-``clk`` skew                   35.7 ps    33.2 ps    32.2 ps
-``ring_clk`` insertion delay   118.8 ps   92.9 ps    79.6 ps
-``ring_clk`` skew              2.8 ps     2.0 ps     2.0 ps
+``clk`` at ``clock_trunk_0``   27.1 ps    19.4 ps    15.8 ps
+``clk`` at ``clock_trunk_1``   109.8 ps   92.5 ps    83.8 ps
+``clk`` insertion delay        325.7 ps   261.7 ps   228.1 ps
+``clk`` skew                   57.5 ps    51.2 ps    49.2 ps
+``ring_clk`` insertion delay   121.2 ps   96.1 ps    83.3 ps
+``ring_clk`` skew              3.8 ps     3.2 ps     3.0 ps
 ============================== ========== ========== ==========
 
-Release 1.0 gave figures up to 26.3 ps lower, taken on the layout tool's own
-estimate of the wires, which has no coupling capacitance.
+Both speed grades ship this layout, which was built for 1.0 ns. The layout
+of releases 1.0 and 1.0.1 took 311.9 ps of insertion and 35.7 ps of skew at
+SS on the same extraction. Release 1.0 gave figures up to 26.3 ps lower still,
+taken on the layout tool's own estimate of the wires, which has no coupling
+capacitance.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
 at SS. These figures are those of the layout that run record *Release 1.0*
@@ -213,7 +219,7 @@ at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
 layout with ``spc.spef`` and the 5% derates, one corner at a time (run record
-*Hand-off constraints*, on the layout of run record *Hold repair*). The mean
+*Release 1.1*, on the layout that both speed grades ship). The mean
 is taken over every register of the clock, with SRAM clock pins and clock
 gates left out. The constraints use the early and late arrival of the register
 nearest the mean, which is the register that the sign-off run picks.
@@ -221,11 +227,11 @@ nearest the mean, which is the register that the sign-off run picks.
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,159 registers              266.9 ps        215.5 ps        189.3 ps
-``clk``, register nearest the mean, early, late 246.6, 287.1 ps 198.8, 232.2 ps 174.6, 204.0 ps
-``clk``, earliest and latest register           238.0, 311.8 ps 191.7, 254.5 ps 167.8, 225.4 ps
-``ring_clk``, mean over 142 registers           108.9 ps        85.2 ps         73.0 ps
-``ring_clk``, register nearest the mean,        100.0, 117.7 ps 78.7, 91.7 ps   67.6, 78.4 ps
+``clk``, mean over 9,159 registers              262.4 ps        210.1 ps        182.8 ps
+``clk``, register nearest the mean, early, late 242.9, 281.8 ps 195.4, 224.8 ps 169.9, 195.7 ps
+``clk``, earliest and latest register           230.2, 302.2 ps 182.2, 244.7 ps 155.5, 215.0 ps
+``ring_clk``, mean over 142 registers           111.3 ps        88.2 ps         76.3 ps
+``ring_clk``, register nearest the mean,        102.4, 120.2 ps 81.4, 94.9 ps   70.6, 81.9 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -242,6 +248,13 @@ and every exception, each group under the comments that give its reason. They
 name only the block's ports, its two clocks and library cells, and source no
 other file. Times are in ps and capacitances in fF.
 
+Both speed grades ship the same layout, so they share the abstract, the timing
+models and the pin order. The 1.0 GHz grade has constraints of its own, under
+the same names in ``handoff/1g`` (``build/handoff/1g`` in a build). They
+differ from the 900 MHz files only in the ``clk`` period of 1000 ps, the scan
+ports' share of it and the one-period bounds on ``rst_n``, ``ring_rst_n`` and
+``ring_node_id``. The port budgets in ps are the same for both grades.
+
 The block's own constraints count each budget from a register near the mean
 clock arrival, which a plain file cannot name. Each port delay in the hand-off
 files is therefore the budget with that register's arrival at the corner added
@@ -251,15 +264,15 @@ early, and a hold check does the reverse, so an input takes the late arrival
 into its maximum delay and the early arrival into its minimum delay, and an
 output takes the early arrival into its maximum delay and the late arrival into
 its minimum delay. At SS, for example, the handle inputs get a maximum input
-delay of 400 + 287.0867 = 687.0867 ps and the dispatch outputs a maximum output
-delay of 450 - 246.643 = 203.357 ps. The arrivals stand in a comment of each
+delay of 400 + 281.8301 = 681.8301 ps and the dispatch outputs a maximum output
+delay of 450 - 242.9028 = 207.0972 ps. The arrivals stand in a comment of each
 file, to 0.1 fs so that rounding does not move a slack.
 
 Note that the sign-off run times an output against the late arrival of its
 reference register for setup and against the early arrival for hold, with no
 reconvergence credit. Read with these files, every output therefore comes out
 worse than in sign-off by the early to late spread of that register, which is
-40.4 ps at SS, 33.4 ps at TT and 29.3 ps at FF, so your output paths are up to
+38.9 ps at SS, 29.4 ps at TT and 25.7 ps at FF, so your output paths are up to
 that spread more pessimistic than the block's sign-off. The inputs come out as
 in sign-off.
 
@@ -476,14 +489,15 @@ every timing model in the layout tool, and then checks the following:
 * Every signal pin is on its planned edge and layer and not above M7, the
   clock and reset pins lead the south edge from the southwest corner, and the
   supply pins are on M9 alone.
-* Every signal pin, its corridor from the die edge and 0.072 um around them
+* Every signal pin, its corridor from the die edge and the layer's minimum
+  spacing around them (0.024 um on M4 and M5)
   are clear of obstruction on the pin's layer, and M1 to M7 are obstructed
   everywhere else.
 * M8 and M9 are obstructed everywhere except a corridor over each M9 supply
   pin, 1.0 um wider than the pin on each side, which runs clear to the north
   and the south edge.
 
-``make test-check-handoff`` runs the check on the good views and on fifteen
+``make test-check-handoff`` runs the check on the good views and on sixteen
 edited copies, each of which must fail with its own message. The project's
 trial top level (``make trial-top``, run record *Trial top level*) places,
 routes and times two instances on the views. It is the project's own trial,

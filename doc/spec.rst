@@ -432,32 +432,38 @@ are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
 measured at SS with the 5% late derate over every ``clk`` sink, macro clock
-pins included. The budget is 105 ps for the trunk, 215 ps for the tree and
-30 ps of margin.
+pins included. The budget is 112 ps for the trunk, 218 ps for the tree and
+20 ps of margin.
 
 The trunk's share was 70 ps until release 1.0. The first clock-tree run (run
 record *First clock tree*) measured 269.3 ps of insertion and 34.2 ps of skew,
 with 79.3 ps in the trunk, on the layout tool's own estimate of the wires. That
 estimate gives each net a star without coupling capacitance. On the kit's
-extraction rules, with coupling, the final database of release 1.0 takes
-100.9 ps in the trunk at SS. The trunk's length is set by the southwest clock
-pin and the far-half centroid, and its width by the kit's gap between
-0.032 um and 0.16 um, so a shorter trunk would need a different floorplan. The
-trunk's share therefore moved to 105 ps and the tree's to 215 ps. The table
-gives the split of the final database (``make clock-split`` on the hand-off
-extraction, run record *Release 1.0.1*). The trunk is the late arrival at the
-output of its last buffer, ``clock_trunk_1``.
+extraction rules, with coupling, the final database of release 1.0 took
+100.9 ps in the trunk at SS, and release 1.0.1 moved the shares to 105 ps for
+the trunk and 215 ps for the tree. The trunk's length is set by the southwest
+clock pin and the far-half centroid, and its width by the kit's gap between
+0.032 um and 0.16 um, so a shorter trunk would need a different floorplan.
+
+The layout built for 1.0 ns, which both speed grades ship, takes 109.8 ps in
+the trunk and 215.9 ps below it at SS, and its header SRAM's clock pin is the
+latest sink. The shares therefore moved to 112 ps for the trunk and 218 ps for
+the tree, and the margin to 20 ps, which the layout keeps with 4.3 ps to
+spare. The table gives the split of that layout (``make clock-split`` on the
+hand-off extraction, run record *Release 1.1*). The trunk is the late arrival
+at the output of its last buffer, ``clock_trunk_1``.
 
 ============== ======= ============ ============
 Part           Budget  Final, SS    Final, FF
 ============== ======= ============ ============
-Trunk          105 ps  100.9 ps     76.6 ps
-Tree           215 ps  210.9 ps     148.8 ps
-Margin         30 ps   38.1 ps      124.5 ps
-Total          350 ps  311.9 ps     225.5 ps
+Trunk          112 ps  109.8 ps     83.8 ps
+Tree           218 ps  215.9 ps     144.3 ps
+Margin         20 ps   24.3 ps      121.9 ps
+Total          350 ps  325.7 ps     228.1 ps
 ============== ======= ============ ============
 
-Every part meets its share. Skew is 35.7 ps at SS and 32.2 ps at FF.
+Every part meets its share. Skew is 57.5 ps at SS and 49.2 ps at FF, against
+the 80 ps limit.
 
 ``ring_clk`` drives only the ring node beside the south pins. It has no
 insertion cap of its own.
