@@ -205,6 +205,12 @@ with no violation. Only the check's own obstruction count catches that case.
 In supply_corridor_closed the router also reported the two carried straps as
 shorts.
 
+On the views of release 1.1, whose layout was built for 1.0 ns, the trial at
+600 ps still met every port group, so clock_period_short passed the trial and
+the case failed in CI. The case now cuts the period to 400 ps, where the
+trial fails with ``check trial: FAIL ss: dispatch input setup slack
+-155.2 ps``.
+
 Not run or not checked
 ----------------------
 
