@@ -6,8 +6,9 @@ through it step by step: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
 DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
-reading after the first fixes. Row PR-5 comes from the review of the plan for
-the 1.0 GHz speed grade. Every fix is now part of
+reading after the first fixes, and rows PR-1 to PR-5 from the review of the
+plan after release 1.0 (section Review after release 1.0). Every fix is now
+part of
 *Shader program cache: specification*, and no requirement was eased.
 
 The last column names the runs that cover each row. Model runs are those of

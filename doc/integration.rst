@@ -189,9 +189,9 @@ because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
-insertion later. In the trial top level on the views of release 1.0.1 the
-neighbours so came 15.2 ps (SS) and 29.1 ps (FF) ahead of the block's mean
-register arrival, which a tree that balances to the mean must add.
+insertion later. In the trial top level on the views of release 1.1 the
+neighbours so came up to 15.8 ps (SS) and 29.1 ps (FF) ahead of the block's
+mean register arrival, which a tree that balances to the mean must add.
 
 Port budgets
 ------------
@@ -292,10 +292,12 @@ high, so the check reads copies of those libraries without that condition on
 the arc. If you time shift mode in OpenROAD with the kit's own libraries, the
 registers behind the clock gates lose their clock in the same way.
 
-On the final layout the check passes (run record *Hand-off constraints*). The
-inputs read between 0.002 ps worse and 0.004 ps better than in sign-off. The
-outputs read 10.8 to 40.4 ps worse, and none exceeds the spread of its corner
-by more than 0.0008 ps.
+On the layout that both grades ship the check passes for each grade's files
+(run record *Release 1.1*). The inputs read between 0.002 ps worse and
+0.004 ps better than in sign-off. The outputs read 11.3 to 38.9 ps worse, and
+none exceeds the spread of its corner by more than 0.001 ps. The check was
+first made right on the layout of release 1.0 (run record *Hand-off
+constraints*).
 
 Timing models
 -------------

@@ -21,6 +21,7 @@ trial_top           02b5d71  trial top level     +0.446   0      +0.025   --    
 release_1_0_1       4e7b18f  SIGNOFF PASS        +0.104   0      +0.008   --         0     37,940
 speed_grade_1g      551323d  sign-off timing     -0.007   -0.041 +0.008   --         --    37,940
 speed_grade_1g      780a76c  sign-off, --only    +0.046   0      +0.009   134        0     37,940
+release_1_1         b6efd51  SIGNOFF PASS        +0.046   0      +0.009   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -65,3 +66,7 @@ checks of ``spc``, each run with ``--only``. Its slacks are at 1.0 ns
 (+0.157 ns of setup at 1.111 ns), its overflow is that of the end of the
 repair stage's global route, with no edge short of tracks, and its DRC count
 is that of the judged rules.
+release_1_1 is ``make signoff`` and ``make signoff-1g`` with ``--record`` on
+clean checkouts of ``19e534c`` and the ``--release`` runs of both
+configurations on ``b6efd51``, all SIGNOFF PASS on one layout. Its slacks are
+those of the 1.0 GHz grade; the 900 MHz part has +0.157 ns of setup.
