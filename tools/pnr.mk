@@ -30,7 +30,7 @@ define pnr_stage
 		$(PNR_ENV) $(5) $(LAYPNR) -exit flow/$(2).tcl
 endef
 
-.PHONY: layout-floorplan layout-pins layout-scan-swap layout-pdn layout-place-initial layout-scan-stitch \
+.PHONY: layout-floorplan layout-pins layout-scan-swap layout-pdn layout-place-initial layout-spares layout-scan-stitch \
 	layout-place layout-groute layout-image place groute check-floorplan
 
 layout-floorplan: memory $(NETLIST)
@@ -48,8 +48,11 @@ layout-pdn: layout-scan-swap
 layout-place-initial: layout-pdn
 	$(call pnr_stage,5_place_initial,place_initial,$(LAYOUT_DIR)/4_pdn.odb,5_place_initial.odb)
 
-layout-scan-stitch: layout-place-initial
-	$(call pnr_stage,6_scan_stitch,scan_stitch,$(LAYOUT_DIR)/5_place_initial.odb,6_scan_stitch.odb scan_chains.csv)
+layout-spares: layout-place-initial
+	$(call pnr_stage,5_spares,spares,$(LAYOUT_DIR)/5_place_initial.odb,5_spares.odb spares.csv)
+
+layout-scan-stitch: layout-spares
+	$(call pnr_stage,6_scan_stitch,scan_stitch,$(LAYOUT_DIR)/5_spares.odb,6_scan_stitch.odb scan_chains.csv)
 
 layout-place: layout-scan-stitch
 	$(call pnr_stage,7_place,place,$(LAYOUT_DIR)/6_scan_stitch.odb $(LAYOUT_SDC_FILES),7_place.odb 7_place.def 7_place.v 7_place_timing.rpt)
