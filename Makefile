@@ -44,7 +44,7 @@ ci:
 
 # Constraint and supply faults of the flow through placement
 LAYOUT_DIR ?= $(BUILD)/layout
-PLACE_STAGES = 1_floorplan 2_pins 3_scan_swap 4_pdn 5_place_initial 6_scan_stitch 7_place
+PLACE_STAGES = 1_floorplan 2_pins 3_scan_swap 4_pdn 5_place_initial 5_spares 6_scan_stitch 7_place
 
 check-flow: place
 	$(PYTHON) scripts/check_flow_logs.py --logs $(addprefix $(LAYOUT_DIR)/,$(addsuffix .log,$(PLACE_STAGES))) \
@@ -53,3 +53,42 @@ check-flow: place
 # Constraints and taps of the placed design, before routing
 signoff-early: place
 	signoff run signoff/spc.toml --early $(LAYOUT_DIR)/7_place.def --out $(BUILD)/signoff/early -j 4
+
+# Floorplan check on the placed layout, which must pass, and on each spare-pool case made from it, which must fail
+# with every line of its expect.txt
+SPARE_CASE_DIR ?= $(BUILD)/tests/spares
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef $$(cat $(MEMORY_DIR)/macro_lef.list) \
+	--floorplan $(LAYOUT_DIR)/2_floorplan.def --pin-order $(LAYOUT_DIR)/pin_order.csv
+
+.PHONY: test-check-floorplan
+
+test-check-floorplan: layout-place
+	@status=0; \
+	output=$$($(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/7_place.def --scan-chains $(LAYOUT_DIR)/scan_chains.csv 2>&1); \
+	if [ $$? -eq 0 ]; then \
+		echo "  pass  placed layout: $$(printf '%s\n' "$$output" | grep -F 'register within')"; \
+	else \
+		echo "  FAIL  placed layout"; printf '%s\n' "$$output" | grep -E '^FAIL|^check:'; status=1; \
+	fi; \
+	for edit in tests/cases/spares/*/edit.json; do \
+		case=$$(dirname $$edit); \
+		name=$$(basename $$case); \
+		$(PYTHON) tests/cases/spares/make_case.py $$case --placed $(LAYOUT_DIR)/7_place.def \
+			--scan-chains $(LAYOUT_DIR)/scan_chains.csv --lefs $$(cat $(MEMORY_DIR)/macro_lef.list) \
+			--out $(SPARE_CASE_DIR)/$$name || { echo "  FAIL  $$name (no case layout)"; status=1; continue; }; \
+		output=$$($(FLOORPLAN_CHECK) --placed $(SPARE_CASE_DIR)/$$name/7_place.def \
+			--scan-chains $(SPARE_CASE_DIR)/$$name/scan_chains.csv 2>&1); \
+		code=$$?; \
+		missing=; \
+		while IFS= read -r line; do \
+			printf '%s\n' "$$output" | grep -qF -- "$$line" || missing="$$line"; \
+		done < $$case/expect.txt; \
+		if [ $$code -eq 1 ] && [ -s $$case/expect.txt ] && [ -z "$$missing" ]; then \
+			echo "  pass  $$name"; printf '%s\n' "$$output" | grep '^FAIL' | sed 's/^/        /'; \
+		else \
+			echo "  FAIL  $$name (exit $$code$${missing:+, no line with: $$missing})"; \
+			printf '%s\n' "$$output" | grep -E '^FAIL|^check:'; status=1; \
+		fi; \
+	done; \
+	exit $$status

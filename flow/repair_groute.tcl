@@ -31,6 +31,24 @@ set_dont_use $HOLD_DELAY_CELLS
 repair_design
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
+# Take out hold cells that leave hold met without them on paths short of setup slack
+# The repair pads ends that already meet its margin, so an input such as upl_ack_addr carried four hold cells where
+# two held hold at the fast corner, and each cost setup at the slow one.
+set trimmed 0
+foreach inst [get_cells hold*] {
+  set name [get_full_name $inst]
+  set output [get_pins $name/Y]
+  if {[get_property $output slack_max] > $HOLD_TRIM_SETUP} {
+    continue
+  }
+  set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+  if {[get_property $output slack_min] - $delay > $HOLD_MARGIN + $HOLD_TRIM_GUARD} {
+    remove_buffers $name
+    incr trimmed
+  }
+}
+puts "groute: took out $trimmed hold cells"
+
 # Legalize and reroute what the repair moved
 global_route -start_incremental
 detailed_placement

@@ -1,7 +1,7 @@
 # Scan chain stitch
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $::env(RESULTS_DIR)/5_place_initial.odb
+read_db $::env(RESULTS_DIR)/5_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

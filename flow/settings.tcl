@@ -94,6 +94,10 @@ set HOLD_MARGIN 10
 # The platform bars the xp cells, the hold buffers (HB) among them. Hold repair alone may use the RVT ones: HB4
 # gives about 2.6 times the delay of a BUFx2 for 1.4 times its area, so the repair needs fewer cells.
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# After the repair at global route, a hold cell on a path with under this much setup slack (ps) is taken out when
+# hold stays this much above the margin without it.
+set HOLD_TRIM_SETUP 100
+set HOLD_TRIM_GUARD 5
 
 # Routing
 set ANTENNA_RATIO_MARGIN 10
@@ -102,3 +106,15 @@ set ANTENNA_RATIO_MARGIN 10
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells
+# Each group holds these cells, named spare_<group>_<cell>; the tie cells drive every input, high for the cells
+# listed, low for the rest and for the flops' D.
+set SPARE_CELLS {flop0 SDFHx1 flop1 SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1 inv0 INVx1 inv1 INVx1 aoi22 AOI22x1 oai21 OAI21x1 xor2 XOR2x2 buf BUFx2 tielo TIELOx1 tiehi TIEHIx1}
+set SPARE_VT R
+set SPARE_TIE_HIGH {nand0 nand1 oai21}
+set SPARE_GRID 22
+set SPARE_REACH 30
+# The stage places groups until every register lies this close, because placement still moves the registers
+set SPARE_PLACE_REACH 24
+set SPARE_MAX_GROUPS 80

@@ -161,8 +161,8 @@ constraints once the wires are estimated or extracted, and then the wires
 again for the port loads (commit ``780a76c``). Nothing else changed. Global
 route gave +44.5 ps at SS after repair, with 134 tracks of overflow on 133
 gcell edges and no edge short of tracks, and detailed routing left no
-violation. The build in ``/work/sg/build`` gave the same DEF as a first one in
-another folder. This is the layout that both grades ship.
+violation. A second build from the same commit, in a build folder of its own,
+gave the same DEF. This is the layout that both grades ship.
 
 With sign-off's parasitics the layout tool's timer now reads the port paths
 within 0.1 ps of sign-off (+46.5 against +46.4 ps), where it read them up to

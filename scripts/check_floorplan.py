@@ -27,6 +27,30 @@ EDGES = [
     ("south", r"ring_in_|ring_out_|ring_node_id|scan_|clk$|rst_n$|ring_clk$|ring_rst_n$"),
 ]
 
+# Spare-cell pool
+SPARE_CELLS = {
+    "flop0": "SDFHx1_ASAP7_75t_R",
+    "flop1": "SDFHx1_ASAP7_75t_R",
+    "nand0": "NAND2x1_ASAP7_75t_R",
+    "nand1": "NAND2x1_ASAP7_75t_R",
+    "nor0": "NOR2x1_ASAP7_75t_R",
+    "nor1": "NOR2x1_ASAP7_75t_R",
+    "inv0": "INVx1_ASAP7_75t_R",
+    "inv1": "INVx1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai21": "OAI21x1_ASAP7_75t_R",
+    "xor2": "XOR2x2_ASAP7_75t_R",
+    "buf": "BUFx2_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+}
+SPARE_FLOPS = ("flop0", "flop1")
+SPARE_TIES = {"tielo": ("L", "tie_lo"), "tiehi": ("H", "tie_hi")}
+SPARE_REACH_UM = 30.0
+SPARE_SHARE_PCT = (0.5, 1.5)
+REGISTERS = r"(DFF|SDF|DHL|DLL|ASYNC_DFF)"
+NOT_STANDARD = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
+
 failures = []
 
 
@@ -179,7 +203,8 @@ def pin_side(cells, instance):
 def check_settings(settings):
     print("settings")
     for name in ("CORE_UTILIZATION", "DIE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-                 "MIN_CLK_ROUTING_LAYER", "SCAN_CHAINS", "SCAN_RING_CHAIN", "MACRO_HALO_PIN_SIDE"):
+                 "MIN_CLK_ROUTING_LAYER", "SCAN_CHAINS", "SCAN_RING_CHAIN", "MACRO_HALO_PIN_SIDE", "SPARE_CELLS",
+                 "SPARE_VT", "SPARE_REACH"):
         if name not in settings:
             report(False, f"settings: {name} is not set")
             return
@@ -195,6 +220,15 @@ def check_settings(settings):
            f"settings: {settings['SCAN_CHAINS']} scan chains, ring chain {settings['SCAN_RING_CHAIN']}")
     report(float(settings["MACRO_HALO_PIN_SIDE"]) >= MIN_PIN_HALO_UM,
            f"settings: pin-side halo {settings['MACRO_HALO_PIN_SIDE']} um (at least {MIN_PIN_HALO_UM:g})")
+    words = settings["SPARE_CELLS"].split()
+    mix = {cell: f"{prefix}_ASAP7_75t_{settings['SPARE_VT']}" for cell, prefix in zip(words[::2], words[1::2])}
+    report(mix == SPARE_CELLS and len(words) == 2 * len(mix),
+           f"settings: the spare group's {len(mix)} cells and masters are the pool's mix of {len(SPARE_CELLS)}")
+    gates = set(SPARE_CELLS) - set(SPARE_FLOPS) - set(SPARE_TIES)
+    unknown = set(settings.get("SPARE_TIE_HIGH", "").split()) - gates
+    report(not unknown, f"settings: cells tied high {settings.get('SPARE_TIE_HIGH', '')} are gates of the group")
+    report(float(settings["SPARE_REACH"]) <= SPARE_REACH_UM,
+           f"settings: spare reach {settings['SPARE_REACH']} um (at most {SPARE_REACH_UM:g})")
 
 
 def check_outline(layout, cells):
@@ -335,25 +369,60 @@ def check_pins(layout, pin_order):
            (f"; {len(mismatched)} differ from the layout, such as {mismatched[0]}" if mismatched else ""))
 
 
+def pin_nets(layout):
+    pin_net = {}
+    for net, members in layout["nets"].items():
+        for member in members:
+            pin_net[member] = net
+    return pin_net
+
+
+def pin_direction(layout, cells, instance, pin):
+    return cells[layout["instances"][instance]["master"]]["pins"].get(pin, {}).get("direction", "")
+
+
+def net_driver(layout, cells, net):
+    for instance, pin in layout["nets"].get(net, []):
+        if instance == "PIN" and layout["pins"].get(pin, {}).get("direction") == "INPUT":
+            return ("PIN", pin)
+        if instance != "PIN" and pin_direction(layout, cells, instance, pin) == "OUTPUT":
+            return (instance, pin)
+    return None
+
+
+def loads_behind(layout, cells, pin_net, net):
+    # Loads of a net behind any buffers and inverters that repairs put in, with their inversion count
+    leaves = []
+    frontier = [(net, 0)]
+    seen = set()
+    while frontier:
+        current, inversions = frontier.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in layout["nets"].get(current, []):
+            if instance == "PIN":
+                leaves.append((instance, pin, inversions))
+                continue
+            master = layout["instances"][instance]["master"]
+            if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
+                frontier.append((pin_net.get((instance, "Y")), inversions + ("INV" in master)))
+            elif pin_direction(layout, cells, instance, pin) == "INPUT":
+                leaves.append((instance, pin, inversions))
+    return leaves
+
+
 def check_scan(layout, cells, chain_record):
     print("scan")
     instances = layout["instances"]
     nets = layout["nets"]
-    pin_net = {}
-    for net, members in nets.items():
-        for member in members:
-            pin_net[member] = net
-
-    def pin_dir(instance, pin):
-        return cells[instances[instance]["master"]]["pins"].get(pin, {}).get("direction", "")
+    pin_net = pin_nets(layout)
 
     def driver(net):
-        for instance, pin in nets.get(net, []):
-            if instance == "PIN" and layout["pins"].get(pin, {}).get("direction") == "INPUT":
-                return ("PIN", pin)
-            if instance != "PIN" and pin_dir(instance, pin) == "OUTPUT":
-                return (instance, pin)
-        return None
+        return net_driver(layout, cells, net)
+
+    def follow(net):
+        return loads_behind(layout, cells, pin_net, net)
 
     roots = {}
 
@@ -382,27 +451,6 @@ def check_scan(layout, cells, chain_record):
     plain = [name for name, entry in instances.items()
              if re.match(r"DFF|DHL|DLL", entry["master"])]
     report(not plain, f"scan: {len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else ""))
-
-    def follow(net):
-        # Loads of a net behind any buffers and inverters that repairs put in, with their inversion count
-        leaves = []
-        frontier = [(net, 0)]
-        seen = set()
-        while frontier:
-            current, inversions = frontier.pop()
-            if current is None or current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in nets.get(current, []):
-                if instance == "PIN":
-                    leaves.append((instance, pin, inversions))
-                    continue
-                master = instances[instance]["master"]
-                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
-                    frontier.append((pin_net.get((instance, "Y")), inversions + ("INV" in master)))
-                elif pin_dir(instance, pin) == "INPUT":
-                    leaves.append((instance, pin, inversions))
-        return leaves
 
     chains = {}
     visited = set()
@@ -460,6 +508,246 @@ def check_scan(layout, cells, chain_record):
     agreed = len(rows) == SCAN_CHAINS and all(int(row["length"]) == len(chains.get(int(row["chain"]), []))
                                               for row in rows)
     report(agreed, f"scan: the stitch record lists {len(rows)} chains of the layout's lengths")
+    return visited
+
+
+def standard_cell_regions(layout, cells):
+    # The regions between the data row's macros, from their places in the DEF
+    macros = {name: bbox(entry) for name, entry in layout["instances"].items()
+              if cells[entry["master"]]["class"] == "BLOCK" and entry["place"] is not None}
+
+    def macro(path):
+        return next((box for name, box in macros.items() if re.search(rf"{path}$", name)), None)
+
+    banks = [[macro(rf"u_output[./]u_bank_{bank}[./]u_macro_{half}") for half in ("high", "low")] for bank in range(4)]
+    header = macro(r"u_output[./]u_header[./]u_macro")
+    if header is None or any(None in pair for pair in banks) or not layout["rows"]:
+        return None
+    first = banks[0][0]
+    banks = [sorted(pair) for pair in banks]
+    row_height = min(cell["size"][1] for cell in cells.values() if cell["class"] == "CORE")
+    core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
+            max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + row_height)
+    data_row = [box for pair in banks for box in pair] + [header]
+    bottom = min(box[1] for box in data_row)
+    top = max(box[3] for box in data_row)
+    regions = [
+        ("fill strip", (core[0], top, core[2], core[3]), []),
+        ("south band", (core[0], core[1], core[2], bottom), []),
+        ("output column", (max(box[2] for pair in banks for box in pair), bottom, core[2], top), []),
+        ("west channel", (core[0], bottom, first[0], top), [header]),
+    ]
+    for bank, (west, east) in enumerate(banks):
+        regions.append((f"bank channel {bank}", (west[2], bottom, east[0], top), []))
+    return regions
+
+
+def region_label(name):
+    return name if name.startswith("bank") else f"the {name}"
+
+
+def region_of(regions, point):
+    x, y = point
+    for name, (x0, y0, x1, y1), excluded in regions:
+        if x0 <= x <= x1 and y0 <= y <= y1 and \
+                not any(box[0] < x < box[2] and box[1] < y < box[3] for box in excluded):
+            return name
+    return None
+
+
+def centre(entry):
+    x0, y0, x1, y1 = bbox(entry)
+    return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+
+def clock_source(layout, cells, pin_net, net):
+    # The port at the root of a clock net, and whether a clock gate lies on the way
+    gated = False
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        source = net_driver(layout, cells, net)
+        if source is None:
+            return None, gated
+        instance, pin = source
+        if instance == "PIN":
+            return pin, gated
+        master = layout["instances"][instance]["master"]
+        if master.startswith("ICG"):
+            gated = True
+            net = pin_net.get((instance, "CLK"))
+        elif re.match(r"(BUF|INV|HB|CKINV)", master):
+            net = pin_net.get((instance, "A"))
+        else:
+            return None, gated
+    return None, gated
+
+
+def such_as(faults, text=None):
+    if not faults:
+        return ""
+    if text is None:
+        text = "fault, " if len(faults) == 1 else "faults, "
+    return f"; {len(faults)} {text}such as {faults[0]}"
+
+
+def check_spares(layout, cells, settings, stage, chained=None, reference=None):
+    print(f"spares ({stage})")
+    instances = layout["instances"]
+    pattern = re.compile(rf"spare_(\d+)_({'|'.join(SPARE_CELLS)})$")
+    groups = {}
+    stray = []
+    for name in instances:
+        if not name.startswith("spare_"):
+            continue
+        found = pattern.match(name)
+        if found:
+            groups.setdefault(int(found.group(1)), {})[found.group(2)] = name
+        else:
+            stray.append(name)
+    if not groups:
+        report(False, "spares: the layout holds no spare group (spare_<group>_<cell>)" +
+               such_as(stray, "other spare_ instances, "))
+        return
+    spares = [name for members in groups.values() for name in members.values()]
+
+    # Count and share of the placed standard cells
+    standard = sum(1 for entry in instances.values()
+                   if cells[entry["master"]]["class"].startswith("CORE")
+                   and cells[entry["master"]]["class"] not in NOT_STANDARD)
+    share = 100.0 * len(spares) / standard
+    report(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+           f"spares: {len(groups)} groups, {len(spares)} cells, {share:.2f}% of {standard} placed standard cells "
+           f"(about 1%, {SPARE_SHARE_PCT[0]:g} to {SPARE_SHARE_PCT[1]:g}%)")
+
+    # Names and mix
+    numbers = sorted(groups)
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+    report(not gaps and not stray, f"spares: groups numbered 0 to {numbers[-1]}" +
+           (f", {len(gaps)} numbers missing, such as {gaps[0]}" if gaps else "") +
+           such_as(stray, "stray spare_ instances, "))
+    faults = []
+    for group, members in sorted(groups.items()):
+        missing = [cell for cell in SPARE_CELLS if cell not in members]
+        if missing:
+            faults.append(f"group {group} lacks {' '.join(missing)}")
+        faults += [f"{name} is {instances[name]['master']}" for cell, name in members.items()
+                   if instances[name]["master"] != SPARE_CELLS[cell]]
+    report(not faults, f"spares: every group holds the {len(SPARE_CELLS)} cells of the mix on their masters" +
+           such_as(faults))
+    loose = [name for name in spares if instances[name].get("status") != "FIXED"]
+    report(not loose, f"spares: {len(spares) - len(loose)} of {len(spares)} spare cells FIXED" + such_as(loose, "not, "))
+    if reference is not None:
+        placed = reference["instances"]
+        before = [name for name in placed if name.startswith("spare_")]
+        moved = [name for name in before if name not in instances or
+                 (instances[name]["place"], instances[name]["orient"]) != (placed[name]["place"], placed[name]["orient"])]
+        report(not moved and len(before) == len(spares),
+               f"spares: {len(before) - len(moved)} of {len(before)} placed spare cells keep their place, "
+               f"{len(spares)} in this DEF" + such_as(moved, "removed or moved, "))
+
+    # Tie nets, open outputs and the flops' pins
+    pin_net = pin_nets(layout)
+    enable = layout["pins"].get("scan_en", {}).get("net")
+    enabled = {instance for instance, pin, inversions in loads_behind(layout, cells, pin_net, enable)
+               if pin == "SE" and inversions % 2 == 0}
+    ties = []
+    driven = []
+    clocks = []
+    flop_pins = []
+    inputs = outputs = 0
+    for group, members in sorted(groups.items()):
+        names = set(members.values())
+        tie_nets = {}
+        for cell, (pin, suffix) in SPARE_TIES.items():
+            net = f"spare_{group}_{suffix}"
+            tie_nets[suffix] = net
+            if cell in members and pin_net.get((members[cell], pin)) != net:
+                ties.append(f"{members[cell]} {pin} is not on {net}")
+            foreign = [f"{instance} {pin}" for instance, pin in layout["nets"].get(net, []) if instance not in names]
+            if foreign:
+                ties.append(f"{net} reaches {foreign[0]}")
+        for cell, name in members.items():
+            if cell in SPARE_TIES:
+                continue
+            if cell in SPARE_FLOPS:
+                inputs += 1
+                if pin_net.get((name, "D")) != tie_nets["tie_lo"]:
+                    ties.append(f"{name} D is on {pin_net.get((name, 'D'))}")
+                root, gated = clock_source(layout, cells, pin_net, pin_net.get((name, "CLK")))
+                if root != "clk" or gated:
+                    clocks.append(f"{name} CLK from {root}" + (" through a clock gate" if gated else ""))
+                if name not in enabled:
+                    flop_pins.append(f"{name} SE not on scan_en")
+                if pin_net.get((name, "SI")) is None or pin_net.get((name, "QN")) is None:
+                    flop_pins.append(f"{name} SI or QN open")
+                elif chained is not None and name not in chained:
+                    flop_pins.append(f"{name} on no chain")
+                continue
+            wanted = set(tie_nets.values())
+            if "SPARE_TIE_HIGH" in settings:
+                wanted = {tie_nets["tie_hi" if cell in settings["SPARE_TIE_HIGH"].split() else "tie_lo"]}
+            for pin, entry in cells[instances[name]["master"]]["pins"].items():
+                net = pin_net.get((name, pin))
+                if entry["use"] != "SIGNAL":
+                    continue
+                if entry["direction"] == "INPUT":
+                    inputs += 1
+                    if net not in wanted:
+                        ties.append(f"{name} {pin} is on {net}")
+                elif entry["direction"] == "OUTPUT":
+                    outputs += 1
+                    if net is not None and layout["nets"].get(net) != [(name, pin)]:
+                        driven.append(f"{name} {pin} drives {net}")
+    polarity = f", high for {settings['SPARE_TIE_HIGH']}" if "SPARE_TIE_HIGH" in settings else ""
+    report(not ties, f"spares: the tie cells drive all {inputs} inputs of their groups, gates and flop D pins{polarity}, "
+                     f"and nothing else" + such_as(ties))
+    report(not driven, f"spares: {outputs - len(driven)} of {outputs} gate outputs open" + such_as(driven, "not, "))
+    flops = [name for members in groups.values() for cell, name in members.items() if cell in SPARE_FLOPS]
+    report(not clocks, f"spares: {len(flops) - len(clocks)} of {len(flops)} spare flops clocked from clk "
+                       f"on a free-running branch" + such_as(clocks, "not, "))
+    report(not flop_pins, f"spares: {len(flops)} spare flops with SE on scan_en" +
+           (" and on the chains" if chained is not None else ", SI and QN connected") + such_as(flop_pins))
+    if chained is None:
+        print("spares: the chains through the spare flops are held on the final DEF")
+
+    # Groups in every region
+    regions = standard_cell_regions(layout, cells)
+    if regions is None:
+        report(False, "spares: the data row's macros are missing, so the regions are unknown")
+        return
+    centres = {}
+    for group, members in groups.items():
+        boxes = [bbox(instances[name]) for name in members.values() if instances[name]["place"] is not None]
+        if boxes:
+            centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    held = {name: [] for name, _, _ in regions}
+    for group, point in sorted(centres.items()):
+        region = region_of(regions, point)
+        if region is None:
+            report(False, f"spares: group {group} at {point[0]:.1f} {point[1]:.1f} um lies in no standard-cell region")
+        else:
+            held[region].append(group)
+    for name, members in held.items():
+        report(bool(members), f"spares: {region_label(name)} holds {len(members)} groups" +
+               (f" ({' '.join(str(group) for group in members)})" if members else ""))
+
+    # Spread over the registers
+    registers = [(name, centre(entry)) for name, entry in instances.items()
+                 if re.match(REGISTERS, entry["master"]) and not name.startswith("spare_") and entry["place"] is not None]
+    worst = (0.0, None, None)
+    farther = 0
+    for name, (x, y) in registers:
+        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())
+        farther += distance > SPARE_REACH_UM
+        worst = max(worst, (distance, name, group), key=lambda item: item[0])
+    distance, name, group = worst
+    where = region_of(regions, centre(instances[name])) if name else None
+    report(bool(registers) and distance <= SPARE_REACH_UM,
+           f"spares: every register within {SPARE_REACH_UM:g} um of a group, worst {distance:.2f} um at {name} "
+           f"(in {region_label(where) if where else 'no region'}) from group {group}, "
+           + (f"{farther} of {len(registers)} registers farther" if farther else f"{len(registers)} registers"))
 
 
 def main():
@@ -471,7 +759,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--scan-chains", required=True)
-    parser.add_argument("--scan-layout", help="DEF whose chains are checked instead of the placed design's")
+    parser.add_argument("--scan-layout", help="final DEF whose chains are checked instead of the placed design's, "
+                                                  "and whose spares are held to the placed ones")
     options = parser.parse_args()
     for path in [options.settings, *options.lefs, options.floorplan, options.placed]:
         if not Path(path).is_file():
@@ -498,10 +787,13 @@ def main():
         if not Path(options.scan_layout).is_file():
             sys.exit(f"check: {options.scan_layout} is missing")
         scan_layout = read_def(options.scan_layout, cells)
-        print(f"check: scan chains of {options.scan_layout}, {len(scan_layout['instances'])} instances")
-        check_scan(scan_layout, cells, options.scan_chains)
+        print(f"check: scan chains and spares of {options.scan_layout}, {len(scan_layout['instances'])} instances")
+        chained = check_scan(scan_layout, cells, options.scan_chains)
+        check_spares(placed, cells, settings, "placement")
+        check_spares(scan_layout, cells, settings, "final", chained, placed)
     else:
-        check_scan(placed, cells, options.scan_chains)
+        chained = check_scan(placed, cells, options.scan_chains)
+        check_spares(placed, cells, settings, "placement", chained)
 
     if failures:
         print(f"check: {len(failures)} failed")

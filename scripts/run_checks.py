@@ -17,6 +17,7 @@ CHECKS = [
     ("placement", "make BUILD={build} place", ["synthesis"]),
     ("flow-logs", "make BUILD={build} check-flow", ["placement"]),
     ("floorplan-targets", "make BUILD={build} check-floorplan", ["placement"]),
+    ("floorplan-cases", "make BUILD={build} test-check-floorplan", ["placement"]),
     ("scan-shift", "make BUILD={build} check-scan", ["placement"]),
     ("slvt-share", "make BUILD={build} check-vt", ["placement"]),
     ("equivalence", "make BUILD={build} equivalence-placed", ["placement"]),
