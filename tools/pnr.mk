@@ -281,6 +281,8 @@ COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) 
 
 .PHONY: handoff-views
 
+HANDOFF_STEP ?= handoff
+
 handoff-views: $(HANDOFF_STEP)
 	@mkdir -p handoff/1g
 	cp $(addprefix $(BUILD)/handoff/,$(COMMITTED_VIEWS)) handoff/
@@ -296,7 +298,6 @@ HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_timing
 HANDOFF_THREADS ?= 2
 HANDOFF_TOLERANCE ?= 1
 SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/spc
-HANDOFF_STEP ?= handoff
 HANDOFF_TIMER = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit {script}
 HANDOFF_SDC_TIMER = $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit {script}
 HANDOFF_TIMING = env NUM_CORES=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
