@@ -65,15 +65,23 @@ if {$source eq "extracted"} {
 puts "eco: timing on $source parasitics"
 report_corners $reports/14_eco_timing.rpt before
 
-# Leave the layout as it is when every corner meets setup and hold
+# Leave the layout as it is when every corner meets setup, hold and the slew limits
 set worst {max 1e30 min 1e30}
 foreach scene [sta::scenes] {
   foreach side {max min} {
     dict set worst $side [expr {min([dict get $worst $side], [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
   }
 }
-set changed [expr {[dict get $worst max] < 0 || [dict get $worst min] < 0}]
-puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps" [dict get $worst max] [dict get $worst min]]
+
+# Count slew faults with scan_en free
+# The functional constraints hold scan_en by case analysis, so the timer gives the scan enable tree no slew, while
+# sign-off checks the slew of every net in both modes.
+unset_case_analysis [get_ports scan_en]
+set slews [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+set changed [expr {[dict get $worst max] < 0 || [dict get $worst min] < 0 || $slews > 0}]
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over their slew limit" \
+  [dict get $worst max] [dict get $worst min] $slews]
 if {$changed} {
 
   # Note each cell's master and place before the repair
@@ -85,6 +93,11 @@ if {$changed} {
 
   # Repair what fails without moving cells, on the routes as they stand
   global_route -start_incremental
+  if {$slews > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {[dict get $worst max] < 0} {
     repair_timing -setup -few_cells -skip_cell_moves
   }
