@@ -339,3 +339,81 @@ refuted by a probe, and PR-3 was settled by taking the runs out of the plan.
      - Sign-off's power check of ``spc_1g`` (run record *Speed grade 1.0
        GHz*): ``the workload test=workload runs clk at 1 ns, and the mode func
        signs it off at 1 ns``. It was run on the release layout and passes.
+
+Review after release 1.1
+------------------------
+
+The plan for the spare-cell release 1.2 and the metal-only ECO release 1.2.1
+was read against the specification, the block as released in 1.1 and the
+sign-off rules before the work began. Rows ER-1 to ER-4 came from that
+reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
+1.2, and ER-1 by release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The RTL has no burst-open state. After a slot's last beat the slot
+       still reads busy and issued, with a beat count of 0, for up to three
+       cycles until its fill drains. A stray beat with that slot's ID in
+       those cycles passes a check built on busy or issued. With ``rlast`` it
+       overwrites the header and frees a fetch count twice, so a later fetch
+       finds no slot. A beat in the cycle of the AR transfer passes too. Four
+       cases that only read ``STATUS[3]`` fail on the 1.2 RTL and would pass
+       such a patch as well.
+     - High
+     - The ECO adds one burst-open flop per slot, nine flops with
+       ``STATUS[3]``. A beat in the cycle of its AR transfer is stray. Three
+       more cases send a busy slot's ID after its last beat, in the AR
+       transfer cycle and while ``axi_arvalid`` waits for ``axi_arready``.
+     - Release 1.2.1: the patched testbench on the ECO's RTL and routed
+       netlist, and once on a patch that takes busy or issued for the burst,
+       where the last three cases must fail. Not yet run.
+   * - ER-2
+     - Without groups in the bank channels, a bank-register flop at
+       mid-height in channel 1 or 2 lies about 42 um from the fill strip and
+       the south band, which breaks the 30 um spread for about 290 of the
+       1,024 bank-register flops. The channels are only 23% full, so crowding
+       is no reason to leave them out.
+     - Medium
+     - Groups go into every standard-cell region, the bank channels
+       included, and their count follows from the 30 um spread.
+     - The floorplan check on the placed and the final layout of release 1.2
+       (run records *Spare cells* and *Release 1.2*): 54 groups, two or three
+       in each bank channel, and every register within 25.22 um of a group.
+       ``make test-check-floorplan`` builds the placed layout without the
+       groups of bank channel 1 and the check fails on it, with that channel
+       empty and a register of the channel 49.25 um from the nearest group.
+   * - ER-3
+     - An ECO configuration named ``spc_eco`` that includes
+       ``spc.limits.toml`` might fail the lock check, which wants each
+       configuration to include the locked limits of its own name.
+     - Medium, refuted
+     - None needed.
+     - A clone of the release 1.1 project with ``signoff/spc_eco.toml``, a
+       copy of ``signoff/spc.toml`` that includes the locked ``spc`` limits,
+       ran ``signoff run signoff/spc_eco.toml --only lock``: 2 of 2 items
+       passed (no locked file missing or changed, no pending row off the
+       locked list). The lock check of each ECO sign-off run of release 1.2.1
+       covers it again.
+   * - ER-4
+     - The floorplan check takes every ``SDF*`` cell for a scan flop and
+       fails one that is on no chain or whose SE is not ``scan_en``. Spare
+       flops kept out of the chains with SE tied would fail it, and an ECO
+       that took them would leave working flops unscanned.
+     - Medium
+     - Spare flops take ``scan_en`` on SE and are stitched into the chains
+       by location. Only D is tied.
+     - The floorplan and scan checks on the placed and the final layout of
+       release 1.2 (run record *Release 1.2*): 9,409 scan flops on the 16
+       chains, the 108 spare flops among them with SE on ``scan_en``, and
+       ``scan_en`` reaching every scan flop. The scan shift simulation shifts
+       all 16 chains at their recorded lengths, the spare flops included. The
+       same checks on the ECO's layout belong to release 1.2.1 and have not
+       been run.

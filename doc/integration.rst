@@ -50,12 +50,19 @@ ASAP7 has one set of RC rules, so one extraction serves all three corners and
 there is no separate minimum or maximum SPEF. ``spc.spef`` is extracted from
 the final layout's DEF with OpenROAD's extractor, the kit's rules
 (``rcx_patterns.rules``) and the via resistances of the platform's RC settings,
-and it holds 56,825 nets with 951,409 coupling capacitors. Apart from its date
+and it holds 57,124 nets with 973,488 coupling capacitors. Apart from its date
 line it is the same file as the sign-off run's extraction of the layout. The
 timing models, the arrivals in the constraints and the read-back below all
 come from it. The layout stages keep their own quicker extraction, a star of
 each net without coupling, which is not handed off because the clock arrives
 22 to 25 ps earlier on it (run record *Hand-off constraints*).
+
+The views in ``handoff/`` are those of release 1.2, whose layout holds a pool
+of 54 spare-cell groups for metal-only changes. Their 108 spare flops are
+scan flops on ``clk`` and in the scan chains, and the rest of each group is
+tied and has open outputs, so the pool changes none of the ports, pins or
+views' conventions. The netlist has 756 more cells than that of release 1.1
+(run record *Spare cells*).
 
 The constraints and the timing models are described in the sections
 Constraints and Timing models below.
@@ -153,44 +160,46 @@ Pin                         south edge, second from the west   south edge, fourt
 Layer and centre            M5, (5.244, 0.042) um              M5, (7.260, 0.042) um
 First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_clk``
                             (``BUFx16f_ASAP7_75t_SL``), origin (``BUFx16f_ASAP7_75t_SL``), origin
-                            at (5.238, 2.160) um               at (9.072, 2.160) um
+                            at (5.238, 2.160) um               at (11.178, 2.160) um
 =========================== ================================== ==================================
 
 From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
-(174.960, 51.570) um, carries ``clk`` on M6 and M7 toward the centroid of the
+(174.960, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
 far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with the hand-off
 extraction, one corner at a time, with the 5% cell and net derates of the
-constraints (``make clock-entry``, run record *Release 1.1*).
+constraints (``make clock-entry``, run record *Spare cells*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
 ``clk`` at ``clock_trunk_0``   27.1 ps    19.4 ps    15.8 ps
-``clk`` at ``clock_trunk_1``   109.8 ps   92.5 ps    83.8 ps
-``clk`` insertion delay        325.7 ps   261.7 ps   228.1 ps
-``clk`` skew                   57.5 ps    51.2 ps    49.2 ps
-``ring_clk`` insertion delay   121.2 ps   96.1 ps    83.3 ps
-``ring_clk`` skew              3.8 ps     3.2 ps     3.0 ps
+``clk`` at ``clock_trunk_1``   101.6 ps   84.6 ps    76.1 ps
+``clk`` insertion delay        295.2 ps   237.5 ps   209.9 ps
+``clk`` skew                   36.8 ps    32.4 ps    32.4 ps
+``ring_clk`` insertion delay   122.1 ps   96.5 ps    83.5 ps
+``ring_clk`` skew              3.5 ps     2.8 ps     2.5 ps
 ============================== ========== ========== ==========
 
-Both speed grades ship this layout, which was built for 1.0 ns. The layout
-of releases 1.0 and 1.0.1 took 311.9 ps of insertion and 35.7 ps of skew at
-SS on the same extraction. Release 1.0 gave figures up to 26.3 ps lower still,
+Both speed grades ship this layout, which was built for 1.0 ns and holds the
+spare-cell pool of release 1.2, whose 108 spare flops are sinks of ``clk``
+like any register. The layout of release 1.1 took 325.7 ps of insertion and
+57.5 ps of skew at SS on the same extraction, and that of releases 1.0 and
+1.0.1 took 311.9 ps and 35.7 ps. Release 1.0 gave figures up to 26.3 ps lower still,
 taken on the layout tool's own estimate of the wires, which has no coupling
 capacitance.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
-at SS. These figures are those of the layout that run record *Release 1.0*
+at SS. These figures are those of the layout that run record *Release 1.2*
 signs off. Balance the parser, dispatcher,
 AXI and upload neighbours against the block's insertion delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
-insertion later. In the trial top level on the views of release 1.1 the
-neighbours so came up to 15.8 ps (SS) and 29.1 ps (FF) ahead of the block's
+insertion later. In the trial top level on the views of release 1.2 the
+neighbours so came up to 29.4 ps (SS) and 35.4 ps (FF) ahead of the block's
 mean register arrival, which a tree that balances to the mean must add.
 
 Port budgets
@@ -219,7 +228,7 @@ at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
 layout with ``spc.spef`` and the 5% derates, one corner at a time (run record
-*Release 1.1*, on the layout that both speed grades ship). The mean
+*Spare cells*, on the layout that both speed grades ship). The mean
 is taken over every register of the clock, with SRAM clock pins and clock
 gates left out. The constraints use the early and late arrival of the register
 nearest the mean, which is the register that the sign-off run picks.
@@ -227,11 +236,11 @@ nearest the mean, which is the register that the sign-off run picks.
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,159 registers              262.4 ps        210.1 ps        182.8 ps
-``clk``, register nearest the mean, early, late 242.9, 281.8 ps 195.4, 224.8 ps 169.9, 195.7 ps
-``clk``, earliest and latest register           230.2, 302.2 ps 182.2, 244.7 ps 155.5, 215.0 ps
-``ring_clk``, mean over 142 registers           111.3 ps        88.2 ps         76.3 ps
-``ring_clk``, register nearest the mean,        102.4, 120.2 ps 81.4, 94.9 ps   70.6, 81.9 ps
+``clk``, mean over 9,267 registers              252.3 ps        202.9 ps        177.6 ps
+``clk``, register nearest the mean, early, late 232.8, 271.9 ps 187.8, 218.0 ps 165.0, 190.1 ps
+``clk``, earliest and latest register           221.2, 291.5 ps 176.7, 235.6 ps 153.3, 209.9 ps
+``ring_clk``, mean over 142 registers           112.3 ps        88.9 ps         76.9 ps
+``ring_clk``, register nearest the mean,        103.4, 121.2 ps 82.0, 95.7 ps   71.2, 82.5 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -264,15 +273,15 @@ early, and a hold check does the reverse, so an input takes the late arrival
 into its maximum delay and the early arrival into its minimum delay, and an
 output takes the early arrival into its maximum delay and the late arrival into
 its minimum delay. At SS, for example, the handle inputs get a maximum input
-delay of 400 + 281.8301 = 681.8301 ps and the dispatch outputs a maximum output
-delay of 450 - 242.9028 = 207.0972 ps. The arrivals stand in a comment of each
+delay of 400 + 271.8781 = 671.8781 ps and the dispatch outputs a maximum output
+delay of 450 - 232.7605 = 217.2395 ps. The arrivals stand in a comment of each
 file, to 0.1 fs so that rounding does not move a slack.
 
 Note that the sign-off run times an output against the late arrival of its
 reference register for setup and against the early arrival for hold, with no
 reconvergence credit. Read with these files, every output therefore comes out
 worse than in sign-off by the early to late spread of that register, which is
-38.9 ps at SS, 29.4 ps at TT and 25.7 ps at FF, so your output paths are up to
+39.1 ps at SS, 30.2 ps at TT and 25.1 ps at FF, so your output paths are up to
 that spread more pessimistic than the block's sign-off. The inputs come out as
 in sign-off.
 

@@ -766,8 +766,16 @@ the sign-off timing already covers every path of the block.
    * - ``floorplan-targets``
      - Utilization, ratio, keep-outs, macro orientation and grid, bank
        channels, pin sides, chains and routing layers of the placed design and
-       of the flow's settings
+       of the flow's settings, and from release 1.2 the spare-cell pool: count
+       and share, names, mix, fixed status, ties and open outputs, the spare
+       flops' clock, scan enable and chains, the groups of every region and
+       the 30 um spread
      - Pass
+   * - ``floorplan-cases``
+     - The floorplan check on the placed design must pass, and on a copy
+       without the spare groups of bank channel 1 must fail with the region
+       and spread lines of the case
+     - Pass (run record *Spare cells*)
    * - ``flow-logs``
      - Stage logs through placement, for an unconstrained endpoint, a
        constraint that matches nothing, an illegal macro or an unconnected

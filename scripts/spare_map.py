@@ -14,7 +14,6 @@ MACRO = (120, 120, 140)
 REGISTER = (150, 175, 215)
 REACH = (255, 215, 140)
 GROUP = (200, 0, 0)
-WORST = (0, 130, 0)
 
 
 def read_cells(path):
@@ -50,16 +49,12 @@ def main():
         print(f"spare map: {options.def_file} holds no spare group")
         return 1
 
-    # Centre each group on its cells
+    # Mark each group at the middle of its cells' origins, which is close enough for a picture
     centres = []
     for cells in groups.values():
         xs = [x for x, _ in cells]
         ys = [y for _, y in cells]
-        centres.append(((min(xs) + max(xs)) / 2 + 0.2, (min(ys) + max(ys)) / 2 + 0.135))
-
-    # Find the register farthest from its nearest group
-    worst = max(registers, key=lambda register: min(abs(register[1] - x) + abs(register[2] - y) for x, y in centres))
-    worst_distance = min(abs(worst[1] - x) + abs(worst[2] - y) for x, y in centres)
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
 
     scale = options.scale
     width = int((die[2] - die[0]) * scale) + 1
@@ -86,10 +81,8 @@ def main():
         paint(x, y, x + 0.3, y + 0.27, REGISTER)
     for x, y in centres:
         paint(x - 1.5, y - 1.5, x + 1.5, y + 1.5, GROUP)
-    paint(worst[1] - 1.0, worst[2] - 1.0, worst[1] + 1.0, worst[2] + 1.0, WORST)
     write_png(options.output, pixels, width, height)
-    print(f"spare map: {len(groups)} groups, {len(registers)} registers, farthest {worst[0]} at "
-          f"{worst_distance:.1f} um, {width} x {height} pixels in {options.output}")
+    print(f"spare map: {len(groups)} groups, {len(registers)} registers, {width} x {height} pixels in {options.output}")
     return 0
 
 
