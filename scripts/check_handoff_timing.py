@@ -37,6 +37,9 @@ CONSTRAINT_MESSAGE = re.compile(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b")
 
 # Sign-off's timing facts give times in ns to six places, so a comparison is only good to 0.001 ps
 RESOLUTION = 0.001
+# Both slacks and the two arrivals of the spread are each rounded to that resolution, so a margin may read up to
+# two steps below zero on rounding alone.
+ROUNDING = 2 * RESOLUTION
 
 
 def fail(text):
@@ -317,7 +320,7 @@ def compare(options):
                     margin = None if difference is None else min(options.tolerance - difference, difference + spread)
                     rows.append((mode, corner.upper(), group, direction, label, mine, reference, difference, spread,
                                  margin))
-                    if margin is None or margin < -RESOLUTION:
+                    if margin is None or margin < -ROUNDING:
                         print(f"FAIL  {mode} {corner.upper()} {group} {direction} {label}: read {text_slack(mine, 3)}, "
                               f"sign-off {text_slack(reference, 3)} ps, allowed -{spread:.3f} to +{options.tolerance:g} ps")
     if options.signoff is None:
