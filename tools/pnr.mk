@@ -189,11 +189,10 @@ clock-split: layout-extract
 			|| exit 1; \
 	done
 
-# Timing ECO on the routed layout, with sign-off's parasitics once a run has left them
-ECO_SPEF_DIR ?= $(BUILD)/signoff/spc/parasitics
+# Timing and slew ECO on the routed layout, on its own extraction with the kit's rules
 
 layout-eco: layout-finish
-	$(call pnr_stage,14_eco,eco,$(LAYOUT_DIR)/13_finish.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list $(wildcard $(ECO_SPEF_DIR)/*.spef),spc.odb spc.def spc.v spc_max.spef spc_min.spef,$(PNR_CORNERS) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	$(call pnr_stage,14_eco,eco,$(LAYOUT_DIR)/13_finish.odb $(LAYOUT_SDC_FILES) flow/report_timing.tcl $(MEMORY_DIR)/macro_lib_fast.list,spc.odb spc.def spc.v spc_max.spef spc_min.spef,$(PNR_CORNERS))
 
 # GDS of the final layout: the cells' own layouts under their instances, the SRAMs as black boxes
 CELL_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef))
