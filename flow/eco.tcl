@@ -12,57 +12,18 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file delete $reports/14_eco_timing.rpt
 
-# Count the drivers with loads that a parasitics file leaves without wires
-# Unread inputs and tie cells without loads have no wires in any file, so they do not count.
-proc unannotated_drivers {} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $text -> count names]} {
-    error "eco: cannot read the parasitic annotation report:\n$text"
-  }
-  set loaded 0
-  foreach name [split [string trim $names] "\n"] {
-    set name [string trim $name]
-    set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? [get_nets -quiet -of_objects [get_ports $name]] : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      incr loaded
-    }
-  }
-  return $loaded
-}
-
-# Read sign-off's parasitics where a run left them for this layout, else extract afresh
-# A sign-off run on an earlier ECO describes other nets, so its files serve only if they cover every driver.
-set source extracted
-set slow [lindex [lsort [glob -nocomplain $::env(ECO_SPEF_DIR)/*SS*.spef]] 0]
-set fast [lindex [lsort [glob -nocomplain $::env(ECO_SPEF_DIR)/*FF*.spef]] 0]
-if {$slow ne "" && $fast ne ""} {
-  read_spef -corner ss $slow
-  read_spef -corner ff $fast
-  set missing [unannotated_drivers]
-  if {$missing == 0} {
-    set source "sign-off's $slow and $fast"
-  } else {
-    puts "eco: sign-off's parasitics leave $missing drivers without wires, so the layout is extracted afresh"
-  }
-}
-if {$source eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/14_eco_before.spef
-  read_spef -corner ss $results/14_eco_before.spef
-  read_spef -corner ff $results/14_eco_before.spef
-}
+# Extract the routed layout with the kit's rules
+# The stage reads no parasitics from an earlier sign-off run, so that a build gives the same layout whatever ran in
+# its folder before.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/14_eco_before.spef
+read_spef -corner ss $results/14_eco_before.spef
+read_spef -corner ff $results/14_eco_before.spef
 
 # Read the constraints on those wires, as sign-off does, then the wires again for the port loads
 read_sdc $::env(SDC_FILE)
-if {$source eq "extracted"} {
-  read_spef -corner ss $results/14_eco_before.spef
-  read_spef -corner ff $results/14_eco_before.spef
-} else {
-  read_spef -corner ss $slow
-  read_spef -corner ff $fast
-}
-puts "eco: timing on $source parasitics"
+read_spef -corner ss $results/14_eco_before.spef
+read_spef -corner ff $results/14_eco_before.spef
 report_corners $reports/14_eco_timing.rpt before
 
 # Leave the layout as it is when every corner meets setup, hold and the slew limits
@@ -176,7 +137,7 @@ write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/spc.v
 
 # Extract the final layout for both corners
 # The kit has one set of extraction rules, so the slow and fast files hold the same parasitics.
-if {$changed || $source ne "extracted"} {
+if {$changed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 write_spef $results/spc_max.spef
