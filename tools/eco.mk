@@ -1,0 +1,49 @@
+# Release 1.2.1 testbench runs (Poppy, Verilator)
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_SIM_DIR ?= $(ECO_DIR)/sim
+ECO_SIM = $(MAKE) -k --no-print-directory sim sim-verilator SIM_DESIGN=$(ECO_SIM_DIR)/$(1).json SIM_DIR=$(ECO_SIM_DIR)/$(1)
+ECO_CASES = $(PYTHON) scripts/eco_cases.py --logs $(ECO_SIM_DIR)/$(1)/poppy $(ECO_SIM_DIR)/$(1)/verilator
+
+.PHONY: eco-bench eco-bench-base eco-bench-wrong
+
+# Design description of a bench run: the RTL given, the patched bench, and plusargs added to every run
+# Runs that are expected to fail take a high error limit, so that Verilator goes on after the first $error, as
+# Poppy does, and reaches every case.
+ECO_BENCH_DESIGN = $(PYTHON) -c 'import json, sys; d = json.load(open("designs/spc_eco.json")); \
+	d["files"] = [sys.argv[1]]; \
+	d["bench"]["files"] = [name.replace("build/eco/", sys.argv[2] + "/") for name in d["bench"]["files"]]; \
+	d["model"] = d["model"].replace("build/eco/", sys.argv[2] + "/"); \
+	d["bench"]["plusargs"] = [" ".join([run] + sys.argv[4:]) for run in d["bench"]["plusargs"]]; \
+	json.dump(d, open(sys.argv[3], "w"), indent=2)'
+ECO_ERROR_LIMIT = +verilator+error+limit+100
+
+$(ECO_SIM_DIR)/eco.json: designs/spc_eco.json $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
+	@mkdir -p $(@D)
+	$(ECO_BENCH_DESIGN) "$(ECO_DIR)/rtl/*.sv" $(ECO_DIR) $@
+
+$(ECO_SIM_DIR)/base.json: designs/spc_eco.json $(ECO_DIR)/tb.stamp
+	@mkdir -p $(@D)
+	$(ECO_BENCH_DESIGN) "rtl/*.sv" $(ECO_DIR) $@ $(ECO_ERROR_LIMIT)
+
+$(ECO_SIM_DIR)/wrong.json: designs/spc_eco.json $(ECO_DIR)/wrong/rtl.stamp $(ECO_DIR)/tb.stamp
+	@mkdir -p $(@D)
+	$(ECO_BENCH_DESIGN) "$(ECO_DIR)/wrong/rtl/*.sv" $(ECO_DIR) $@ $(ECO_ERROR_LIMIT)
+
+# Patched testbench on the patched RTL: every run passes and every stray-beat case ran and passed
+eco-bench: $(ECO_SIM_DIR)/eco.json
+	rm -rf $(ECO_SIM_DIR)/eco/poppy/*.log $(ECO_SIM_DIR)/eco/verilator/*.log
+	$(call ECO_SIM,eco)
+	$(call ECO_CASES,eco) --pass 1 2 3 4 5 6 7
+
+# Patched testbench on the 1.2 RTL: runs fail, and the target fails unless every new case does
+eco-bench-base: $(ECO_SIM_DIR)/base.json
+	rm -rf $(ECO_SIM_DIR)/base/poppy/*.log $(ECO_SIM_DIR)/base/verilator/*.log
+	-$(call ECO_SIM,base)
+	$(call ECO_CASES,base) --fail 1 2 3 4 5 6 7
+
+# Patched testbench on the wrong patch, which takes a slot's busy state for its burst: cases 5 to 7 must fail
+eco-bench-wrong: $(ECO_SIM_DIR)/wrong.json
+	rm -rf $(ECO_SIM_DIR)/wrong/poppy/*.log $(ECO_SIM_DIR)/wrong/verilator/*.log
+	-$(call ECO_SIM,wrong)
+	$(call ECO_CASES,wrong) --fail 5 6 7
