@@ -225,8 +225,22 @@ does not check the count, and a burst of another length breaks the fill.
 read sequencer. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat makes
 the fill an error fill. Each such beat sets ``STATUS.AXI_ERROR``, also a beat
 of a burst that is discarded for a refetch, whose errors do not carry into the
-refetched fill. EXOKAY counts as OKAY. A beat for an ID with no burst
-outstanding is a protocol error that the block does not check.
+refetched fill. EXOKAY counts as OKAY.
+
+A burst is open from the cycle after its AR transfer until its last beat
+transfers. A beat whose ``axi_rid`` has no open burst is stray. That includes a
+beat for a slot that is taken but whose AR has not transferred, a beat in the
+cycle of its ID's AR transfer (which AXI does not allow), and a beat for a
+slot whose last beat has transferred while its fill still drains. A stray beat
+is taken like any other beat, with ``axi_rready`` unchanged. It changes no
+slot, beat count, fill, tag, header, data word, reference count or counter.
+Its response is not looked at, so it never sets ``STATUS.AXI_ERROR``. It sets
+``STATUS.STRAY_BEAT``.
+
+Release 1.2 and earlier take a stray beat as the next beat of the slot that
+its ID names. That advances the slot's beat count, so the slot's next fill
+writes its header and beats to the wrong places, and a stray beat in a slot's
+last cycles can overwrite the header that its fill has just written.
 
 Upload port
 -----------
@@ -368,8 +382,20 @@ testbench must accept either outcome.
        counter in the cycle of the clearing write counts as 1.
    * - A ``STATUS`` bit is written 1 and set by an error in the same cycle
      - The bit stays 1.
+   * - A stray beat and a write of 1 to ``STATUS[3]`` take effect in the same
+       cycle
+     - ``STATUS.STRAY_BEAT`` stays 1.
+   * - A beat in the first cycle in which ``axi_rready`` is high after a core
+       reset
+     - The reset closed every burst, so the beat is stray. It is taken, sets
+       ``STATUS.STRAY_BEAT`` and changes no slot.
+   * - A beat with the ID of a slot whose last beat transferred in cycle L, in
+       cycle L + 1, L + 2 or L + 3
+     - Stray, although the slot is still busy while its fill drains, and also
+       when the fill's last write waits for the read sequencer. The fill
+       completes as if the beat had not come.
    * - A write to a read-only register or to a reserved bit (``ID``,
-       ``CONFIG``, ``STATUS[31:3]``, ``CONTROL[31:1]``)
+       ``CONFIG``, ``STATUS[31:4]``, ``CONTROL[31:1]``)
      - Ignored. The answer is a RESPONSE that echoes the written data, and the
        register reads as before.
    * - A second READ or WRITE for this node while one access is open
@@ -415,10 +441,11 @@ fetch slot, queue entry and output beat, and the registers return to their
 reset values. The ring node keeps forwarding. The first handle after the walk
 transfers in the first cycle in which ``hdl_ready`` is high and misses, since
 every way is invalid. A retire or an acknowledgement after the reset finds no
-count or entry, so it is dropped and sets its sticky error. The core-reset
-status clears one ``clk`` cycle after the core ports become ready, and a READ
-or WRITE that the node samples 20 ns or more after they became ready gets a
-normal response.
+count or entry, so it is dropped and sets its sticky error. The reset closes
+every burst, so a read beat after it is stray. The core-reset status clears
+one ``clk`` cycle after the core ports become ready, and a READ or WRITE that
+the node samples 20 ns or more after they became ready gets a normal
+response.
 
 **A ring reset alone** clears the ring node only. It takes effect within four
 ``ring_clk`` edges after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the
@@ -483,18 +510,19 @@ Register map
 Registers are 32 bits wide, at ``addr`` = register number. A write to a
 read-only register or a reserved bit has no effect and gets a RESPONSE that
 echoes the written data. Reserved bits read 0. Writing 1 to a ``STATUS`` bit in
-[2:0] clears it, and an error in the same cycle keeps it set. The counters are
-32 bits, wrap, and are cleared by any write. A counter counts its event one
-``clk`` cycle after the event, and an event in the cycle of a clearing write
-leaves it at 1.
+[3:0] clears it, and an error or a stray beat in the same cycle keeps it set.
+The counters are 32 bits, wrap, and are cleared by any write. A counter counts
+its event one ``clk`` cycle after the event, and an event in the cycle of a
+clearing write leaves it at 1.
 
 ======== ============== ============ =========================================================
 Addr     Name           Access       Content
 ======== ============== ============ =========================================================
-0x00     ``ID``         RO           ``32'h5350_4301``
+0x00     ``ID``         RO           ``32'h5350_4302``, with the revision in [7:0]
 0x01     ``CONFIG``     RO           [15:8] ``UPLOAD_WINDOW_ENTRIES``, [7:0] fetch slots (8)
-0x02     ``STATUS``     RW1C [2:0]   [0] ``STRAY_RETIRE``, [1] ``STRAY_ACK``,
-                                     [2] ``AXI_ERROR``, all sticky. [31:3] reserved
+0x02     ``STATUS``     RW1C [3:0]   [0] ``STRAY_RETIRE``, [1] ``STRAY_ACK``,
+                                     [2] ``AXI_ERROR``, [3] ``STRAY_BEAT``, all sticky.
+                                     [31:4] reserved
 0x03     ``CONTROL``    RW           [0] ``hint_enable``, reset 1. When 0, hints are dropped
                                      and counted
 0x10     ``DRAWS``      counter      Draws transferred

@@ -280,6 +280,19 @@ against it. Each beat with an error response sets ``STATUS.AXI_ERROR``, also a
 beat of a burst that is being discarded for a refetch. The discarded burst's
 errors do not carry into the refetched fill.
 
+A beat is stray when no AR transfer with its ID is waiting for its last beat.
+Each slot has a burst-open flag for this, set in the cycle after the slot's AR
+transfer, cleared when its last beat is taken and cleared by a core reset. The
+slot's busy and issued flags cannot serve, because a slot still reads busy and
+issued, with a beat count of 0, for up to three cycles after its last beat
+while its fill drains, which is also the state of a slot that waits for its
+header. A beat in the cycle of its ID's AR transfer is stray, since the flag is
+not yet set. The miss engine takes a stray beat into its R register as usual
+and stops it there. It reaches no slot, write register or error flag, and sets
+``STATUS.STRAY_BEAT`` directly, without the event register that the other
+sticky errors pass. Release 1.2 has no such flag and takes a stray beat as the
+next beat of its ID's slot.
+
 Clocks, resets and modes
 ------------------------
 
@@ -544,3 +557,20 @@ Core             232.092 x 154.710 um     35,907 um2
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and goes into the run records with that reason.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 corrects the handling of stray read beats (section Fills) as a
+metal-only change on the base layers of release 1.2. The frozen RTL and
+testbench stay as they are. The change is kept as two patches in ``eco/``, one
+for the RTL and one for the testbench and its reference model, and ``make
+eco-sources`` applies them to copies under ``build/eco``. The design
+descriptions ``designs/spc_eco.json`` and ``designs/spc_1g_eco.json`` name
+those copies.
+
+The patch adds nine flops, one burst-open flag in each of the eight fetch
+slots and ``STATUS[3]``, and keeps the name of every existing register. ``ID``
+reads ``32'h5350_4302``, whose low byte is the revision. Run record *Metal-only
+ECO* gives the logic that the change adds and the testbench cases that cover
+it.

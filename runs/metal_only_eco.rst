@@ -1,0 +1,349 @@
+Metal-only ECO
+==============
+
+Release 1.2.1 corrects the handling of stray AXI read beats on the base layers
+of release 1.2, with changes to metal and vias only. In release 1.2 a beat
+whose ``axi_rid`` names a fetch slot with no burst open is taken as that
+slot's next beat. It advances the slot's beat count, so the slot's next fill
+writes its header and beats to the wrong places, and a beat in the last cycles
+of a fill overwrites the header that the fill has just written. This record
+holds the change, its testbench cases and the runs of those cases. The ECO
+stage on the routed 1.2 database has not run yet, and its sections are left
+for it.
+
+The change
+----------
+
+The 1.2 RTL has no state that tells an open burst. A slot still reads busy
+and issued, with a beat count of 0, for up to three cycles after its last
+beat while its fill drains, which is the same state as a slot that waits for
+its header. The RTL patch ``eco/rtl.patch`` therefore adds a burst-open flag
+to each of the eight fetch slots (``u_miss.g_slot[s].u_slot.burst_open_q``),
+set in the cycle after the slot's AR transfer, cleared when its last beat is
+taken and cleared by a core reset. A beat is judged in the R register, one
+cycle after its transfer, against the flag of its ID. So a beat in the cycle
+of its ID's AR transfer finds the flag clear and is stray, and a beat in the
+cycle after it, the earliest that AXI allows, finds the flag just set.
+
+A stray beat stops in the R register. It reaches no slot, write or skid
+register and no error flag, and ``axi_rready`` is unchanged. It sets
+``STATUS[3]`` (``u_ring.u_regs.status_q[3]``) directly, without the event
+register that bits [2:0] pass, so that the change needs no tenth flop. The
+bit is cleared by writing 1 and by a core reset, and a stray beat in the cycle
+of the clearing write keeps it set. ``ID`` reads ``32'h5350_4302``. Every
+existing register keeps its name. The patch touches ``spc.sv``,
+``spc_miss.sv``, ``spc_miss_slot.sv``, ``spc_ring.sv`` and
+``spc_ring_regs.sv``.
+
+Gate-level form
+~~~~~~~~~~~~~~~
+
+The ECO has to build the change from spare groups of two scan flops, two
+NAND2, two NOR2, two INV, one AOI22, one OAI21, one XOR2 and one BUF. The
+form below is the one that the RTL patch describes, register by register, so
+that the ECO's netlist can be proved equal to the patched RTL. The names are
+those of the RTL. Every spare flop already has its clock, scan enable and scan
+input, and only its D input is free. ASAP7's scan flop has only an inverted
+output (QN), so each flop below stores the complement of its flag.
+
+======================== ================================================ ==================================
+Function                 Logic                                            Existing nets it reads
+======================== ================================================ ==================================
+Burst start, per slot    ``start[s] = event_fetch_q & (issue_slot_q ==    ``event_fetch_q``,
+                         s)``. Six NAND2 predecode ``event_fetch_q`` with ``issue_slot_q[2:0]`` and their
+                         ``issue_slot_q[2]`` and ``issue_slot_q[1:0]``,   complements
+                         and one NOR2 per slot joins them
+Open flag, per slot      Flop D = ``OAI21(open, start, keep)``, which     ``slot_beat_accept[s]`` (after
+                         stores ``~open`` so that QN is ``open``. keep    the splice below), ``r_last_q``,
+                         = ``~(accept & r_last_q | core_reset)``, one     ``core_reset``
+                         AOI22 with a tie-high input, or NAND2, INV and
+                         NOR2. The flop of the second slot of a group
+                         takes ``AOI22(open, keep, start, keep)``, the
+                         same function, as a group has one OAI21
+Open flag of the beat    ``sel = open[r_id_q]``: an 8:1 multiplexer, 7    ``r_id_q[2:0]`` and their
+                         MUX2, as AOI22 cells of alternating polarity or  complements
+                         three NAND2 each
+Beat gating              ``beat_valid = r_valid_q & sel`` (NOR2 of the    ``r_valid_q`` and its complement
+                         complements) and ``beat_stray = r_valid_q &
+                         ~sel`` (NOR2, INV)
+``STATUS[3]``            D = ``~next``, QN = ``status_q[3]``. next =      ``write_enable & select_status``,
+                         ``~core_reset & (status_q[3] & ~clear | stray)`` ``access_data_q[3]``, ``core_reset``
+                         with clear = ``write_enable & select_status &
+                         access_data_q[3]``: NAND2, AOI22 with a
+                         tie-high input, NOR2, INV
+``STATUS`` read, bit 3   OR ``select_status & ~access_write_q &           ``select_status``,
+                         status_q[3]`` into the read value of bit 3 ahead ``access_write_q``, the read value
+                         of ``response_data_q[3]``: NAND2, NOR2 and an    of bit 3
+                         OR of two (NAND2 with two INV)
+``ID`` revision          The ``ID`` read value of bits [1:0] goes from    the address decode of register 0,
+                         01 to 10: XOR2 of each bit with an ``ID`` read   ``access_write_q``, the read values
+                         (``access_address_q == 0`` and not a write)      of bits [1:0]
+======================== ================================================ ==================================
+
+The splice is on one net. Every load of ``r_valid_q`` moves to
+``beat_valid``: the decoder of ``slot_beat_accept``, ``write_load``,
+``skid_load``, ``skid_valid_next``, the D input of ``write_valid_q`` and the D
+input of ``error_axi_q``. A load that the netlist gives the complement of
+``r_valid_q`` moves to the complement of ``beat_valid``. The R register's own
+D input (``r_capture``) and ``axi_rready`` do not change. ``beat_stray`` runs
+from the fill strip to the ring registers in the south band, and is the only
+long new net.
+
+Per slot the change takes one flop, one NOR2 of the start decoder, three
+cells for keep and one OAI21 or AOI22 for the flop's D input, five cells in
+all. Over the eight slots that is eight flops, four OAI21 and four AOI22 for
+the D inputs, eight NAND2, INV and NOR2 triples for keep, and eight NOR2 with
+six NAND2 for the start decoder. Four spare groups hold the flags, their D
+logic and keep, and the decoder takes the NOR2 and NAND2 cells of about four
+more. The shared part is the multiplexer (7 MUX2), 3 cells of beat gating, a
+flop and 4 cells for ``STATUS[3]``, about 5 cells for its read path and 2 XOR2
+for ``ID``, plus the decode of register 0 where the netlist has no net for it
+and buffers on ``beat_stray``. That comes to nine flops and 70 to 90 cells,
+depending on how the multiplexer is built. The AOI22 is the scarce type, at
+one a group: the D inputs and ``STATUS[3]`` already take five, so the
+multiplexer takes NAND2 cells where the groups near the miss engine run out
+of AOI22.
+
+A synthesis of the patched RTL with the project's script at 1.0 ns, on the
+work tree of this record, has 9,310 registers, the nine of the change more
+than the 9,301 of release 1.1's synthesis, and the same 47,867 standard cells
+with 15.1 um2 more area. Synthesis maps the whole design again under timing,
+so that count says nothing of the ECO's cells. The form above does.
+
+Testbench cases
+---------------
+
+The testbench patch ``eco/tb.patch`` adds a burst-open flag per ID to the
+reference model (``tb/spc_model.sv``), which opens in the cycle after the AR
+transfer and closes with the last beat, ``STATUS[3]`` and the new ``ID``. The
+bench can offer a beat for an ID with no burst open at a given cycle, and
+holds ``axi_arready`` low while such a beat is on offer unless a case puts
+both in one cycle. The sign-off bench allows twelve runs, and the design
+already has twelve, so the seven cases run at the end, or for case 3 at the
+start, of existing runs. Each case checks ``STATUS`` against the model,
+checks every program streamed against memory, fills eight new programs at
+once so that every slot takes a burst, and compares the counters, then
+clears ``STATUS[3]``. After a failing case the run resets the core, so that
+the next case starts clean.
+
+==== ========================================= ===================== ===================================================
+Case What                                      Run                   How it is reached
+==== ========================================= ===================== ===================================================
+1    Stray beats in mid-traffic                ``uploads``, both     3,000 cycles of misses, hits, hints and uploads,
+                                               seeds                 with a beat for a random closed ID in 2% of cycles
+2    Stray beats with an error response        ``errors``            SLVERR and DECERR, with and without ``axi_rlast``,
+                                                                     on the seven other IDs while one fill waits for
+                                                                     its last beat. ``AXI_ERROR`` must stay 0 and the
+                                                                     fill must stream without ``dsp_error``
+3    A stray beat in the first cycle after a   ``core_reset``        The reset cuts an open burst, once at its last beat
+     core reset                                                      and once with eight bursts open. The beat takes one
+                                                                     of their IDs and is offered through the walk, and
+                                                                     must be taken in the first cycle of ``axi_rready``
+4    ``STATUS[3]`` written 1 in the cycle of a ``registers``         A read and a clearing write of ``STATUS`` at the
+     stray beat                                                      same ring phase, each against a beat 4 to 30
+                                                                     cycles after its ring slot. A beat that the read
+                                                                     has not seen must be kept by the write
+5    A busy slot's ID in each of the three     ``misses``            A hinted fill, whose last beat is held to a given
+     cycles after its last beat                                      cycle. Beats 1, 2 and 3 cycles after it, the third
+                                                                     with a hit whose bank 3 read is swept from 0 to 4
+                                                                     cycles after the last beat, so that one trial holds
+                                                                     the fill's last write
+6    A slot's ID in the cycle of its AR        ``misses``            ``axi_arready`` raised for the cycle of the beat,
+     transfer                                                        after 0, 1 and 2 cycles of waiting
+7    A slot's ID while its ``axi_arvalid``     ``misses``            The beat 0, 1 and 2 cycles after ``axi_arvalid``
+     waits for ``axi_arready``                                       rises, with ``axi_arready`` held low
+==== ========================================= ===================== ===================================================
+
+The read in case 4 samples ``STATUS`` in the same cycle of its access as the
+write clears it, so the pairs pin the collision without a view of the
+crossing: a beat taken too late for the read falls into or after the write's
+cycle. In the run on the patched RTL the read saw the beat at offsets 4 to
+10 and the write kept it from offset 11 on, with no offset lost.
+
+Runs
+----
+
+``make eco-sources`` applies both patches to copies in ``build/eco``, and
+``make eco-bench``, ``make eco-bench-base`` and ``make eco-bench-wrong`` run
+the patched testbench in Poppy and Verilator on the patched RTL, on the 1.2
+RTL (``rtl/`` as it is) and on the wrong patch
+``tests/cases/eco_wrong_patch/rtl.patch``. The wrong patch is the ECO patch
+with the slot's busy flag in place of the burst-open flag. ``scripts/eco_cases.py``
+reads the logs and fails the target when a case does not end as expected: on
+the patched RTL every case must pass, on the 1.2 RTL every case must fail,
+and on the wrong patch cases 5 to 7 must fail. The runs on the 1.2 RTL and the
+wrong patch raise Verilator's error limit, so that the runs go on after the
+first failure as Poppy's do.
+
+The runs below are those of the three targets on the work tree of this
+record, with the testbench runs of ``designs/spc_eco.json`` at 1.111 ns. Each
+target took 103 to 141 s, most of it the Verilator build.
+
+================== ========= =========== ==============================================
+RTL                Simulator Runs passed Stray-beat cases
+================== ========= =========== ==============================================
+Patched            Poppy     12 of 12    all seven passed
+Patched            Verilator 12 of 12    all seven passed
+1.2 (``rtl/``)     Poppy     0 of 12     all seven failed
+1.2 (``rtl/``)     Verilator 0 of 12     all seven failed
+Wrong patch        Poppy     9 of 12     5, 6 and 7 failed, and 1 in both ``uploads``
+                                         runs. 2, 3 and 4 passed
+Wrong patch        Verilator 9 of 12     the same
+================== ========= =========== ==============================================
+
+Every run of the 1.2 RTL fails, because its first register read finds ``ID``
+at ``32'h5350_4301``. The wrong patch fails case 1 as well, because a random
+stray beat there can name a slot that is taken but not yet issued, or one that
+drains. Cases 2 to 4 use idle IDs only, so they pass on it, as they should.
+
+Failing lines on the 1.2 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first failing lines of each case in Verilator follow. Poppy failed every
+case with lines of the same kind. In cases 2, 5, 6 and 7 they fall at other times and on other
+programs, because the two simulators order the bench's processes differently,
+which moves the shared random sequence.
+
+.. code-block:: text
+
+   case 1, uploads +seed=5
+     BENCH FAIL at 13183.682 ns: stray beat case 1: program 0x8b09ff8700 has dsp_error 1, expected 0
+   case 2, errors
+     BENCH FAIL at 52820.510 ns: stray beat case 2: STATUS 0x00000004 after stray beats with error responses,
+     AXI_ERROR set
+   case 3, core_reset
+     BENCH FAIL at 464.954 ns: stray beat case 3: program 0x8cc9d84000 (draw accepted in cycle 348, ...), beat 0:
+     data matches no version of the program (header seen c0995097250b0781, expected 231a2b2eb8dd1543 for version 0)
+   case 4, registers
+     BENCH FAIL at 27850.510 ns: stray beat case 4: offset 4, after the stray beat STATUS reads 0 (0x00000000),
+     expected 8 (0x00000008)
+     BENCH FAIL at 28030.510 ns: stray beat case 4: offset 4: the read did not see the stray beat, and the clearing
+     write lost it
+   case 5, misses
+     BENCH FAIL at 25977.958 ns: stray beat case 5: beat 1 cycles after the last beat: program 0x1b90d91000 (...),
+     beat 0: data is beat 0 of version 0 (header seen 903f3043439a1e40, expected 947bb070501c100b for version 0)
+   case 6, misses
+     BENCH FAIL at 25456.899 ns: stray beat case 6: program 0x34089c8c00 (...), beat 0: data matches no version of
+     the program (header seen d03c50ab0ed505fb, expected 30e4e96b62d70908 for version 0)
+   case 7, misses
+     BENCH FAIL at 25661.323 ns: stray beat case 7: program 0xb5e4a10a00 (...), beat 0: data matches no version of
+     the program (header seen f5d7908b45821f74, expected 80d420ec0009254c for version 0)
+
+Cases 3, 5, 6 and 7 show the fault of the issue: the slot's beat count is
+advanced, so the header of its next fill lands in bank 0, or a late beat
+overwrites the header that the fill has just written. In the ``uploads`` run
+the bench also saw an AR for an ID whose burst was still outstanding, which
+fits a slot that a stray last beat freed early.
+
+Failing lines on the wrong patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case 5 runs every trial, each after a core reset if the one before it
+failed, so the log shows which trials the wrong patch fails. It fails the
+beats one and two cycles after the last beat, and of the five trials three
+cycles after it only the one whose hit reads bank 3 two cycles after the last
+beat, which holds the fill's last write for a cycle and so keeps the slot busy
+a cycle longer. The other four pass on the wrong patch, so the third cycle is
+only caught with the write held, as the case intends. Verilator:
+
+.. code-block:: text
+
+   BENCH FAIL at 25977.958 ns: stray beat case 5: beat 1 cycles after the last beat: program 0x1b90d91000 (...),
+     beat 0: data is beat 0 of version 0 (header seen 903f3043439a1e40, expected 947bb070501c100b for version 0)
+   BENCH FAIL at 26330.145 ns: stray beat case 5: beat 2 cycles after the last beat: program 0xcfc1b92e00 (...),
+     beat 0: data is beat 0 of version 0 (...)
+   BENCH FAIL at 27221.167 ns: stray beat case 5: beat 3 cycles after the last beat, bank 3 read 2 cycles after
+     the last beat: program 0x7d6a805500 (...), beat 0: data is beat 0 of version 0 (...)
+   BENCH FAIL at 25456.899 ns: stray beat case 6: program 0x34089c8c00 (...), beat 0: data matches no version of
+     the program (header seen d03c50ab0ed505fb, expected 30e4e96b62d70908 for version 0)
+   BENCH FAIL at 25661.323 ns: stray beat case 7: program 0xb5e4a10a00 (...), beat 0: data matches no version of
+     the program (header seen f5d7908b45821f74, expected 80d420ec0009254c for version 0)
+
+The checker of the targets was also run once on a bad input: on the logs of
+the patched RTL with every case expected to fail, it listed 14 unmet
+expectations and exited 1.
+
+Own mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ten single changes to the new logic of the patched RTL were run in Poppy
+through all twelve runs. They were kept in the build folder only. The
+mutant check of the sign-off run below drew none in the new logic.
+
+=================================================== ============ ======================================
+Mutant                                              Failing runs First failing case
+=================================================== ============ ======================================
+Burst-open flag not cleared by a core reset         2            3
+Burst closed by any beat, not only the last         12           all, fills stall
+Burst opened in the AR transfer cycle               1            6
+Clearing write of ``STATUS[3]`` wins over a beat    1            4, at offset 11
+Stray beat sets ``AXI_ERROR``                       5            7, then 2
+Stray beat loaded into the write register           0            survives
+``STATUS[3]`` not sticky                            6            6
+Stray flag not qualified by ``r_valid_q``           12           all, ``STATUS[3]`` set
+Burst never opened                                  12           all, fills stall
+``STATUS[3]`` not cleared by a write                6            6
+=================================================== ============ ======================================
+
+The first mutant survived case 3 as it was first written, with the core reset
+on an idle block, so case 3 now resets the core while bursts are open and
+takes one of their IDs. The surviving mutant loads a stray beat into the write
+register with its valid flag clear. The write register then only drives the
+SRAM address and write-data pins while no write is enabled, which no output
+shows.
+
+What was not run
+----------------
+
+* The ECO stage and the configurations ``signoff/spc_eco.toml`` and
+  ``signoff/spc_1g_eco.toml``. The testbench has therefore not run on a
+  synthesized or routed netlist of the patched RTL, and no equivalence has
+  been proved, not even of the synthesis above.
+* The gate-level form above is worked out from the RTL and has not been
+  mapped onto a netlist. Its cell count is an estimate until the ECO stage
+  finds the nets by query, in particular the decode of register 0 and the
+  polarity of the loads of ``r_valid_q``.
+* The targets run at 1.111 ns only. At 1.0 ns the patched testbench ran once,
+  in the sign-off run below, and passed every run and case.
+* Case 5 cannot see at the ports that the fill's last write waited. Only the
+  run on the wrong patch, which fails the trial with bank 3 read two cycles
+  after the last beat and passes the other four, shows that the sweep holds
+  the write.
+* Case 4 sends the read and the write of a pair about twenty ring cycles
+  apart at the same ring phase. At 1.111 ns that phase drifts by about 10 ps
+  over a pair, so a pair that straddles a sampling edge of the request's
+  synchronizer would report a lost beat that the design did not lose. The
+  runs of both grades did not meet this, and the seeds are fixed, but another
+  seed or timing of the bench could.
+
+The sign-off command ran on temporary configurations in the build folder,
+each a copy of that grade's configuration that names its ECO design
+description, with ``--only`` and an output folder of its own. They stand in
+for ``spc_eco`` and ``spc_1g_eco`` only as far as these checks go.
+
+=========== =============================== ====================================================
+Grade       Checks                          Result
+=========== =============================== ====================================================
+900 MHz     lock, design, bench, coverage,  all passed, SIGNOFF PARTIAL. Twelve runs, 12.5 s of
+            mutants                         RTL simulation against the 40 s bound. Lines and
+                                            branches 100% (818 and 322). Mutants 27 of 30 and
+                                            20 of 20 in control logic
+1.0 GHz     lock, design, bench             all passed, SIGNOFF PARTIAL. 12.8 s of RTL
+                                            simulation
+=========== =============================== ====================================================
+
+The three surviving mutants, 7, 10 and 24 of draw 0, are those of the frozen
+RTL that *Shader program cache: verification* lists as undecided. No mutant of the draw lies
+in the new logic, which the own mutants above cover instead. In the 1.0 GHz
+run, case 4's read saw the beat at 8 offsets and the write kept it at the
+other 19.
+
+To be written after the ECO stage
+---------------------------------
+
+This section is open. It will hold the spares used (function, instance,
+location and distance), the nets rerouted and the figures of the ``frozen``
+check, setup at SS and hold at FF at both periods before and after the ECO
+with the worst new path, the runs of the patched testbench on the
+synthesized and the routed netlist, and the last sign-off lines of
+``spc``, ``spc_1g``, ``spc_eco`` and ``spc_1g_eco``.
