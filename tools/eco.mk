@@ -47,3 +47,33 @@ eco-bench-wrong: $(ECO_SIM_DIR)/wrong.json
 	rm -rf $(ECO_SIM_DIR)/wrong/poppy/*.log $(ECO_SIM_DIR)/wrong/verilator/*.log
 	-$(call ECO_SIM,wrong)
 	$(call ECO_CASES,wrong) --fail 5 6 7
+
+# Release 1.2.1 synthesis and metal-only ECO stage (gatesyn, laypnr)
+# The patched RTL is synthesized with the script and settings of make synth, for sign-off's equiv. The ECO stage
+# edits the routed 1.2 database in $(LAYOUT_DIR) and writes its own into $(ECO_LAYOUT_DIR).
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_LAYOUT_DIR ?= $(ECO_DIR)/layout
+
+.PHONY: eco eco-synth eco-layout eco-gds
+
+# The patched files are listed when the recipe runs, since make eco-sources may have just made them
+eco-synth: $(ECO_DIR)/rtl.stamp
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$$(echo $(ECO_DIR)/rtl/*.sv)"
+
+eco-layout: layout-gds eco-synth
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@$(STAMP) --stamp $(ECO_LAYOUT_DIR)/metal_eco.stamp --log $(ECO_LAYOUT_DIR)/metal_eco.log \
+		--inputs flow/metal_eco.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/spc.odb $(LAYOUT_SDC_FILES) $(MEMORY_DIR)/macro_lib_fast.list \
+		--outputs $(addprefix $(ECO_LAYOUT_DIR)/,spc.odb spc.def spc.v metal_eco.rpt) -- \
+		$(PNR_ENV) $(PNR_CORNERS) ECO_START=$(LAYOUT_DIR)/spc.odb RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR) \
+		$(LAYPNR) -exit flow/metal_eco.tcl
+	@cat $(ECO_LAYOUT_DIR)/metal_eco.rpt
+
+eco-gds: eco-layout
+	@$(STAMP) --stamp $(ECO_LAYOUT_DIR)/eco_gds.stamp --log $(ECO_LAYOUT_DIR)/eco_gds.log \
+		--inputs scripts/merge_gds.py $(ECO_LAYOUT_DIR)/spc.def $(MEMORY_DIR)/macro_lef.list --outputs $(ECO_LAYOUT_DIR)/spc.gds -- \
+		$(PYTHON) scripts/merge_gds.py --def $(ECO_LAYOUT_DIR)/spc.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$(cat $(MEMORY_DIR)/macro_lef.list) \
+		--gds $(CELL_GDS) --black-box 'fakeram.*' --out $(ECO_LAYOUT_DIR)/spc.gds
+
+eco: eco-sources eco-gds

@@ -102,7 +102,7 @@ CORE_CLOCK_LIMITS = --clock clk:13:350:80
 CLOCK_LIMITS = $(CORE_CLOCK_LIMITS) --clock ring_clk:0:350:80
 
 .PHONY: layout-cts layout-repair layout-groute-repair layout-route layout-finish layout-eco layout-gds layout-views \
-	check-clock check-clock-final hold-classes clock-split check-floorplan-final layout-image-final test-clock-report cts route gds eco views handoff signoff
+	check-clock check-clock-final hold-classes clock-split check-floorplan-final layout-image-final test-clock-report cts route gds views handoff signoff
 
 layout-cts: layout-place
 	$(call pnr_stage,9_cts,cts,$(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC_FILES) flow/clock_report.tcl flow/report_timing.tcl flow/scan_order.tcl,9_cts.odb 9_clock_sinks.csv 9_clock_registers.csv 9_scan_chains.csv)
@@ -349,7 +349,6 @@ test-handoff-timing:
 	exit $$status
 
 route: layout-route
-eco: layout-eco
 gds: layout-gds
 views: layout-views
 
