@@ -38,6 +38,8 @@ help:
 	@echo "make eco-sources  release 1.2.1: the patches in eco/ applied to copies of the RTL and testbench"
 	@echo "make eco-bench     the patched testbench on the patched RTL; eco-bench-base and eco-bench-wrong on the"
 	@echo "                   1.2 RTL and on the wrong patch of tests/cases/eco_wrong_patch, where the new cases fail"
+	@echo "make eco       release 1.2.1: the routed 1.2 database, the patched RTL's synthesis and the metal-only ECO stage"
+	@echo "               into $(BUILD)/eco/layout"
 
 clean:
 	rm -rf $(BUILD)/*
