@@ -7,9 +7,9 @@ whose ``axi_rid`` names a fetch slot with no burst open is taken as that
 slot's next beat. It advances the slot's beat count, so the slot's next fill
 writes its header and beats to the wrong places, and a beat in the last cycles
 of a fill overwrites the header that the fill has just written. This record
-holds the change, its testbench cases and the runs of those cases. The ECO
-stage on the routed 1.2 database has not run yet, and its sections are left
-for it.
+holds the change, its testbench cases and the runs of those cases, and the
+first runs of the ECO stage on the routed 1.2 database. Release 1.2.1 is not
+signed off, and the last section says what is still open.
 
 The change
 ----------
@@ -295,10 +295,9 @@ shows.
 What was not run
 ----------------
 
-* The ECO stage and the configurations ``signoff/spc_eco.toml`` and
-  ``signoff/spc_1g_eco.toml``. The testbench has therefore not run on a
-  synthesized or routed netlist of the patched RTL, and no equivalence has
-  been proved, not even of the synthesis above.
+* The patched testbench on the synthesized and the routed netlist of the
+  patched RTL (sign-off's gate-level check); see *The ECO stage* below for
+  what ran.
 * The gate-level form above is worked out from the RTL and has not been
   mapped onto a netlist. Its cell count is an estimate until the ECO stage
   finds the nets by query, in particular the decode of register 0 and the
@@ -338,12 +337,118 @@ in the new logic, which the own mutants above cover instead. In the 1.0 GHz
 run, case 4's read saw the beat at 8 offsets and the write kept it at the
 other 19.
 
-To be written after the ECO stage
----------------------------------
+The ECO stage
+-------------
 
-This section is open. It will hold the spares used (function, instance,
-location and distance), the nets rerouted and the figures of the ``frozen``
-check, setup at SS and hold at FF at both periods before and after the ECO
-with the worst new path, the runs of the patched testbench on the
-synthesized and the routed netlist, and the last sign-off lines of
-``spc``, ``spc_1g``, ``spc_eco`` and ``spc_1g_eco``.
+``make eco`` rebuilds the routed 1.2 database where its inputs changed (the
+same layout as release 1.2, DEF ``259e47dc``), applies the patches, synthesizes
+the patched RTL into ``build/eco/synth/spc.v`` and runs ``flow/metal_eco.tcl``
+on a copy of the database. The stage finds the nets of the change by the
+names of the 1.2 registers (``r_id_q``, ``r_valid_q``, ``r_last_q``,
+``issue_slot_q``, ``event_fetch_q``, the ``access_*`` registers and the
+read values of ``response_data_q``), takes for each new function the free
+spare of its type nearest to the nets it joins, clears ``dont_touch`` on the
+cells and nets it edits alone, unties the spares and connects them. The three
+logic loads of ``r_valid_q`` move to the gated beat valid, and its scan load
+stays. It then places the choice again by weighted wire length, routes only
+the changed nets on M1 to M7 (incremental global route, the wires of every
+touched net destroyed, detailed route) and writes the database, DEF, netlist
+and GDS. It adds, moves, resizes and removes no cell.
+
+============ ========== ================================================
+Spare type   Taken      Use
+============ ========== ================================================
+Flops        9          eight burst-open flags and ``STATUS[3]``
+NAND2        32         start predecode, close gates, reset of the flags
+NOR2         17         beat gating, stray detection, last beat
+INV          28         ID and select copies
+AOI22        14         flag next state, ID multiplexer
+OAI21        11         flag close, ``STATUS[3]`` read
+XOR2         2          ``ID`` revision bits 0 and 1
+BUF          10         select and close fan-out
+============ ========== ================================================
+
+The 123 spares lie 27.9 um on average from the nets they join, the farthest
+pin 128.6 um (``open_next5``, ``spare_36_aoi22``). ``build/eco/layout/
+metal_eco.rpt`` lists each function with its spare, location and distances.
+The stage rerouted 200 nets, 114 new and 86 of release 1.2, and the router
+moved one segment of each of two untouched neighbours, so sign-off counts 202.
+It reported 0 antenna violations, 0 wiring faults and 0 router violations.
+
+Four attempts set the choice of spares, each judged in the layout tool's
+timer at SS and 1.0 ns: the nearest free spare for each function in turn
+(-617.6 ps), one inverter for each register that reads a select
+(-323 ps), a two-level multiplexer with split select copies (-97 ps), and
+the choice placed again by wire length with the beat's path weighted four
+times (+53 ps). Buffers on the close decode and a penalty on nets over 50 um
+then removed slews of up to 490 ps, for +48.4 ps.
+
+The timing below is sign-off's, from ``--only`` runs of ``spc_eco`` (setup at
+1.111 ns) and ``spc_1g_eco`` (setup at 1.0 ns) on the ECO of the previous 1.2
+build, before the slew repair of release 1.2 resized two cells of the scan
+enable tree (DEF ``f2d06cb9``). The ECO on the released 1.2 layout has not
+been timed by sign-off; the layout tool's timer reads +48.3 ps of setup at SS
+at 1.0 ns and +7.8 ps of hold at FF on it.
+
+========================== ================= =================
+Timing                     1.2 (``f2d06cb9``) ECO on it
+========================== ================= =================
+Setup at SS, 1.111 ns      +0.179 ns         +0.175 ns
+Setup at SS, 1.0 ns        not timed         +0.064 ns
+Hold at FF                 +0.0070 ns        +0.0062 ns
+========================== ================= =================
+
+The worst new path runs from ``r_id_q[0]`` through the multiplexer and the
+gated beat valid to ``g_slot[7].beat_q[1]``.
+
+The configurations ``signoff/spc_eco.toml`` and ``signoff/spc_1g_eco.toml``
+include each grade's locked limits unchanged, name ``designs/spc_eco.json``
+and ``designs/spc_1g_eco.json``, and hold a ``[frozen]`` table with the
+rebuilt 1.2 DEF as start and ``ports``, ``pins``, ``pin_order``, ``outline``
+and ``base_layers`` kept. The check holds every layer that ``layers`` names
+unchanged, so the list names the layers above the ECO's (``V7``, ``M8``,
+``V8``, ``M9``, ``V9``), not the routing layers that the ECO changes as the
+plan reads. The goals are 0 cells added, moved and removed, and at most 250
+nets rerouted: the 200 nets whose pins the change touches, and a quarter more
+for neighbours that the router pushes aside.
+
+A full run of ``signoff run signoff/spc_eco.toml -j 3`` on the ECO of the
+released 1.2 layout was stopped after 14 minutes, because the machine ran out
+of memory beside the record runs of release 1.2. The checks that had ended
+had passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  placement    4 of 4 items passed, 195 s
+   PASS  crossings    7 of 7 items passed, 237 s
+   PASS  frozen       10 of 10 items passed, 430 s
+   PASS  equiv        6 of 6 items passed, 436 s
+   PASS  coverage     3 of 3 items passed, 527 s
+   PASS  lvs          7 of 7 items passed, 570 s
+   PASS  rtl          6 of 6 items passed, 741 s
+   PASS  grid         7 of 7 items passed, 866 s
+
+The testbench, gate-level, mutant, timing, power, drop and DRC checks of that
+run did not end, and ``spc_1g_eco`` was not run on the released 1.2 layout.
+An earlier ``--only`` run of ``spc_eco`` on the ECO of the previous 1.2 build
+passed lock, size, structure, design, frozen, placement, equiv, bench (16 of
+16), rtl, slack and goals (``cells_added``, ``cells_moved``,
+``cells_removed`` and ``cells_resized`` 0, ``nets_rerouted`` 202) and failed
+electrical on the 21 scan enable pins that release 1.2 then mended.
+
+What is still open
+------------------
+
+* ``make signoff`` does not yet cover the ECO configurations, and neither has
+  run with ``--record`` or ``--release``.
+* The ECO's hand-off views have not been built, so the configurations have no
+  ``[[rebuilt]]`` rows and the intake check and the trial top level have not
+  run on them. The current views are those of release 1.2 in ``handoff/``.
+* The equivalence checker of the tool set gave no verdict on the ECO netlist
+  against the patched synthesis (its new registers found no partner); the
+  sign-off command's ``equiv`` and ``rtl`` checks are the only proof of the
+  logic.
+* The README and the run index carry no 1.2.1 row, and there is no tag
+  ``v1.2.1``.
