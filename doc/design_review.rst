@@ -372,9 +372,12 @@ reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
        ``STATUS[3]``. A beat in the cycle of its AR transfer is stray. Three
        more cases send a busy slot's ID after its last beat, in the AR
        transfer cycle and while ``axi_arvalid`` waits for ``axi_arready``.
-     - Release 1.2.1: the patched testbench on the ECO's RTL and routed
-       netlist, and once on a patch that takes busy or issued for the burst,
-       where the last three cases must fail. Not yet run.
+     - Release 1.2.1 (run record *Metal-only ECO*): ``make eco-bench``
+       passes the patched testbench on the patched RTL, ``make
+       eco-bench-base`` sees all seven new cases fail on the 1.2 RTL, and
+       ``make eco-bench-wrong`` sees cases 5 to 7 fail on a patch that takes
+       the slot's busy state for its burst. The runs on the ECO's synthesized
+       and routed netlist have not been made.
    * - ER-2
      - Without groups in the bank channels, a bank-register flop at
        mid-height in channel 1 or 2 lies about 42 um from the fill strip and

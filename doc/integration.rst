@@ -199,7 +199,7 @@ registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
 insertion later. In the trial top level on the views of release 1.2 the
-neighbours so came up to 29.4 ps (SS) and 35.4 ps (FF) ahead of the block's
+neighbours so came up to 15.5 ps (SS) and 26.3 ps (FF) ahead of the block's
 mean register arrival, which a tree that balances to the mean must add.
 
 Port budgets

@@ -22,6 +22,8 @@ release_1_0_1       4e7b18f  SIGNOFF PASS        +0.104   0      +0.008   --    
 speed_grade_1g      551323d  sign-off timing     -0.007   -0.041 +0.008   --         --    37,940
 speed_grade_1g      780a76c  sign-off, --only    +0.046   0      +0.009   134        0     37,940
 release_1_1         b6efd51  SIGNOFF PASS        +0.046   0      +0.009   --         0     37,940
+spare_cells         --       sign-off, --only    --       --     --       --         --    37,940
+release_1_2         883bc6e  SIGNOFF PASS        +0.068   0      +0.006   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -70,3 +72,12 @@ release_1_1 is ``make signoff`` and ``make signoff-1g`` with ``--record`` on
 clean checkouts of ``19e534c`` and the ``--release`` runs of both
 configurations on ``b6efd51``, all SIGNOFF PASS on one layout. Its slacks are
 those of the 1.0 GHz grade; the 900 MHz part has +0.157 ns of setup.
+spare_cells is the routed trial with the first pool of 46 groups, built from
+the working tree ahead of commit ``7a6035d`` and never committed in that form,
+judged by sign-off's logic and timing checks alone with ``--only``; those checks passed
+and print no slack, and the pool's figures are in the record. release_1_2 is
+``make signoff`` and ``make signoff-1g`` with ``--record`` on clean checkouts
+of ``883bc6e`` and the ``--release`` runs of both configurations on the same
+commit, all SIGNOFF PASS on the layout with 54 spare groups. Its slacks are
+those of the 1.0 GHz grade; the 900 MHz part has +0.179 ns of setup. Its DRC
+count is that of the judged rules in every draw that was made.
