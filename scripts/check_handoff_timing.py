@@ -343,7 +343,7 @@ def compare(options):
     for row in ranked[:5]:
         print(f"      nearest: {' '.join(row[:5])}, difference {text_slack(row[7], 3)} ps, "
               f"margin {text_slack(row[9], 3)} ps")
-    if any(row[9] is None or row[9] < -RESOLUTION for row in rows):
+    if any(row[9] is None or row[9] < -ROUNDING for row in rows):
         fail("hand-off constraints do not reproduce sign-off's port slacks")
     print("pass  hand-off constraints reproduce sign-off's port slacks")
     return 0
