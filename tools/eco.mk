@@ -77,3 +77,43 @@ eco-gds: eco-layout
 		--gds $(CELL_GDS) --black-box 'fakeram.*' --out $(ECO_LAYOUT_DIR)/spc.gds
 
 eco: eco-sources eco-gds
+
+# Release 1.2.1 hand-off views and own checks (laypnr, poppy)
+# The ECO's views are written by the hand-off targets of release 1.2 from the ECO's layout folder into a folder of
+# their own. The pins are frozen, so the ECO's pin order is the rebuilt 1.2 layout's.
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_HANDOFF = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	HANDOFF_LAYOUT_STEP= VIEWS_STEP= HANDOFF_STEP=
+ECO_TRIAL_1G_VIEWS = $(ECO_DIR)/trial_1g/views
+
+.PHONY: eco-handoff eco-handoff-views eco-check-handoff eco-own-checks eco-trial-top
+
+eco-handoff: eco-gds
+	cp $(LAYOUT_DIR)/pin_order.csv $(ECO_LAYOUT_DIR)/pin_order.csv
+	$(ECO_HANDOFF) handoff
+
+# The views that release 1.2.1 commits, in handoff/eco and handoff/eco/1g
+eco-handoff-views: eco-handoff
+	$(ECO_HANDOFF) handoff-views HANDOFF_COMMIT_DIR=handoff/eco
+
+# The intake check and the timing models of the ECO's views
+eco-check-handoff: eco-handoff
+	$(ECO_HANDOFF) -k check-handoff check-handoff-models INTAKE_DIR=$(ECO_DIR)/intake HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing
+
+# Scan shift through every chain of the ECO's layout, whose chains are those of 1.2, reset of the patched netlist
+# from an unknown state, and the SLVT share of the ECO's layout
+eco-own-checks: eco-layout
+	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(ECO_LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
+		VT_LAYOUT=$(ECO_LAYOUT_DIR)/spc.def LAYOUT_STEP= NETLIST=$(ECO_SYNTH_DIR)/spc.v OWN_DIR=$(ECO_DIR)/own_checks
+
+# Trial top level on the ECO's views of both grades; the 1.0 GHz grade's views differ only in the constraints
+eco-trial-top: eco-handoff
+	rm -rf $(ECO_TRIAL_1G_VIEWS) && mkdir -p $(ECO_TRIAL_1G_VIEWS)
+	cp $(ECO_HANDOFF_DIR)/spc.lef $(ECO_HANDOFF_DIR)/spc_*.lib $(ECO_HANDOFF_DIR)/pin_order.csv $(ECO_HANDOFF_DIR)/1g/*.sdc \
+		$(ECO_TRIAL_1G_VIEWS)/
+	status=0; \
+	$(MAKE) --no-print-directory trial-top TRIAL_VIEWS=$(ECO_HANDOFF_DIR) TRIAL_VIEWS_STEP= TRIAL_DIR=$(ECO_DIR)/trial \
+		|| status=1; \
+	$(MAKE) --no-print-directory trial-top TRIAL_VIEWS=$(ECO_TRIAL_1G_VIEWS) TRIAL_VIEWS_STEP= \
+		TRIAL_DIR=$(ECO_DIR)/trial_1g || status=1; \
+	exit $$status

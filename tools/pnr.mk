@@ -261,19 +261,23 @@ HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc.spef 
 # makes from the same arrivals at the grade's period into handoff/1g.
 SPEED_GRADE_PERIOD_PS = 1000
 
-handoff: layout-gds layout-views
-	@mkdir -p $(BUILD)/handoff/1g
-	rm -f $(BUILD)/handoff/spc_max.spef $(BUILD)/handoff/spc_min.spef
-	$(PYTHON) scripts/handoff_copy.py $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) --out $(BUILD)/handoff
+# The views go to HANDOFF_DIR; the metal-only ECO's views take the ECO's layout folder and a folder of their own,
+# with HANDOFF_LAYOUT_STEP and VIEWS_STEP empty, since its own targets build that layout.
+HANDOFF_LAYOUT_STEP ?= layout-gds
+
+handoff: $(HANDOFF_LAYOUT_STEP) layout-views
+	@mkdir -p $(HANDOFF_DIR)/1g
+	rm -f $(HANDOFF_DIR)/spc_max.spef $(HANDOFF_DIR)/spc_min.spef
+	$(PYTHON) scripts/handoff_copy.py $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) --out $(HANDOFF_DIR)
 	@for corner in ss tt ff; do \
 		for mode in $(HANDOFF_MODES); do \
 			env CLK_PERIOD_PS=$(SPEED_GRADE_PERIOD_PS) tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$$mode.sdc \
 				--ports $(LAYOUT_DIR)/ports.tsv --arrival $(LAYOUT_DIR)/arrival_$$corner.tcl \
 				--corner $$(echo $$corner | tr a-z A-Z) --helper $(HANDOFF_SDC_HELPER) \
-				--out $(BUILD)/handoff/1g/spc_$${mode}_$$corner.sdc || exit 1; \
+				--out $(HANDOFF_DIR)/1g/spc_$${mode}_$$corner.sdc || exit 1; \
 		done; \
 	done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(BUILD)/handoff, and the 1.0 GHz grade's constraints in $(BUILD)/handoff/1g"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), and the 1.0 GHz grade's constraints in $(HANDOFF_DIR)/1g"
 
 # The views that a release commits, which the sign-off command holds to the build
 COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) pin_order.csv
@@ -281,12 +285,13 @@ COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) 
 .PHONY: handoff-views
 
 HANDOFF_STEP ?= handoff
+HANDOFF_COMMIT_DIR ?= handoff
 
 handoff-views: $(HANDOFF_STEP)
-	@mkdir -p handoff/1g
-	cp $(addprefix $(BUILD)/handoff/,$(COMMITTED_VIEWS)) handoff/
-	cp $(addprefix $(BUILD)/handoff/1g/,$(HANDOFF_SDC_FILES)) handoff/1g/
-	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views and the 1.0 GHz grade's constraints copied into handoff/"
+	@mkdir -p $(HANDOFF_COMMIT_DIR)/1g
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(HANDOFF_COMMIT_DIR)/
+	cp $(addprefix $(HANDOFF_DIR)/1g/,$(HANDOFF_SDC_FILES)) $(HANDOFF_COMMIT_DIR)/1g/
+	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views and the 1.0 GHz grade's constraints copied into $(HANDOFF_COMMIT_DIR)/"
 
 # Hand-off constraints, read back in openroad's timer, and timing models, read back in the layout tool's
 # The constraints are read with the hand-off netlist and SPEF at every corner and must give the port slacks of the
@@ -352,29 +357,67 @@ route: layout-route
 gds: layout-gds
 views: layout-views
 
-# Full rebuild to GDS and hand-off, the project's own layout checks, then the complete sign-off run
-SIGNOFF_JOBS ?= 8
+# Full rebuild to GDS and hand-off, the project's own checks, then the complete sign-off run of every configuration
+# The configurations run side by side, each on SIGNOFF_JOBS cores, with its output in build/signoff/NAME.log; four
+# of three cores each stay within the machine's memory. Those of release 1.2 sign off the layout in $(LAYOUT_DIR),
+# those of release 1.2.1 the metal-only ECO's.
+SIGNOFF_CONFIGS ?= spc spc_1g spc_eco spc_1g_eco
+SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
+SIGNOFF_BASE_STEPS = handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock \
+	check-clock-final clock-split hold-classes layout-image-final
+SIGNOFF_BASE = $(filter spc spc_1g,$(SIGNOFF_CONFIGS))
+SIGNOFF_ECO = $(filter spc_eco spc_1g_eco,$(SIGNOFF_CONFIGS))
 
-# The own checks and the sign-off run both go ahead when one of them fails, and the target fails at the end.
-# The hand-off SDC is compared with the port slacks of the sign-off run that has just ended.
-signoff: handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock check-clock-final \
-		clock-split hold-classes layout-image-final
+# Read-back of each configuration's hand-off constraints against the port slacks of its own sign-off run
+READBACK_spc = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing
+READBACK_spc_1g = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff/1g \
+	HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g
+READBACK_spc_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR) \
+	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing
+READBACK_spc_1g_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR)/1g \
+	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing_1g
+
+.PHONY: signoff-1g signoff-eco
+
+# The own checks and the sign-off runs all go ahead when one of them fails, and the target fails at the end.
+signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-handoff)
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
-		VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
-	signoff run signoff/spc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= || status=1; \
+	if [ -n "$(SIGNOFF_BASE)" ]; then \
+		$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
+			VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
+	fi; \
+	if [ -n "$(SIGNOFF_ECO)" ]; then \
+		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff eco-bench-base eco-bench-wrong || status=1; \
+	fi; \
+	mkdir -p $(BUILD)/signoff; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: $$config started, output in $(BUILD)/signoff/$$config.log"; \
+		{ signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$config.log 2>&1; \
+			echo $$? > $(BUILD)/signoff/$$config.exit; } & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: $$config ended with exit $$(cat $(BUILD)/signoff/$$config.exit)"; \
+		grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$$config.log; \
+		tail -1 $(BUILD)/signoff/$$config.log; \
+		[ "$$(cat $(BUILD)/signoff/$$config.exit)" = 0 ] || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: read-back of the hand-off constraints of $$config"; \
+		case $$config in \
+			spc) readback="$(READBACK_spc)";; spc_1g) readback="$(READBACK_spc_1g)";; \
+			spc_eco) readback="$(READBACK_spc_eco)";; spc_1g_eco) readback="$(READBACK_spc_1g_eco)";; \
+			*) echo "signoff: FAIL no read-back is defined for $$config"; status=1; continue;; \
+		esac; \
+		$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= $$readback \
+			SIGNOFF_TIMING_DIR=$(BUILD)/signoff/$$config || status=1; \
+	done; \
 	exit $$status
 
-# Sign-off of the 1.0 GHz grade on the layout that make signoff has built, then the read-back of its constraints
-SIGNOFF_1G_STEP ?= handoff
+# One grade, or the ECO's two configurations, alone
+signoff-1g:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_1g
 
-.PHONY: signoff-1g
-
-signoff-1g: $(SIGNOFF_1G_STEP)
-	@status=0; \
-	signoff run signoff/spc_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= HANDOFF_SDC_DIR=$(BUILD)/handoff/1g \
-		SIGNOFF_TIMING_DIR=$(BUILD)/signoff/spc_1g HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g || status=1; \
-	exit $$status
+signoff-eco:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS="spc_eco spc_1g_eco"
