@@ -39,6 +39,25 @@ max = 0
 figure = "nets_rerouted"
 max = 250
 
+# Committed hand-off views of the ECO's database
+# Release 1.2.1 commits the views of its own layout in handoff/eco, beside those of release 1.2, and each must equal
+# the one that the build has just written from the ECO's layout.
+[[rebuilt]]
+committed = "handoff/eco/spc.lef"
+built = "build/eco/handoff/spc.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/spc_*.lib"
+built = "build/eco/handoff/spc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/spc_*.sdc"
+built = "build/eco/handoff/eco/spc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco/pin_order.csv"
+built = "build/eco/handoff/pin_order.csv"
+
 # Modes
 [[mode]]
 name = "func"
