@@ -54,7 +54,7 @@ built = "build/eco/handoff/spc_*.lib"
 
 [[rebuilt]]
 committed = "handoff/eco/1g/spc_*.sdc"
-built = "build/eco/handoff/eco/1g/spc_*.sdc"
+built = "build/eco/handoff/1g/spc_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/eco/pin_order.csv"

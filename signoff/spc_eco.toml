@@ -52,7 +52,7 @@ built = "build/eco/handoff/spc_*.lib"
 
 [[rebuilt]]
 committed = "handoff/eco/spc_*.sdc"
-built = "build/eco/handoff/eco/spc_*.sdc"
+built = "build/eco/handoff/spc_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/eco/pin_order.csv"
