@@ -376,8 +376,12 @@ reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
        passes the patched testbench on the patched RTL, ``make
        eco-bench-base`` sees all seven new cases fail on the 1.2 RTL, and
        ``make eco-bench-wrong`` sees cases 5 to 7 fail on a patch that takes
-       the slot's busy state for its burst. The runs on the ECO's synthesized
-       and routed netlist have not been made.
+       the slot's busy state for its burst. The sign-off runs of
+       ``spc_eco`` and ``spc_1g_eco`` run the patched testbench on the
+       patched RTL (bench, coverage, mutants) and on the synthesized and the
+       ECO's routed netlist (gatesim), and prove the ECO's netlist equal to
+       the patched RTL (equiv, rtl); ``make signoff`` runs the three bench
+       targets above among its own checks.
    * - ER-2
      - Without groups in the bank channels, a bank-register flop at
        mid-height in channel 1 or 2 lies about 42 um from the fill strip and

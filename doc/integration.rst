@@ -64,6 +64,38 @@ tied and has open outputs, so the pool changes none of the ports, pins or
 views' conventions. The netlist has 756 more cells than that of release 1.1
 (run record *Spare cells*).
 
+Current views
+~~~~~~~~~~~~~
+
+Release 1.2.1 is a metal-only ECO of release 1.2 for stray AXI read beats
+(run record *Metal-only ECO*): it connects 123 spare cells of the pool and
+reroutes 202 nets on M1 to M7, and changes no cell placement, pin, outline or
+layer below V7. A top level that takes release 1.2.1 takes its own views,
+which ``make eco-handoff`` writes into ``build/eco/handoff/`` and which are
+committed in ``handoff/eco/``, with the 1.0 GHz grade's constraints in
+``handoff/eco/1g/``. These are the current views.
+
+============================ =================== ==========================
+Release, grade               Committed views     Sign-off configuration
+============================ =================== ==========================
+1.2.1, 900 MHz (current)     ``handoff/eco/``     ``signoff/spc_eco.toml``
+1.2.1, 1.0 GHz (current)     ``handoff/eco/``,    ``signoff/spc_1g_eco.toml``
+                             constraints in
+                             ``handoff/eco/1g/``
+1.2, 900 MHz                 ``handoff/``         ``signoff/spc.toml``
+1.2, 1.0 GHz                 ``handoff/``,        ``signoff/spc_1g.toml``
+                             constraints in
+                             ``handoff/1g/``
+============================ =================== ==========================
+
+The abstract and the pin order of release 1.2.1 are the same files as those
+of release 1.2. Its timing models and constraints are written again from
+the ECO's layout: the mean ``clk`` arrival that the constraints count from
+moves by 0.1 ps at SS and FF, and the port delays of the models by at most
+3.7 ps at SS and 1.6 ps at FF, on upload and AXI ports. Each configuration holds the committed views of its own
+layout to those that the build has just written. The figures in the sections
+below are those of release 1.2 where they are not named otherwise.
+
 The constraints and the timing models are described in the sections
 Constraints and Timing models below.
 
