@@ -358,11 +358,13 @@ gds: layout-gds
 views: layout-views
 
 # Full rebuild to GDS and hand-off, the project's own checks, then the complete sign-off run of every configuration
-# The configurations run side by side, each on SIGNOFF_JOBS cores, with its output in build/signoff/NAME.log; four
-# of three cores each stay within the machine's memory. Those of release 1.2 sign off the layout in $(LAYOUT_DIR),
-# those of release 1.2.1 the metal-only ECO's.
+# The configurations run SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores, with its output in
+# build/signoff/NAME.log. Four side by side at three cores each peaked beyond the machine's 47 GB: the kernel stopped
+# one run with a python3 process of 8 GB. Two at a time at seven cores each keep 15 cores busy and about half that
+# memory. Those of release 1.2 sign off the layout in $(LAYOUT_DIR), those of release 1.2.1 the metal-only ECO's.
 SIGNOFF_CONFIGS ?= spc spc_1g spc_eco spc_1g_eco
-SIGNOFF_JOBS ?= 3
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_BASE_STEPS = handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock \
 	check-clock-final clock-split hold-classes layout-image-final
@@ -391,13 +393,18 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff eco-bench-base eco-bench-wrong || status=1; \
 	fi; \
 	mkdir -p $(BUILD)/signoff; \
+	running=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+		rm -f $(BUILD)/signoff/$$config.exit; \
 		echo "signoff: $$config started, output in $(BUILD)/signoff/$$config.log"; \
 		{ signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$$config.log 2>&1; \
 			echo $$? > $(BUILD)/signoff/$$config.exit; } & \
+		running=$$((running + 1)); \
+		if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait; running=0; fi; \
 	done; \
 	wait; \
 	for config in $(SIGNOFF_CONFIGS); do \
+		[ -s $(BUILD)/signoff/$$config.exit ] || echo "no exit status" > $(BUILD)/signoff/$$config.exit; \
 		echo "signoff: $$config ended with exit $$(cat $(BUILD)/signoff/$$config.exit)"; \
 		grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$$config.log; \
 		tail -1 $(BUILD)/signoff/$$config.log; \
