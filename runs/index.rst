@@ -23,7 +23,8 @@ speed_grade_1g      551323d  sign-off timing     -0.007   -0.041 +0.008   --    
 speed_grade_1g      780a76c  sign-off, --only    +0.046   0      +0.009   134        0     37,940
 release_1_1         b6efd51  SIGNOFF PASS        +0.046   0      +0.009   --         0     37,940
 spare_cells         --       sign-off, --only    --       --     --       --         --    37,940
-release_1_2         883bc6e  SIGNOFF PASS        +0.068   0      +0.006   --         0     37,940
+release_1_2         700aa13  SIGNOFF PASS        +0.068   0      +0.006   --         0     37,940
+metal_only_eco      700aa13  SIGNOFF PASS        +0.064   0      +0.006   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -76,8 +77,14 @@ spare_cells is the routed trial with the first pool of 46 groups, built from
 the working tree ahead of commit ``7a6035d`` and never committed in that form,
 judged by sign-off's logic and timing checks alone with ``--only``; those checks passed
 and print no slack, and the pool's figures are in the record. release_1_2 is
-``make signoff`` and ``make signoff-1g`` with ``--record`` on clean checkouts
-of ``883bc6e`` and the ``--release`` runs of both configurations on the same
-commit, all SIGNOFF PASS on the layout with 54 spare groups. Its slacks are
-those of the 1.0 GHz grade; the 900 MHz part has +0.179 ns of setup. Its DRC
-count is that of the judged rules in every draw that was made.
+``make signoff`` with ``--record`` on a clean checkout of ``700aa13``, which
+ended with exit 0 with SIGNOFF PASS for both configurations of release 1.2 on
+the layout with 54 spare groups (earlier record runs on ``883bc6e`` and
+``4bda123`` gave the same figures and are in the record), and the
+``--release`` runs of both configurations on the tagged commit. Its slacks
+are those of the 1.0 GHz grade; the 900 MHz part has +0.179 ns of setup. Its
+DRC count is that of the judged rules in every draw that was made.
+metal_only_eco is release 1.2.1: the same ``make signoff`` run, with SIGNOFF
+PASS for ``spc_eco`` and ``spc_1g_eco`` on the ECO's layout and ``frozen``
+passing, and the ``--release`` runs of both on the tagged commit. Its slacks
+are those of the 1.0 GHz grade; the 900 MHz part has +0.175 ns of setup.

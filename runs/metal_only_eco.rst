@@ -7,9 +7,9 @@ whose ``axi_rid`` names a fetch slot with no burst open is taken as that
 slot's next beat. It advances the slot's beat count, so the slot's next fill
 writes its header and beats to the wrong places, and a beat in the last cycles
 of a fill overwrites the header that the fill has just written. This record
-holds the change, its testbench cases and the runs of those cases, and the
-first runs of the ECO stage on the routed 1.2 database. Release 1.2.1 is not
-signed off, and the last section says what is still open.
+holds the change, its testbench cases and the runs of those cases, the ECO
+stage on the routed 1.2 database, and the sign-off of both grades of release
+1.2.1 on it. The last section says what is still open.
 
 The change
 ----------
@@ -295,15 +295,13 @@ shows.
 What was not run
 ----------------
 
-* The patched testbench on the synthesized and the routed netlist of the
-  patched RTL (sign-off's gate-level check); see *The ECO stage* below for
-  what ran.
-* The gate-level form above is worked out from the RTL and has not been
-  mapped onto a netlist. Its cell count is an estimate until the ECO stage
-  finds the nets by query, in particular the decode of register 0 and the
-  polarity of the loads of ``r_valid_q``.
-* The targets run at 1.111 ns only. At 1.0 ns the patched testbench ran once,
-  in the sign-off run below, and passed every run and case.
+* The three targets run at 1.111 ns only. At 1.0 ns the patched testbench
+  runs in the sign-off runs of ``spc_1g_eco`` (bench, gatesim), which passed
+  every run and case (*Sign-off with the record* below).
+* The gate-level form above is the plan. The ECO stage maps it onto the 1.2
+  netlist with 123 spares, more than the 79 to 99 cells of the estimate,
+  because it splits the selects and the close decode over buffers and
+  inverter copies for timing (*The ECO stage* below).
 * Case 5 cannot see at the ports that the fill's last write waited. Only the
   run on the wrong patch, which fails the trial with bank 3 read two cycles
   after the last beat and passes the other four, shows that the sweep holds
@@ -315,7 +313,8 @@ What was not run
   runs of both grades did not meet this, and the seeds are fixed, but another
   seed or timing of the bench could.
 
-The sign-off command ran on temporary configurations in the build folder,
+Before the ECO configurations were complete, the sign-off command ran on
+temporary configurations in the build folder,
 each a copy of that grade's configuration that names its ECO design
 description, with ``--only`` and an output folder of its own. They stand in
 for ``spc_eco`` and ``spc_1g_eco`` only as far as these checks go.
@@ -369,8 +368,9 @@ BUF          10         select and close fan-out
 ============ ========== ================================================
 
 The 123 spares lie 27.9 um on average from the nets they join, the farthest
-pin 128.6 um (``open_next5``, ``spare_36_aoi22``). ``build/eco/layout/
-metal_eco.rpt`` lists each function with its spare, location and distances.
+pin 128.6 um, on the net from ``start_n5`` (``spare_21_nand0``) to
+``open_next5`` (``spare_36_aoi22``). ``build/eco/layout/metal_eco.rpt`` lists
+each function with its spare, location and distances.
 The stage rerouted 200 nets, 114 new and 86 of release 1.2, and the router
 moved one segment of each of two untouched neighbours, so sign-off counts 202.
 It reported 0 antenna violations, 0 wiring faults and 0 router violations.
@@ -381,25 +381,14 @@ timer at SS and 1.0 ns: the nearest free spare for each function in turn
 (-323 ps), a two-level multiplexer with split select copies (-97 ps), and
 the choice placed again by wire length with the beat's path weighted four
 times (+53 ps). Buffers on the close decode and a penalty on nets over 50 um
-then removed slews of up to 490 ps, for +48.4 ps.
+then removed slews of up to 490 ps. The stage's timer reads +48.3 ps of
+setup at SS at 1.0 ns and +7.8 ps of hold at FF on the result.
 
-The timing below is sign-off's, from ``--only`` runs of ``spc_eco`` (setup at
-1.111 ns) and ``spc_1g_eco`` (setup at 1.0 ns) on the ECO of the previous 1.2
-build, before the slew repair of release 1.2 resized two cells of the scan
-enable tree (DEF ``f2d06cb9``). The ECO on the released 1.2 layout has not
-been timed by sign-off; the layout tool's timer reads +48.3 ps of setup at SS
-at 1.0 ns and +7.8 ps of hold at FF on it.
-
-========================== ================= =================
-Timing                     1.2 (``f2d06cb9``) ECO on it
-========================== ================= =================
-Setup at SS, 1.111 ns      +0.179 ns         +0.175 ns
-Setup at SS, 1.0 ns        not timed         +0.064 ns
-Hold at FF                 +0.0070 ns        +0.0062 ns
-========================== ================= =================
-
-The worst new path runs from ``r_id_q[0]`` through the multiplexer and the
-gated beat valid to ``g_slot[7].beat_q[1]``.
+The spares that the stage took, one row a function with the spare instance,
+its location and its distances from the nets it joins, are listed in the
+table *Spares taken by the metal-only ECO* in this folder, which
+``scripts/eco_spares_table.py`` writes from the stage's report of the record
+run below.
 
 The configurations ``signoff/spc_eco.toml`` and ``signoff/spc_1g_eco.toml``
 include each grade's locked limits unchanged, name ``designs/spc_eco.json``
@@ -412,43 +401,186 @@ plan reads. The goals are 0 cells added, moved and removed, and at most 250
 nets rerouted: the 200 nets whose pins the change touches, and a quarter more
 for neighbours that the router pushes aside.
 
-A full run of ``signoff run signoff/spc_eco.toml -j 3`` on the ECO of the
-released 1.2 layout was stopped after 14 minutes, because the machine ran out
-of memory beside the record runs of release 1.2. The checks that had ended
-had passed::
+Sign-off with the record
+------------------------
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 63 s
-   PASS  design       14 of 14 items passed, 64 s
-   PASS  structure    7 of 7 items passed, 69 s
-   PASS  placement    4 of 4 items passed, 195 s
-   PASS  crossings    7 of 7 items passed, 237 s
-   PASS  frozen       10 of 10 items passed, 430 s
-   PASS  equiv        6 of 6 items passed, 436 s
-   PASS  coverage     3 of 3 items passed, 527 s
-   PASS  lvs          7 of 7 items passed, 570 s
-   PASS  rtl          6 of 6 items passed, 741 s
-   PASS  grid         7 of 7 items passed, 866 s
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of ``700aa13``
+beside a copy of the locked limits. It rebuilt nothing that its inputs had
+not changed: the build folder was that of a first record run on a clean
+checkout of ``4bda123``, which had rebuilt the block from the frozen RTL to
+the GDS and the hand-off views of release 1.2, applied the patches and run
+the ECO stage, all from an empty folder. That first run gave SIGNOFF PASS for
+``spc``, ``spc_1g`` and ``spc_eco``, but ran the four configurations side by
+side on three cores each, and the kernel stopped ``spc_1g_eco`` when the
+machine ran out of memory, so ``make signoff`` now runs them two at a time on
+seven cores each (``88ef4b5``). The record run on ``700aa13`` found every stage up to
+date, passed every own check of both releases, gave SIGNOFF PASS for all four
+configurations, passed the read-back of each one's hand-off SDC and ended with
+exit 0. Its sign-off runs took 1,056 to 1,069 s for release 1.2 and 1,248 to
+1,282 s for release 1.2.1, and the whole target about an hour.
 
-The testbench, gate-level, mutant, timing, power, drop and DRC checks of that
-run did not end, and ``spc_1g_eco`` was not run on the released 1.2 layout.
-An earlier ``--only`` run of ``spc_eco`` on the ECO of the previous 1.2 build
-passed lock, size, structure, design, frozen, placement, equiv, bench (16 of
-16), rtl, slack and goals (``cells_added``, ``cells_moved``,
-``cells_removed`` and ``cells_resized`` 0, ``nets_rerouted`` 202) and failed
-electrical on the 21 scan enable pins that release 1.2 then mended.
+The own checks of release 1.2.1 ahead of the sign-off runs, on the ECO's
+layout and views:
+
+================================ =====================================================
+Check                            Result
+================================ =====================================================
+Scan shift on the ECO's netlist  ``PASS  scan shift: 16 chains shift 810 cycles at their
+                                 listed lengths``; the nine spare flops that the ECO
+                                 takes stay in their chains
+Four-state reset                 ``PASS  four-state reset: no control output unknown
+                                 after reset`` on the ECO's synthesized netlist
+SLVT share                       ``PASS  SLVT share: 1.5% of 56014 standard cells``
+Intake check of the ECO's views  ``check handoff: PASS``
+Timing models at SS, TT and FF   every timed port fits its budget with the model's arcs
+Patched bench on the 1.2 RTL     ``eco cases: as expected``: all seven cases failed
+Patched bench on the wrong patch ``eco cases: as expected``: cases 5, 6 and 7 failed
+                                 (and case 1, which may), 2 to 4 passed
+================================ =====================================================
+
+The failing lines on the 1.2 RTL and on the wrong patch were those of the
+sections above, at the same times, in both simulators.
+
+``frozen`` and ``goals`` of both ECO configurations:
+
+======================== ============= ==========
+Item                     Figure        Bound
+======================== ============= ==========
+Ports, pins, pin order,  0 changes     0
+outline, base layers
+V7, M8, V8, M9, V9       0 changes     0
+Cells added              0             0
+Cells moved              0             0
+Cells removed            0             0
+Cells resized            0             not bound
+Nets rerouted            202           250
+======================== ============= ==========
+
+Timing and figures before and after the ECO, from the four sign-off runs of
+the record run on ``700aa13`` (``spc`` and ``spc_1g`` on the 1.2 layout,
+``spc_eco`` and ``spc_1g_eco`` on the ECO's):
+
+============================ ====================== =======================
+Figure                       1.2                    1.2.1 (ECO)
+============================ ====================== =======================
+Setup at SS, 1.111 ns        +0.1793 ns             +0.1751 ns
+Setup at SS, 1.0 ns          +0.0683 ns             +0.0641 ns
+Worst setup endpoint         ``upl_ack_addr[14]``'s ``g_slot[7].beat_q[1]``
+                             input register         (new path)
+Output setup at SS, 1.111 ns +0.1990 ns             +0.1979 ns
+Hold at FF                   +0.0064 ns             +0.0063 ns
+Hold at SS                   +0.0266 ns             +0.0272 ns
+Scan shift setup at SS       +5.557 ns              +5.558 ns
+``clk`` port skew at SS      16.1 ps                16.1 ps
+Power, 900 MHz and 1.0 GHz   61.89, 68.49 mW        61.90, 68.50 mW
+IR drop, worst rail          1.566%, 1.736%         1.566%, 1.736%
+Wire length                  601,883 um             607,136 um
+Timed endpoints              41,048                 41,066
+Signal nets                  57,134                 57,248
+============================ ====================== =======================
+
+Hold at FF is set on both layouts by the scan input of chain 9 in the
+functional mode (``scan_in[9]`` to ``u_lookup.u_refcount.count[796]``), which
+the ECO does not touch. The worst new path, at 1.0 ns (+0.0641 ns in
+``spc_1g_eco``), runs from ``u_miss.r_id_q[0]`` through the ID multiplexer
+(``spare_35_inv0``, ``spare_35_aoi22``, ``spare_45_aoi22``), the gated beat
+valid (``spare_45_nor1``, ``spare_21_nor0``) and six cells of the 1.2
+netlist's beat-count logic to ``u_miss.g_slot[7].u_slot.beat_q[1]``. The
+five spares take 386 ps of its 860 ps of data delay, and ``r_id_q[0]``
+drives six loads at a slew of 164 ps. Its clock passes the R register's clock
+gate and reaches it 33.8 ps after the capture register's, which the path
+pays in full. At 1.111 ns the same path is the worst, at +0.1751 ns.
+
+Last lines of the four sign-off runs::
+
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0188e+05 power_mw=61.887 period_ns=1.111
+   setup_slack_ns=0.17929 hold_slack_ns=0.006388 timed_endpoints=41048 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11.111
+   SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0188e+05 power_mw=68.488 period_ns=1
+   setup_slack_ns=0.068294 hold_slack_ns=0.006388 timed_endpoints=41048 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11
+   SIGNOFF PASS spc_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0714e+05 power_mw=61.895 period_ns=1.111
+   setup_slack_ns=0.17508 hold_slack_ns=0.006257 timed_endpoints=41066 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11.111
+   SIGNOFF PASS spc_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0714e+05 power_mw=68.496 period_ns=1
+   setup_slack_ns=0.064081 hold_slack_ns=0.006257 timed_endpoints=41066 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11
+   SIGNOFF PASS spc_1g_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The read-back of the ECO's hand-off SDC, the same for both grades but for
+the folder::
+
+   handoff timing: 180 worst port slacks compared, differences -37.3 to +0.0 ps, allowed down to the spread
+   (SS 37.3, TT 30.1, FF 25.1 ps) and up to +1 ps, each to 0.001 ps
+         nearest: shift SS handle output setup, difference -37.267 ps, margin -0.001 ps
+   pass  hand-off constraints reproduce sign-off's port slacks
+
+The reference register's spread at SS is 37.3 ps on the ECO's layout against
+39.1 ps on that of release 1.2. The ECO moved no clock cell, and the cause of
+that change in the extracted clock arrivals was not traced.
+
+The ECO's sign-off runs passed ``gatesim`` (24 of 24 items), which runs the
+patched testbench with its seven new cases on the synthesized netlist of the
+patched RTL and on the ECO's routed netlist, ``bench`` (16 of 16) and
+``coverage`` (3 of 3) on the patched RTL, and ``mutants`` with 27 of 30
+caught, the same three survivors as release 1.2 (draw 0: 7, 10 and 24).
+
+Hand-off views and the trial top level
+--------------------------------------
+
+``make eco-handoff`` writes the ECO's views with the scripts of release 1.2
+into ``build/eco/handoff``, and ``handoff/eco`` and ``handoff/eco/1g`` hold
+them committed. The ``rebuilt`` check of ``spc_eco`` and ``spc_1g_eco``
+passed 11 of 11 items in the record run, so the committed views equal those
+that the run's build wrote. The abstract and pin order are the same as those
+of release 1.2; the timing models and constraints are written again.
+
+``make eco-trial-top`` builds the project's trial top level of two instances
+on the ECO's views of each grade. On the build of the record run both
+passed::
+
+   check trial: pins reached 1816 of 1816, 0 under the abstract's obstruction
+   check trial: router violations 0
+   check trial: supply pins joined 42 of 42
+   check trial: pass
+
+Every port group met at SS and FF. The smallest margins are hold at FF on the
+scan inputs, +19.5 ps at 900 MHz and +15.8 ps at 1.0 GHz (release 1.2's views
+at 900 MHz: +17.4 ps), and setup at SS on the handle inputs, +549.4 ps and
++441.9 ps. ``make ci`` runs the 900 MHz trial on the committed views in
+``handoff/eco``, and passed on ``700aa13``.
+
+Release runs
+------------
+
+The ``--release`` runs of ``spc_eco`` and ``spc_1g_eco`` run on the commit
+tagged ``v1.2.1`` after that commit is made, so this section of the tagged
+commit holds no verdict of them. A later commit adds their last lines here.
 
 What is still open
 ------------------
 
-* ``make signoff`` does not yet cover the ECO configurations, and neither has
-  run with ``--record`` or ``--release``.
-* The ECO's hand-off views have not been built, so the configurations have no
-  ``[[rebuilt]]`` rows and the intake check and the trial top level have not
-  run on them. The current views are those of release 1.2 in ``handoff/``.
 * The equivalence checker of the tool set gave no verdict on the ECO netlist
   against the patched synthesis (its new registers found no partner); the
-  sign-off command's ``equiv`` and ``rtl`` checks are the only proof of the
-  logic.
-* The README and the run index carry no 1.2.1 row, and there is no tag
-  ``v1.2.1``.
+  sign-off command's ``equiv`` and ``rtl`` checks, which passed, are the only
+  proof of the logic.
+* The mutant draw of the sign-off runs has no mutant in the new logic; the
+  ten own mutants above were run once from the build folder and are not a
+  target of the project.
+* DRC of the ECO's layout was drawn with seed 0 alone in each sign-off run,
+  77 of the die's 384 windows, all with no judged marker. The seeds that
+  cover 206 windows of the 1.2 layout (run record *Spare cells*) were not
+  drawn on it.
+* The ``[frozen]`` table holds the layers above the ECO's, V7 to V9, M8 and
+  M9, and not the routing layers that the plan names, because the check
+  holds every layer that it names unchanged.

@@ -9,10 +9,12 @@ are those of release 1.1. The hand-off views of both grades are committed in
 Sign-off with the record
 ------------------------
 
-The record runs were made three times, each pair on clean checkouts beside a
-copy of the locked limits, ``make signoff SIGNOFF_ARGS=--record`` in one and,
-once the sign-off run of ``spc`` had started, ``make signoff-1g
-SIGNOFF_ARGS=--record SIGNOFF_1G_STEP=`` in the other, on one build folder.
+The record runs were made five times, each on clean checkouts beside a copy
+of the locked limits. The first three were pairs, ``make signoff
+SIGNOFF_ARGS=--record`` in one checkout and, once the sign-off run of ``spc``
+had started, ``make signoff-1g SIGNOFF_ARGS=--record SIGNOFF_1G_STEP=`` in
+the other, on one build folder. Since ``make signoff`` runs every
+configuration, the last two are single runs of it.
 
 1. On ``0f6d5da``, with an empty build folder. The ``spc`` run failed the
    electrical check on 21 pins, a scan enable branch at 0.38 ns of slew
@@ -41,9 +43,23 @@ SIGNOFF_ARGS=--record SIGNOFF_1G_STEP=`` in the other, on one build folder.
    group printed. Commit ``9b0963a`` holds the verdict to the same bound, and
    the read-back of each grade ran again on it against the sign-off runs of
    this pair.
+4. On ``4bda123``, with an empty build folder, on another machine of the
+   same kind, after the earlier build folders were lost with theirs. ``make
+   signoff`` now runs the configurations of release 1.2.1 beside those of
+   1.2. The block was rebuilt from the frozen RTL to GDS, giving the same DEF
+   (``259e47dc``), and ``spc``, ``spc_1g`` and ``spc_eco`` gave SIGNOFF PASS
+   with the figures of the third pair. The four sign-off runs ran side by side
+   on three cores each, and the kernel stopped ``spc_1g_eco`` 859 s in, when
+   the machine ran out of memory (a python3 process of 8 GB). ``make
+   signoff`` now runs them two at a time on seven cores each (``88ef4b5``).
+5. On ``700aa13``, on the build folder of the fourth run, which it found up to
+   date. Every own check passed, all four sign-off runs gave SIGNOFF PASS,
+   every read-back passed, and ``make signoff`` ended with exit 0. Its
+   sign-off runs took 1,056 and 1,069 s for ``spc`` and ``spc_1g``,
+   run side by side on seven cores each.
 
-The last lines of the two sign-off runs of the third pair, with the same
-figures as the second::
+The last lines of the two sign-off runs of release 1.2 in the fifth run, with
+the same figures as the second and third::
 
    figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
    core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0188e+05 power_mw=61.887 period_ns=1.111
@@ -63,13 +79,21 @@ The read-back of each grade's hand-off SDC::
          nearest: shift SS retire output setup, difference -39.119 ps, margin -0.001 ps
    pass  hand-off constraints reproduce sign-off's port slacks
 
-Both grades gave these lines on ``9b0963a`` (``make check-handoff-sdc
-HANDOFF_STEP=``, in about 9 minutes each), against the sign-off runs of the
-third pair. The printed margin is rounded, and the smallest was -0.0014 ps.
+The read-back of each grade's hand-off SDC in the fifth run, the same for
+both grades but for the folder::
+
+   handoff timing: 180 worst port slacks compared, differences -39.1 to +0.0 ps, allowed down to the spread
+   (SS 39.1, TT 30.2, FF 25.1 ps) and up to +1 ps, each to 0.001 ps
+         nearest: shift SS retire output setup, difference -39.119 ps, margin -0.001 ps
+   pass  hand-off constraints reproduce sign-off's port slacks
+
+The printed margin is rounded; the bound allows two steps of sign-off's
+0.001 ps rounding (``9b0963a``).
 
 The second pair wrote the rows of each configuration into its checkout's
 ``runs/signoff.csv``, and the two sets were joined into the committed file
-(``5328f1f``). The third pair wrote the same rows again. The ``rebuilt`` check
+(``5328f1f``). The third and fifth runs wrote the same rows again, and the
+fifth run's rows of all four configurations are the committed ones. The ``rebuilt`` check
 of each run passed 11 of 11 items, so the committed views equal the build's.
 The own checks ahead of the ``spc`` run passed: the intake check of the views
 (``check handoff: PASS``), the timing models at SS, TT and FF, the floorplan,
@@ -82,16 +106,15 @@ lengths``), the four-state reset check and the SLVT share (1.5%).
 Release runs
 ------------
 
-``signoff run signoff/spc.toml --release -j 3`` and ``signoff run
-signoff/spc_1g.toml --release -j 3`` were started side by side on clean
-checkouts of the tagged commit ``883bc6e``, on the build folder of the record
-runs, each with an output folder of its own. When this record was written
-they had not ended: the ``spc`` run had passed 25 checks (lock, rebuilt,
-size, structure, design, lvs, crossings, rtl, equiv, grid, coverage,
-placement, parasitics, electrical, slack, corners, bench, routing, power, ir,
-macros, exceptions, clocks, constrained and sdc) and the ``spc_1g`` run 18,
-with no check failed. Their verdicts, and the release bars they hold, are not
-recorded, so the release runs of 1.2 stay open.
+The ``--release`` runs of the third pair on ``883bc6e`` were started but
+their verdicts were never recorded, and their output folders are gone with
+that machine: when last read, the ``spc`` run
+had passed 25 checks and the ``spc_1g`` run 18, with no check failed.
+
+The ``--release`` runs of ``spc`` and ``spc_1g`` run on the commit tagged
+``v1.2``, which is the commit of this revision of the record, once it is
+made, so it holds no verdict of them. A later commit adds their last lines
+here.
 
 Hand-off views and the trial top level
 --------------------------------------

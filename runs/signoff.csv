@@ -29,3 +29,33 @@ spc_1g,setup_slack_ns,0.068294
 spc_1g,synth_cells,47867
 spc_1g,timed_endpoints,41048
 spc_1g,wire_length_um,601883
+spc_1g_eco,bench_hit_latency_cycles,6
+spc_1g_eco,bench_program_interval_cycles,4
+spc_1g_eco,cell_area_um2,8189
+spc_1g_eco,core_area_um2,35907
+spc_1g_eco,die_area_um2,37940.1
+spc_1g_eco,excepted_endpoints,340
+spc_1g_eco,exceptions,9
+spc_1g_eco,hold_slack_ns,0.006257
+spc_1g_eco,max_delays_ns,11
+spc_1g_eco,period_ns,1
+spc_1g_eco,power_mw,68.4957
+spc_1g_eco,setup_slack_ns,0.064081
+spc_1g_eco,synth_cells,47867
+spc_1g_eco,timed_endpoints,41066
+spc_1g_eco,wire_length_um,607136
+spc_eco,bench_hit_latency_cycles,6
+spc_eco,bench_program_interval_cycles,4
+spc_eco,cell_area_um2,8189
+spc_eco,core_area_um2,35907
+spc_eco,die_area_um2,37940.1
+spc_eco,excepted_endpoints,340
+spc_eco,exceptions,9
+spc_eco,hold_slack_ns,0.006257
+spc_eco,max_delays_ns,11.111
+spc_eco,period_ns,1.111
+spc_eco,power_mw,61.8946
+spc_eco,setup_slack_ns,0.175081
+spc_eco,synth_cells,47867
+spc_eco,timed_endpoints,41066
+spc_eco,wire_length_um,607136
