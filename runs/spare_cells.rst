@@ -169,7 +169,7 @@ Standard cells placed             55,550           56,014
 Power, workload (900 MHz, 1 GHz)  61.76, 68.35 mW  61.89, 68.49 mW
 IR drop, worst rail (900 MHz, 1   1.57%, 1.74%     1.57%, 1.74%
 GHz)
-DRC windows drawn                 77 (seed 0)      206 (5 draws)
+DRC windows drawn                 77 (seed 0)      259 (10 draws)
 ================================= ================ ================
 
 The spare flops joined the register tree and made it shorter, not longer: the
@@ -230,33 +230,40 @@ takes 46 full draws, about 30 hours of a thread each.
 
 The shipped layout was drawn with seed 0 in each record and release run and
 with the four seeds that the cover ranks first after it, 47, 83, 35 and 91,
-each alone in a folder of its own::
+and then, on the layout that the record run of release 1.2 on ``700aa13``
+rebuilt from an empty folder (the same DEF, ``259e47dc``), with those four
+and the next five of the cover, 68, 21, 19, 27 and 66, each alone in a folder
+of its own::
 
-   signoff run signoff/spc.toml --only drc --seed N -j 2 --out DIR/seed_N
+   signoff run signoff/spc.toml --only drc --seed N -j 3 --out DIR/seed_N
 
-Every draw passed with no marker in a rule that stock blocks keep (78,418 to
-80,965 stock markers a draw), and the five draws cover 206 of the 384 windows
-(53.6%), north row first, with the number of draws that covered each::
+The draws of seeds 0, 47, 83, 35 and 91 on the first build covered 206
+windows (53.6%). Every draw of the rebuilt layout passed with no marker in a
+rule that stock blocks keep (78,418 to 81,243 stock markers a draw), and the
+ten draws there, seed 0 from the record run's ``spc`` run, cover 259 of the
+384 windows (67.4%), north row first, with the number of draws that covered
+each::
 
-   drc windows: 206 of 384 windows drawn at least once (53.6%)
-     15 ..1.1..31.11.....21.....
-     14 .....1.331112211123.....
-     13 .....1......1....11.1...
-     12 .11.11...11...2......1..
-     11 1...1....3...1..........
-     10 2........11.......1.....
-      9 112.12...11..11...11.21.
-      8 .43214...1....1...1..32.
-      7 114..1...21...2...1..122
-      6 253.12...11.111..11...12
-      5 113114.1.1..12312121222.
-      4 .25444344121421132121.1.
-      3 ..12334422211232132321.1
-      2 ...23333213231.2132341.1
-      1 .1.333323..2221213413512
-      0 .1.313122.11.22223.12...
+   drc windows: 259 of 384 windows drawn at least once (67.4%)
+     15 1.1.1.151121..1..32.1..1
+     14 ...1.1.653513333334.11.1
+     13 .1...1..11..11.1112.1..1
+     12 .11.11...11...3...1..2.1
+     11 1...1...13...21.1...1...
+     10 2....2..131.......1.....
+      9 235.231..12..11...11.33.
+      8 387234...4...11.1.1.1531
+      7 247.13..221..132..4..445
+      6 484114...11.112..13.1112
+      5 467227131212345123513341
+      4 129988697154644565533111
+      3 ..16458843554445353422.1
+      2 1..4668623544353363643.3
+      1 11.487764..2425434613712
+      0 111534244.12.234551242..
 
-Each draw took 45 to 50 minutes beside the sign-off runs. The 139 windows
-that the cover would reach with 41 more draws, mostly over the SRAMs and along
-the die's edges, and the 39 windows that none of the 48 samples drew, have not
-been checked. They stay on the README's open list.
+The nine draws took 13 to 15 minutes each, three side by side on three cores
+each. The 125 windows that no draw covered, mostly over the SRAMs and along
+the die's edges, have not been checked, and the 39 windows that none of the
+48 samples drew would take about 70 seeds each. They stay on the README's
+open list.
