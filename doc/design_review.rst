@@ -380,8 +380,10 @@ reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
        ``spc_eco`` and ``spc_1g_eco`` run the patched testbench on the
        patched RTL (bench, coverage, mutants) and on the synthesized and the
        ECO's routed netlist (gatesim), and prove the ECO's netlist equal to
-       the patched RTL (equiv, rtl); ``make signoff`` runs the three bench
-       targets above among its own checks.
+       the patched RTL (equiv, rtl), all passing in the record run of
+       ``700aa13``; ``make signoff`` runs ``eco-bench-base`` and
+       ``eco-bench-wrong`` among its own checks, and ``make ci`` runs all
+       three.
    * - ER-2
      - Without groups in the bank channels, a bank-register flop at
        mid-height in channel 1 or 2 lies about 42 um from the fill strip and

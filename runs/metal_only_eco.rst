@@ -165,7 +165,7 @@ Runs
 
 ``make eco-sources`` applies both patches to copies in ``build/eco``, and
 ``make eco-bench``, ``make eco-bench-base`` and ``make eco-bench-wrong`` run
-the patched testbench in Poppy and Verilator on the patched RTL, on the 1.2
+the patched testbench in the tool set's simulator and in Verilator on the patched RTL, on the 1.2
 RTL (``rtl/`` as it is) and on the wrong patch
 ``tests/cases/eco_wrong_patch/rtl.patch``. The wrong patch is the ECO patch
 with the slot's busy flag in place of the burst-open flag. ``scripts/eco_cases.py``
@@ -173,7 +173,7 @@ reads the logs and fails the target when a case does not end as expected: on
 the patched RTL every case must pass, on the 1.2 RTL every case must fail,
 and on the wrong patch cases 5 to 7 must fail. The runs on the 1.2 RTL and the
 wrong patch raise Verilator's error limit, so that the runs go on after the
-first failure as Poppy's do.
+first failure as the other simulator's do.
 
 The runs below are those of the three targets on the work tree of this
 record, with the testbench runs of ``designs/spc_eco.json`` at 1.111 ns. Each
@@ -182,11 +182,11 @@ target took 103 to 141 s, most of it the Verilator build.
 ================== ========= =========== ==============================================
 RTL                Simulator Runs passed Stray-beat cases
 ================== ========= =========== ==============================================
-Patched            Poppy     12 of 12    all seven passed
+Patched            tool set  12 of 12    all seven passed
 Patched            Verilator 12 of 12    all seven passed
-1.2 (``rtl/``)     Poppy     0 of 12     all seven failed
+1.2 (``rtl/``)     tool set  0 of 12     all seven failed
 1.2 (``rtl/``)     Verilator 0 of 12     all seven failed
-Wrong patch        Poppy     9 of 12     5, 6 and 7 failed, and 1 in both ``uploads``
+Wrong patch        tool set  9 of 12     5, 6 and 7 failed, and 1 in both ``uploads``
                                          runs. 2, 3 and 4 passed
 Wrong patch        Verilator 9 of 12     the same
 ================== ========= =========== ==============================================
@@ -199,7 +199,8 @@ drains. Cases 2 to 4 use idle IDs only, so they pass on it, as they should.
 Failing lines on the 1.2 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first failing lines of each case in Verilator follow. Poppy failed every
+The first failing lines of each case in Verilator follow. The tool set's
+simulator failed every
 case with lines of the same kind. In cases 2, 5, 6 and 7 they fall at other times and on other
 programs, because the two simulators order the bench's processes differently,
 which moves the shared random sequence.
@@ -266,7 +267,7 @@ expectations and exited 1.
 Own mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ten single changes to the new logic of the patched RTL were run in Poppy
+Ten single changes to the new logic of the patched RTL were run in the tool set's simulator
 through all twelve runs. They were kept in the build folder only. The
 mutant check of the sign-off run below drew none in the new logic.
 
