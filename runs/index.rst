@@ -81,10 +81,12 @@ and print no slack, and the pool's figures are in the record. release_1_2 is
 ended with exit 0 with SIGNOFF PASS for both configurations of release 1.2 on
 the layout with 54 spare groups (earlier record runs on ``883bc6e`` and
 ``4bda123`` gave the same figures and are in the record), and the
-``--release`` runs of both configurations on the tagged commit. Its slacks
-are those of the 1.0 GHz grade; the 900 MHz part has +0.179 ns of setup. Its
+``--release`` runs of both configurations on the tagged ``fe41b70``, both
+SIGNOFF PASS. Its slacks are those of the 1.0 GHz grade; the 900 MHz part has
++0.179 ns of setup. Its
 DRC count is that of the judged rules in every draw that was made.
 metal_only_eco is release 1.2.1: the same ``make signoff`` run, with SIGNOFF
 PASS for ``spc_eco`` and ``spc_1g_eco`` on the ECO's layout and ``frozen``
-passing, and the ``--release`` runs of both on the tagged commit. Its slacks
+passing, and the ``--release`` runs of both on the tagged ``fe41b70``, both
+SIGNOFF PASS. Its slacks
 are those of the 1.0 GHz grade; the 900 MHz part has +0.175 ns of setup.

@@ -564,9 +564,31 @@ at 900 MHz: +17.4 ps), and setup at SS on the handle inputs, +549.4 ps and
 Release runs
 ------------
 
-The ``--release`` runs of ``spc_eco`` and ``spc_1g_eco`` run on the commit
-tagged ``v1.2.1`` after that commit is made, so this section of the tagged
-commit holds no verdict of them. A later commit adds their last lines here.
+``signoff run signoff/spc_eco.toml --release -j 7`` and ``signoff run
+signoff/spc_1g_eco.toml --release -j 7`` ran side by side on a clean checkout
+of the tagged commit ``fe41b70`` (``v1.2.1``), on the build folder of the
+record run, each with an output folder of its own, after the release runs of
+release 1.2. Both gave SIGNOFF PASS as a release, with ``frozen`` 10 of 10,
+``goals`` 8 of 8 and the record check comparing every figure with
+``runs/signoff.csv`` (17 of 17 items), in 1,100 and 1,090 s::
+
+   PASS  frozen       10 of 10 items passed, 227 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0714e+05 power_mw=61.895 period_ns=1.111
+   setup_slack_ns=0.17508 hold_slack_ns=0.006257 timed_endpoints=41066 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11.111
+   SIGNOFF PASS spc_eco: 31 passed; not applicable: antenna, levels, faults
+
+   PASS  frozen       10 of 10 items passed, 248 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0714e+05 power_mw=68.496 period_ns=1
+   setup_slack_ns=0.064081 hold_slack_ns=0.006257 timed_endpoints=41066 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11
+   SIGNOFF PASS spc_1g_eco: 31 passed; not applicable: antenna, levels, faults
 
 What is still open
 ------------------

@@ -111,10 +111,26 @@ their verdicts were never recorded, and their output folders are gone with
 that machine: when last read, the ``spc`` run
 had passed 25 checks and the ``spc_1g`` run 18, with no check failed.
 
-The ``--release`` runs of ``spc`` and ``spc_1g`` run on the commit tagged
-``v1.2``, which is the commit of this revision of the record, once it is
-made, so it holds no verdict of them. A later commit adds their last lines
-here.
+``signoff run signoff/spc.toml --release -j 7`` and ``signoff run
+signoff/spc_1g.toml --release -j 7`` ran side by side on a clean checkout of
+the tagged commit ``fe41b70`` (``v1.2``), on the build folder of the fifth
+record run, each with an output folder of its own. Both gave SIGNOFF PASS as
+a release, with the record check comparing every figure with
+``runs/signoff.csv`` (17 of 17 items), in 962 and 941 s::
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0188e+05 power_mw=61.887 period_ns=1.111
+   setup_slack_ns=0.17929 hold_slack_ns=0.006388 timed_endpoints=41048 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11.111
+   SIGNOFF PASS spc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hit_latency_cycles=6 bench_program_interval_cycles=4 synth_cells=47867 die_area_um2=37940
+   core_area_um2=35907 cell_area_um2=8189 wire_length_um=6.0188e+05 power_mw=68.488 period_ns=1
+   setup_slack_ns=0.068294 hold_slack_ns=0.006388 timed_endpoints=41048 exceptions=9 excepted_endpoints=340
+   max_delays_ns=11
+   SIGNOFF PASS spc_1g: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Hand-off views and the trial top level
 --------------------------------------
