@@ -103,6 +103,12 @@ hand-off extraction (295.2 ps and 36.8 ps at SS), the scan shift through all
 16 chains with the spare flops (``16 chains shift 810 cycles at their listed
 lengths``), the four-state reset check and the SLVT share (1.5%).
 
+``make signoff-1g``, the same target for the 1.0 GHz grade alone, ran with
+``--record`` on the clean checkout of the tagged ``fe41b70``, on the same
+build folder, after the release runs. It passed every own check, gave
+``SIGNOFF PASS spc_1g: 29 passed``, passed the read-back and ended with exit
+0, and the rows that it wrote left ``runs/signoff.csv`` unchanged.
+
 Release runs
 ------------
 
