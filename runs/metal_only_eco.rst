@@ -536,6 +536,28 @@ patched RTL and on the ECO's routed netlist, ``bench`` (16 of 16) and
 ``coverage`` (3 of 3) on the patched RTL, and ``mutants`` with 27 of 30
 caught, the same three survivors as release 1.2 (draw 0: 7, 10 and 24).
 
+DRC of the ECO's layout
+-----------------------
+
+Each sign-off run of the ECO draws seed 0, 77 of the die's 384 windows. The
+ECO's layout was then drawn with the nine other seeds that release 1.2 was
+drawn with (run record *Spare cells*), each alone in a folder of its own::
+
+   signoff run signoff/spc_eco.toml --only drc --seed N -j 3 --out DIR/seed_N
+
+Every draw passed with no marker in a rule that stock blocks keep (78,342 to
+81,201 stock markers a draw). The ten draws, seed 0 from the record run's
+``spc_eco`` run, cover 261 of the 384 windows (68.0%), two more than on the
+1.2 layout, since a draw follows the routing that it finds::
+
+   drc windows: 261 of 384 windows drawn at least once (68.0%)
+
+The 123 spares that the ECO took lie in 30 windows, and 26 of them were
+drawn. The four that were not lie along the north edge and at the west edge
+(columns 1, 3, 12 and 16 of rows 14 and 15, 10 um each). The rerouted wires
+between the spares and the nets they join cross further windows, which were
+not listed.
+
 Hand-off views and the trial top level
 --------------------------------------
 
@@ -600,10 +622,9 @@ What is still open
 * The mutant draw of the sign-off runs has no mutant in the new logic; the
   ten own mutants above were run once from the build folder and are not a
   target of the project.
-* DRC of the ECO's layout was drawn with seed 0 alone in each sign-off run,
-  77 of the die's 384 windows, all with no judged marker. The seeds that
-  cover 206 windows of the 1.2 layout (run record *Spare cells*) were not
-  drawn on it.
+* DRC of the ECO's layout covers 261 of the die's 384 windows in ten draws,
+  with no judged marker; 4 of the 30 windows that hold a taken spare and the
+  other 123 windows were not drawn.
 * The ``[frozen]`` table holds the layers above the ECO's, V7 to V9, M8 and
   M9, and not the routing layers that the plan names, because the check
   holds every layer that it names unchanged.
