@@ -1,56 +1,46 @@
-# Release 1.2.1 testbench runs (Poppy, Verilator)
+# Stray-beat strength tests (Poppy, Verilator)
+# The testbench runs on copies of the RTL with a patch of tests/cases/stray_beat applied: the 1.2 RTL, where every
+# stray-beat case must fail, and a wrong change that takes a slot's busy state for its burst, where cases 5 to 7
+# must. Runs that are expected to fail take a high error limit, so that Verilator goes on after the first $error,
+# as Poppy does, and reaches every case.
+STRAY_DIR ?= $(BUILD)/stray_beat
+STRAY_PATCH_OPTIONS = -p1 --forward --no-backup-if-mismatch --reject-file=-
+STRAY_ERROR_LIMIT = +verilator+error+limit+100
+STRAY_SIM = $(MAKE) -k --no-print-directory sim sim-verilator SIM_DESIGN=$(STRAY_DIR)/$(1)/design.json \
+	SIM_DIR=$(STRAY_DIR)/$(1)/sim
+STRAY_CASES = $(PYTHON) scripts/stray_beat_cases.py --logs $(STRAY_DIR)/$(1)/sim/poppy $(STRAY_DIR)/$(1)/sim/verilator
 
-ECO_DIR ?= $(BUILD)/eco
-ECO_SIM_DIR ?= $(ECO_DIR)/sim
-ECO_SIM = $(MAKE) -k --no-print-directory sim sim-verilator SIM_DESIGN=$(ECO_SIM_DIR)/$(1).json SIM_DIR=$(ECO_SIM_DIR)/$(1)
-ECO_CASES = $(PYTHON) scripts/eco_cases.py --logs $(ECO_SIM_DIR)/$(1)/poppy $(ECO_SIM_DIR)/$(1)/verilator
+.PHONY: stray-beat-base stray-beat-wrong
 
-.PHONY: eco-bench eco-bench-base eco-bench-wrong
+.PRECIOUS: $(STRAY_DIR)/%/rtl.stamp $(STRAY_DIR)/%/design.json
 
-# Design description of a bench run: the RTL given, the patched bench, and plusargs added to every run
-# Runs that are expected to fail take a high error limit, so that Verilator goes on after the first $error, as
-# Poppy does, and reaches every case.
-ECO_BENCH_DESIGN = $(PYTHON) -c 'import json, sys; d = json.load(open("designs/spc_eco.json")); \
-	d["files"] = [sys.argv[1]]; \
-	d["bench"]["files"] = [name.replace("build/eco/", sys.argv[2] + "/") for name in d["bench"]["files"]]; \
-	d["model"] = d["model"].replace("build/eco/", sys.argv[2] + "/"); \
-	d["bench"]["plusargs"] = [" ".join([run] + sys.argv[4:]) for run in d["bench"]["plusargs"]]; \
-	json.dump(d, open(sys.argv[3], "w"), indent=2)'
-ECO_ERROR_LIMIT = +verilator+error+limit+100
+$(STRAY_DIR)/%/rtl.stamp: tests/cases/stray_beat/%.patch $(wildcard rtl/*.sv)
+	rm -rf $(STRAY_DIR)/$*/rtl && mkdir -p $(STRAY_DIR)/$*/rtl
+	cp rtl/*.sv $(STRAY_DIR)/$*/rtl/
+	patch $(STRAY_PATCH_OPTIONS) -d $(STRAY_DIR)/$* < $<
+	touch $@
 
-$(ECO_SIM_DIR)/eco.json: designs/spc_eco.json $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
-	@mkdir -p $(@D)
-	$(ECO_BENCH_DESIGN) "$(ECO_DIR)/rtl/*.sv" $(ECO_DIR) $@
+# Design description of a strength run: the patched copy of the RTL and the error limit on every run
+$(STRAY_DIR)/%/design.json: design.json $(STRAY_DIR)/%/rtl.stamp
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1]]; \
+		d["bench"]["plusargs"] = [run + " $(STRAY_ERROR_LIMIT)" for run in d["bench"]["plusargs"]]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' "$(STRAY_DIR)/$*/rtl/*.sv" $@
 
-$(ECO_SIM_DIR)/base.json: designs/spc_eco.json $(ECO_DIR)/tb.stamp
-	@mkdir -p $(@D)
-	$(ECO_BENCH_DESIGN) "rtl/*.sv" $(ECO_DIR) $@ $(ECO_ERROR_LIMIT)
+stray-beat-base: $(STRAY_DIR)/release_1_2/design.json
+	rm -rf $(STRAY_DIR)/release_1_2/sim/poppy/*.log $(STRAY_DIR)/release_1_2/sim/verilator/*.log
+	-$(call STRAY_SIM,release_1_2)
+	$(call STRAY_CASES,release_1_2) --fail 1 2 3 4 5 6 7
 
-$(ECO_SIM_DIR)/wrong.json: designs/spc_eco.json $(ECO_DIR)/wrong/rtl.stamp $(ECO_DIR)/tb.stamp
-	@mkdir -p $(@D)
-	$(ECO_BENCH_DESIGN) "$(ECO_DIR)/wrong/rtl/*.sv" $(ECO_DIR) $@ $(ECO_ERROR_LIMIT)
+stray-beat-wrong: $(STRAY_DIR)/busy_burst/design.json
+	rm -rf $(STRAY_DIR)/busy_burst/sim/poppy/*.log $(STRAY_DIR)/busy_burst/sim/verilator/*.log
+	-$(call STRAY_SIM,busy_burst)
+	$(call STRAY_CASES,busy_burst) --fail 5 6 7
 
-# Patched testbench on the patched RTL: every run passes and every stray-beat case ran and passed
-eco-bench: $(ECO_SIM_DIR)/eco.json
-	rm -rf $(ECO_SIM_DIR)/eco/poppy/*.log $(ECO_SIM_DIR)/eco/verilator/*.log
-	$(call ECO_SIM,eco)
-	$(call ECO_CASES,eco) --pass 1 2 3 4 5 6 7
-
-# Patched testbench on the 1.2 RTL: runs fail, and the target fails unless every new case does
-eco-bench-base: $(ECO_SIM_DIR)/base.json
-	rm -rf $(ECO_SIM_DIR)/base/poppy/*.log $(ECO_SIM_DIR)/base/verilator/*.log
-	-$(call ECO_SIM,base)
-	$(call ECO_CASES,base) --fail 1 2 3 4 5 6 7
-
-# Patched testbench on the wrong patch, which takes a slot's busy state for its burst: cases 5 to 7 must fail
-eco-bench-wrong: $(ECO_SIM_DIR)/wrong.json
-	rm -rf $(ECO_SIM_DIR)/wrong/poppy/*.log $(ECO_SIM_DIR)/wrong/verilator/*.log
-	-$(call ECO_SIM,wrong)
-	$(call ECO_CASES,wrong) --fail 5 6 7
-
-# Release 1.2.1 synthesis and metal-only ECO stage (gatesyn, laypnr)
-# The patched RTL is synthesized with the script and settings of make synth, for sign-off's equiv. The ECO stage
-# edits the routed 1.2 database in $(LAYOUT_DIR) and writes its own into $(ECO_LAYOUT_DIR).
+# Metal-only ECO stage (gatesyn, laypnr)
+# A metal change comes as a patch of the RTL in eco/rtl.patch, which make eco-sources applies to a copy. The patched
+# RTL is synthesized with the script and settings of make synth, for sign-off's equiv. The ECO stage edits the
+# routed database in $(LAYOUT_DIR) and writes its own into $(ECO_LAYOUT_DIR). Release 1.2.1 made its change this
+# way on the 1.2 base, and flow/metal_eco.tcl still holds that change's gates; the next change replaces them.
 ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_LAYOUT_DIR ?= $(ECO_DIR)/layout
 
@@ -78,9 +68,9 @@ eco-gds: eco-layout
 
 eco: eco-sources eco-gds
 
-# Release 1.2.1 hand-off views and own checks (laypnr, poppy)
-# The ECO's views are written by the hand-off targets of release 1.2 from the ECO's layout folder into a folder of
-# their own. The pins are frozen, so the ECO's pin order is the rebuilt 1.2 layout's.
+# Hand-off views and own checks of a metal-only ECO (laypnr, poppy)
+# The ECO's views are written by the hand-off targets from the ECO's layout folder into a folder of their own. The
+# pins are frozen, so the ECO's pin order is the base layout's.
 ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
 ECO_HANDOFF = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	HANDOFF_LAYOUT_STEP= VIEWS_STEP= HANDOFF_STEP=
@@ -92,7 +82,7 @@ eco-handoff: eco-gds
 	cp $(LAYOUT_DIR)/pin_order.csv $(ECO_LAYOUT_DIR)/pin_order.csv
 	$(ECO_HANDOFF) handoff
 
-# The views that release 1.2.1 commits, in handoff/eco and handoff/eco/1g
+# The views that an ECO release commits, in handoff/eco and handoff/eco/1g
 eco-handoff-views: eco-handoff
 	$(ECO_HANDOFF) handoff-views HANDOFF_COMMIT_DIR=handoff/eco
 
@@ -100,7 +90,7 @@ eco-handoff-views: eco-handoff
 eco-check-handoff: eco-handoff
 	$(ECO_HANDOFF) -k check-handoff check-handoff-models INTAKE_DIR=$(ECO_DIR)/intake HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing
 
-# Scan shift through every chain of the ECO's layout, whose chains are those of 1.2, reset of the patched netlist
+# Scan shift through every chain of the ECO's layout, whose chains are the base layout's, reset of the patched netlist
 # from an unknown state, and the SLVT share of the ECO's layout
 eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(ECO_LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \

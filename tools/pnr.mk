@@ -361,8 +361,9 @@ views: layout-views
 # The configurations run SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores, with its output in
 # build/signoff/NAME.log. Four side by side at three cores each peaked beyond the machine's 47 GB: the kernel stopped
 # one run with a python3 process of 8 GB. Two at a time at seven cores each keep 15 cores busy and about half that
-# memory. Those of release 1.2 sign off the layout in $(LAYOUT_DIR), those of release 1.2.1 the metal-only ECO's.
-SIGNOFF_CONFIGS ?= spc spc_1g spc_eco spc_1g_eco
+# memory. The two grades sign off the layout in $(LAYOUT_DIR). A metal-only ECO's configurations (spc_eco,
+# spc_1g_eco) sign off the ECO's layout, when an ECO release names them.
+SIGNOFF_CONFIGS ?= spc spc_1g
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
@@ -380,7 +381,7 @@ READBACK_spc_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_
 READBACK_spc_1g_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR)/1g \
 	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing_1g
 
-.PHONY: signoff-1g signoff-eco
+.PHONY: signoff-1g
 
 # The own checks and the sign-off runs all go ahead when one of them fails, and the target fails at the end.
 signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-handoff)
@@ -388,9 +389,10 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 	if [ -n "$(SIGNOFF_BASE)" ]; then \
 		$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
 			VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
+		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong || status=1; \
 	fi; \
 	if [ -n "$(SIGNOFF_ECO)" ]; then \
-		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff eco-bench-base eco-bench-wrong || status=1; \
+		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff || status=1; \
 	fi; \
 	mkdir -p $(BUILD)/signoff; \
 	running=0; \
@@ -422,9 +424,6 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 	done; \
 	exit $$status
 
-# One grade, or the ECO's two configurations, alone
+# One grade alone
 signoff-1g:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_1g
-
-signoff-eco:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS="spc_eco spc_1g_eco"
