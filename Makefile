@@ -35,10 +35,9 @@ help:
 	@echo "make model     protocol models"
 	@echo "make signoff   full rebuild to GDS and the complete sign-off run"
 	@echo "make trial-top the project's trial top level of two instances on the hand-off views (TRIAL_VIEWS)"
-	@echo "make eco-sources  release 1.2.1: the patches in eco/ applied to copies of the RTL and testbench"
-	@echo "make eco-bench     the patched testbench on the patched RTL; eco-bench-base and eco-bench-wrong on the"
-	@echo "                   1.2 RTL and on the wrong patch of tests/cases/eco_wrong_patch, where the new cases fail"
-	@echo "make eco       release 1.2.1: the routed 1.2 database, the patched RTL's synthesis and the metal-only ECO stage"
+	@echo "make stray-beat-base   the testbench on the 1.2 RTL, where every stray-beat case must fail"
+	@echo "make stray-beat-wrong  the testbench on a wrong change, where stray-beat cases 5 to 7 must fail"
+	@echo "make eco       a metal-only change: eco/rtl.patch synthesized, and the ECO stage on the routed database"
 	@echo "               into $(BUILD)/eco/layout"
 
 clean:
@@ -99,14 +98,12 @@ test-check-floorplan: layout-place
 	done; \
 	exit $$status
 
-# Release 1.2.1 sources
-# The patches in eco/ are applied to copies, so that rtl/ and tb/ stay as frozen. designs/spc_eco.json and
-# designs/spc_1g_eco.json name the copies under build/eco, as the sign-off command reads paths from the project root.
+# Sources of a metal-only change
+# The change's patch in eco/ is applied to a copy, so that rtl/ stays as the base layers were built.
 ECO_DIR ?= $(BUILD)/eco
 ECO_PATCH_OPTIONS = -p1 --forward --no-backup-if-mismatch --reject-file=-
-ECO_WRONG_PATCH ?= tests/cases/eco_wrong_patch/rtl.patch
 
-eco-sources: $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
+eco-sources: $(ECO_DIR)/rtl.stamp
 
 $(ECO_DIR)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
 	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl
@@ -114,15 +111,5 @@ $(ECO_DIR)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
 	patch $(ECO_PATCH_OPTIONS) -d $(ECO_DIR) < eco/rtl.patch
 	touch $@
 
-$(ECO_DIR)/tb.stamp: eco/tb.patch $(wildcard tb/*.sv tb/models/*.sv)
-	rm -rf $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
-	cp -r tb $(ECO_DIR)/tb
-	patch $(ECO_PATCH_OPTIONS) -d $(ECO_DIR) < eco/tb.patch
-	touch $@
-
-# RTL of the wrong patch, whose stray-beat cases 5 to 7 must fail
-$(ECO_DIR)/wrong/rtl.stamp: $(ECO_WRONG_PATCH) $(wildcard rtl/*.sv)
-	rm -rf $(ECO_DIR)/wrong/rtl && mkdir -p $(ECO_DIR)/wrong/rtl
-	cp rtl/*.sv $(ECO_DIR)/wrong/rtl/
-	patch $(ECO_PATCH_OPTIONS) -d $(ECO_DIR)/wrong < $(ECO_WRONG_PATCH)
-	touch $@
+eco/rtl.patch:
+	@echo "make: a metal-only change needs its RTL patch in eco/rtl.patch"; exit 1

@@ -128,6 +128,7 @@ module spc #(
   logic                  error_stray_retire;
   logic                  error_stray_ack;
   logic                  error_axi;
+  logic                  error_stray_beat;
 
   // Lookup pipeline, reference counts and upload window
   spc_lookup #(
@@ -222,7 +223,8 @@ module spc #(
     .entry_error       (entry_error),
     .event_fetch       (event_fetch),
     .event_refetch     (event_refetch),
-    .error_axi         (error_axi)
+    .error_axi         (error_axi),
+    .error_stray_beat  (error_stray_beat)
   );
 
   // Program queue, read sequencer, memories and output pipeline
@@ -281,7 +283,8 @@ module spc #(
     .event_retire       (event_retire),
     .error_stray_retire (error_stray_retire),
     .error_stray_ack    (error_stray_ack),
-    .error_axi          (error_axi)
+    .error_axi          (error_axi),
+    .error_stray_beat   (error_stray_beat)
   );
 
   // Scan chains are stitched after the floorplan

@@ -53,7 +53,8 @@ module spc_miss #(
   // Events
   output logic                    event_fetch,
   output logic                    event_refetch,
-  output logic                    error_axi
+  output logic                    error_axi,
+  output logic                    error_stray_beat
 );
 
   localparam int SLOTS = 8;
@@ -72,6 +73,8 @@ module spc_miss #(
   logic [SLOTS-1:0]        slot_free;
   logic [SLOTS-1:0]        slot_allocate;
   logic [SLOTS-1:0]        slot_issue;
+  logic [SLOTS-1:0]        slot_burst_start;
+  logic [SLOTS-1:0]        slot_burst_open;
   logic [SLOTS-1:0]        slot_beat_accept;
   logic [SLOTS-1:0]        slot_drain;
   logic [SLOTS-1:0]        slot_drain_complete;
@@ -101,6 +104,8 @@ module spc_miss #(
   logic                    r_last_q;
   logic                    r_clk;
   logic                    r_capture;
+  logic                    beat_valid;
+  logic                    beat_stray;
 
   // Beat decode
   logic [2:0]              beat_index;
@@ -162,6 +167,7 @@ module spc_miss #(
       .allocate_entry    (fetch_entry),
       .allocate_addr     (fetch_addr),
       .issue             (slot_issue[s]),
+      .burst_start       (slot_burst_start[s]),
       .beat_accept       (slot_beat_accept[s]),
       .beat_error        (r_error_q),
       .beat_last         (r_last_q),
@@ -173,6 +179,7 @@ module spc_miss #(
       .upload_start_addr (upload_start_addr),
       .busy              (slot_busy[s]),
       .issue_ready       (slot_issue_ready[s]),
+      .burst_open        (slot_burst_open[s]),
       .hold              (slot_hold[s]),
       .upload_hit        (slot_upload_hit[s]),
       .marked            (slot_marked[s]),
@@ -221,6 +228,13 @@ module spc_miss #(
   always_comb begin
     slot_issue = '0;
     slot_issue[issue_slot_q] = issue_raise;
+  end
+
+  // Open the burst of the slot whose AR transferred in the cycle before.
+  // The issue slot register still names that slot, because the next slot is chosen one cycle later at the earliest.
+  always_comb begin
+    slot_burst_start = '0;
+    slot_burst_start[issue_slot_q] = event_fetch_q;
   end
 
   // Address channel registers
@@ -288,10 +302,15 @@ module spc_miss #(
   logic unused_rresp;
   assign unused_rresp = axi_rresp[0];
 
+  // Take a beat only for an open burst
+  // A stray beat goes no further than the R register. It changes no slot and is only flagged.
+  assign beat_valid = r_valid_q & slot_burst_open[r_id_q];
+  assign beat_stray = r_valid_q & ~slot_burst_open[r_id_q];
+
   // Find the beat's slot, macro and entry
   always_comb begin
     slot_beat_accept = '0;
-    slot_beat_accept[r_id_q] = r_valid_q;
+    slot_beat_accept[r_id_q] = beat_valid;
   end
 
   assign beat_index  = slot_beat[r_id_q];
@@ -304,8 +323,8 @@ module spc_miss #(
   // cycle and the skid register is free again before a second beat can arrive.
   assign write_fire      = write_valid_q & (~write_enable_q | fill_write_ready);
   assign write_free      = ~write_valid_q | write_fire;
-  assign write_load      = write_free & (skid_valid_q | r_valid_q);
-  assign skid_load       = r_valid_q & (skid_valid_q | ~write_free);
+  assign write_load      = write_free & (skid_valid_q | beat_valid);
+  assign skid_load       = beat_valid & (skid_valid_q | ~write_free);
   assign skid_valid_next = skid_load | (skid_valid_q & ~write_free);
 
   always_ff @(posedge clk) begin
@@ -315,7 +334,7 @@ module spc_miss #(
       r_ready_q     <= 1'b0;
     end else begin
       if (write_free) begin
-        write_valid_q <= skid_valid_q | r_valid_q;
+        write_valid_q <= skid_valid_q | beat_valid;
       end
       skid_valid_q <= skid_valid_next;
       r_ready_q    <= cache_ready & ~skid_valid_next;
@@ -402,7 +421,7 @@ module spc_miss #(
     end else begin
       fill_done_q     <= drain_complete;
       event_refetch_q <= drain_refetch;
-      error_axi_q     <= r_valid_q & r_error_q;
+      error_axi_q     <= beat_valid & r_error_q;
     end
   end
 
@@ -458,5 +477,6 @@ module spc_miss #(
   assign event_fetch   = event_fetch_q;
   assign event_refetch = event_refetch_q;
   assign error_axi     = error_axi_q;
+  assign error_stray_beat = beat_stray;
 
 endmodule

@@ -14,6 +14,7 @@ module spc_miss_slot #(
 
   // Address channel and data beats
   input  logic                    issue,
+  input  logic                    burst_start,
   input  logic                    beat_accept,
   input  logic                    beat_error,
   input  logic                    beat_last,
@@ -29,6 +30,7 @@ module spc_miss_slot #(
   // Slot state
   output logic                    busy,
   output logic                    issue_ready,
+  output logic                    burst_open,
   output logic                    hold,
   output logic                    upload_hit,
   output logic                    marked,
@@ -40,6 +42,7 @@ module spc_miss_slot #(
 
   logic              busy_q;
   logic              issued_q;
+  logic              burst_open_q;
   logic              marked_q;
   logic              hold_q;
   logic [2:0]        beat_q;
@@ -98,6 +101,18 @@ module spc_miss_slot #(
     end
   end
 
+  // Open the burst in the cycle after its AR transfer and close it with the last beat.
+  // The slot stays issued until its fill drains, so only this flag tells its own beats from stray ones.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      burst_open_q <= 1'b0;
+    end else if (beat_accept & beat_last) begin
+      burst_open_q <= 1'b0;
+    end else if (burst_start) begin
+      burst_open_q <= 1'b1;
+    end
+  end
+
   // Count the beats of the burst and collect its error responses.
   // Both restart with the first beat, so they stay off the late issue and drain decisions.
   always_ff @(posedge clk) begin
@@ -125,6 +140,7 @@ module spc_miss_slot #(
 
   assign busy        = busy_q;
   assign issue_ready = busy_q & ~issued_q & ~hold_q;
+  assign burst_open  = burst_open_q;
   assign hold        = hold_q;
   assign upload_hit  = upload_match;
   assign marked      = marked_q;

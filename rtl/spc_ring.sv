@@ -34,7 +34,8 @@ module spc_ring #(
   input  logic        event_retire,
   input  logic        error_stray_retire,
   input  logic        error_stray_ack,
-  input  logic        error_axi
+  input  logic        error_axi,
+  input  logic        error_stray_beat
 );
 
   // Ring reset
@@ -130,7 +131,8 @@ module spc_ring #(
     .event_retire       (event_retire),
     .error_stray_retire (error_stray_retire),
     .error_stray_ack    (error_stray_ack),
-    .error_axi          (error_axi)
+    .error_axi          (error_axi),
+    .error_stray_beat   (error_stray_beat)
   );
 
 endmodule

@@ -36,7 +36,8 @@ module spc_ring_regs #(
   input  logic        event_retire,
   input  logic        error_stray_retire,
   input  logic        error_stray_ack,
-  input  logic        error_axi
+  input  logic        error_axi,
+  input  logic        error_stray_beat
 );
 
   localparam int COUNTERS = 11;
@@ -48,7 +49,7 @@ module spc_ring_regs #(
   localparam logic [7:0] ADDRESS_COUNTER_FIRST = 8'h10;
   localparam logic [7:0] ADDRESS_COUNTER_LAST = 8'h1A;
 
-  localparam logic [31:0] ID_VALUE = 32'h5350_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5350_4302;
   localparam logic [7:0] FETCH_SLOTS = 8'd8;
   localparam logic [31:0] CODE_NO_REGISTER = 32'd3;
 
@@ -137,17 +138,18 @@ module spc_ring_regs #(
   end
 
   // Sticky errors, write one to clear
-  // A new error in the cycle of a clearing write is kept, so no error is lost.
-  logic [2:0] status_q;
-  logic [2:0] status_clear;
+  // A new error in the cycle of a clearing write is kept, so no error is lost. A stray beat sets bit 3 straight
+  // from the miss engine, without an event register, so that it needs no flop but the bit itself.
+  logic [3:0] status_q;
+  logic [3:0] status_clear;
 
-  assign status_clear = (write_enable && select_status) ? access_data_q[2:0] : 3'd0;
+  assign status_clear = (write_enable && select_status) ? access_data_q[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       status_q <= '0;
     end else begin
-      status_q <= (status_q & ~status_clear) | error_q;
+      status_q <= (status_q & ~status_clear) | {error_stray_beat, error_q};
     end
   end
 
@@ -193,7 +195,7 @@ module spc_ring_regs #(
         read_value = {16'd0, 8'(WINDOW), FETCH_SLOTS};
       end
       ADDRESS_STATUS: begin
-        read_value = {29'd0, status_q};
+        read_value = {28'd0, status_q};
       end
       ADDRESS_CONTROL: begin
         read_value = {31'd0, hint_enable_q};

@@ -24,8 +24,7 @@ CHECKS = [
     ("signoff-early", "make BUILD={build} signoff-early", ["placement"]),
     ("trial-top", "make BUILD={build} trial-top TRIAL_VIEWS=handoff", []),
     ("trial-top-cases", "make BUILD={build} test-trial-top TRIAL_VIEWS=handoff", ["trial-top"]),
-    ("eco-bench", "make BUILD={build} eco-bench eco-bench-base eco-bench-wrong", []),
-    ("trial-top-eco", "make BUILD={build} trial-top TRIAL_VIEWS=handoff/eco TRIAL_DIR={build}/trial_eco", []),
+    ("stray-beat-strength", "make BUILD={build} stray-beat-base stray-beat-wrong", []),
 ]
 
 

@@ -36,17 +36,18 @@ package spc_model;
   localparam logic [7:0] REG_UPLOADS = 8'h18;
   localparam logic [7:0] REG_PROGRAMS = 8'h19;
   localparam logic [7:0] REG_RETIRES = 8'h1A;
-  localparam logic [31:0] ID_VALUE = 32'h5350_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5350_4302;
   localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'(WINDOW_ENTRIES), 8'(FETCH_SLOTS)};
-  localparam logic [31:0] STATUS_RESERVED = 32'hFFFF_FFF8;
+  localparam logic [31:0] STATUS_RESERVED = 32'hFFFF_FFF0;
 
-  // Failure count shared by every part of the bench
-  int failures = 0;
+  // Failure count shared by every part of the bench, and the name of the directed case that runs
+  int    failures = 0;
+  string failure_context = "";
 
   function automatic void fail(string message);
     failures++;
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    $error("%s", message);
+    $display("BENCH FAIL at %0.3f ns: %s%s", $realtime, failure_context, message);
+    $error("%s%s", failure_context, message);
   endfunction
 
   function automatic bit register_exists(logic [7:0] address);
@@ -185,11 +186,15 @@ package spc_model;
     logic [31:0] owner[256];
     int          owner_version[256];
 
+    // Read bursts, open from the cycle after their AR transfer until the last beat is taken
+    bit burst_open[FETCH_SLOTS];
+
     // Register expectations since the last core reset or clear
     longint count[logic [7:0]];
     bit     stray_retire;
     bit     stray_ack;
     bit     axi_error;
+    bit     stray_beat;
 
     function new();
       reset_state();
@@ -210,6 +215,10 @@ package spc_model;
       stray_retire = 0;
       stray_ack = 0;
       axi_error = 0;
+      stray_beat = 0;
+      foreach (burst_open[id]) begin
+        burst_open[id] = 0;
+      end
     endfunction
 
     // Core reset: neighbours are reset too, so uploads being written finish and the rest are dropped
@@ -456,9 +465,26 @@ package spc_model;
       return total;
     endfunction
 
-    // Bits [31:3] are reserved and read 0
+    // AR transfer: beats of its ID belong to the burst from the next cycle on
+    function void read_address(int id);
+      burst_open[id] = 1;
+    endfunction
+
+    // Beat taken: returns 1 for a beat of its ID's open burst, and 0 for a stray beat, which only sets STATUS[3]
+    function bit beat_taken(int id, bit last);
+      if (!burst_open[id]) begin
+        stray_beat = 1;
+        return 0;
+      end
+      if (last) begin
+        burst_open[id] = 0;
+      end
+      return 1;
+    endfunction
+
+    // Bits [31:4] are reserved and read 0
     function logic [31:0] status_value();
-      return {29'd0, axi_error, stray_ack, stray_retire};
+      return {28'd0, stray_beat, axi_error, stray_ack, stray_retire};
     endfunction
 
   endclass

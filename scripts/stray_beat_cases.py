@@ -75,7 +75,7 @@ def main():
 
     for miss in misses:
         print(f"MISS {miss}")
-    print("eco cases: " + ("as expected" if not misses else f"{len(misses)} expectations not met"))
+    print("stray-beat cases: " + ("as expected" if not misses else f"{len(misses)} expectations not met"))
     return 1 if misses else 0
 
 
