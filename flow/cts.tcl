@@ -16,20 +16,27 @@ if {[info exists ::env(CLOCK_TRUNK)]} {
   set CLOCK_TRUNK $::env(CLOCK_TRUNK)
 }
 
-# Take the SRAM clock pins off clk
-# The tree builder would give them a macro tree of their own, clocked apart from the registers that they exchange
-# data with. They are hung on the register tree once it is built.
+# Find the SRAM clock sinks on clk
+# Each SRAM clock pin sits behind a clock gate of its own, whose clock pin is the sink on clk. A macro pin straight
+# on clk is a sink too. Each entry is the sink and the macro pin that it clocks.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
+set macro_sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_sinks [list $iterm $iterm]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set loads {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend macro_sinks [list $iterm [lindex $loads 0]]
+    }
   }
 }
-foreach iterm $macro_pins {
-  $iterm disconnect
-}
-puts "cts: [llength $macro_pins] SRAM clock pins taken off clk"
 
 proc center_um {inst} {
   global dbu
@@ -59,6 +66,31 @@ proc row_point {x y {least_length 0}} {
   }
   return $best
 }
+
+# Size each SRAM gate like a clock buffer and place it at its macro's clock pin
+# The gate stands in for the last buffer of the tree, so it gets a buffer's drive.
+set gate_master [$db findMaster $MACRO_CLOCK_GATE]
+set sram_gates {}
+foreach sink $macro_sinks {
+  lassign $sink iterm macro_pin
+  set gate [$iterm getInst]
+  if {$gate eq [$macro_pin getInst]} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  lassign [$macro_pin getAvgXY] found x y
+  lassign [row_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] row_x row_y
+  $gate setLocation [expr {round($row_x * $dbu)}] [expr {round($row_y * $dbu)}]
+  lappend sram_gates [$gate getName]
+}
+
+# Take the SRAM clock sinks off clk
+# The tree builder would give the macros a tree of their own, clocked apart from the registers that they exchange
+# data with. They are hung on the register tree once it is built.
+foreach sink $macro_sinks {
+  [lindex $sink 0] disconnect
+}
+puts "cts: [llength $macro_sinks] SRAM clock sinks taken off clk, [llength $sram_gates] of them gates ($MACRO_CLOCK_GATE)"
 
 # Place one trunk buffer and give it an output net of its own
 # Bank channels are left to the bank registers, since a tap there crowds the channel with the tree's wires.
@@ -191,24 +223,55 @@ proc late_arrival {pin} {
 }
 
 # Put one more buffer of a macro's clock chain between the tree net and the chain
-proc chain_buffer {macro_pin source} {
+# A chain runs from the tree net to its sink, the SRAM gate or the macro pin, and its first buffer is nearest the tree.
+proc chain_buffer {name sink source} {
   global db block dbu MACRO_CLOCK_BUFFER macro_chain
-  set name [[$macro_pin getInst] getName]
-  set index [llength [dict get $macro_chain $name]]
-  set inst [odb::dbInst_create $block [$db findMaster $MACRO_CLOCK_BUFFER] "macro_clock_${index}_[string map {. _} $name]"]
+  set chain [dict get $macro_chain $name]
+  set inst [odb::dbInst_create $block [$db findMaster $MACRO_CLOCK_BUFFER] \
+    "macro_clock_[llength $chain]_[string map {. _} $name]"]
   set net [odb::dbNet_create $block "[$inst getName]_net"]
   $net setSigType CLOCK
-  lassign [$macro_pin getAvgXY] found x y
+  lassign [$sink getAvgXY] found x y
   lassign [row_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] row_x row_y
   $inst setLocation [expr {round($row_x * $dbu)}] [expr {round($row_y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set first [lindex [dict get $macro_chain $name] 0]
-  set load [expr {$first eq "" ? $macro_pin : [$first findITerm A]}]
+  set load [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $sink}]
   $load disconnect
   $load connect $net
   [$inst findITerm Y] connect $net
   [$inst findITerm A] connect $source
-  dict set macro_chain $name [linsert [dict get $macro_chain $name] 0 $inst]
+  dict set macro_chain $name [linsert $chain 0 $inst]
+}
+
+# The free net that drives the buffer of a tree net, or nothing for a held or unbuffered net
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set parent [[$inst findITerm A] getNet]
+        if {$parent ne "NULL" && ![$parent isDoNotTouch]} {
+          return $parent
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Take the first buffer out of a macro's clock chain
+proc chain_remove {name sink} {
+  global macro_chain
+  set chain [dict get $macro_chain $name]
+  set first [lindex $chain 0]
+  set source [[$first findITerm A] getNet]
+  set net [[$first findITerm Y] getNet]
+  set load [expr {[llength $chain] > 1 ? [[lindex $chain 1] findITerm A] : $sink}]
+  $load disconnect
+  $load connect $source
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $net
+  dict set macro_chain $name [lrange $chain 1 end]
 }
 
 # Estimate the arrivals on the built tree
@@ -227,9 +290,9 @@ report_trunk
 # Stitch the scan chains again along the built tree
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# Hang each SRAM clock pin on the free tree, behind a chain of buffers that meets the registers' arrival
-# Gated nets are left out, because the SRAMs must see every clock edge. The chain starts at the free net nearest
-# the pin that leaves the fewest stages to make up.
+# Hang each SRAM clock sink on the free tree, behind a chain of buffers that meets the registers' arrival
+# Gated nets are left out, because an SRAM gate must see every clock edge. The chain starts at the free net nearest
+# the sink that leaves the fewest stages to make up. A gate adds its own delay, so its chain may have no buffer.
 set free_nets {}
 foreach net [free_tree_nets $clock_net] {
   foreach iterm [$net getITerms] {
@@ -239,61 +302,76 @@ foreach net [free_tree_nets $clock_net] {
   }
 }
 set macro_chain {}
-foreach pin $macro_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
+foreach sink $macro_sinks {
+  lassign $sink iterm macro_pin
+  set gated [expr {[$iterm getInst] ne [$macro_pin getInst]}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_cost 1e30
   foreach entry $free_nets {
     lassign $entry net arrival
     set distance 1e30
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found x y
       set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
     }
-    set stages [expr {max(1, round(($target - $arrival) / $MACRO_CLOCK_STAGE_PS))}]
-    set cost [expr {abs($arrival + $stages * $MACRO_CLOCK_STAGE_PS - $target) + $distance * $MACRO_CLOCK_PS_PER_UM}]
+    set gate_ps [expr {$gated ? $MACRO_CLOCK_GATE_PS : 0}]
+    set stages [expr {max(1 - $gated, round(($target - $arrival - $gate_ps) / $MACRO_CLOCK_STAGE_PS))}]
+    set cost [expr {abs($arrival + $stages * $MACRO_CLOCK_STAGE_PS + $gate_ps - $target) \
+      + $distance * $MACRO_CLOCK_PS_PER_UM}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $stages $distance]
     }
   }
   lassign $best net stages distance
-  set name [[$pin getInst] getName]
+  set name [[$macro_pin getInst] getName]
   dict set macro_chain $name {}
+  $iterm connect $net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    chain_buffer $pin $net
+    chain_buffer $name $iterm $net
   }
-  puts [format "cts: %-34s on %-34s %d buffers, %.1f um away" $name [$net getName] $stages $distance]
+  puts [format "cts: %-34s on %-34s %d buffers%s, %.1f um away" $name [$net getName] $stages \
+    [expr {$gated ? " and its gate" : ""}] $distance]
 }
 
-# Even out the chains against the registers
-foreach round {1 2 3} {
+# Even out the chains against the registers, at the macro pins
+foreach round {1 2 3 4} {
   detailed_placement
   estimate_parasitics -placement
   set changed 0
-  foreach pin $macro_pins {
-    set name [[$pin getInst] getName]
-    set gap [expr {$target - [late_arrival $name/[[$pin getMTerm] getName]]}]
+  foreach sink $macro_sinks {
+    lassign $sink iterm macro_pin
+    set gated [expr {[$iterm getInst] ne [$macro_pin getInst]}]
+    set name [[$macro_pin getInst] getName]
+    set gap [expr {$target - [late_arrival $name/[[$macro_pin getMTerm] getName]]}]
     set chain [dict get $macro_chain $name]
-    set source [[[lindex $chain 0] findITerm A] getNet]
+    set source [expr {[llength $chain] ? [[[lindex $chain 0] findITerm A] getNet] : [$iterm getNet]}]
     if {$gap > 0.6 * $MACRO_CLOCK_STAGE_PS} {
-      chain_buffer $pin $source
+      chain_buffer $name $iterm $source
       incr changed
-    } elseif {$gap < -0.6 * $MACRO_CLOCK_STAGE_PS && [llength $chain] > 1} {
-      set first [lindex $chain 0]
-      set next [[[lindex $chain 1] findITerm A] getNet]
-      [[lindex $chain 1] findITerm A] disconnect
-      [[lindex $chain 1] findITerm A] connect $source
-      odb::dbInst_destroy $first
-      odb::dbNet_destroy $next
-      dict set macro_chain $name [lrange $chain 1 end]
+    } elseif {$gap < -0.6 * $MACRO_CLOCK_STAGE_PS && [llength $chain] > 1 - $gated} {
+      chain_remove $name $iterm
       incr changed
+    } elseif {$gap < -0.6 * $MACRO_CLOCK_STAGE_PS && $gated} {
+      # Move a gate that hangs straight on a late net up to the net that feeds that net's buffer
+      set parent [tree_parent [$iterm getNet]]
+      if {$parent ne ""} {
+        $iterm disconnect
+        $iterm connect $parent
+        incr changed
+      }
     }
   }
   puts "cts: round $round changed $changed SRAM clock chains"
   if {!$changed} {
     break
   }
+}
+
+# Hold the SRAM gates at their size through repair
+if {[llength $sram_gates]} {
+  set_dont_touch [get_cells $sram_gates]
 }
 
 # Legalize the tree

@@ -85,6 +85,10 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set CTS_MAX_SKEW 50
 set MACRO_CLOCK_BUFFER BUFx6f_ASAP7_75t_SL
+# Each SRAM clock pin has a gate of its own, which takes the place of the last buffer of its chain
+set MACRO_CLOCK_GATE ICGx4_ASAP7_75t_SL
+# The gate's delay into one SRAM pin at SS, against 22 ps for a chain buffer
+set MACRO_CLOCK_GATE_PS 48
 set MACRO_CLOCK_STAGE_PS 22
 set MACRO_CLOCK_PS_PER_UM 0.3
 

@@ -352,44 +352,49 @@ module spc_lookup #(
     else $error("tag read issued in a tag write cycle");
 
   spc_sram_tag u_tag_0 (
-    .clk   (clk),
-    .ce    (tag_ce[0]),
-    .we    (tag_we),
-    .addr  (tag_set),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[0]),
+    .we      (tag_we),
+    .addr    (tag_set),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[0])
   );
 
   spc_sram_tag u_tag_1 (
-    .clk   (clk),
-    .ce    (tag_ce[1]),
-    .we    (tag_we),
-    .addr  (tag_set),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[1]),
+    .we      (tag_we),
+    .addr    (tag_set),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[1])
   );
 
   spc_sram_tag u_tag_2 (
-    .clk   (clk),
-    .ce    (tag_ce[2]),
-    .we    (tag_we),
-    .addr  (tag_set),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[2]),
+    .we      (tag_we),
+    .addr    (tag_set),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[2])
   );
 
   spc_sram_tag u_tag_3 (
-    .clk   (clk),
-    .ce    (tag_ce[3]),
-    .we    (tag_we),
-    .addr  (tag_set),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[3]),
+    .we      (tag_we),
+    .addr    (tag_set),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[3])
   );
 
   // Reference counts and retire port
   spc_refcount u_refcount (
     .clk                (clk),
+    .scan_en            (scan_en),
     .core_reset         (core_reset),
     .cache_ready_next   (cache_ready_next),
     .ret_valid          (ret_valid),

@@ -151,49 +151,54 @@ module spc_output (
 
   // Program data banks
   spc_sram_bank u_bank_0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (fill_write_data),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (fill_write_data),
+    .rdata   (bank_rdata[0])
   );
 
   spc_sram_bank u_bank_1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (fill_write_data),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (fill_write_data),
+    .rdata   (bank_rdata[1])
   );
 
   spc_sram_bank u_bank_2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_write[2]),
-    .addr  (bank_addr[2]),
-    .wdata (fill_write_data),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_write[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (fill_write_data),
+    .rdata   (bank_rdata[2])
   );
 
   spc_sram_bank u_bank_3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_write[3]),
-    .addr  (bank_addr[3]),
-    .wdata (fill_write_data),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_write[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (fill_write_data),
+    .rdata   (bank_rdata[3])
   );
 
   // Decoded header memory
   spc_sram_header u_header (
-    .clk   (clk),
-    .ce    (header_ce),
-    .we    (header_write),
-    .addr  (header_addr),
-    .wdata (fill_write_header),
-    .rdata (header_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (header_ce),
+    .we      (header_write),
+    .addr    (header_addr),
+    .wdata   (fill_write_header),
+    .rdata   (header_rdata)
   );
 
   // Capture each bank's output in the register of its channel

@@ -2,6 +2,7 @@
 
 module spc_refcount (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            core_reset,
   input  logic            cache_ready_next,
 
@@ -60,17 +61,33 @@ module spc_refcount (
     end
   end
 
-  // Update the counters
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 256; entry++) begin
-      if (core_reset) begin
-        count[entry] <= '0;
-      end else if (raise_select[entry] && !lower[entry]) begin
-        count[entry] <= count_up[entry];
-      end else if (lower[entry] && !raise_select[entry]) begin
-        count[entry] <= count_down[entry];
+  // Update the counters, a row of 16 at a time
+  for (genvar row = 0; row < 16; row++) begin : g_row
+    logic             row_clk;
+    logic [15:0][5:0] row_count;
+
+    // Clock the row only in cycles that may load it
+    // The enable takes every load of the row, the core reset among them, from registers alone.
+    spc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (core_reset | raise_row[row] | retire_row[row]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int column = 0; column < 16; column++) begin
+        if (core_reset) begin
+          row_count[column] <= '0;
+        end else if (raise_select[16 * row + column] && !lower[16 * row + column]) begin
+          row_count[column] <= count_up[16 * row + column];
+        end else if (lower[16 * row + column] && !raise_select[16 * row + column]) begin
+          row_count[column] <= count_down[16 * row + column];
+        end
       end
     end
+
+    assign count[16 * row +: 16] = row_count;
   end
 
   // Report applied and stray retires

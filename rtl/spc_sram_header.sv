@@ -2,6 +2,7 @@
 
 module spc_sram_header (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,8 +10,19 @@ module spc_sram_header (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in cycles that access it
+  // The layout sizes the gate like a clock buffer, because it stands in for the tree's last buffer to the pin.
+  spc_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
