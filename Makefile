@@ -22,6 +22,7 @@ all: place
 -include tools/mutants.mk
 -include tools/trial.mk
 -include tools/eco.mk
+-include tools/power.mk
 
 # Protocol models, run outside CI
 model:
@@ -113,3 +114,51 @@ $(ECO_DIR)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
 
 eco/rtl.patch:
 	@echo "make: a metal-only change needs its RTL patch in eco/rtl.patch"; exit 1
+
+# Footprint of the hand-off abstract and pin order against release 1.2.1, whose floorplan the top level keeps
+FOOTPRINT_REFERENCE = tests/cases/footprint/release_1_2_1
+FOOTPRINT_VIEWS ?= handoff
+FOOTPRINT_CHECK = $(PYTHON) scripts/check_footprint.py --reference $(FOOTPRINT_REFERENCE)/spc.lef \
+	--reference-pin-order $(FOOTPRINT_REFERENCE)/pin_order.csv
+
+.PHONY: check-footprint test-check-footprint
+
+check-footprint:
+	$(FOOTPRINT_CHECK) --abstract $(FOOTPRINT_VIEWS)/spc.lef --pin-order $(FOOTPRINT_VIEWS)/pin_order.csv
+
+# The check on an abstract with hdl_valid moved up by one pin pitch, where it must fail on that pin
+test-check-footprint:
+	@mkdir -p $(BUILD)/tests/footprint
+	$(PYTHON) tests/cases/footprint/move_pin.py $(FOOTPRINT_VIEWS)/spc.lef hdl_valid 1.296 $(BUILD)/tests/footprint/spc.lef
+	@output=$$($(FOOTPRINT_CHECK) --abstract $(BUILD)/tests/footprint/spc.lef --pin-order $(FOOTPRINT_VIEWS)/pin_order.csv); \
+	code=$$?; \
+	printf '%s\n' "$$output" | grep FAIL; \
+	if [ $$code -eq 1 ] && printf '%s\n' "$$output" | grep -q "FAIL  .*signal pins in place; hdl_valid at M4 0 5.088"; then \
+		echo "  pass  moved pin: the check fails on hdl_valid"; \
+	else \
+		echo "  FAIL  moved pin: exit $$code, no failing line for hdl_valid"; exit 1; \
+	fi
+
+# Power split of each grade's sign-off run, with the duty of each SRAM enable and flop group
+POWER_SPLIT = $(PYTHON) scripts/power_split.py
+
+.PHONY: power-split test-power-split
+
+power-split:
+	@status=0; \
+	for config in spc spc_1g; do \
+		$(POWER_SPLIT) $(BUILD)/signoff/$$config --def $(LAYOUT_DIR)/spc.def | tee $(BUILD)/signoff/$$config.power_split.txt \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# The split on a run whose instance report has lost a column, where it must fail on that column
+test-power-split:
+	@output=$$($(POWER_SPLIT) tests/cases/power_split/missing_column); \
+	code=$$?; \
+	printf '%s\n' "$$output"; \
+	if [ $$code -eq 1 ] && printf '%s\n' "$$output" | grep -q "FAIL .*has no column leakage_w"; then \
+		echo "  pass  missing column: the split fails on leakage_w"; \
+	else \
+		echo "  FAIL  missing column: exit $$code, no failing line for leakage_w"; exit 1; \
+	fi

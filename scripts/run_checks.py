@@ -25,6 +25,9 @@ CHECKS = [
     ("trial-top", "make BUILD={build} trial-top TRIAL_VIEWS=handoff", []),
     ("trial-top-cases", "make BUILD={build} test-trial-top TRIAL_VIEWS=handoff", ["trial-top"]),
     ("stray-beat-strength", "make BUILD={build} stray-beat-base stray-beat-wrong", []),
+    ("gating-mutants", "make BUILD={build} gating-mutants", []),
+    ("power-split-case", "make BUILD={build} test-power-split", []),
+    ("footprint", "make BUILD={build} check-footprint test-check-footprint", []),
 ]
 
 

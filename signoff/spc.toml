@@ -73,6 +73,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Workload power
+# A quarter below release 1.2.1's 61.9 mW at 900 MHz, which the SRAM clock gates make room for.
+[[goal]]
+figure = "power_mw"
+max = 46.4
+
 # Committed hand-off views
 # A release commits the views that a top level takes, and each must equal the one that the build has just written.
 [[rebuilt]]

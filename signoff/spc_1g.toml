@@ -76,6 +76,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Workload power
+# A quarter below release 1.2.1's 68.5 mW at 1.0 GHz, which the SRAM clock gates make room for.
+[[goal]]
+figure = "power_mw"
+max = 51.4
+
 # Committed hand-off views
 # The grade shares the abstract, the timing models and the pin order with the 900 MHz part, and its own
 # constraints stand in handoff/1g.
