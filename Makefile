@@ -141,12 +141,13 @@ test-check-footprint:
 
 # Power split of each grade's sign-off run, with the duty of each SRAM enable and flop group
 POWER_SPLIT = $(PYTHON) scripts/power_split.py
+POWER_SPLIT_CONFIGS ?= spc spc_1g
 
 .PHONY: power-split test-power-split
 
 power-split:
 	@status=0; \
-	for config in spc spc_1g; do \
+	for config in $(POWER_SPLIT_CONFIGS); do \
 		$(POWER_SPLIT) $(BUILD)/signoff/$$config --def $(LAYOUT_DIR)/spc.def | tee $(BUILD)/signoff/$$config.power_split.txt \
 			|| status=1; \
 	done; \

@@ -389,7 +389,8 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 	if [ -n "$(SIGNOFF_BASE)" ]; then \
 		$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
 			VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
-		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong || status=1; \
+		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong gating-mutants || status=1; \
+		$(MAKE) --no-print-directory check-footprint FOOTPRINT_VIEWS=$(BUILD)/handoff || status=1; \
 	fi; \
 	if [ -n "$(SIGNOFF_ECO)" ]; then \
 		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff || status=1; \
@@ -422,6 +423,9 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 		$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= $$readback \
 			SIGNOFF_TIMING_DIR=$(BUILD)/signoff/$$config || status=1; \
 	done; \
+	if [ -n "$(SIGNOFF_BASE)" ]; then \
+		$(MAKE) --no-print-directory power-split POWER_SPLIT_CONFIGS="$(SIGNOFF_BASE)" || status=1; \
+	fi; \
 	exit $$status
 
 # One grade alone
