@@ -440,7 +440,10 @@ it. The trunk is 0.16 um wide at the wide-metal spacing of 0.072 um, because
 the kit allows no width between 0.032 um and 0.16 um on those layers, so a
 double-width rule is drawn at the default width. The SRAM clock pins hang on the register tree, not on a
 separate macro tree, because a macro tree of its own lands them far from the
-flops that they exchange data with and costs hold buffers. Clock buffers
+flops that they exchange data with and costs hold buffers. Since release 1.3
+each SRAM's sink on the tree is its clock gate. The gate takes the place of the
+last buffer of the macro's chain, and the chain is evened out at the macro pin
+against the registers' mean arrival, the gate's 48 ps counted in. Clock buffers
 are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
@@ -534,7 +537,25 @@ hold 608 or 609 flops each and chain 15 holds 142.
 
 Clock gates are ASAP7 ICG cells behind ``spc_clock_gate``, with SE tied to
 ``scan_en``. They gate the bank registers, the output buffer, the fill
-registers, each window entry and each fetch slot.
+registers, each window entry, each fetch slot, each row of 16 reference
+counters and the clock pin of every SRAM.
+
+Each SRAM has a gate of its own, enabled by its ``ce_in``, so that the macro
+sees a clock edge in exactly the cycles in which ``ce_in`` is high. The enable
+comes from the tag port's arbiter, the read sequencer and the fill write, all
+one or two gates from a register, because the gate's setup comes earlier than
+the macro pin's by the gate's delay. The clock-tree stage sizes these 13 gates
+as ICGx4 in SLVT, like a clock buffer, and hangs each on the register tree in
+place of the last buffer of its macro's chain (section Clock tree). The saving
+rests on the kit's SRAM model, which charges its clock energy on both edges of
+every cycle that the pin sees. A production memory's data sheet sets the real
+figure.
+
+A row gate of the reference counts is enabled by the core reset, a raise in
+its row or a retire in its row, each from a register, so every load of the
+row's 96 flops passes the gate. The lookup pipeline's registers are not gated,
+because the replay queue reads the C2 and C3 registers in cycles in which their
+stage holds no valid operation.
 
 Synthesis maps to LVT and RVT. SLVT is used only where timing needs it, clock
 buffers included, and must stay at or below 28% of instances.
@@ -561,16 +582,26 @@ failing test, and goes into the run records with that reason.
 Release 1.2.1
 -------------
 
-Release 1.2.1 corrects the handling of stray read beats (section Fills) as a
-metal-only change on the base layers of release 1.2. The frozen RTL and
-testbench stay as they are. The change is kept as two patches in ``eco/``, one
-for the RTL and one for the testbench and its reference model, and ``make
-eco-sources`` applies them to copies under ``build/eco``. The design
-descriptions ``designs/spc_eco.json`` and ``designs/spc_1g_eco.json`` name
-those copies.
+Release 1.2.1 corrected the handling of stray read beats (section Fills) as a
+metal-only change on the base layers of release 1.2. The change added nine
+flops, one burst-open flag in each of the eight fetch slots and ``STATUS[3]``,
+and kept the name of every existing register. ``ID`` reads ``32'h5350_4302``,
+whose low byte is the revision. Its patches, configurations and views are in
+the commit of release 1.2.1, and run record *Metal-only ECO* gives the logic
+and the testbench cases that cover it.
 
-The patch adds nine flops, one burst-open flag in each of the eight fetch
-slots and ``STATUS[3]``, and keeps the name of every existing register. ``ID``
-reads ``32'h5350_4302``, whose low byte is the revision. Run record *Metal-only
-ECO* gives the logic that the change adds and the testbench cases that cover
-it.
+Release 1.3
+-----------
+
+Release 1.3 carries the stray-beat change in the RTL and testbench, with the
+function and ``ID`` of release 1.2.1, and is built on new base layers whose
+job is power. It adds the SRAM clock gates and the row gates of the reference
+counts (section Scan, clock gating and threshold voltage). Latency, interval
+and every port cycle are unchanged, and so are the outline, the pins, the pin
+order, the clock entry and the M9 supply straps: ``make check-footprint``
+holds the hand-off abstract and pin order to those of release 1.2.1. Two
+patches in ``tests/cases/stray_beat`` take the change out of the RTL again
+(the 1.2 RTL) or replace it with one that takes a slot's busy state for its
+burst, and the testbench's stray-beat cases must fail on both. The metal-only
+ECO stage (``flow/metal_eco.tcl``) stays for the next metal change on the 1.3
+base layers. Run record *Power recovery* gives the measures and their savings.
