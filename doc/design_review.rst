@@ -6,8 +6,10 @@ through it step by step: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Rows
 DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
-reading after the first fixes, and rows PR-1 to PR-5 from the review of the
-plan after release 1.0 (section Review after release 1.0). Every fix is now
+reading after the first fixes, rows PR-1 to PR-5 from the review of the
+plan after release 1.0 (section Review after release 1.0), rows ER-1 to ER-4
+from the review after release 1.1 and rows PW-1 to PW-5 from the review of
+the power recovery after release 1.2.1. Every fix is now
 part of
 *Shader program cache: specification*, and no requirement was eased.
 
@@ -381,9 +383,12 @@ reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
        patched RTL (bench, coverage, mutants) and on the synthesized and the
        ECO's routed netlist (gatesim), and prove the ECO's netlist equal to
        the patched RTL (equiv, rtl), all passing in the record run of
-       ``700aa13``; ``make signoff`` runs ``eco-bench-base`` and
-       ``eco-bench-wrong`` among its own checks, and ``make ci`` runs all
-       three.
+       ``700aa13``. From release 1.3 the change is in the RTL and the
+       testbench of ``tb/`` is release 1.2.1's. ``make stray-beat-base`` and
+       ``make stray-beat-wrong`` apply the two patches of
+       ``tests/cases/stray_beat`` to copies of the RTL and see all seven
+       cases fail on the 1.2 RTL and cases 5 to 7 fail on the busy-state
+       change. ``make ci`` and ``make signoff`` run both.
    * - ER-2
      - Without groups in the bank channels, a bank-register flop at
        mid-height in channel 1 or 2 lies about 42 um from the fill strip and
@@ -426,3 +431,103 @@ reading. ER-3 was refuted by a probe. ER-2 and ER-4 are covered by release
        all 16 chains at their recorded lengths, the spare flops included. The
        same checks on the ECO's layout belong to release 1.2.1 and have not
        been run.
+
+Review after release 1.2.1
+--------------------------
+
+The plan for the power recovery of release 1.3 was read against the
+specification, the RTL of release 1.2.1 and the sign-off rules before the
+work began, looking for failures in ordinary operation, at resets and mode
+changes, and against the budgets. Rows PW-1 to PW-5 came from that reading.
+Run record *Power recovery* holds every run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW-1
+     - An SRAM clock gate of the register gates' size (ICGx1) in series
+       after the tree's last buffer drives one SRAM pin (25 fF) at SS with
+       about 195 ps and a 385 ps slew. Release 1.2 left 54.8 ps of the 350 ps
+       insertion cap, with the header pin the latest sink, so the gated pins
+       break the cap and the slew limit, and the new stage costs the tag path
+       about 10 ps of derate.
+     - High
+     - Each SRAM has its own gate, which the clock-tree stage sizes as
+       ICGx4 in SLVT and hangs on the register tree in place of the last
+       buffer of the macro's chain. The chain is evened out at the macro pin
+       with the gate's 48 ps counted in. A pin that could not take a gate
+       within the cap would stay ungated; none had to.
+     - The first clock-tree run of release 1.3 (run record *Power
+       recovery*): on its first build the header pin came out latest at
+       317.4 ps, with 66.6 ps of skew, because the chain counted the gate
+       as one 22 ps stage. With the gate's delay counted and a gate moved up
+       the tree when its net is late, insertion is 298.3 ps and skew 45.8 ps
+       over every ``clk`` sink, the 13 gated pins at 262.0 to 276.5 ps
+       (``make check-clock-final``). Sign-off's clocks, slack and
+       electrical checks pass at both grades, with a clock slew of 38.5 ps.
+   * - PW-2
+     - The reference counts reset synchronously. A gate enabled only by
+       raises and retires stays shut at a core reset, so the counts survive
+       it. After a mid-traffic reset with draws unretired those entries stay
+       pinned, a set whose four ways are pinned replays every missing draw,
+       and ``hdl_ready`` stays low.
+     - High
+     - Each row gate's enable is the core reset, a raise in the row or a
+       retire in the row, all from registers.
+     - ``make gating-mutants``, in CI: the mutant
+       ``tests/cases/gating_mutants/refcount_row_no_reset.patch`` drops the
+       core reset from row 0's enable, and the locked testbench fails on it
+       in ``test=core_reset`` (no beat dispatched for 4,000 cycles with two
+       draws outstanding) and ``test=stress,seed=2``. The ``core_reset``
+       runs pass on the routed netlist in sign-off's gatesim check.
+   * - PW-3
+     - The replay queue reads the C2 and C3 lookup registers in cycles in
+       which their stage holds no valid operation. Gating them on their
+       stage's valid makes the queue take handle A twice and lose handle B
+       when A replays for want of a fetch slot with B right behind it.
+     - High
+     - The lookup pipeline's registers are not gated. Register gating is
+       kept to the reference counts, whose every load condition is known.
+     - ``make gating-mutants``, in CI: the mutant
+       ``tests/cases/gating_mutants/lookup_c2_on_valid.patch`` gates the C2
+       registers on the stage's valid, and the locked testbench fails on it
+       in 11 of its 12 runs, with programs streamed from the wrong entry.
+   * - PW-4
+     - The plan's table gave 1.345 pJ a rising edge for an SRAM clock pin's
+       2.43 mW, which would be 1.21 mW, because the Liberty model charges it
+       on both edges. A further remark that the 22 mW saving counts reads
+       alone was refuted: the duty used is that of ``ce_in``, which is high
+       for writes too. The constant macro figures are 16.2 mW, not 14.5 mW,
+       at 1.0 GHz.
+     - Low
+     - The table and the arithmetic were corrected, and the goals rest on the
+       SRAM gates.
+     - ``make power-split`` on the sign-off runs of release 1.2.1, rebuilt
+       from ``fe41b70``, and of release 1.3 (run record *Power recovery*):
+       2.43 mW of internal power in each SRAM model's clock pin at 900 MHz,
+       ``ce_in`` high in 49% of cycles on the tags and 22% on the banks and
+       the header, and 14.50 mW and 16.16 mW of constant macro figures.
+       ``make test-power-split`` shows the script fail on a report that lacks
+       a column.
+   * - PW-5
+     - The plan said that the top level takes new timing models and nothing
+       else. New base layers mean a new GDS, netlist and parasitics, and the
+       gated SRAM pins move the clock arrivals, so a top that kept the 1.2.1
+       GDS under 1.3 timing would tape out the old layers.
+     - Medium
+     - The footprint (outline, pins, pin order, clock entry, M9 straps and
+       the abstract) stays, and the top level keeps its floorplan. It takes
+       the whole view set and runs its merge, LVS, flat timing and clock
+       balance again (*Shader program cache: integration notes*).
+     - ``make check-footprint`` holds the built and the committed abstract
+       and pin order to release 1.2.1's: outline, 908 signal pins, ``clk``,
+       the M9 straps of both nets, 948 obstruction rectangles and the pin
+       order all equal. ``make test-check-footprint`` moves ``hdl_valid``
+       by one pin pitch and the check fails on it. ``make check-handoff``
+       and the trial top level pass on the 1.3 views.

@@ -57,44 +57,41 @@ come from it. The layout stages keep their own quicker extraction, a star of
 each net without coupling, which is not handed off because the clock arrives
 22 to 25 ps earlier on it (run record *Hand-off constraints*).
 
-The views in ``handoff/`` are those of release 1.2, whose layout holds a pool
-of 54 spare-cell groups for metal-only changes. Their 108 spare flops are
-scan flops on ``clk`` and in the scan chains, and the rest of each group is
-tied and has open outputs, so the pool changes none of the ports, pins or
-views' conventions. The netlist has 756 more cells than that of release 1.1
-(run record *Spare cells*).
+The views in ``handoff/`` are those of release 1.3. Its layout holds a pool
+of 54 spare-cell groups for metal-only changes, as release 1.2 did. Their 108
+spare flops are scan flops on ``clk`` and in the scan chains, and the rest of
+each group is tied and has open outputs, so the pool changes none of the
+ports, pins or views' conventions.
 
 Current views
 ~~~~~~~~~~~~~
 
-Release 1.2.1 is a metal-only ECO of release 1.2 for stray AXI read beats
-(run record *Metal-only ECO*): it connects 123 spare cells of the pool and
-reroutes 202 nets on M1 to M7, and changes no cell placement, pin, outline or
-layer below V7. A top level that takes release 1.2.1 takes its own views,
-which ``make eco-handoff`` writes into ``build/eco/handoff/`` and which are
-committed in ``handoff/eco/``, with the 1.0 GHz grade's constraints in
-``handoff/eco/1g/``. These are the current views.
+Release 1.3 is built on new base layers. It carries release 1.2.1's handling
+of stray AXI read beats in the RTL, with the same function and ``ID``, and
+gates the clock of every SRAM and of the reference counts to save power (run
+record *Power recovery*). Its footprint is that of release 1.2.1: the
+outline, the pins and their order, the ``clk`` entry, the M9 supply straps and
+the abstract are the same, and ``make check-footprint`` holds them so. Keep
+your floorplan and your routing to the block. Everything under the abstract is
+new, though, so take the whole view set of release 1.3 (GDS, netlist,
+parasitics, SDC, LEF, Liberty and the clock arrivals in the constraints) and
+run your GDS merge, LVS, flat timing and clock balance again. The gated SRAM
+pins move the block's clock arrivals, so a top that kept the 1.2.1 GDS with the
+1.3 timing views would tape out the old layers and balance against the wrong
+arrivals.
 
 ============================ =================== ==========================
 Release, grade               Committed views     Sign-off configuration
 ============================ =================== ==========================
-1.2.1, 900 MHz (current)     ``handoff/eco/``     ``signoff/spc_eco.toml``
-1.2.1, 1.0 GHz (current)     ``handoff/eco/``,    ``signoff/spc_1g_eco.toml``
-                             constraints in
-                             ``handoff/eco/1g/``
-1.2, 900 MHz                 ``handoff/``         ``signoff/spc.toml``
-1.2, 1.0 GHz                 ``handoff/``,        ``signoff/spc_1g.toml``
+1.3, 900 MHz (current)       ``handoff/``        ``signoff/spc.toml``
+1.3, 1.0 GHz (current)       ``handoff/``,       ``signoff/spc_1g.toml``
                              constraints in
                              ``handoff/1g/``
 ============================ =================== ==========================
 
-The abstract and the pin order of release 1.2.1 are the same files as those
-of release 1.2. Its timing models and constraints are written again from
-the ECO's layout: the mean ``clk`` arrival that the constraints count from
-moves by 0.1 ps at SS and FF, and the port delays of the models by at most
-3.7 ps at SS and 1.6 ps at FF, on upload and AXI ports. Each configuration holds the committed views of its own
-layout to those that the build has just written. The figures in the sections
-below are those of release 1.2 where they are not named otherwise.
+The views of earlier releases are in their own commits (README, section
+Releases). The figures in the sections below are those of release 1.3 where
+they are not named otherwise.
 
 The constraints and the timing models are described in the sections
 Constraints and Timing models below.
@@ -201,37 +198,38 @@ far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with the hand-off
 extraction, one corner at a time, with the 5% cell and net derates of the
-constraints (``make clock-entry``, run record *Spare cells*).
+constraints (``make clock-entry``, run record *Power recovery*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
-``clk`` at ``clock_trunk_0``   27.1 ps    19.4 ps    15.8 ps
-``clk`` at ``clock_trunk_1``   101.6 ps   84.6 ps    76.1 ps
-``clk`` insertion delay        295.2 ps   237.5 ps   209.9 ps
-``clk`` skew                   36.8 ps    32.4 ps    32.4 ps
-``ring_clk`` insertion delay   122.1 ps   96.5 ps    83.5 ps
-``ring_clk`` skew              3.5 ps     2.8 ps     2.5 ps
+``clk`` at ``clock_trunk_0``   27.0 ps    19.4 ps    15.7 ps
+``clk`` at ``clock_trunk_1``   100.7 ps   84.5 ps    76.4 ps
+``clk`` insertion delay        319.3 ps   263.3 ps   235.4 ps
+``clk`` skew                   46.2 ps    44.7 ps    46.4 ps
+``ring_clk`` insertion delay   127.4 ps   100.7 ps   87.1 ps
+``ring_clk`` skew              6.2 ps     5.5 ps     5.4 ps
 ============================== ========== ========== ==========
 
-Both speed grades ship this layout, which was built for 1.0 ns and holds the
-spare-cell pool of release 1.2, whose 108 spare flops are sinks of ``clk``
-like any register. The layout of release 1.1 took 325.7 ps of insertion and
-57.5 ps of skew at SS on the same extraction, and that of releases 1.0 and
-1.0.1 took 311.9 ps and 35.7 ps. Release 1.0 gave figures up to 26.3 ps lower still,
-taken on the layout tool's own estimate of the wires, which has no coupling
-capacitance.
+Both speed grades ship this layout, which was built for 1.0 ns and holds a
+spare-cell pool whose 108 spare flops are sinks of ``clk`` like any register.
+Each SRAM clock pin sits behind a clock gate of its own, and the 13 gated pins
+arrive at 283.2 to 298.2 ps at SS, among the registers. The latest sink is a
+register of the miss engine. The layout of releases 1.2 and 1.2.1 took
+295.2 ps of insertion and 36.8 ps of skew at SS on the same extraction, that
+of release 1.1 325.7 ps and 57.5 ps, and that of releases 1.0 and 1.0.1
+311.9 ps and 35.7 ps.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
-at SS. These figures are those of the layout that run record *Release 1.2*
+at SS. These figures are those of the layout that run record *Power recovery*
 signs off. Balance the parser, dispatcher,
 AXI and upload neighbours against the block's insertion delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
-insertion later. In the trial top level on the views of release 1.2 the
-neighbours so came up to 15.5 ps (SS) and 26.3 ps (FF) ahead of the block's
+insertion later. In the trial top level on the views of release 1.3 the
+neighbours so came up to 26.5 ps (SS) and 38.3 ps (FF) ahead of the block's
 mean register arrival, which a tree that balances to the mean must add.
 
 Port budgets
@@ -260,7 +258,7 @@ at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
 layout with ``spc.spef`` and the 5% derates, one corner at a time (run record
-*Spare cells*, on the layout that both speed grades ship). The mean
+*Power recovery*, on the layout that both speed grades ship). The mean
 is taken over every register of the clock, with SRAM clock pins and clock
 gates left out. The constraints use the early and late arrival of the register
 nearest the mean, which is the register that the sign-off run picks.
@@ -268,11 +266,11 @@ nearest the mean, which is the register that the sign-off run picks.
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,267 registers              252.3 ps        202.9 ps        177.6 ps
-``clk``, register nearest the mean, early, late 232.8, 271.9 ps 187.8, 218.0 ps 165.0, 190.1 ps
-``clk``, earliest and latest register           221.2, 291.5 ps 176.7, 235.6 ps 153.3, 209.9 ps
-``ring_clk``, mean over 142 registers           112.3 ps        88.9 ps         76.9 ps
-``ring_clk``, register nearest the mean,        103.4, 121.2 ps 82.0, 95.7 ps   71.2, 82.5 ps
+``clk``, mean over 9,278 registers              270.9 ps        217.4 ps        189.6 ps
+``clk``, register nearest the mean, early, late 250.2, 291.6 ps 201.1, 233.7 ps 176.0, 203.2 ps
+``clk``, earliest and latest register           234.7, 319.3 ps 188.8, 263.3 ps 163.7, 235.4 ps
+``ring_clk``, mean over 142 registers           117.3 ps        92.8 ps         80.2 ps
+``ring_clk``, register nearest the mean,        108.4, 126.3 ps 86.1, 99.6 ps   74.6, 85.9 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -305,15 +303,15 @@ early, and a hold check does the reverse, so an input takes the late arrival
 into its maximum delay and the early arrival into its minimum delay, and an
 output takes the early arrival into its maximum delay and the late arrival into
 its minimum delay. At SS, for example, the handle inputs get a maximum input
-delay of 400 + 271.8781 = 671.8781 ps and the dispatch outputs a maximum output
-delay of 450 - 232.7605 = 217.2395 ps. The arrivals stand in a comment of each
+delay of 400 + 291.6002 = 691.6002 ps and the dispatch outputs a maximum output
+delay of 450 - 250.2079 = 199.7921 ps. The arrivals stand in a comment of each
 file, to 0.1 fs so that rounding does not move a slack.
 
 Note that the sign-off run times an output against the late arrival of its
 reference register for setup and against the early arrival for hold, with no
 reconvergence credit. Read with these files, every output therefore comes out
 worse than in sign-off by the early to late spread of that register, which is
-39.1 ps at SS, 30.2 ps at TT and 25.1 ps at FF, so your output paths are up to
+41.4 ps at SS, 32.6 ps at TT and 27.2 ps at FF, so your output paths are up to
 that spread more pessimistic than the block's sign-off. The inputs come out as
 in sign-off.
 
@@ -493,16 +491,20 @@ A connection at a few points adds the drop along the thin M9 straps.
 The drops of the levels of the chip's hierarchy add, so the specification's
 static IR limit of 3% per rail is shared between the block and the levels
 above it (the GPU top's grid from the bumps to the block's pins, and any level
-between). In the final sign-off run (run record *Release 1.0*) the block's
-worst rail, ``VDD``, dropped 1.57% (11.0 mV) of the 0.7 V supply at which
-sign-off computes the drop. That
-leaves 1.43% (10.0 mV) to the levels above. On the specification's own basis of
-3% of the 0.63 V SS supply (18.9 mV), it leaves 7.9 mV. ``VSS`` dropped 1.34%
-(9.4 mV) in the same run.
+between). In the sign-off runs of release 1.3 (run record *Power recovery*)
+the block's worst rail dropped 0.87% (6.1 mV) at 900 MHz and 0.95% (6.6 mV)
+at 1.0 GHz, of the 0.7 V supply at which sign-off computes the drop. At
+1.0 GHz that leaves 2.05% (14.4 mV) to the levels above, and on the
+specification's own basis of 3% of the 0.63 V SS supply (18.9 mV), 12.3 mV. Release 1.2.1
+dropped 1.57% and 1.74%, before the SRAM clock gates.
 
 The block's 13 macros draw about 23 mA at full rate and 0.63 V, and the block
-drew 61.6 mW on the testbench's workload (run record *Release 1.0*). These figures rest on the SRAMs'
-Liberty power and the specified macro powers, so they are estimates.
+drew 37.7 mW on the testbench's workload at 900 MHz and 41.4 mW at 1.0 GHz
+(run record *Power recovery*). These figures rest on the SRAMs' Liberty power
+and the specified macro powers, so they are estimates. The SRAM clock gates'
+saving rests on the kit's SRAM model, which charges its clock energy on every
+edge that the pin sees, and a production memory's data sheet sets the real
+figure.
 
 SRAM timing
 -----------
@@ -512,7 +514,7 @@ corner with a 10% derate, so every figure that rests on them is an estimate.
 This covers the block's setup and hold slack on paths that start or end at an
 SRAM (the tag compare, the bank and header registers and the fill writes), the
 power and the IR drop. Note that hold at FF has 7.7 ps of margin (run record
-*Release 1.0*), and on an SRAM path that margin rests on a typical view with
+*Power recovery*), and on an SRAM path that margin rests on a typical view with
 a 10% early derate. The port arcs of the timing models start or end at the
 registers beside the pins, so no port arc passes through an SRAM.
 

@@ -448,7 +448,7 @@ are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
 measured at SS with the 5% late derate over every ``clk`` sink, macro clock
-pins included. The budget is 112 ps for the trunk, 218 ps for the tree and
+pins included. The budget is 105 ps for the trunk, 225 ps for the tree and
 20 ps of margin.
 
 The trunk's share was 70 ps until release 1.0. The first clock-tree run (run
@@ -461,24 +461,31 @@ the trunk and 215 ps for the tree. The trunk's length is set by the southwest
 clock pin and the far-half centroid, and its width by the kit's gap between
 0.032 um and 0.16 um, so a shorter trunk would need a different floorplan.
 
-The layout built for 1.0 ns, which both speed grades ship, takes 109.8 ps in
-the trunk and 215.9 ps below it at SS, and its header SRAM's clock pin is the
-latest sink. The shares therefore moved to 112 ps for the trunk and 218 ps for
-the tree, and the margin to 20 ps, which the layout keeps with 4.3 ps to
-spare. The table gives the split of that layout (``make clock-split`` on the
-hand-off extraction, run record *Release 1.1*). The trunk is the late arrival
-at the output of its last buffer, ``clock_trunk_1``.
+The layout of release 1.1, built for 1.0 ns, took 109.8 ps in the trunk and
+215.9 ps below it at SS, with the header SRAM's clock pin the latest sink, and
+the shares moved to 112 ps for the trunk and 218 ps for the tree. Releases 1.2
+and 1.2.1 took 101.6 ps and 193.6 ps.
+
+Release 1.3 hangs each SRAM behind its own clock gate and gives the register
+gates of the reference counts their own subtrees, so most sinks now sit
+behind one more buffer stage. Its layout takes 100.7 ps in the trunk and
+218.6 ps below it, and its latest sink is a register of the miss engine. The
+shares therefore move to 105 ps for the trunk and 225 ps for the tree, with
+20 ps of margin, which the layout keeps with 10.7 ps to spare. The table gives
+the split of that layout (``make clock-split`` on the hand-off extraction, run
+record *Power recovery*). The trunk is the late arrival at the output of its
+last buffer, ``clock_trunk_1``.
 
 ============== ======= ============ ============
 Part           Budget  Final, SS    Final, FF
 ============== ======= ============ ============
-Trunk          112 ps  109.8 ps     83.8 ps
-Tree           218 ps  215.9 ps     144.3 ps
-Margin         20 ps   24.3 ps      121.9 ps
-Total          350 ps  325.7 ps     228.1 ps
+Trunk          105 ps  100.7 ps     76.4 ps
+Tree           225 ps  218.6 ps     159.0 ps
+Margin         20 ps   30.7 ps      114.6 ps
+Total          350 ps  319.3 ps     235.4 ps
 ============== ======= ============ ============
 
-Every part meets its share. Skew is 57.5 ps at SS and 49.2 ps at FF, against
+Every part meets its share. Skew is 46.2 ps at SS and 46.4 ps at FF, against
 the 80 ps limit.
 
 ``ring_clk`` drives only the ring node beside the south pins. It has no

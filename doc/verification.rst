@@ -337,6 +337,13 @@ undecided. ``make BUILD=DIR mutant-control`` runs the same proof twice. On
 of seed 0 (``start_head`` stuck at 0 in the program queue), which the
 testbench catches, it must end with a difference or no answer.
 
+Release 1.3 rewrote the reference counts' update in rows of 16 behind their
+clock gates, so patches 0-91 and 0-96 were rewritten for that form, with the
+same change to the same entry. Every other patch applies to the RTL of release
+1.3 unchanged. The sign-off draw of seed 0 on that RTL leaves the same three
+survivors as before, but the new clock gates come ahead of 0-7 in the draw, so
+that mutation now carries the number 0-9 (run record *Power recovery*).
+
 ``make BUILD=DIR mutant-proofs`` runs the proof of every other patch, up to
 ``MUTANT_JOBS`` at a time, and holds each result to the mutant's row in
 ``tests/cases/mutants/outcomes.csv``, which lists it as caught by the testbench
@@ -789,6 +796,26 @@ the sign-off timing already covers every path of the block.
    * - ``withdrawn-macro``
      - A build that instantiates ``fakeram7_256x256`` must fail at link
      - Pass
+   * - ``stray-beat-strength``
+     - The testbench on the 1.2 RTL, where every stray-beat case must fail,
+       and on the change that takes a slot's busy state for its burst, where
+       cases 5 to 7 must, each a patch of ``tests/cases/stray_beat`` on a copy
+       of the RTL
+     - Pass, in both simulators (run record *Power recovery*)
+   * - ``gating-mutants``
+     - The testbench on each wrong clock-gating patch of
+       ``tests/cases/gating_mutants``: a reference-count row gate without the
+       core reset, and the C2 lookup registers gated on their stage's valid.
+       Each must make a run fail
+     - Pass, both killed (run record *Power recovery*)
+   * - ``power-split-case``
+     - The power split on a sign-off folder whose instance report lacks a
+       column must fail on that column
+     - Pass (run record *Power recovery*)
+   * - ``footprint``
+     - The committed abstract and pin order against release 1.2.1's, and an
+       abstract with one pin moved, where the check must fail on that pin
+     - Pass (run record *Power recovery*)
 
 The synthesized netlist of that run has no SLVT cell and 2.7% LVT cells.
 

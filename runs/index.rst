@@ -25,6 +25,8 @@ release_1_1         b6efd51  SIGNOFF PASS        +0.046   0      +0.009   --    
 spare_cells         --       sign-off, --only    --       --     --       --         --    37,940
 release_1_2         700aa13  SIGNOFF PASS        +0.068   0      +0.006   --         0     37,940
 metal_only_eco      700aa13  SIGNOFF PASS        +0.064   0      +0.006   --         0     37,940
+power_recovery      ce81036  sign-off            +0.075   0      +0.008   250        0     37,940
+release_1_3         c095b8f  SIGNOFF PASS        +0.075   0      +0.008   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -90,3 +92,14 @@ PASS for ``spc_eco`` and ``spc_1g_eco`` on the ECO's layout and ``frozen``
 passing, and the ``--release`` runs of both on the tagged ``fe41b70``, both
 SIGNOFF PASS. Its slacks
 are those of the 1.0 GHz grade; the 900 MHz part has +0.175 ns of setup.
+power_recovery is the first layout of release 1.3, with the SRAM clock gates
+and the row gates of the reference counts, judged by a complete sign-off run
+of each grade. Every check passed but the committed views, which were still
+those of release 1.2, and the record, whose power and area had moved; its
+slacks are those of the 1.0 GHz grade (the 900 MHz part has +0.186 ns of
+setup), and its overflow is that of the end of the repair stage's global
+route, with no edge short of tracks. The release 1.2.1 figures beside it in
+its record come from a rebuild of ``fe41b70``, whose sign-off power check gave
+the release's 61.9 mW and 68.5 mW again. release_1_3 is ``make signoff`` with
+``--record`` on a clean checkout of ``c095b8f`` and the ``--release`` run of
+both configurations on the tagged commit, on the same layout.

@@ -1,34 +1,34 @@
 name,figure,value
 spc,bench_hit_latency_cycles,6
 spc,bench_program_interval_cycles,4
-spc,cell_area_um2,8189
+spc,cell_area_um2,8371.28
 spc,core_area_um2,35907
 spc,die_area_um2,37940.1
 spc,excepted_endpoints,340
 spc,exceptions,9
-spc,hold_slack_ns,0.006388
+spc,hold_slack_ns,0.007738
 spc,max_delays_ns,11.111
 spc,period_ns,1.111
-spc,power_mw,61.8874
-spc,setup_slack_ns,0.179294
-spc,synth_cells,47867
-spc,timed_endpoints,41048
-spc,wire_length_um,601883
+spc,power_mw,37.7214
+spc,setup_slack_ns,0.186327
+spc,synth_cells,48376
+spc,timed_endpoints,41146
+spc,wire_length_um,622570
 spc_1g,bench_hit_latency_cycles,6
 spc_1g,bench_program_interval_cycles,4
-spc_1g,cell_area_um2,8189
+spc_1g,cell_area_um2,8371.28
 spc_1g,core_area_um2,35907
 spc_1g,die_area_um2,37940.1
 spc_1g,excepted_endpoints,340
 spc_1g,exceptions,9
-spc_1g,hold_slack_ns,0.006388
+spc_1g,hold_slack_ns,0.007738
 spc_1g,max_delays_ns,11
 spc_1g,period_ns,1
-spc_1g,power_mw,68.4882
-spc_1g,setup_slack_ns,0.068294
-spc_1g,synth_cells,47867
-spc_1g,timed_endpoints,41048
-spc_1g,wire_length_um,601883
+spc_1g,power_mw,41.4254
+spc_1g,setup_slack_ns,0.075327
+spc_1g,synth_cells,48376
+spc_1g,timed_endpoints,41146
+spc_1g,wire_length_um,622570
 spc_1g_eco,bench_hit_latency_cycles,6
 spc_1g_eco,bench_program_interval_cycles,4
 spc_1g_eco,cell_area_um2,8189
