@@ -342,7 +342,10 @@ clock gates, so patches 0-91 and 0-96 were rewritten for that form, with the
 same change to the same entry. Every other patch applies to the RTL of release
 1.3 unchanged. The sign-off draw of seed 0 on that RTL leaves the same three
 survivors as before, but the new clock gates come ahead of 0-7 in the draw, so
-that mutation now carries the number 0-9 (run record *Power recovery*).
+that mutation now carries the number 0-9. The rewritten 0-91 and 0-96 are
+caught by the ``pinning`` run as before, and ``make mutant-proofs`` on the 1.3
+RTL passed with every patch at its listed outcome (run record *Power
+recovery*).
 
 ``make BUILD=DIR mutant-proofs`` runs the proof of every other patch, up to
 ``MUTANT_JOBS`` at a time, and holds each result to the mutant's row in

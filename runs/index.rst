@@ -102,4 +102,6 @@ route, with no edge short of tracks. The release 1.2.1 figures beside it in
 its record come from a rebuild of ``fe41b70``, whose sign-off power check gave
 the release's 61.9 mW and 68.5 mW again. release_1_3 is ``make signoff`` with
 ``--record`` on a clean checkout of ``c095b8f`` and the ``--release`` run of
-both configurations on the tagged commit, on the same layout.
+both configurations in ``make signoff`` on a clean checkout of the tagged
+``0ca6891``, all SIGNOFF PASS on the same layout. Its slacks are those of the
+1.0 GHz grade; the 900 MHz part has +0.186 ns of setup.

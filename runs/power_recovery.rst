@@ -84,7 +84,7 @@ Flops behind a clock gate                 5,186 of 9,267 (56.0%)   6,722 of 9,27
 Reference counts (1,571 flops)            ungated, Q changes in    1,536 gated, clock in
                                           0.2% of cycles, 1.71 mW  4.9% of cycles, 0.09 mW
 Lookup pipeline and flags (1,120 flops)   ungated, 4.7%, 1.31 mW   ungated, 1.33 mW
-Register ring registers (447 flops)       ungated, 0.8%, 0.48 mW   ungated, 0.48 mW
+Ring registers (447 and 448 flops)        ungated, 0.8%, 0.48 mW   ungated, 0.48 mW
 Output queue (156 flops)                  ungated, 2.8%, 0.16 mW   ungated, 0.17 mW
 Output buffer (1,970 flops)               gated, clock in 14.0%    the same
 Upload window (1,228 flops)               gated, clock in 16.6%    the same
@@ -120,16 +120,18 @@ header gate then hung straight on a late leaf, with no buffer to take out, and
 the header pin came out latest at 317.4 ps, with 66.6 ps of skew over every
 ``clk`` sink (layout estimate at SS). The stage now counts the gate's own delay
 when it chooses the net and moves a gate that sits on a late net up to the net
-that feeds it. Insertion is then 298.3 ps and skew 45.8 ps, with the 13 gated
-pins at 262.0 to 276.5 ps and the registers at 252.5 to 298.3 ps. The gates'
-output slew is 71 to 73 ps.
+that feeds it. On the same estimate insertion is then 298.3 ps and skew
+45.8 ps, with the 13 gated pins at 262.0 to 276.5 ps and the registers at
+252.5 to 298.3 ps, and the gates' output slew is 71 to 73 ps. On the hand-off
+extraction the final layout takes 319.3 ps and 46.2 ps (section Figures beside
+release 1.2.1).
 
 The enables come from the tag port's arbiter, the read sequencer and the fill
 write, one or two gates from a register. At SS and 1.0 ns, on the hand-off
 extraction, the worst enable has +250.8 ps of setup slack (bank 2) and the tag
 gates +289.5 ps or more, against +75.3 ps for the block's worst path, so the
-enables meet the gates' setup at both grades. The tag read, compare and hit-way select stay
-in one cycle, and the hit latency stays 6 cycles. Every pin took a gate, so no
+enables meet the gates' setup at both grades. The tag read, compare and
+hit-way select stay in one cycle, and the hit latency stays 6 cycles. Every pin took a gate, so no
 macro is left ungated.
 
 Saving: the SRAM models fall from 33.72 mW to 11.55 mW at 900 MHz (22.17 mW)
@@ -181,11 +183,12 @@ Power of the tree's buffers, 1.0 GHz    3.33 mW          2.60 mW
 Clock gates, 900 MHz                    0.06 mW          0.13 mW
 ======================================= ================ ================
 
-The buffer counts include the 15 buffers of ``ring_clk`` in the power figures
-only. The tree grew by 144 buffers, because the tree builder gives each of the
-29 new gated nets a subtree of its own, mostly BUFx4 cells below the 16 row
-gates. Its power fell all the same, because those subtrees and the SRAM
-chains now switch only when their gate opens. No further shrink was made: the
+The power figures include the few buffers of ``ring_clk``. The tree grew by
+144 buffers, because the tree builder gives each of the 29 new gated nets a
+subtree of its own, and it holds 206 BUFx4 cells against 42. Its power fell
+all the same: the clock pins of the 1,536 count flops and of the 13 SRAMs now
+hang below gates that open in 5% and in 22 to 49% of cycles, so the nets that
+drive them switch only then. No further shrink was made: the
 buffers' own internal power is 0.87 mW, and the rest of the tree's power is
 the switching of the clock nets' wires and sink pins, which smaller buffers do
 not change. A shrink could save a few tenths of a milliwatt at most, and would
@@ -319,7 +322,14 @@ and the footprint check on the built views. The last lines of the two runs::
    SIGNOFF PASS spc_1g: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 The mutant check draws 30 mutants over the new RTL and catches 27 (90%), and
-all 20 of its control-logic draw. Its three survivors are the mutations that
+all 20 of its control-logic draw. The kept mutant patches of
+``tests/cases/mutants`` mutate the reference counts' update in two cases,
+0-91 and 0-96, which no longer applied to the row form; both were rewritten
+with the same change to the same entry, and the testbench's ``pinning`` run
+catches both again. ``make mutant-proofs MUTANT_JOBS=2`` on the 1.3 RTL then
+held every patch to its listed outcome and passed: 17 caught mutants not
+proved equal (16 with a difference, 3-23 with no answer) and the same six
+undecided. Its three survivors are the mutations that
 the verification guide lists as 0-7, 0-10 and 0-24; the new clock gates move
 the first to number 0-9 in the draw of the 1.3 RTL. The read-back of the
 hand-off SDC compared 180 worst port slacks for each grade, within 1 ps on the
@@ -328,8 +338,24 @@ FF 27.2 ps) on the other. The trial top level passes on the 1.3 views of both
 grades: all 1,816 pins routed with no router violation, all 42 supply pins
 joined, and every port group met at SS and FF.
 
-The ``--release`` runs of both configurations on the tagged commit are recorded
-below once made.
+The release runs followed on the tagged commit ``0ca6891`` (``v1.3``), which
+adds this record, the README and the rest of the documents to ``c095b8f``:
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of it, with an
+empty build folder, rebuilt the block, ran every own check, both sign-off
+runs as a release and both read-backs, and ended with exit 0. Both runs compared every
+figure with ``runs/signoff.csv`` and gave SIGNOFF PASS as a release::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc_1g: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record and release runs ran in clones with no locked folder beside them,
+so their lock item had nothing to compare. CI's run of the same commit, in a
+clone with the locked folder beside it, passed the lock check (3 of 3 items).
 
 The hand-off files that stay build outputs, from the build of the record run:
 
@@ -349,8 +375,42 @@ DRC
 
 Each sign-off run draws the kit's deck on 77 of the die's 384 windows of
 10 um. The record run's draw (seed 0) found no judged marker; 79,617 markers
-lie in the 14 rules that stock blocks break too. The draws of the other
-seeds of release 1.2 are recorded below once made.
+lie in the 14 rules that stock blocks break too. The layout was then drawn
+with the nine other seeds of release 1.2 (47, 83, 35, 91, 68, 21, 19, 27 and
+66), on the project's working build, whose DEF is the same file as the record
+run's (MD5 ``93ba254e``), each in a folder of its own::
+
+   signoff run signoff/spc.toml --only drc --seed N -j 3 --out DIR/seed_N
+
+Every draw passed with no marker in a rule that stock blocks keep (77,686 to
+81,332 stock markers a draw). They took 15 to 33 minutes each, five side by
+side and then four beside the sign-off runs. The ten draws, seed 0 from the
+record run's ``spc`` run, cover 255 of the 384 windows (66.4%), north row
+first, with the number of draws that covered each
+(``scripts/drc_windows.py``)::
+
+   drc windows: 255 of 384 windows drawn at least once (66.4%)
+     15 1.1.1..521241321345.1..1
+     14 .....1.6534112.2.24.11.1
+     13 .....1..11..1221111....1
+     12 ..1.11...12..14......2.1
+     11 1...1...12...24.1...1...
+     10 2....2..111...2...1.....
+      9 124.231..12..11...2...1.
+      8 176224...3...11.1.1.1521
+      7 257.15..241..132..3..444
+      6 493113...11.122..13.11.2
+      5 357226141412345.3341344.
+      4 236988597154744544537521
+      3 .11647785345422536345521
+      2 1..46666334441.336364323
+      1 122688244..14..434633764
+      0 153724122.1411.44432125.
+
+The same ten seeds covered 259 windows of the release 1.2 layout and 261 of
+the release 1.2.1 layout, since a draw follows the routing that it finds. The
+129 windows that no draw covered, mostly over the SRAMs and along the die's
+north edge, were not checked.
 
 What failed or was not done
 ---------------------------
@@ -361,16 +421,12 @@ What failed or was not done
   most, against insertion and skew margin.
 * The hold cells of the new paths between gated subtrees (0.05 mW) were left
   in, because those are real hold paths.
-* ``make mutant-proofs`` was not run on the RTL of release 1.3. Its patches
-  0-91 and 0-96, which mutate the reference counts' update, were rewritten for
-  the row form of release 1.3 with the same change to the same entry; every
-  other patch still applies unchanged. The six undecided mutants of the
-  earlier draws stay undecided.
+* The six undecided mutants of the earlier draws stay undecided.
 * The release 1.2.1 figures beside release 1.3 come from a rebuild of its
   commit judged by sign-off's power, placement, slack, clocks and drop checks
   alone, not from a full sign-off run.
-* DRC covers only the windows that the draws reached; the rest of the die was
-  not drawn.
+* DRC covers 255 of the die's 384 windows in ten draws; the 129 others, mostly
+  over the SRAMs and along the north edge, were not drawn.
 * Every power figure rests on the SRAMs' typical-only Liberty views and the
   specification's constant macro figures, so it is an estimate, and the
   saving of the SRAM clock gates rests on the kit's SRAM model.
