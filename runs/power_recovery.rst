@@ -269,13 +269,14 @@ Static IR drop, 900 MHz and 1.0 GHz 1.57%, 1.74%       0.87%, 0.95%
 =================================== ================== ==================
 
 The insertion grew by 24.1 ps, all of it in the tree below the trunk (193.6 ps
-to 218.6 ps), because most sinks now sit behind one more buffer stage, and the latest sink is a register of the miss engine
-(``u_miss.skid_slot_q[1]``), not the header SRAM. The tree takes 218.6 ps
-below the trunk, 0.6 ps over the 218 ps share that release 1.1 set, while the
-trunk takes 100.7 ps of its 112 ps. The specification therefore moves the
-shares to 105 ps for the trunk and 225 ps for the tree, with 20 ps of margin,
-and the total leaves 30.7 ps of the 350 ps cap. Skew stays 33.8 ps inside its limit. The drop fell with the
-power that the SRAM clock pins no longer draw.
+to 218.6 ps), because most sinks now sit behind one more buffer stage, and the
+latest sink is a register of the miss engine (``u_miss.skid_slot_q[1]``), not
+the header SRAM. The tree takes 218.6 ps below the trunk, 0.6 ps over the 218
+ps share that release 1.1 set, while the trunk takes 100.7 ps of its 112 ps.
+The specification therefore moves the shares to 105 ps for the trunk and 225 ps
+for the tree, with 20 ps of margin, and the total leaves 30.7 ps of the 350 ps
+cap. Skew stays 33.8 ps inside its limit. The drop fell with the power that the
+SRAM clock pins no longer draw.
 
 Footprint
 ---------
