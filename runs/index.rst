@@ -27,6 +27,7 @@ release_1_2         700aa13  SIGNOFF PASS        +0.068   0      +0.006   --    
 metal_only_eco      700aa13  SIGNOFF PASS        +0.064   0      +0.006   --         0     37,940
 power_recovery      ce81036  sign-off            +0.075   0      +0.008   250        0     37,940
 release_1_3         c095b8f  SIGNOFF PASS        +0.075   0      +0.008   --         0     37,940
+tree_shrink_trial   c65868d  sign-off, --only    --       --     --       206        --    37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -105,3 +106,10 @@ the release's 61.9 mW and 68.5 mW again. release_1_3 is ``make signoff`` with
 both configurations in ``make signoff`` on a clean checkout of the tagged
 ``0ca6891``, all SIGNOFF PASS on the same layout. Its slacks are those of the
 1.0 GHz grade; the 900 MHz part has +0.186 ns of setup.
+tree_shrink_trial rebuilt the layout of ``c65868d`` in a build of its own with
+the tree builder's buffers cut to BUFx4, BUFx6f and BUFx8, a setting that was
+not committed, and ran sign-off's power and clocks checks alone, which print
+no slack. It saved 0.07 mW at 900 MHz and lost 28 ps of setup on the layout
+tool's estimate, so the release keeps its tree (record *Power recovery*). Its
+overflow is that of the end of the repair stage's global route, with no edge
+short of tracks.

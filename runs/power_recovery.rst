@@ -188,12 +188,36 @@ The power figures include the few buffers of ``ring_clk``. The tree grew by
 subtree of its own, and it holds 206 BUFx4 cells against 42. Its power fell
 all the same: the clock pins of the 1,536 count flops and of the 13 SRAMs now
 hang below gates that open in 5% and in 22 to 49% of cycles, so the nets that
-drive them switch only then. No further shrink was made: the
-buffers' own internal power is 0.87 mW, and the rest of the tree's power is
-the switching of the clock nets' wires and sink pins, which smaller buffers do
-not change. A shrink could save a few tenths of a milliwatt at most, and would
-spend the insertion and skew margins that the gated pins have just been
-balanced into.
+drive them switch only then.
+
+The buffers' own internal power is 0.87 mW, and the rest of the tree's power
+is the switching of the clock nets' wires and sink pins, which smaller buffers
+do not change. The sign-off clock check reads a slew of 38.5 ps at the sinks,
+far below what they need, so the largest buffers looked unneeded for slew. A
+trial (run *tree shrink trial*) rebuilt the layout of ``c65868d`` in a build of
+its own with the tree builder's list cut to BUFx4, BUFx6f and BUFx8 (the root
+buffer unchanged, the setting not committed) and ran sign-off's power and
+clocks checks on it:
+
+=================================== ================== ==================
+Figure, 900 MHz                     Release 1.3        Trial
+=================================== ================== ==================
+Tree buffers, ``clk`` and           680, 2.36 mW       975, 2.46 mW
+``ring_clk``
+Hold cells                          2,547, 0.21 mW     1,305, 0.15 mW
+Other logic                         3.96 mW            3.87 mW
+Workload power                      37.72 mW           37.65 mW
+Sign-off's clock power              2.49 mW            2.59 mW
+Sign-off's skew                     42.4 ps            47.2 ps
+Setup at SS, 1.0 ns (layout         +80.1 ps           +52.0 ps
+estimate)
+Hold at FF (layout estimate)        +8.8 ps            +6.1 ps
+=================================== ================== ==================
+
+The smaller buffers need more of them, so the tree's power rose, and the
+0.07 mW that the trial saved came from fewer hold cells and less other logic
+in a layout that fell out differently. It cost 28 ps of setup and 5 ps of skew, so the release
+keeps the tree as built and no shrink was made.
 
 Hold cells
 ~~~~~~~~~~
@@ -416,10 +440,9 @@ north edge, were not checked.
 What failed or was not done
 ---------------------------
 
-* The clock tree was not shrunk. Its buffers' own power is 0.87 mW at
-  900 MHz and the rest of the tree's 2.36 mW is the switching of the clock
-  wires and sink pins, so a shrink could save a few tenths of a milliwatt at
-  most, against insertion and skew margin.
+* The clock tree was not shrunk. A trial with the tree's buffers cut to
+  BUFx8 and smaller saved 0.07 mW and cost 28 ps of setup and 5 ps of skew,
+  and its figures rest on sign-off's power and clocks checks alone.
 * The hold cells of the new paths between gated subtrees (0.05 mW) were left
   in, because those are real hold paths.
 * The six undecided mutants of the earlier draws stay undecided.
