@@ -141,7 +141,7 @@ test-check-footprint:
 
 # Power split of each grade's sign-off run, with the duty of each SRAM enable and flop group
 POWER_SPLIT = $(PYTHON) scripts/power_split.py
-POWER_SPLIT_CONFIGS ?= spc spc_1g
+POWER_SPLIT_CONFIGS ?= spc spc_1g spc_1g1
 
 .PHONY: power-split test-power-split
 

@@ -74,10 +74,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Workload power
-# A quarter below release 1.2.1's 61.9 mW at 900 MHz, which the SRAM clock gates make room for.
+# At most 5% over release 1.3's 37.72 mW, so that the volume part does not pay for the 1.1 GHz grade's layout.
 [[goal]]
 figure = "power_mw"
-max = 46.4
+max = 39.6
 
 # Committed hand-off views
 # A release commits the views that a top level takes, and each must equal the one that the build has just written.
