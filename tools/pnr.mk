@@ -257,27 +257,31 @@ HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,sp
 HANDOFF_FILES = spc.gds spc.lef spc_ss.lib spc_tt.lib spc_ff.lib spc.v spc.spef $(HANDOFF_SDC_FILES) pin_order.csv
 
 # Remove the two SPEF files that earlier builds handed off under the slow and fast corners' names
-# The 1.0 GHz grade ships the same layout, so its hand-off differs only in the constraints, which the writer
-# makes from the same arrivals at the grade's period into handoff/1g.
-SPEED_GRADE_PERIOD_PS = 1000
+# The 1.0 GHz and 1.1 GHz grades ship the same layout, so their hand-off differs only in the constraints, which
+# the writer makes from the same arrivals at each grade's period into handoff/1g and handoff/1g1.
+SPEED_GRADES = 1g:1000 1g1:909
 
 # The views go to HANDOFF_DIR; the metal-only ECO's views take the ECO's layout folder and a folder of their own,
 # with HANDOFF_LAYOUT_STEP and VIEWS_STEP empty, since its own targets build that layout.
 HANDOFF_LAYOUT_STEP ?= layout-gds
 
 handoff: $(HANDOFF_LAYOUT_STEP) layout-views
-	@mkdir -p $(HANDOFF_DIR)/1g
 	rm -f $(HANDOFF_DIR)/spc_max.spef $(HANDOFF_DIR)/spc_min.spef
 	$(PYTHON) scripts/handoff_copy.py $(addprefix $(LAYOUT_DIR)/,$(HANDOFF_FILES)) --out $(HANDOFF_DIR)
-	@for corner in ss tt ff; do \
-		for mode in $(HANDOFF_MODES); do \
-			env CLK_PERIOD_PS=$(SPEED_GRADE_PERIOD_PS) tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$$mode.sdc \
-				--ports $(LAYOUT_DIR)/ports.tsv --arrival $(LAYOUT_DIR)/arrival_$$corner.tcl \
-				--corner $$(echo $$corner | tr a-z A-Z) --helper $(HANDOFF_SDC_HELPER) \
-				--out $(HANDOFF_DIR)/1g/spc_$${mode}_$$corner.sdc || exit 1; \
+	@for grade in $(SPEED_GRADES); do \
+		name=$${grade%%:*}; \
+		period=$${grade##*:}; \
+		mkdir -p $(HANDOFF_DIR)/$$name; \
+		for corner in ss tt ff; do \
+			for mode in $(HANDOFF_MODES); do \
+				env CLK_PERIOD_PS=$$period tclsh scripts/handoff_sdc.tcl --sdc sdc/spc_$$mode.sdc \
+					--ports $(LAYOUT_DIR)/ports.tsv --arrival $(LAYOUT_DIR)/arrival_$$corner.tcl \
+					--corner $$(echo $$corner | tr a-z A-Z) --helper $(HANDOFF_SDC_HELPER) \
+					--out $(HANDOFF_DIR)/$$name/spc_$${mode}_$$corner.sdc || exit 1; \
+			done; \
 		done; \
 	done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), and the 1.0 GHz grade's constraints in $(HANDOFF_DIR)/1g"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), and the faster grades' constraints in $(addprefix $(HANDOFF_DIR)/,$(foreach grade,$(SPEED_GRADES),$(firstword $(subst :, ,$(grade)))))"
 
 # The views that a release commits, which the sign-off command holds to the build
 COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) pin_order.csv
@@ -288,10 +292,13 @@ HANDOFF_STEP ?= handoff
 HANDOFF_COMMIT_DIR ?= handoff
 
 handoff-views: $(HANDOFF_STEP)
-	@mkdir -p $(HANDOFF_COMMIT_DIR)/1g
 	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(HANDOFF_COMMIT_DIR)/
-	cp $(addprefix $(HANDOFF_DIR)/1g/,$(HANDOFF_SDC_FILES)) $(HANDOFF_COMMIT_DIR)/1g/
-	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views and the 1.0 GHz grade's constraints copied into $(HANDOFF_COMMIT_DIR)/"
+	@for grade in $(SPEED_GRADES); do \
+		name=$${grade%%:*}; \
+		mkdir -p $(HANDOFF_COMMIT_DIR)/$$name; \
+		for file in $(HANDOFF_SDC_FILES); do cp $(HANDOFF_DIR)/$$name/$$file $(HANDOFF_COMMIT_DIR)/$$name/ || exit 1; done; \
+	done
+	@echo "handoff-views: $(words $(COMMITTED_VIEWS)) views and the faster grades' constraints copied into $(HANDOFF_COMMIT_DIR)/"
 
 # Hand-off constraints, read back in openroad's timer, and timing models, read back in the layout tool's
 # The constraints are read with the hand-off netlist and SPEF at every corner and must give the port slacks of the
@@ -361,27 +368,29 @@ views: layout-views
 # The configurations run SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores, with its output in
 # build/signoff/NAME.log. Four side by side at three cores each peaked beyond the machine's 47 GB: the kernel stopped
 # one run with a python3 process of 8 GB. Two at a time at seven cores each keep 15 cores busy and about half that
-# memory. The two grades sign off the layout in $(LAYOUT_DIR). A metal-only ECO's configurations (spc_eco,
+# memory. The three grades sign off the layout in $(LAYOUT_DIR). A metal-only ECO's configurations (spc_eco,
 # spc_1g_eco) sign off the ECO's layout, when an ECO release names them.
-SIGNOFF_CONFIGS ?= spc spc_1g
+SIGNOFF_CONFIGS ?= spc spc_1g spc_1g1
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_BASE_STEPS = handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock \
 	check-clock-final clock-split hold-classes layout-image-final
-SIGNOFF_BASE = $(filter spc spc_1g,$(SIGNOFF_CONFIGS))
+SIGNOFF_BASE = $(filter spc spc_1g spc_1g1,$(SIGNOFF_CONFIGS))
 SIGNOFF_ECO = $(filter spc_eco spc_1g_eco,$(SIGNOFF_CONFIGS))
 
 # Read-back of each configuration's hand-off constraints against the port slacks of its own sign-off run
 READBACK_spc = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing
 READBACK_spc_1g = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff/1g \
 	HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g
+READBACK_spc_1g1 = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff/1g1 \
+	HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g1
 READBACK_spc_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR) \
 	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing
 READBACK_spc_1g_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR)/1g \
 	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing_1g
 
-.PHONY: signoff-1g
+.PHONY: signoff-1g signoff-1g1
 
 # The own checks and the sign-off runs all go ahead when one of them fails, and the target fails at the end.
 signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-handoff)
@@ -417,6 +426,7 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 		echo "signoff: read-back of the hand-off constraints of $$config"; \
 		case $$config in \
 			spc) readback="$(READBACK_spc)";; spc_1g) readback="$(READBACK_spc_1g)";; \
+			spc_1g1) readback="$(READBACK_spc_1g1)";; \
 			spc_eco) readback="$(READBACK_spc_eco)";; spc_1g_eco) readback="$(READBACK_spc_1g_eco)";; \
 			*) echo "signoff: FAIL no read-back is defined for $$config"; status=1; continue;; \
 		esac; \
@@ -431,3 +441,6 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 # One grade alone
 signoff-1g:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_1g
+
+signoff-1g1:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_1g1
