@@ -23,6 +23,7 @@ all: place
 -include tools/trial.mk
 -include tools/eco.mk
 -include tools/power.mk
+-include tools/cases.mk
 
 # Protocol models, run outside CI
 model:

@@ -192,6 +192,42 @@ meet a replay, and for the first cycles after each reset.
        fails the run. After each ring reset, the requests sampled before the
        node serves again get no answer, and the one sampled at the fourth edge
        after the release, or the first after it, is served.
+   * - Upload start and draw of one program in one cycle (SG-2)
+     - ``upload-cases``
+     - An ``upl_req`` for X and a draw of X transfer in one cycle U, and a
+       second handle is offered from U + 1: X again, a cached or an uncached
+       program of X's set, or an uncached program of another set. X is cached
+       beforehand or not, the acknowledgement is offered from U + 1 or U + 12,
+       and in half of the 32 scenarios two more handles follow at once. Every
+       handle must be taken once and its program must leave in handle order.
+       Every draw of X from U on must get the new program from one entry,
+       through one burst raised after the acknowledgement. The memory returns
+       the old program to a read address taken up to the acknowledgement, so
+       a stale hit or an early burst shows in the data. A cached second
+       program must hit its entry, an uncached one is fetched once, and a
+       later draw of X must hit. ``upl_ack_ready`` must be low in U + 1, and
+       ``hdl_ready`` may fall only within 16 cycles of a handle transfer,
+       which is the case's own bound for a held handle. ``FETCHES``,
+       ``REFETCHES``, ``UPLOADS``, ``PROGRAMS`` and ``STATUS`` are read through
+       the ring after each scenario. The case fails if no second handle
+       transferred in U + 1.
+   * - Upload start against a fetch allocation (SG-3)
+     - ``upload-cases``
+     - A missing draw of X is taken from eight cycles before to three cycles
+       after the ``upl_req`` of X in cycle U, so that its fetch slot is
+       allocated in its cycle 3, between U - 5 and U + 6 unless the handle is
+       held, with ``axi_arready`` high, low until
+       U + 6, or low until two cycles after the acknowledgement (36
+       scenarios). Another program's miss first passes through the lowest
+       fetch slot, which X then takes. No read address of X may be raised from
+       U + 2 until the acknowledgement. A burst of X raised by U + 1, whose
+       beats the memory holds back until U + 2, must be followed by exactly
+       one refetch with its ID, raised after the acknowledgement and counted
+       in ``REFETCHES``. Otherwise X gets one burst, raised after the
+       acknowledgement. The draw must get the new program. A later draw of X
+       must hit when its way was allocated from U on. A way allocated before
+       U may have been marked stale, so that draw may also miss and fetch
+       again.
 
 Figures of the workload run
 ---------------------------
@@ -811,6 +847,27 @@ the sign-off timing already covers every path of the block.
        core reset, and the C2 lookup registers gated on their stage's valid.
        Each must make a run fail
      - Pass, both killed (run record *Power recovery*)
+   * - ``upload-cases``
+     - The two upload cases of *Cases at the limits and the reset edges* on
+       the RTL in the four-state simulator, at ``CASE_PERIOD_NS``, by default
+       the 1.1 GHz grade's 0.909 ns. Outside CI,
+       ``make upload-cases-netlist`` runs them on ``LAYOUT_DIR/spc.v`` with
+       the kit's cell models and no cell delays
+     - Pass on the RTL of commit ``39c5aaf`` at 0.909, 1.0 and 1.111 ns, and
+       on the routed netlist of release 1.3 at the same three periods. Each
+       run takes under 0.4 s on the RTL and 1.4 to 2.4 s on the netlist
+   * - ``upload-cases-mutant``
+     - The fetch case on a copy of the RTL with
+       ``tests/cases/match_flops/old_contents.patch``, which registers each
+       fetch slot's window match from the window and slot address of the
+       cycle before, so that it misses an entry or a slot written in that
+       cycle. The case must fail on its own checks
+     - Pass, killed with 136 misses in the 18 scenarios whose slot is
+       allocated from U + 1 on, the first a read address of X raised in U + 4
+       while the window holds X. Allocations up to U are still held by the
+       second check of the armed slot. The upload and handle case also fails
+       on it, and so do eight of the twelve runs of the testbench in the
+       four-state simulator
    * - ``power-split-case``
      - The power split on a sign-off folder whose instance report lacks a
        column must fail on that column

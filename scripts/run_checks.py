@@ -26,6 +26,8 @@ CHECKS = [
     ("trial-top-cases", "make BUILD={build} test-trial-top TRIAL_VIEWS=handoff", ["trial-top"]),
     ("stray-beat-strength", "make BUILD={build} stray-beat-base stray-beat-wrong", []),
     ("gating-mutants", "make BUILD={build} gating-mutants", []),
+    ("upload-cases", "make BUILD={build} upload-cases", []),
+    ("upload-cases-mutant", "make BUILD={build} upload-cases-mutant", []),
     ("power-split-case", "make BUILD={build} test-power-split", []),
     ("footprint", "make BUILD={build} check-footprint test-check-footprint", []),
 ]
