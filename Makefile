@@ -5,9 +5,9 @@ PYTHON ?= python3
 export BUILD
 
 # Core clock period in ps that synthesis and the layout are built for
-# The 1.0 GHz grade's layout serves the 900 MHz part too, so it is the default; empty gives the 900 MHz part's
+# One layout ships every grade, so it is built for the fastest, the 1.1 GHz grade; empty gives the 900 MHz part's
 # 1111. Each sign-off configuration and the hand-off constraints take their own grade's period.
-LAYOUT_PERIOD_PS ?= 1000
+LAYOUT_PERIOD_PS ?= 909
 
 .PHONY: all ci lint sim model synth place signoff signoff-early clean help eco-sources
 

@@ -102,6 +102,11 @@ set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # hold stays this much above the margin without it.
 set HOLD_TRIM_SETUP 100
 set HOLD_TRIM_GUARD 5
+# The routed ECO repairs hold below this margin (ps), which covers the 6 ps by which its session, with both corners
+# loaded, read an input's hold at FF better than sign-off
+set HOLD_ECO_MARGIN 7
+# Rounds of the routed ECO, each routed and extracted; the last only checks
+set ECO_ROUNDS 3
 
 # Routing
 set ANTENNA_RATIO_MARGIN 10

@@ -33,6 +33,9 @@ proc setup_class {start end} {
   if {[get_ports -quiet $start] ne "" || [get_ports -quiet $end] ne ""} {
     return "ports"
   }
+  if {[string match u_lookup.u_tag_*.u_macro/* $start]} {
+    return "tag read, compare and hit-way select"
+  }
   if {[string match u_lookup.u_refcount.* $start] || [string match u_lookup.u_refcount.* $end]} {
     return "reference-count update and victim select"
   }
@@ -70,17 +73,19 @@ proc path_stages {path} {
   set points [get_property $path points]
   set start [get_property [lindex $points 0] pin]
   set start_name [get_full_name $start]
-  set stages [dict create launch 0.0 clock_to_output 0.0 cells 0 cell_delay 0.0 wire_delay 0.0 capture 0.0 \
-    capture_late 0.0 setup 0.0 start_cell port fanout 0]
+  set stages [dict create launch 0.0 launch_early 0.0 clock_to_output 0.0 cells 0 cell_delay 0.0 wire_delay 0.0 \
+    capture 0.0 capture_late 0.0 setup 0.0 start_cell port fanout 0 hold_cells 0 hold_delay 0.0]
 
   # Launch clock and the first stage; an input port's arrival stands for the launch clock
   if {[get_ports -quiet $start_name] ne ""} {
     dict set stages launch [get_property [lindex $points 0] arrival]
+    dict set stages launch_early [get_property [lindex $points 0] arrival]
   } else {
     set instance [file dirname $start_name]
     set launch_pin [clock_pin $instance]
     if {$launch_pin ne ""} {
       dict set stages launch [get_property $launch_pin arrival_max_rise]
+      dict set stages launch_early [get_property $launch_pin arrival_min_rise]
     }
     dict set stages clock_to_output [expr {[get_property [lindex $points 0] arrival] - [dict get $stages launch]}]
     dict set stages start_cell [get_property [get_cells $instance] ref_name]
@@ -99,6 +104,10 @@ proc path_stages {path} {
     if {[get_ports -quiet [get_full_name $pin]] eq "" && [get_property $pin direction] eq "output"} {
       dict incr stages cells
       dict set stages cell_delay [expr {[dict get $stages cell_delay] + $delay}]
+      if {[string match hold* [get_full_name [get_cells -of_objects $pin]]]} {
+        dict incr stages hold_cells
+        dict set stages hold_delay [expr {[dict get $stages hold_delay] + $delay}]
+      }
     } else {
       dict set stages wire_delay [expr {[dict get $stages wire_delay] + $delay}]
     }
@@ -113,6 +122,17 @@ proc path_stages {path} {
   }
   dict set stages setup [expr {$period + [dict get $stages capture] - $uncertainty - [get_property $path required]}]
   return $stages
+}
+
+# Write the derates that the path pays on each side, and its hold cells
+# The late derate is 5% over the nominal delay and the early one 5% under it, so the clocks' nominal arrival is the
+# mean of their early and late ones. The pessimism removal gives back the shared part of the two clock paths.
+proc class_derates {out stages} {
+  set data [expr {([dict get $stages cell_delay] + [dict get $stages wire_delay]) * 0.05 / 1.05}]
+  set launch [expr {([dict get $stages launch] - [dict get $stages launch_early]) / 2.0}]
+  set capture [expr {([dict get $stages capture_late] - [dict get $stages capture]) / 2.0}]
+  puts $out [format "  derates: data %.1f ps, launch clock %.1f ps, capture clock %.1f ps; hold cells %d, %.1f ps" \
+    $data $launch $capture [dict get $stages hold_cells] [dict get $stages hold_delay]]
 }
 
 # Sort every endpoint under the limit by class
@@ -131,7 +151,8 @@ set out [open $::env(CLASS_REPORT) w]
 puts $out [format "setup endpoints under %s ps at %s, clk at %.0f ps, %s: %d" $limit [lindex $corners 0] $period \
   $wires [llength $paths]]
 puts $out [format "%-56s %9s %9s %11s" class endpoints "worst ps" "total ps"]
-set order {"handle-ready and lookup compare" "upload-window and fetch-slot address compares"
+set order {"tag read, compare and hit-way select" "handle-ready and lookup compare"
+  "upload-window and fetch-slot address compares"
   "data-bank read and bank select to the output register" "reference-count update and victim select"
   "miss engine" "ports" "others"}
 foreach class $order {
@@ -169,9 +190,40 @@ foreach class $order {
     puts $out [format "  %d cells %.1f ps, wires %.1f ps, setup less pessimism removal %.1f ps" [dict get $stages cells] \
       [dict get $stages cell_delay] [dict get $stages wire_delay] [dict get $stages setup]]
   }
+  class_derates $out $stages
   foreach member [lrange [dict get $classes $class] 1 4] {
     puts $out [format "  %6.1f ps  %s -> %s" {*}[lrange $member 0 2]]
   }
 }
+
+# The tag read's own worst path, whatever its endpoint's worst path is
+set tag_paths [find_timing_paths -from [get_cells u_lookup.u_tag_*.u_macro] -path_delay max -group_path_count 1 \
+  -sort_by_slack]
+if {![llength $tag_paths]} {
+  error "classes: no timed path leaves a tag memory"
+}
+set path [lindex $tag_paths 0]
+set stages [path_stages $path]
+puts $out "\ntag read path"
+puts $out [format "  worst %.1f ps: %s -> %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+  [get_full_name [get_property $path endpoint]]]
+puts $out [format "  launch clock %.1f ps late, capture clock %.1f ps early (%.1f ps late), clock to output %.1f ps" \
+  [dict get $stages launch] [dict get $stages capture] [dict get $stages capture_late] [dict get $stages clock_to_output]]
+puts $out [format "  %d cells %.1f ps, wires %.1f ps, setup less pessimism removal %.1f ps" [dict get $stages cells] \
+  [dict get $stages cell_delay] [dict get $stages wire_delay] [dict get $stages setup]]
+class_derates $out $stages
+
+# Hold cells on paths under the limit
+set padded 0
+set padding 0.0
+foreach path $paths {
+  set stages [path_stages $path]
+  if {[dict get $stages hold_cells]} {
+    incr padded
+    set padding [expr {$padding + [dict get $stages hold_delay]}]
+  }
+}
+puts $out [format "\nhold cells on setup paths under %s ps: %d paths with %d cells in the design, %.1f ps on those paths" \
+  $limit $padded [llength [get_cells -quiet hold*]] $padding]
 close $out
 puts [exec cat $::env(CLASS_REPORT)]
