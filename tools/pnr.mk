@@ -138,6 +138,19 @@ setup-classes:
 	$(call pnr_stage,setup_classes_$(CLASS_TAG),setup_classes,$(CLASS_DB) $(CLASS_SPEF) $(LAYOUT_SDC_FILES),setup_classes_$(CLASS_TAG).rpt,CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) CLASS_TREE_BUILT=$(CLASS_TREE_BUILT) CLASS_LIMIT=$(CLASS_LIMIT) CLASS_REPORT=$(LAYOUT_DIR)/setup_classes_$(CLASS_TAG).rpt)
 	@cat $(LAYOUT_DIR)/setup_classes_$(CLASS_TAG).rpt
 
+# Each port class's window at the extracted layout: the least delay that hold needs at FF, and the most that setup
+# allows at SS, with the hold cells on each port's path
+WINDOW_DB ?= $(LAYOUT_DIR)/spc.odb
+WINDOW_SPEF ?= $(LAYOUT_DIR)/spc_max.spef
+WINDOW_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
+WINDOW_TAG ?= final
+
+.PHONY: port-windows
+
+port-windows:
+	$(call pnr_stage,port_windows_$(WINDOW_TAG),port_windows,$(WINDOW_DB) $(WINDOW_SPEF) $(LAYOUT_SDC_FILES) $(MEMORY_DIR)/macro_lib_fast.list,port_windows_$(WINDOW_TAG).rpt,$(PNR_CORNERS) CLK_PERIOD_PS=$(WINDOW_PERIOD_PS) WINDOW_DB=$(WINDOW_DB) WINDOW_SPEF=$(WINDOW_SPEF) WINDOW_REPORT=$(LAYOUT_DIR)/port_windows_$(WINDOW_TAG).rpt)
+	@cat $(LAYOUT_DIR)/port_windows_$(WINDOW_TAG).rpt
+
 # Clock insertion and skew at the slow corner, on the tree's estimate and on the extracted layout
 check-clock: layout-cts
 	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/9_clock_sinks.csv $(LAYOUT_DIR)/9_clock_registers.csv $(CLOCK_LIMITS) \
@@ -371,6 +384,9 @@ views: layout-views
 # memory. The three grades sign off the layout in $(LAYOUT_DIR). A metal-only ECO's configurations (spc_eco,
 # spc_1g_eco) sign off the ECO's layout, when an ECO release names them.
 SIGNOFF_CONFIGS ?= spc spc_1g spc_1g1
+
+# The collision cases run on the RTL and the routed netlist at each grade's period
+CASE_GRADE_PERIODS = 1.111 1.0 0.909
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
@@ -398,7 +414,11 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 	if [ -n "$(SIGNOFF_BASE)" ]; then \
 		$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
 			VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
-		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong gating-mutants || status=1; \
+		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong gating-mutants upload-cases-mutant || status=1; \
+		for period in $(CASE_GRADE_PERIODS); do \
+			$(MAKE) --no-print-directory upload-cases upload-cases-netlist CASE_PERIOD_NS=$$period \
+				CASE_DIR=$(BUILD)/cases/$$period || status=1; \
+		done; \
 		$(MAKE) --no-print-directory check-footprint FOOTPRINT_VIEWS=$(BUILD)/handoff || status=1; \
 	fi; \
 	if [ -n "$(SIGNOFF_ECO)" ]; then \
