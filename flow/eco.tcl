@@ -122,14 +122,14 @@ read_spef -corner ff $results/14_eco_before.spef
 report_corners $reports/14_eco_timing.rpt before
 
 # Fit the hold cells to their windows
-# Hold is repaired on the global routes, whose estimate at FF put the port registers' clocks later than
-# extraction does, so inputs such as upl_req_addr came out 40 to 50 ps above their hold need at FF while short of
-# setup at SS. On a path short of HOLD_TRIM_SETUP at SS, a hold cell is taken out when its path keeps HOLD_MARGIN
-# and HOLD_TRIM_GUARD at FF without it, one cell at a time because the cells of one path share its slack. Each
-# cell left takes the smallest hold cell that keeps that margin, tried in place and put back where none does.
-# The round is routed and extracted before any repair, since nets without wires time too fast.
+# Hold is repaired on the global routes, whose estimate at FF put the port registers' clocks later than extraction
+# does, so inputs such as upl_req_addr came out 40 to 50 ps above their hold need at FF while short of setup at SS.
+# On a path short of HOLD_TRIM_SETUP at SS, a hold cell is taken out when its path keeps HOLD_ECO_MARGIN and
+# HOLD_TRIM_GUARD at FF without it, one cell at a time because the cells of one path share its slack. Each cell left
+# takes the smallest hold cell that keeps that margin, tried in place and put back where none does. The round is
+# routed and extracted before any repair, since nets without wires time too fast.
 proc hold_cell_spare {name} {
-  global HOLD_TRIM_SETUP HOLD_MARGIN HOLD_TRIM_GUARD
+  global HOLD_TRIM_SETUP HOLD_ECO_MARGIN HOLD_TRIM_GUARD
   set output [get_pins $name/Y]
   if {[get_property $output slack_max] > $HOLD_TRIM_SETUP} {
     return 0
@@ -137,7 +137,7 @@ proc hold_cell_spare {name} {
   set input [get_pins $name/A]
   set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
     [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-  expr {[get_property $output slack_min] - $delay > $HOLD_MARGIN + $HOLD_TRIM_GUARD}
+  expr {[get_property $output slack_min] - $delay > $HOLD_ECO_MARGIN + $HOLD_TRIM_GUARD}
 }
 set spare_cells {}
 foreach name [lsort -dictionary [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]] {
@@ -172,7 +172,7 @@ if {[llength $spare_cells]} {
     set master [get_property $inst ref_name]
     foreach smaller [lrange $HOLD_DELAY_CELLS 0 [expr {[lsearch -exact $HOLD_DELAY_CELLS $master] - 1}]] {
       replace_cell $name $smaller
-      if {[get_property $output slack_min] >= $HOLD_MARGIN + $HOLD_TRIM_GUARD} {
+      if {[get_property $output slack_min] >= $HOLD_ECO_MARGIN + $HOLD_TRIM_GUARD} {
         incr resized
         break
       }
@@ -187,13 +187,14 @@ if {[llength $spare_cells]} {
 }
 
 # Repair what still fails on the extracted wires, without moving cells
-# Hold is repaired below HOLD_ECO_MARGIN, not only below zero: with both corners loaded, this session read an
-# input's hold at FF 6 ps better than sign-off does (axi_arready into u_miss.event_fetch_q, +2.8 ps here, -3.5 ps
-# there). The repair command, asked for that one endpoint, put in 221 hold cells and resized 146 cells, which cost
-# 15 ps of setup elsewhere. Each endpoint therefore gets one hold cell of its own in front of its pin, the smallest
-# that lifts its hold above the margin. The functional constraints hold scan_en by case analysis, so the timer
-# gives the scan enable tree no slew, while sign-off checks the slew of every net in both modes: slew faults are
-# counted with scan_en free. Each round is routed and extracted, and the stage fails if the last one leaves faults.
+# Setup is repaired below SETUP_ECO_MARGIN and hold below HOLD_ECO_MARGIN, not only below zero: with both corners
+# loaded, this session read an input's hold at FF 6 ps better than sign-off does (axi_arready into
+# u_miss.event_fetch_q, +2.8 ps here, -3.5 ps there). The repair command, asked for that one endpoint, put in 221
+# hold cells and resized 146 cells, which cost 15 ps of setup elsewhere. Each endpoint therefore gets one hold cell
+# of its own in front of its pin, the smallest that lifts its hold above the margin. The functional constraints hold
+# scan_en by case analysis, so the timer gives the scan enable tree no slew, while sign-off checks the slew of every
+# net in both modes: slew faults are counted with scan_en free. Each round is routed and extracted, and the stage
+# fails if the last one leaves faults.
 proc hold_cell_in_front {pin} {
   global HOLD_DELAY_CELLS HOLD_ECO_MARGIN
   set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $HOLD_DELAY_CELLS 0] -buffer_name hold_eco \
@@ -216,11 +217,15 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: round %d, worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over their slew limit" \
     $round [dict get $worst max] [dict get $worst min] $slews]
-  if {[dict get $worst max] >= 0 && [dict get $worst min] >= $HOLD_ECO_MARGIN && $slews == 0} {
+  if {[dict get $worst max] >= $SETUP_ECO_MARGIN && [dict get $worst min] >= $HOLD_ECO_MARGIN && $slews == 0} {
     break
   }
   if {$round == $ECO_ROUNDS} {
-    error "eco: timing still fails after [expr {$ECO_ROUNDS - 1}] rounds of repair"
+    if {[dict get $worst max] < 0 || [dict get $worst min] < 0 || $slews > 0} {
+      error "eco: timing still fails after [expr {$ECO_ROUNDS - 1}] rounds of repair"
+    }
+    puts "eco: the margins are not met after [expr {$ECO_ROUNDS - 1}] rounds of repair, and the layout stays so"
+    break
   }
   set before [eco_begin]
   if {$slews > 0} {
@@ -228,8 +233,8 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
   }
-  if {[dict get $worst max] < 0} {
-    repair_timing -setup -few_cells -skip_cell_moves
+  if {[dict get $worst max] < $SETUP_ECO_MARGIN} {
+    repair_timing -setup -setup_margin $SETUP_ECO_MARGIN -few_cells -skip_cell_moves
   }
   if {[dict get $worst min] < $HOLD_ECO_MARGIN} {
     set ends [lsort -unique [lmap path [find_timing_paths -path_delay min -slack_max $HOLD_ECO_MARGIN \

@@ -3,10 +3,37 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 read_db $::env(RESULTS_DIR)/10_repair.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+
+# Keep other nets out of the pins' corridors
+# The abstract clears each pin's layer from the pin to the die edge, with the layer's spacing beside it, and the
+# top level keeps its routes to the block. A port net of the first 0.909 ns build ran along the north edge on M4
+# and dropped on M5 one track beside upl_req_addr[28], which put two new obstructions into that pin's corridor.
+# A band along each edge, as deep as a corridor and a margin, blocks the layers above and below the edge's pin
+# layer, so that only a net's own straight wire on the pin layer reaches the edge.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {round($PIN_BAND_DEPTH * $dbu)}]
+set tech [ord::get_db_tech]
+set bands 0
+foreach {edge layers} [list north $PIN_BAND_LAYERS_V south $PIN_BAND_LAYERS_V west $PIN_BAND_LAYERS_H \
+    east $PIN_BAND_LAYERS_H] {
+  switch $edge {
+    north { set box [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] }
+    south { set box [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] }
+    west  { set box [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] }
+    east  { set box [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]] }
+  }
+  foreach layer $layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+    incr bands
+  }
+}
+puts "groute: $bands routing obstructions along the die edges, $PIN_BAND_DEPTH um deep"
 
 # Route every net; the step fails on overflow
 set reports $::env(REPORTS_DIR)

@@ -67,6 +67,11 @@ set MAX_ROUTING_LAYER M7
 
 # Global route
 set ROUTING_LAYER_ADJUSTMENT 0.25
+# Pin corridors: the abstract's corridor reaches 0.156 um in from the edge (an 0.084 um pin and 0.072 um of
+# clearance); the band that keeps other nets out of it blocks the layers beside each edge's pin layer.
+set PIN_BAND_DEPTH 0.2
+set PIN_BAND_LAYERS_V {M4 M6}
+set PIN_BAND_LAYERS_H {M3 M5}
 
 # Clock tree
 # The trunk runs from the clk pin to the centroid of the far half of the sinks on M6 and M7, and the tree
@@ -103,8 +108,10 @@ set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set HOLD_TRIM_SETUP 100
 set HOLD_TRIM_GUARD 5
 # The routed ECO repairs hold below this margin (ps), which covers the 6 ps by which its session, with both corners
-# loaded, read an input's hold at FF better than sign-off
+# loaded, read an input's hold at FF better than sign-off, and setup below its own margin, which covers the 4.3 ps
+# by which it read the worst port path at SS better than sign-off on the first 0.909 ns layout
 set HOLD_ECO_MARGIN 7
+set SETUP_ECO_MARGIN 8
 # Rounds of the routed ECO, each routed and extracted; the last only checks
 set ECO_ROUNDS 3
 
