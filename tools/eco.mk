@@ -82,7 +82,8 @@ eco-handoff: eco-gds
 	cp $(LAYOUT_DIR)/pin_order.csv $(ECO_LAYOUT_DIR)/pin_order.csv
 	$(ECO_HANDOFF) handoff
 
-# The views that an ECO release commits, in handoff/eco and handoff/eco/1g
+# The views that an ECO release commits, in handoff/eco with the faster grades' constraints in handoff/eco/1g and
+# handoff/eco/1g1
 eco-handoff-views: eco-handoff
 	$(ECO_HANDOFF) handoff-views HANDOFF_COMMIT_DIR=handoff/eco
 
