@@ -283,22 +283,40 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     lappend register_times [get_property $pin arrival_max_rise]
   }
 }
-set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-puts [format "cts: registers of clk arrive at %.1f ps on average" $target]
+set register_times [lsort -real $register_times]
+set target [expr {([lindex $register_times 0] + [lindex $register_times end]) / 2.0}]
+puts [format "cts: registers of clk arrive from %.1f to %.1f ps, %.1f ps on average; the SRAM pins aim at %.1f ps" \
+  [lindex $register_times 0] [lindex $register_times end] \
+  [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}] $target]
 report_trunk
 
 # Stitch the scan chains again along the built tree
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# Hang each SRAM clock sink on the free tree, behind a chain of buffers that meets the registers' arrival
+# Hang each SRAM clock sink on the free tree, behind a chain of buffers that meets the middle of the registers'
+# arrivals
+# The skew limit spans every sink, so the SRAM pins aim at the middle of the registers' span, not their mean. At
+# 0.909 ns the gated registers of the output queue, the upload window and the fetch slots formed a late tail, 700
+# of them from 260 to 282 ps with the rest from 218 ps, and SRAM pins aimed at the mean of 223 ps came out as early
+# as 201 ps, 81.4 ps before the latest register.
 # Gated nets are left out, because an SRAM gate must see every clock edge. The chain starts at the free net nearest
 # the sink that leaves the fewest stages to make up. A gate adds its own delay, so its chain may have no buffer.
+# Only leaf nets, which drive no other clock buffer, take a chain: on a net higher up, the chain's load slows the
+# whole subtree below it. At 0.909 ns four bank chains on clknet_2_0_0 made about 700 registers of the output
+# queue, the upload window and the fetch slots 40 ps later than the rest.
 set free_nets {}
 foreach net [free_tree_nets $clock_net] {
+  set leaf 1
+  set driver {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend free_nets [list $net [late_arrival "[[$iterm getInst] getName]/Y"]]
+      set driver $iterm
+    } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
     }
+  }
+  if {$leaf && $driver ne ""} {
+    lappend free_nets [list $net [late_arrival "[[$driver getInst] getName]/Y"]]
   }
 }
 set macro_chain {}
