@@ -44,59 +44,59 @@ set_timing_derate -late 1.1 -cell_delay [get_lib_cells {*/fakeram7_64x28}]
 # so an input takes the late arrival into its maximum delay and the early one into its minimum, and an output
 # the early arrival into its maximum and the late one into its minimum, as the block's own setup and hold
 # checks take them. Measured on the routed layout at TT, in ps:
-#   clk       early 170.9769  late 200.6656  mean of all registers 185.8234
-#   ring_clk  early  86.108  late 100.098  mean of all registers  93.099
+#   clk       early 162.6888  late 191.1034  mean of all registers 176.895
+#   ring_clk  early 87.9688  late 102.1015  mean of all registers 95.0319
 
 # Handle port
-set_input_delay -clock clk -max 600.6656 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_input_delay -clock clk -min 170.9769 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_output_delay -clock clk -max 229.0231 [get_ports {hdl_ready}]
-set_output_delay -clock clk -min -200.6656 [get_ports {hdl_ready}]
+set_input_delay -clock clk -max 591.1034 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_input_delay -clock clk -min 162.6888 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_output_delay -clock clk -max 237.3112 [get_ports {hdl_ready}]
+set_output_delay -clock clk -min -191.1034 [get_ports {hdl_ready}]
 
 # Dispatch port
-set_input_delay -clock clk -max 650.6656 [get_ports {dsp_ready}]
-set_input_delay -clock clk -min 170.9769 [get_ports {dsp_ready}]
-set_output_delay -clock clk -max 279.0231 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
-set_output_delay -clock clk -min -200.6656 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_input_delay -clock clk -max 641.1034 [get_ports {dsp_ready}]
+set_input_delay -clock clk -min 162.6888 [get_ports {dsp_ready}]
+set_output_delay -clock clk -max 287.3112 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_output_delay -clock clk -min -191.1034 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
 
 # Retire port
-set_input_delay -clock clk -max 700.6656 [get_ports {ret_entry[*] ret_valid}]
-set_input_delay -clock clk -min 170.9769 [get_ports {ret_entry[*] ret_valid}]
-set_output_delay -clock clk -max 329.0231 [get_ports {ret_ready}]
-set_output_delay -clock clk -min -200.6656 [get_ports {ret_ready}]
+set_input_delay -clock clk -max 691.1034 [get_ports {ret_entry[*] ret_valid}]
+set_input_delay -clock clk -min 162.6888 [get_ports {ret_entry[*] ret_valid}]
+set_output_delay -clock clk -max 337.3112 [get_ports {ret_ready}]
+set_output_delay -clock clk -min -191.1034 [get_ports {ret_ready}]
 
 # AXI read master
 # axi_araddr[7:0], axi_arlen, axi_arsize and axi_arburst are constant by design (one aligned five-beat INCR burst per fetch).
-set_input_delay -clock clk -max 800.6656 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_input_delay -clock clk -min 170.9769 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_output_delay -clock clk -max 429.0231 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
-set_output_delay -clock clk -min -200.6656 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_input_delay -clock clk -max 791.1034 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_input_delay -clock clk -min 162.6888 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_output_delay -clock clk -max 437.3112 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_output_delay -clock clk -min -191.1034 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
 
 # Upload port
-set_input_delay -clock clk -max 800.6656 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_input_delay -clock clk -min 170.9769 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_output_delay -clock clk -max 429.0231 [get_ports {upl_ack_ready upl_req_ready}]
-set_output_delay -clock clk -min -200.6656 [get_ports {upl_ack_ready upl_req_ready}]
+set_input_delay -clock clk -max 791.1034 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_input_delay -clock clk -min 162.6888 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_output_delay -clock clk -max 437.3112 [get_ports {upl_ack_ready upl_req_ready}]
+set_output_delay -clock clk -min -191.1034 [get_ports {upl_ack_ready upl_req_ready}]
 
 # Scan chains 0 to 14
 # Scan ports take 40% of their chain's clock period, the share that the ring ports have, so the chain ends can sit
 # anywhere on the south edge and shift still closes with top-level wiring.
-set_input_delay -clock clk -max 4200.6656 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 170.9769 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max 3829.0231 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -200.6656 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -max 4191.1034 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 162.6888 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max 3837.3112 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -191.1034 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Register ring
-set_input_delay -clock ring_clk -max 2100.098 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -min 86.108 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -max 1913.892 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -100.098 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 2102.1015 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -min 87.9688 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -max 1912.0312 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -102.1015 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Scan chain 15
-set_input_delay -clock ring_clk -max 4100.098 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 86.108 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max 3913.892 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min -100.098 [get_ports {scan_out[15]}]
+set_input_delay -clock ring_clk -max 4102.1015 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 87.9688 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max 3912.0312 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min -102.1015 [get_ports {scan_out[15]}]
 
 # Ring node number
 # ring_node_id is a strap that is tied at integration and never changes while the clocks run, so it is bounded

@@ -44,59 +44,59 @@ set_timing_derate -late 1.1 -cell_delay [get_lib_cells {*/fakeram7_64x28}]
 # so an input takes the late arrival into its maximum delay and the early one into its minimum, and an output
 # the early arrival into its maximum and the late one into its minimum, as the block's own setup and hold
 # checks take them. Measured on the routed layout at SS, in ps:
-#   clk       early 213.6108  late 252.4277  mean of all registers 233.0188
-#   ring_clk  early 108.6826  late 126.8808  mean of all registers 117.7843
+#   clk       early 206.3196  late 240.6456  mean of all registers 223.4817
+#   ring_clk  early 110.5849  late 129.0437  mean of all registers 119.8125
 
 # Handle port
-set_input_delay -clock clk -max 652.4277 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_input_delay -clock clk -min 213.6108 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_output_delay -clock clk -max 186.3892 [get_ports {hdl_ready}]
-set_output_delay -clock clk -min -252.4277 [get_ports {hdl_ready}]
+set_input_delay -clock clk -max 640.6456 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_input_delay -clock clk -min 206.3196 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_output_delay -clock clk -max 193.6804 [get_ports {hdl_ready}]
+set_output_delay -clock clk -min -240.6456 [get_ports {hdl_ready}]
 
 # Dispatch port
-set_input_delay -clock clk -max 702.4277 [get_ports {dsp_ready}]
-set_input_delay -clock clk -min 213.6108 [get_ports {dsp_ready}]
-set_output_delay -clock clk -max 236.3892 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
-set_output_delay -clock clk -min -252.4277 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_input_delay -clock clk -max 690.6456 [get_ports {dsp_ready}]
+set_input_delay -clock clk -min 206.3196 [get_ports {dsp_ready}]
+set_output_delay -clock clk -max 243.6804 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_output_delay -clock clk -min -240.6456 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
 
 # Retire port
-set_input_delay -clock clk -max 752.4277 [get_ports {ret_entry[*] ret_valid}]
-set_input_delay -clock clk -min 213.6108 [get_ports {ret_entry[*] ret_valid}]
-set_output_delay -clock clk -max 286.3892 [get_ports {ret_ready}]
-set_output_delay -clock clk -min -252.4277 [get_ports {ret_ready}]
+set_input_delay -clock clk -max 740.6456 [get_ports {ret_entry[*] ret_valid}]
+set_input_delay -clock clk -min 206.3196 [get_ports {ret_entry[*] ret_valid}]
+set_output_delay -clock clk -max 293.6804 [get_ports {ret_ready}]
+set_output_delay -clock clk -min -240.6456 [get_ports {ret_ready}]
 
 # AXI read master
 # axi_araddr[7:0], axi_arlen, axi_arsize and axi_arburst are constant by design (one aligned five-beat INCR burst per fetch).
-set_input_delay -clock clk -max 852.4277 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_input_delay -clock clk -min 213.6108 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_output_delay -clock clk -max 386.3892 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
-set_output_delay -clock clk -min -252.4277 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_input_delay -clock clk -max 840.6456 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_input_delay -clock clk -min 206.3196 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_output_delay -clock clk -max 393.6804 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_output_delay -clock clk -min -240.6456 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
 
 # Upload port
-set_input_delay -clock clk -max 852.4277 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_input_delay -clock clk -min 213.6108 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_output_delay -clock clk -max 386.3892 [get_ports {upl_ack_ready upl_req_ready}]
-set_output_delay -clock clk -min -252.4277 [get_ports {upl_ack_ready upl_req_ready}]
+set_input_delay -clock clk -max 840.6456 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_input_delay -clock clk -min 206.3196 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_output_delay -clock clk -max 393.6804 [get_ports {upl_ack_ready upl_req_ready}]
+set_output_delay -clock clk -min -240.6456 [get_ports {upl_ack_ready upl_req_ready}]
 
 # Scan chains 0 to 14
 # Scan ports take 40% of their chain's clock period, the share that the ring ports have, so the chain ends can sit
 # anywhere on the south edge and shift still closes with top-level wiring.
-set_input_delay -clock clk -max 652.4277 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 213.6108 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max 186.3892 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -252.4277 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -max 640.6456 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 206.3196 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max 193.6804 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -240.6456 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Register ring
-set_input_delay -clock ring_clk -max 2126.8808 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -min 108.6826 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -max 1891.3174 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -126.8808 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 2129.0437 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -min 110.5849 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -max 1889.4151 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -129.0437 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Scan chain 15
-set_input_delay -clock ring_clk -max 2126.8808 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 108.6826 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max 1891.3174 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min -126.8808 [get_ports {scan_out[15]}]
+set_input_delay -clock ring_clk -max 2129.0437 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 110.5849 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max 1889.4151 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min -129.0437 [get_ports {scan_out[15]}]
 
 # Ring node number
 # ring_node_id is a strap that is tied at integration and never changes while the clocks run, so it is bounded

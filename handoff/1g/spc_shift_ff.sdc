@@ -44,59 +44,59 @@ set_timing_derate -late 1.1 -cell_delay [get_lib_cells {*/fakeram7_64x28}]
 # so an input takes the late arrival into its maximum delay and the early one into its minimum, and an output
 # the early arrival into its maximum and the late one into its minimum, as the block's own setup and hold
 # checks take them. Measured on the routed layout at FF, in ps:
-#   clk       early 148.7048  late 174.7715  mean of all registers 161.739
-#   ring_clk  early 74.4999  late 86.1549  mean of all registers 80.3216
+#   clk       early 141.7441  late 164.139  mean of all registers 152.9398
+#   ring_clk  early 76.1328  late 88.0955  mean of all registers 82.1206
 
 # Handle port
-set_input_delay -clock clk -max 574.7715 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_input_delay -clock clk -min 148.7048 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
-set_output_delay -clock clk -max 251.2952 [get_ports {hdl_ready}]
-set_output_delay -clock clk -min -174.7715 [get_ports {hdl_ready}]
+set_input_delay -clock clk -max 564.139 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_input_delay -clock clk -min 141.7441 [get_ports {hdl_addr[*] hdl_prefetch hdl_valid}]
+set_output_delay -clock clk -max 258.2559 [get_ports {hdl_ready}]
+set_output_delay -clock clk -min -164.139 [get_ports {hdl_ready}]
 
 # Dispatch port
-set_input_delay -clock clk -max 624.7715 [get_ports {dsp_ready}]
-set_input_delay -clock clk -min 148.7048 [get_ports {dsp_ready}]
-set_output_delay -clock clk -max 301.2952 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
-set_output_delay -clock clk -min -174.7715 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_input_delay -clock clk -max 614.139 [get_ports {dsp_ready}]
+set_input_delay -clock clk -min 141.7441 [get_ports {dsp_ready}]
+set_output_delay -clock clk -max 308.2559 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
+set_output_delay -clock clk -min -164.139 [get_ports {dsp_data[*] dsp_entry[*] dsp_error dsp_header[*] dsp_last dsp_valid}]
 
 # Retire port
-set_input_delay -clock clk -max 674.7715 [get_ports {ret_entry[*] ret_valid}]
-set_input_delay -clock clk -min 148.7048 [get_ports {ret_entry[*] ret_valid}]
-set_output_delay -clock clk -max 351.2952 [get_ports {ret_ready}]
-set_output_delay -clock clk -min -174.7715 [get_ports {ret_ready}]
+set_input_delay -clock clk -max 664.139 [get_ports {ret_entry[*] ret_valid}]
+set_input_delay -clock clk -min 141.7441 [get_ports {ret_entry[*] ret_valid}]
+set_output_delay -clock clk -max 358.2559 [get_ports {ret_ready}]
+set_output_delay -clock clk -min -164.139 [get_ports {ret_ready}]
 
 # AXI read master
 # axi_araddr[7:0], axi_arlen, axi_arsize and axi_arburst are constant by design (one aligned five-beat INCR burst per fetch).
-set_input_delay -clock clk -max 774.7715 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_input_delay -clock clk -min 148.7048 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
-set_output_delay -clock clk -max 451.2952 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
-set_output_delay -clock clk -min -174.7715 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_input_delay -clock clk -max 764.139 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_input_delay -clock clk -min 141.7441 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rlast axi_rresp[*] axi_rvalid}]
+set_output_delay -clock clk -max 458.2559 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
+set_output_delay -clock clk -min -164.139 [get_ports {axi_araddr[*] axi_arburst[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arvalid axi_rready}]
 
 # Upload port
-set_input_delay -clock clk -max 774.7715 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_input_delay -clock clk -min 148.7048 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
-set_output_delay -clock clk -max 451.2952 [get_ports {upl_ack_ready upl_req_ready}]
-set_output_delay -clock clk -min -174.7715 [get_ports {upl_ack_ready upl_req_ready}]
+set_input_delay -clock clk -max 764.139 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_input_delay -clock clk -min 141.7441 [get_ports {upl_ack_addr[*] upl_ack_valid upl_req_addr[*] upl_req_valid}]
+set_output_delay -clock clk -max 458.2559 [get_ports {upl_ack_ready upl_req_ready}]
+set_output_delay -clock clk -min -164.139 [get_ports {upl_ack_ready upl_req_ready}]
 
 # Scan chains 0 to 14
 # Scan ports take 40% of their chain's clock period, the share that the ring ports have, so the chain ends can sit
 # anywhere on the south edge and shift still closes with top-level wiring.
-set_input_delay -clock clk -max 4174.7715 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 148.7048 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max 3851.2952 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -174.7715 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -max 4164.139 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 141.7441 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max 3858.2559 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -164.139 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Register ring
-set_input_delay -clock ring_clk -max 2086.1549 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -min 74.4999 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -max 1925.5001 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -86.1549 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 2088.0955 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -min 76.1328 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -max 1923.8672 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -88.0955 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Scan chain 15
-set_input_delay -clock ring_clk -max 4086.1549 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 74.4999 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max 3925.5001 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min -86.1549 [get_ports {scan_out[15]}]
+set_input_delay -clock ring_clk -max 4088.0955 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 76.1328 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max 3923.8672 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min -88.0955 [get_ports {scan_out[15]}]
 
 # Ring node number
 # ring_node_id is a strap that is tied at integration and never changes while the clocks run, so it is bounded
