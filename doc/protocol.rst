@@ -122,10 +122,12 @@ one, so everything in one cycle happens at the same edge.
    * - tags, counts, pending
      - per way; counts saturate at the model's limit of 2, which stands for 63
    * - window
-     - entries oldest first, each waiting, running or done with its lookup
+     - entries oldest first, each waiting, running or done with its lookup,
+       and in the match-flop runs with one match flop per fetch slot
    * - fetch slots
      - free, holding for the window, issued (with a refetch mark), or busy
-       with a fetch of another set
+       with a fetch of another set, and in the match-flop runs selected or
+       not
    * - program queue
      - draws with their entry and queue_wait
 
@@ -143,14 +145,49 @@ which no window entry and no upload start of that cycle match its address.
 The model joins ``axi_arvalid`` and ``axi_arready`` into that cycle, and the
 message model keeps them apart.
 
+Match flops
+~~~~~~~~~~~
+
+At 1.1 GHz the 32-bit compare of a slot's address with the window can no
+longer feed the hold in the same cycle. The runs named ``pipeline-match-*``
+replace it with match flops (``MATCH_FLOPS``). Each window entry holds one
+match flop for every fetch slot, and a flop is written only when its entry or
+its slot is written:
+
+* An upload start compares the new entry's address with every busy slot,
+  waiting or issued, and with the slot allocated in the same cycle.
+* An allocation compares the new slot's address with every window entry and
+  with the entry written in the same cycle.
+* A freed entry takes its flops with it, and a slot whose fill completes
+  clears its flop in every entry.
+
+A slot is held while any of its flops is set. A flop acts from the cycle
+after its write, so the upload start holds every fetch for its own cycle,
+whatever the address (``START_HOLD``). The same compare at the entry's write
+sets the refetch mark of an issued slot, and the mark is kept until the burst
+drains (``MARK_LATCHED``).
+
+The match-flop runs also step the issue as the miss engine does
+(``ISSUE_SELECT``). A slot is selected in a cycle without a hold and issues
+in a later cycle without a hold. It may wait any number of cycles in
+between, which stands for the address channel that the slots share.
+
+The model's upload start is a single cycle. Toward the lookups it stands for
+the transfer of ``upl_req`` in cycle U, and toward the fetch slots for the
+registered upload start of cycle U + 1. The traces below therefore count the
+model's cycles, and the testbench cases count from the miss's allocation of
+its fetch slot, in the miss's cycle 3, and from U.
+
 Sizes
 -----
 
 The message model has one run, ``messages``, that must pass. The pipeline
-model has three, because no single size that reaches every collision ends
-within the time limit: ``pipeline`` with three handles and one upload,
-``pipeline-two-uploads`` with two handles and two uploads, and
-``pipeline-four-handles`` with four draws and one upload.
+model has three with the compare in every cycle, because no single size that
+reaches every collision ends within the time limit: ``pipeline`` with three
+handles and one upload, ``pipeline-two-uploads`` with two handles and two
+uploads, and ``pipeline-four-handles`` with four draws and one upload. A
+fourth, ``pipeline-match-flops``, checks the match flops with two draws and
+two uploads.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +198,10 @@ within the time limit: ``pipeline`` with three handles and one upload,
      - ``pipeline``
      - ``pipeline-two-uploads``
      - ``pipeline-four-handles``
+     - ``pipeline-match-flops``
    * - sets, ways
      - 64, 4
+     - 1, 2
      - 1, 2
      - 1, 2
      - 1, 2
@@ -173,8 +212,10 @@ within the time limit: ``pipeline`` with three handles and one upload,
      - 2
      - 2
      - 2
+     - 2
    * - fetch slots
      - 8
+     - 2
      - 2
      - 2
      - 2
@@ -185,14 +226,17 @@ within the time limit: ``pipeline`` with three handles and one upload,
      - allowed
      - no
      - no
+     - no
    * - window entries
      - 8 to 32
      - 2
      - 1
      - 2
      - 1
+     - 2
    * - program queue
      - 16
+     - 2
      - 2
      - 2
      - 2
@@ -203,31 +247,51 @@ within the time limit: ``pipeline`` with three handles and one upload,
      - 2
      - 2
      - 2
+     - 2
    * - programs held at the start, per way
      - any
      - 0
      - up to 1
      - up to 1
      - up to 2 on one way
+     - up to 1
    * - handles per run
      - unbounded
      - 3
      - 3
      - 2
      - 4, draws only
+     - 2, draws only
    * - uploads per run
      - unbounded
      - 2
      - 1
      - 2
      - 1
+     - 2
+   * - fetch hold
+     - compare in every cycle, match flops in release 1.4
+     - any order of messages
+     - compare in every cycle
+     - compare in every cycle
+     - compare in every cycle
+     - match flops
+   * - fetch issue
+     - select, then issue in the next cycle without a hold
+     - any order of messages
+     - first cycle without a hold
+     - first cycle without a hold
+     - first cycle without a hold
+     - select, then any later cycle without a hold
 
 Every run starts from an empty set, one cached program or two cached
 programs. A slot that starts busy with a fetch of another set is the only
 way that a set of two ways can run out of two slots. The runs that flip a
 rule in the pipeline model use the size of ``pipeline`` without that slot,
 ``pipeline-single-bypass-eviction`` with a count limit of 3, and
-``pipeline-ready-as-listed`` uses the size of ``pipeline-four-handles``. Ways
+``pipeline-ready-as-listed`` uses the size of ``pipeline-four-handles``. The
+runs that flip a rule of the match flops send one handle and one upload (two
+uploads in ``pipeline-match-per-slot``) and issue with the select cycle. Ways
 and addresses are interchangeable in both models, so the start states need
 not be repeated for each of them.
 
@@ -242,7 +306,9 @@ and its cover is written as true there.
      - ``pipeline``
      - ``pipeline-two-uploads``
      - ``pipeline-four-handles``
+     - ``pipeline-match-flops``
    * - draw replayed while an upload lookup goes on
+     - reached
      - reached
      - reached
      - reached
@@ -250,7 +316,9 @@ and its cover is written as true there.
      - reached
      - reached
      - reached
+     - reached
    * - draw replayed at the count limit
+     - reached
      - reached
      - reached
      - reached
@@ -258,11 +326,14 @@ and its cover is written as true there.
      - reached
      - left out, no slot starts busy
      - left out, no slot starts busy
+     - left out, no slot starts busy
    * - draw replayed for queue room
      - reached
      - left out, two handles cannot fill the queue and fail a third
      - reached
+     - left out, two handles
    * - draw replayed with a younger handle
+     - reached
      - reached
      - reached
      - reached
@@ -270,7 +341,9 @@ and its cover is written as true there.
      - reached
      - reached
      - reached
+     - reached
    * - raise forwarded from the older of two operations
+     - reached
      - reached
      - reached
      - reached
@@ -278,7 +351,9 @@ and its cover is written as true there.
      - reached
      - reached
      - reached
+     - reached
    * - upload start marks an issued fetch for refetch
+     - reached
      - reached
      - reached
      - reached
@@ -286,19 +361,53 @@ and its cover is written as true there.
      - left out, one window entry
      - reached
      - left out, one window entry
+     - reached
    * - two window entries of one address, both looked up
      - left out, one window entry
      - reached
      - left out, one window entry
+     - reached
    * - fetch held by two uploads of its address
      - left out, one window entry
      - reached
      - left out, one window entry
+     - reached
+   * - fetch allocated while the window holds its address
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
+   * - fetch allocated in the cycle of an upload start of its address
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
+   * - fetch selected in the cycle of an upload start of its address
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
+   * - fetch selected and held by an upload start of its address
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
+   * - refetched fetch held by the match flop of its upload
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
+   * - fetch held after one of two uploads of its address is acknowledged
+     - left out, no match flops
+     - left out, no match flops
+     - left out, no match flops
+     - reached
 
 ``pipeline-four-handles`` is the only run in which two replayed lookups and a
 third handle in the handle register meet a fourth handle, and in which a
 count starts at the limit.
-``pipeline`` is the only one with hints and a slot busy with another set.
+``pipeline`` is the only one with a slot busy with another set, and
+``pipeline-four-handles`` and ``pipeline-match-flops`` send no hints.
 The message model reaches all of its collisions in ``messages``.
 
 Checks
@@ -321,12 +430,22 @@ Checks
        that an upload start overlapped after it raised ``axi_arvalid`` never
        fills its entry (it is refetched).
    * - order
-     - Programs leave the queue in handle order.
+     - Programs leave the queue in handle order. In the pipeline model a fetch
+       never issues while a window entry holds its address, nor in the cycle
+       of an upload start of its address. This is the upload port's rule for
+       ``axi_arvalid`` in the interface description (section Where requests
+       meet): a fetch that issues in the model's upload start cycle raises
+       ``axi_arvalid`` in cycle U + 2.
    * - deadlock
      - From every reachable state, a state can be reached in which every
        accepted draw is dispatched and every upload acknowledged (rumur's
        ``liveness``). A set that has drained may stop, so rumur's own
        deadlock detection is off.
+
+The pipeline model counts a burst as read during an upload when an upload of
+its address starts after the burst was issued and before it completed. The
+message model reads each burst at one moment and checks it against the
+uploader's rewrite.
 
 Each model also lists the collisions that its runs must reach, as rumur
 covers, and a run fails when one is not reached. Among them: an upload start
@@ -340,6 +459,11 @@ changed by hand for that purpose. Those copies are not kept. The three covers
 of two window entries failed in a trial with a two-entry window and one
 upload, which cannot reach them, and the cover of a draw replayed for queue
 room failed in a trial with two handles before it was left out of such runs.
+Five covers of the match flops failed in a trial without uploads, and the
+cover of a fetch held after one of two uploads in a trial with a two-entry
+window and one upload. The two checks of ``axi_arvalid`` and the check of
+data read during an upload fail in the counterexample runs of the match
+flops.
 
 Rules that had to be decided
 ----------------------------
@@ -377,6 +501,37 @@ checked.
    acknowledges the uploads of one address in start order. The dispatcher
    retires only programs that it received.
 #. The order among equal victims is free. Every order passes.
+
+With match flops, the fetch hold must also keep these rules.
+``pipeline-match-flops`` checks them, and the run named with a rule breaks
+it.
+
+#. A window entry holds one match flop for every fetch slot. A single hold
+   flop per slot, cleared by an acknowledgement of its address, loses the
+   second of two uploads of that address (``pipeline-match-per-slot``).
+#. A match flop is written only in the cycle in which its entry or its slot
+   is written, from the new address. Registered in every cycle from the
+   contents of the cycle before, it misses the entry written in that cycle
+   (``pipeline-match-old-contents``).
+#. A slot and an entry written in the same cycle are compared with each
+   other (``pipeline-match-pair-unchecked``).
+#. A new entry is compared with every busy slot, also one whose burst is
+   outstanding, because such a slot waits again after its refetch
+   (``pipeline-match-waiting-only``).
+#. In the cycle of an upload start (U + 1) no fetch issues, whatever its
+   address, because the new entry's match flops act only from U + 2. A fetch
+   that issues in that cycle raises ``axi_arvalid`` in U + 2 while the entry
+   holds its address (``pipeline-match-start-unheld``). A refetch mark on
+   such a fetch would keep the data right, as a trial below shows, but not
+   the upload port's rule.
+#. The refetch mark is set by the compare at the entry's write and kept
+   until the burst drains. Read from the match flops instead, it is lost
+   when the acknowledgement frees the entry before the burst completes
+   (``pipeline-match-mark-unlatched``).
+#. A freed entry's match flops no longer hold any slot, and a freed slot's
+   flops are cleared. The model moves the flops with their entry, so no run
+   breaks this rule, and the RTL must clear each flop or gate it with its
+   entry's valid flag.
 
 Counterexamples
 ---------------
@@ -476,11 +631,11 @@ Way numbers refer to the model.
    * - ``pipeline-upload-replayed``: upload lookups are replayed with the
        handles
      - liveness
-     - Draws of Y and X miss and fill the queue. A draw of Y hits Y's
-       pending way and is replayed for queue room. The upload start of Y
-       arrives while Y's burst is out, and its lookup reaches C1 in a cycle
+     - Draws of X and Y miss and fill the queue. A draw of Y hits Y's
+       pending way and is replayed for queue room. The upload start of X
+       arrives while X's burst is out, and its lookup reaches C1 in a cycle
        in which the draw fails again, so both are replayed, again and again.
-       Y's refetch waits for the window and the queue head waits for Y's
+       X's refetch waits for the window and the queue head waits for X's
        fill.
      - As for ``messages-upload-behind-handles``, with the upload start timed
        so that its lookup is in C1 when the draw fails in C2.
@@ -504,18 +659,86 @@ Way numbers refer to the model.
        while they replay, an upload start whose lookup reads right after the
        first draw re-reads, and ``hdl_valid`` held high. Every accepted
        handle must produce exactly one lookup.
+   * - ``pipeline-match-old-contents``: the match flops are registered in
+       every cycle from the contents of the cycle before (design review,
+       SG-3)
+     - fetch issued while a window entry holds its address
+     - Empty set. A draw of X in cycle 0 allocates a slot in cycle 3, which
+       is selected in cycle 4. The upload start of X comes in cycle 4 and
+       its entry is written at that edge. The flops of cycle 5 were taken
+       from cycle 4, without the entry, so the slot issues in cycle 5 while
+       the entry holds X.
+     - Miss on X and ``upl_req`` for X in the miss's cycle 3, the cycle in
+       which its slot is allocated, with ``axi_arready`` high. No AR for X
+       until the acknowledgement. Repeat with ``upl_req`` from the miss's
+       cycle 0 to 6, and keep a mutant that registers the flops from old
+       contents, which must be caught.
+   * - ``pipeline-match-pair-unchecked``: a slot and an entry written in one
+       cycle are not compared (SG-3)
+     - fetch issued while a window entry holds its address
+     - Empty set. A draw of X in cycle 0. In cycle 3 its slot is allocated
+       and the upload start of X writes its entry, and neither sees the
+       other. The slot is selected in cycle 4 and issues in cycle 5 while
+       the entry holds X.
+     - Miss on X and ``upl_req`` for X in the miss's cycle 2, so that the
+       registered upload start falls in the cycle of the slot's allocation.
+       No AR for X until the acknowledgement.
+   * - ``pipeline-match-start-unheld``: no hold in the cycle of the upload
+       start
+     - fetch issued in the cycle of an upload start of its address
+     - Empty set. A draw of X in cycle 0, its slot allocated in cycle 3 and
+       selected in cycle 4. The upload start of X comes in cycle 5, whose
+       flops act from cycle 6, and the slot issues in cycle 5.
+     - Miss on X and ``upl_req`` for X in the miss's cycle 4, with
+       ``axi_arready`` high, so that ``axi_arvalid`` would rise in U + 2.
+       No AR for X until the acknowledgement.
+   * - ``pipeline-match-waiting-only``: a new entry is compared only with
+       slots that wait to issue
+     - fetch issued while a window entry holds its address
+     - Empty set. A draw of X, whose slot issues in cycle 5. The upload start
+       of X in cycle 6 marks it for refetch but sets no flop. The burst
+       completes in cycle 7 and is discarded, and the slot waits again,
+       unheld. It is selected in cycle 8 and issues in cycle 9 while the
+       entry holds X.
+     - Miss on X, ``upl_req`` for X in the cycle before ``axi_arvalid``
+       rises, and the burst's five beats at once, well before the
+       acknowledgement. The second AR for X comes only after the
+       acknowledgement, and ``REFETCHES`` counts one.
+   * - ``pipeline-match-per-slot``: one hold flop per slot, cleared by an
+       acknowledgement of its address
+     - fetch issued while a window entry holds its address
+     - Empty set. A draw of X with the upload start of X in cycle 0, a
+       second upload start of X in cycle 2. The slot is allocated in
+       cycle 4, held by both entries. The acknowledgement of the first in
+       cycle 5 clears the slot's flop, and the slot issues in cycle 7 while
+       the second entry holds X.
+     - Two ``upl_req`` for X, a miss on X, then the first acknowledgement.
+       No AR for X until the second acknowledgement.
+   * - ``pipeline-match-mark-unlatched``: the refetch mark is read from the
+       match flops
+     - program read during an upload streamed
+     - Empty set. A draw of X, whose slot issues in cycle 5. The upload start
+       of X in cycle 6 sets the slot's flop. The upload lookup runs, and the
+       acknowledgement in cycle 10 frees the entry and its flop. The burst
+       completes in cycle 11 without a mark and fills way 0, and the draw is
+       streamed that program in cycle 12.
+     - Miss on X with the R beats held back, ``upl_req`` for X while its
+       burst is outstanding, and the acknowledgement before the burst's
+       last beat. The burst is discarded, a second AR for X follows the
+       acknowledgement, and the draw receives the new program.
 
 Results
 -------
 
-The figures below come from the run made for this change: ``make model``
-with ``BUILD`` set to a folder of its own, at the default of two threads and
-one run at a time, on the project's build machine, with the models of commit
-``96c6571``. Checking is the verifier's wall time, which includes the
+The figures below come from the run made for the match flops: ``make
+model`` with ``BUILD`` set to a folder of its own, at the default of two
+threads and one run at a time, with the models of this change on top of
+commit ``39c5aaf``. Checking is the verifier's wall time, which includes the
 liveness proof that rumur runs on one thread after the search. The total
-adds generating and compiling the verifier, about 10 s a run. The message
-model's runs took 140 s and the pipeline model's 230 s, and ``make model``
-took 6 min 12 s.
+adds generating and compiling the verifier, 3 to 7 s a run. The message
+model's runs took 104 s and the pipeline model's 289 s, within its 300 s,
+and ``make model`` took 6 min 34 s. Other jobs shared the machine during the
+run, so these times are longer than on a quiet machine (see below).
 
 .. list-table::
    :header-rows: 1
@@ -527,83 +750,129 @@ took 6 min 12 s.
      - Result
    * - ``messages``
      - 1,839,106
-     - 55
-     - 64
+     - 44
+     - 49
      - every check passes, every cover reached
    * - ``messages-window-forces-miss``
      - 955
      - 0
-     - 7
+     - 4
      - one valid copy per address fails
    * - ``messages-mark-at-fill``
      - 18,391
-     - 0
-     - 7
+     - 1
+     - 4
      - refetch check fails
    * - ``messages-arvalid-not-issued``
      - 18,628
      - 0
-     - 7
+     - 3
      - refetch check fails
    * - ``messages-upload-behind-handles``
      - 1,325,454
-     - 47
-     - 55
+     - 41
+     - 44
      - liveness fails
    * - ``pipeline``
      - 322,770
-     - 31
      - 42
+     - 47
      - every check passes, every cover reached or left out
    * - ``pipeline-two-uploads``
      - 217,118
-     - 23
-     - 34
+     - 27
+     - 33
      - every check passes, every cover reached or left out
    * - ``pipeline-four-handles``
      - 322,189
-     - 37
-     - 50
+     - 52
+     - 57
+     - every check passes, every cover reached or left out
+   * - ``pipeline-match-flops``
+     - 117,272
+     - 18
+     - 23
      - every check passes, every cover reached or left out
    * - ``pipeline-single-bypass``
      - 43,176
      - 2
-     - 11
+     - 7
      - count overflow
    * - ``pipeline-single-bypass-eviction``
      - 46,140
-     - 2
-     - 12
+     - 3
+     - 8
      - pinned way evicted
    * - ``pipeline-free-count-unforwarded``
      - 43,860
-     - 1
-     - 10
+     - 2
+     - 7
      - queue overflow
    * - ``pipeline-handle-first``
      - 20,749
      - 1
-     - 9
+     - 7
      - old program streamed
    * - ``pipeline-upload-replayed``
      - 211,203
-     - 27
-     - 35
+     - 37
+     - 44
      - liveness fails
    * - ``pipeline-younger-not-replayed``
      - 90,136
-     - 4
-     - 15
+     - 5
+     - 10
      - out of handle order
    * - ``pipeline-ready-as-listed``
      - 26,494
      - 1
-     - 12
+     - 7
      - handle register overrun
+   * - ``pipeline-match-old-contents``
+     - 1,749
+     - 0
+     - 6
+     - fetch issued while an entry holds its address
+   * - ``pipeline-match-pair-unchecked``
+     - 1,778
+     - 0
+     - 6
+     - fetch issued while an entry holds its address
+   * - ``pipeline-match-start-unheld``
+     - 1,752
+     - 0
+     - 5
+     - fetch issued in the cycle of its upload start
+   * - ``pipeline-match-waiting-only``
+     - 2,515
+     - 0
+     - 7
+     - fetch issued while an entry holds its address
+   * - ``pipeline-match-per-slot``
+     - 12,873
+     - 1
+     - 8
+     - fetch issued while an entry holds its address
+   * - ``pipeline-match-mark-unlatched``
+     - 2,618
+     - 1
+     - 7
+     - program read during an upload streamed
 
-Every counterexample run stopped on the same trace as in the run before the
-cut. A counterexample run stops at its first error, so the checks after it
-are not evaluated in that run.
+The runs that were there before reach the same state counts as before the
+match flops. Every counterexample run among them stopped on the same trace,
+except ``pipeline-upload-replayed``, whose liveness trace is now the same
+deadlock with the two addresses swapped, because the clock rule has one more
+parameter. A counterexample run stops at its first error, so the checks
+after it are not evaluated in that run.
+
+The time of the pipeline model depends on the load of the machine. A run of
+``make model`` on commit ``39c5aaf`` itself, before the match flops, on the
+same machine with less load, took 135 s for the ten pipeline runs that took
+227 s in the run above. The seven new runs took 62 s there. A run of ``make
+model THREADS=4`` on the models of this change took 264 s for the pipeline
+model. The margin under the 300 s limit is therefore small on a loaded
+machine.
 
 Before the cut, the same command at two threads took 12 min 24 s (run of
 ``make -C protocol all THREADS=2`` on commit ``c0c37af``). Its pipeline
@@ -641,6 +910,25 @@ The sizes were chosen from trials, each run once on the build machine:
   upload, ``messages-upload-behind-handles`` explored 142,583 states and
   found no liveness failure, so the message model keeps its size.
 
+The match flops were tried at larger sizes and with changed checks, each
+trial run once on the machine of the run above with the models of this
+change:
+
+* At the size of ``pipeline`` (three handles with hints, one upload and
+  another set's fetch), with the select cycle, the match flops reached
+  381,982 states and passed every check in 55 s.
+* At the size of ``pipeline-match-flops`` with hints, they reached 239,665
+  states and passed in 34 s, against 117,272 states in 18 s without hints,
+  so the kept run sends draws only.
+* An added invariant that every match flop of a valid entry equals the
+  compare of its slot's and its entry's addresses held in all 239,665
+  states of that size.
+* Without the hold in the upload start's cycle, but with a refetch mark on a
+  fetch that issues in it and the check of that cycle removed, every other
+  check passed (239,734 states, 36 s). Without the mark as well, a burst
+  issued in the upload start's cycle filled its entry and the data check
+  failed after 106,944 states.
+
 What the models leave out
 -------------------------
 
@@ -667,6 +955,15 @@ The pipeline model also leaves out:
   response in a cycle.
 * Two uploads with more than two handles. Two outstanding uploads therefore
   never meet a draw replayed for queue room.
-* Hints in the four-handle run, and four handles with two uploads.
-* A slot busy with another set's fetch in the runs with two uploads or four
-  handles.
+* Hints in the four-handle and match-flop runs, and four handles with two
+  uploads.
+* A slot busy with another set's fetch in the runs with two uploads, four
+  handles or match flops.
+* One read address per cycle. Two slots may issue in the same cycle.
+* The select cycle in the runs without match flops. They issue a fetch in
+  the first cycle without a hold.
+* The hint's probe of the window and the acknowledgement's compare with it,
+  which stay compares of every cycle in every run.
+* Window entries at fixed places. The window moves up when an entry is
+  freed and takes the entry's match flops along, so a flop left set by a
+  freed entry is not modeled.

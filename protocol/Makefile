@@ -11,7 +11,8 @@ RUMUR_FLAGS = --quiet --threads $(RUN_THREADS) --pack-state off --deadlock-detec
 CFLAGS := -O2 -mcx16
 
 # specification's rules, which must pass
-PASSING := messages pipeline pipeline-two-uploads pipeline-four-handles
+PASSING := messages pipeline pipeline-two-uploads pipeline-four-handles \
+           pipeline-match-flops
 
 # older or rejected rules, each of which must give its own counterexample
 FAILING := messages-window-forces-miss messages-mark-at-fill \
@@ -19,7 +20,10 @@ FAILING := messages-window-forces-miss messages-mark-at-fill \
            pipeline-single-bypass pipeline-single-bypass-eviction \
            pipeline-free-count-unforwarded \
            pipeline-handle-first pipeline-upload-replayed \
-           pipeline-younger-not-replayed pipeline-ready-as-listed
+           pipeline-younger-not-replayed pipeline-ready-as-listed \
+           pipeline-match-old-contents pipeline-match-pair-unchecked \
+           pipeline-match-start-unheld pipeline-match-waiting-only \
+           pipeline-match-per-slot pipeline-match-mark-unlatched
 
 RUNS := $(PASSING) $(FAILING)
 MESSAGES_RUNS := $(filter messages%,$(RUNS))
@@ -119,6 +123,39 @@ $(BUILD)/pipeline-younger-not-replayed.log: EXPECT := program out of handle orde
 $(BUILD)/pipeline-ready-as-listed.log: MODEL := spc_pipeline
 $(BUILD)/pipeline-ready-as-listed.log: SETTINGS := READY_LOW_FOR_REPLAY_READ=false $(FOUR)
 $(BUILD)/pipeline-ready-as-listed.log: EXPECT := handle register overrun
+
+# fetch hold from match flops, without hints to keep the model's time. The
+# counterexamples need one draw.
+MATCH := MATCH_FLOPS=true
+ONE := HANDLES=1 ISSUE_SELECT=true $(SMALL)
+
+$(BUILD)/pipeline-match-flops.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-flops.log: SETTINGS := $(MATCH) ISSUE_SELECT=true HINTS=false $(TWO)
+
+$(BUILD)/pipeline-match-old-contents.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-old-contents.log: SETTINGS := $(MATCH) MATCH_AT_WRITE=false $(ONE)
+$(BUILD)/pipeline-match-old-contents.log: EXPECT := fetch issued while a window entry holds its address
+
+$(BUILD)/pipeline-match-pair-unchecked.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-pair-unchecked.log: SETTINGS := $(MATCH) MATCH_NEW_PAIR=false $(ONE)
+$(BUILD)/pipeline-match-pair-unchecked.log: EXPECT := fetch issued while a window entry holds its address
+
+$(BUILD)/pipeline-match-start-unheld.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-start-unheld.log: SETTINGS := $(MATCH) START_HOLD=false $(ONE)
+$(BUILD)/pipeline-match-start-unheld.log: EXPECT := fetch issued in the cycle of an upload start of its address
+
+$(BUILD)/pipeline-match-waiting-only.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-waiting-only.log: SETTINGS := $(MATCH) MATCH_ISSUED_SLOT=false $(ONE)
+$(BUILD)/pipeline-match-waiting-only.log: EXPECT := fetch issued while a window entry holds its address
+
+# needs two uploads of one address
+$(BUILD)/pipeline-match-per-slot.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-per-slot.log: SETTINGS := $(MATCH) MATCH_PER_ENTRY=false UPLOADS=2 WINDOW=2 $(ONE)
+$(BUILD)/pipeline-match-per-slot.log: EXPECT := fetch issued while a window entry holds its address
+
+$(BUILD)/pipeline-match-mark-unlatched.log: MODEL := spc_pipeline
+$(BUILD)/pipeline-match-mark-unlatched.log: SETTINGS := $(MATCH) MARK_LATCHED=false $(ONE)
+$(BUILD)/pipeline-match-mark-unlatched.log: EXPECT := program read during an upload streamed
 
 $(addprefix $(BUILD)/,$(addsuffix .log,$(filter messages%,$(RUNS)))): spc_messages.m Makefile
 $(addprefix $(BUILD)/,$(addsuffix .log,$(filter pipeline%,$(RUNS)))): spc_pipeline.m Makefile

@@ -23,6 +23,22 @@ const
   REPLAY_YOUNGER: true;
   READY_LOW_FOR_REPLAY_READ: true;
 
+  -- Fetch hold from match flops, one per slot and window entry, in place of
+  -- the compare in every cycle. The switches after it are the match flops'
+  -- own rules.
+  MATCH_FLOPS: false;
+  MATCH_AT_WRITE: true;
+  MATCH_NEW_PAIR: true;
+  START_HOLD: true;
+  MATCH_ISSUED_SLOT: true;
+  MATCH_PER_ENTRY: true;
+  MARK_LATCHED: true;
+
+  -- A slot is selected in a cycle without a hold and issues in a later one
+  -- without a hold, after as many cycles as the address channel takes. Off,
+  -- it issues in the first cycle without a hold.
+  ISSUE_SELECT: false;
+
   -- responses of the environment, one per cycle
   ACK_RESPONSE: 1;
   FILL_RESPONSE: ACK_RESPONSE + WINDOW;
@@ -88,6 +104,7 @@ type
   Program: record
     address: Address;
     generation: Generation;
+    torn: boolean;
   end;
 
   SlotState: enum { FREE, HOLD, ISSUED, OTHER };
@@ -97,14 +114,18 @@ type
     way: Way;
     address: Address;
     generation: Generation;
+    torn: boolean;
     refetch: boolean;
+    selected: boolean;
   end;
 
   LookupState: enum { WAITING, RUNNING, DONE };
 
+  -- holds: the match flop of each slot, with MATCH_FLOPS only
   WindowEntry: record
     address: Address;
     lookup: LookupState;
+    holds: array[Slot] of boolean;
   end;
 
   Draw: record
@@ -164,6 +185,37 @@ var
 function window_match(address: Address): boolean;
 begin
   return exists e: Entry do e < window_count & window[e].address = address end;
+end;
+
+-- an upload of the address in flight, other than the one acknowledged now
+function upload_in_flight(address: Address; ack: EntryOrNone): boolean;
+begin
+  return exists e: Entry do e < window_count & e != ack & window[e].address = address end;
+end;
+
+function slot_busy(s: Slot): boolean;
+begin
+  return slots[s].state = HOLD | slots[s].state = ISSUED;
+end;
+
+-- Without match flops the slot compares with the window and the upload start
+-- of the cycle.
+function slot_held(s: Slot; upload_address: AddressOrNone): boolean;
+begin
+  if MATCH_FLOPS then
+    return exists e: Entry do e < window_count & window[e].holds[s] end;
+  endif;
+  return window_match(slots[s].address) | upload_address = slots[s].address;
+end;
+
+-- With match flops an upload start holds every fetch for its own cycle,
+-- because its match flops act from the next cycle.
+function slot_may_issue(s: Slot; upload_address: AddressOrNone): boolean;
+begin
+  return slots[s].state = HOLD
+         & !slot_held(s, upload_address)
+         & !(MATCH_FLOPS & START_HOLD & upload_address != ADDRESSES)
+         & (!ISSUE_SELECT | slots[s].selected);
 end;
 
 function window_waiting(): boolean;
@@ -452,6 +504,7 @@ ruleset programs_cached: 0..WAYS; first_held: 0..HELD_MAX; second_held: 0..1;
         tags[w].address := w;
         programs[w].address := w;
         programs[w].generation := 0;
+        programs[w].torn := false;
       endif;
     end;
     if programs_cached > 0 then
@@ -471,16 +524,18 @@ end;
 -- One clock cycle. The rule's parameters are the inputs of the cycle: a
 -- handle, an upload start, one response of the environment (an
 -- acknowledgement, a completed burst, a retire or the dispatcher taking a
--- program) and the tie of an equal victim choice.
+-- program), the tie of an equal victim choice and whether fetches that may
+-- issue do so.
 
 ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
-        response: Response; tie: Way do
+        response: Response; tie: Way; issue_now: boolean do
   rule "clock"
     (handle_input != 0 -> handles_sent < HANDLES & handle_ready)
     & (handle_input > ADDRESSES -> HINTS)
     & (upload_address != ADDRESSES -> uploads_sent < UPLOADS & window_count < WINDOW)
     & response_allowed(response)
     & (tie = 1 -> tie_possible)
+    & (!issue_now -> ISSUE_SELECT & exists s: Slot do slot_may_issue(s, upload_address) end)
   ==>
   var
     flags: Flags;
@@ -508,6 +563,11 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
     fill: SlotOrNone;
     retire: WayOrNone;
     dispatch: boolean;
+    holding: array[Slot] of boolean;
+    issuing: array[Slot] of boolean;
+    was_issued: array[Slot] of boolean;
+    new_entry: EntryOrNone;
+    acked_address: Address;
   begin
     -- Inputs of the cycle
     handle_kind := 0;
@@ -531,6 +591,58 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       retire := response - RETIRE_RESPONSE;
     elsif response = DISPATCH_RESPONSE then
       dispatch := true;
+    endif;
+
+    -- Fetch holds and issues of this cycle, before the match flops change
+    for s: Slot do
+      holding[s] := slot_busy(s) & slot_held(s, upload_address);
+      issuing[s] := issue_now & slot_may_issue(s, upload_address);
+      was_issued[s] := slots[s].state = ISSUED;
+    end;
+
+    -- Collisions of the match flops, left out without them
+    cover "fetch allocated while the window holds its address"
+      !MATCH_FLOPS
+      | update_valid & update.allocate & window_match(update.address);
+    cover "fetch allocated in the cycle of an upload start of its address"
+      !MATCH_FLOPS
+      | update_valid & update.allocate & upload_address = update.address;
+    cover "fetch selected and held by an upload start of its address"
+      !MATCH_FLOPS | !ISSUE_SELECT
+      | exists s: Slot do
+          slots[s].state = HOLD & slots[s].selected & !holding[s]
+          & upload_address = slots[s].address
+        end;
+    cover "fetch selected in the cycle of an upload start of its address"
+      !MATCH_FLOPS | !ISSUE_SELECT
+      | exists s: Slot do
+          slots[s].state = HOLD & !slots[s].selected & !holding[s]
+          & upload_address = slots[s].address
+        end;
+    cover "refetched fetch held by the match flop of its upload"
+      !MATCH_FLOPS
+      | exists s: Slot do
+          slots[s].state = ISSUED & s = fill & slots[s].refetch
+          & upload_in_flight(slots[s].address, ack)
+        end;
+    cover "fetch held after one of two uploads of its address is acknowledged"
+      !MATCH_FLOPS | WINDOW < 2
+      | ack != WINDOW
+        & exists s: Slot do
+            slots[s].state = HOLD & slots[s].address = window[ack].address
+            & upload_in_flight(slots[s].address, ack)
+          end;
+
+    -- Match flops registered from this cycle's contents, so they miss the
+    -- writes at its edge
+    if MATCH_FLOPS & !MATCH_AT_WRITE then
+      for e: Entry do
+        if e < window_count then
+          for s: Slot do
+            window[e].holds[s] := slot_busy(s) & slots[s].address = window[e].address;
+          end;
+        endif;
+      end;
     endif;
 
     -- C2: compare, victim select and the replay decision
@@ -641,6 +753,7 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       assert !isundefined(programs[draw.way].address) "program streamed before its fill";
       assert programs[draw.way].address = draw.address "program of another address streamed";
       assert programs[draw.way].generation >= draw.need "program older than an upload started before its draw";
+      assert !programs[draw.way].torn "program read during an upload streamed";
       held[draw.way] := held[draw.way] + 1;
       draws_dispatched := draws_dispatched + 1;
       for q: QueueIndex do
@@ -706,28 +819,42 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       counts[update.way] := counts[update.way] + 1;
     endif;
 
-    -- Edge: fetch slots compare, issue and complete
+    -- Edge: fetch slots compare, issue and complete. The checks at the issue
+    -- are the upload port's rule for axi_arvalid. A burst is torn when an
+    -- upload of its address starts between its issue and its fill.
     for s: Slot do
       if slots[s].state = HOLD then
-        if !window_match(slots[s].address) & upload_address != slots[s].address then
+        if issuing[s] then
+          assert !upload_in_flight(slots[s].address, ack) "fetch issued while a window entry holds its address";
+          assert upload_address != slots[s].address "fetch issued in the cycle of an upload start of its address";
+          undefine slots[s].selected;
           slots[s].state := ISSUED;
           slots[s].generation := started[slots[s].address];
+          slots[s].torn := false;
+        elsif ISSUE_SELECT then
+          slots[s].selected := !holding[s];
         endif;
       elsif slots[s].state = ISSUED & s = fill then
-        if slots[s].refetch then
+        if MARK_LATCHED & slots[s].refetch | !MARK_LATCHED & holding[s] then
           slots[s].state := HOLD;
           slots[s].refetch := false;
+          if ISSUE_SELECT then
+            slots[s].selected := false;
+          endif;
           undefine slots[s].generation;
+          undefine slots[s].torn;
         else
           assert pending[slots[s].way] "fill for an entry that is not pending";
           programs[slots[s].way].address := slots[s].address;
           programs[slots[s].way].generation := slots[s].generation;
+          programs[slots[s].way].torn := slots[s].torn;
           pending[slots[s].way] := false;
           undefine slots[s];
           slots[s].state := FREE;
         endif;
       elsif slots[s].state = ISSUED & upload_address = slots[s].address then
-        slots[s].refetch := true;
+        slots[s].refetch := MARK_LATCHED;
+        slots[s].torn := true;
       elsif slots[s].state = OTHER & s = fill then
         slots[s].state := FREE;
       endif;
@@ -737,6 +864,9 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       slots[fetch_slot].way := update.way;
       slots[fetch_slot].address := update.address;
       slots[fetch_slot].refetch := false;
+      if ISSUE_SELECT then
+        slots[fetch_slot].selected := false;
+      endif;
     endif;
 
     -- Edge: upload window
@@ -744,6 +874,7 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       window[read_entry].lookup := RUNNING;
     endif;
     if ack != WINDOW then
+      acked_address := window[ack].address;
       for e: Entry do
         if e >= ack & e + 1 < window_count then
           window[e] := window[e + 1];
@@ -751,13 +882,50 @@ ruleset handle_input: 0..2*ADDRESSES; upload_address: AddressOrNone;
       end;
       window_count := window_count - 1;
       undefine window[window_count];
+
+      -- one hold flop per slot, cleared by an acknowledgement of its address
+      if MATCH_FLOPS & !MATCH_PER_ENTRY then
+        for e: Entry do
+          if e < window_count & window[e].address = acked_address then
+            for s: Slot do
+              window[e].holds[s] := false;
+            end;
+          endif;
+        end;
+      endif;
     endif;
+    new_entry := WINDOW;
     if upload_address != ADDRESSES then
+      new_entry := window_count;
       window[window_count].address := upload_address;
       window[window_count].lookup := WAITING;
       window_count := window_count + 1;
       started[upload_address] := started[upload_address] + 1;
       uploads_sent := uploads_sent + 1;
+    endif;
+
+    -- Edge: match flops of the entry and the slot written in this cycle. A
+    -- new entry is compared with every busy slot and a new slot with every
+    -- entry, the two new ones included.
+    if MATCH_FLOPS then
+      for e: Entry do
+        if e < window_count then
+          for s: Slot do
+            if !slot_busy(s) then
+              window[e].holds[s] := false;
+            elsif !MATCH_AT_WRITE & (e = new_entry | s = fetch_slot) then
+              window[e].holds[s] := false;
+            elsif e = new_entry & s = fetch_slot then
+              window[e].holds[s] := MATCH_NEW_PAIR & slots[s].address = window[e].address;
+            elsif e = new_entry then
+              window[e].holds[s] := (MATCH_ISSUED_SLOT | !was_issued[s])
+                                    & slots[s].address = window[e].address;
+            elsif s = fetch_slot then
+              window[e].holds[s] := slots[s].address = window[e].address;
+            endif;
+          end;
+        endif;
+      end;
     endif;
 
     -- Edge: replay list, oldest first
