@@ -26,8 +26,8 @@ sdc = ["sdc/spc_shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3636]
+output_ns = [0.0, 0.3636]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
