@@ -8,9 +8,9 @@ hazards. Only faults that could be shown with a failing case were kept. Rows
 DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
 reading after the first fixes, rows PR-1 to PR-5 from the review of the
 plan after release 1.0 (section Review after release 1.0), rows ER-1 to ER-4
-from the review after release 1.1 and rows PW-1 to PW-5 from the review of
-the power recovery after release 1.2.1. Every fix is now
-part of
+from the review after release 1.1, rows PW-1 to PW-5 from the review of
+the power recovery after release 1.2.1 and rows SG-1 to SG-5 from the review
+of the 1.1 GHz speed grade after release 1.3. Every fix is now part of
 *Shader program cache: specification*, and no requirement was eased.
 
 The last column names the runs that cover each row. Model runs are those of
@@ -531,3 +531,109 @@ Run record *Power recovery* holds every run named below.
        order all equal. ``make test-check-footprint`` moves ``hdl_valid``
        by one pin pitch and the check fails on it. ``make check-handoff``
        and the trial top level pass on the 1.3 views.
+
+Review after release 1.3
+------------------------
+
+The plan for the 1.1 GHz speed grade of release 1.4 was read against the
+specification, the interface document, the RTL of release 1.3 and the
+sign-off rules before the work began, with the port budgets, the compares and
+the derates worked through at 0.909 ns. Rows SG-1 to SG-5 came from that
+reading. Run record *Speed grade 1.1 GHz* holds every run named below. The
+timing of release 1.3 at 0.909 ns missed only at three upload address inputs,
+each of which goes straight into its register, so release 1.4 changed no RTL
+(section Release 1.4 of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The plan put every AXI input into a register at its pin with no logic
+       in front. ``axi_arready`` then reaches the AR registers a cycle late.
+       With ``axi_arready`` high in cycles N and N+1, the held
+       ``axi_arvalid`` transfers a second AR with the same ID, and its five
+       beats either set ``STRAY_BEAT`` or land in the slot's next fetch. A
+       skid register on ``dsp_ready`` offers a beat twice in the same way.
+     - High
+     - ``axi_arready`` and ``dsp_ready`` still steer, in the same cycle, the
+       enables of the registers that drive their channel. No port gained a
+       register or a skid register: the AXI and dispatch ports met 0.909 ns
+       with their logic as it was, once their hold cells were fitted to
+       their windows.
+     - Sign-off's gatesim check runs the locked testbench, its AXI and
+       output back-pressure runs included, on the routed netlist at each
+       grade's period; sign-off's port timing at 0.909 ns (``make
+       port-windows``: the AXI inputs keep +33.0 ps of setup at SS and
+       +7.8 ps of hold at FF on the flow's extraction).
+   * - SG-2
+     - An upload start for address X and a draw handle for X transfer in one
+       cycle. With the upload inputs registered at the pin, ``hdl_ready``
+       for the next cycle is fixed before the upload is seen, so a second
+       handle overwrites the held one, or the first hits the stale copy of X.
+     - High
+     - An upload start still lowers ``hdl_ready`` in the cycle that the
+       interface document gives. The upload inputs were already registered
+       at the pin in release 1.3, and the interface document gives the
+       upload start in cycle U + 1 and ``hdl_ready`` low from U + 2.
+     - The locked testbench's upload-collision runs; ``make upload-cases``
+       (in CI) and ``make upload-cases-netlist`` (in ``make signoff``) run
+       ``tb/cases/spc_upload_handle_tb.sv``: 32 scenarios of an upload start
+       and a draw of X in cycle U and a second handle in U + 1, which pass on
+       the RTL and the routed netlist at 0.909, 1.0 and 1.111 ns.
+   * - SG-3
+     - Handles carry bits [39:8], so the compares are 32 bits and no short
+       part is left to split. An equality registered a cycle ahead from old
+       contents misses an entry written in that cycle, so a fetch for X is
+       accepted after an upload of X has started and fills the entry with
+       data read during the upload.
+     - High
+     - A compare leaves the critical cycle only as a match flop formed when
+       an entry or slot is written, from the new address against every valid
+       entry, and between the two new addresses when both are written in one
+       cycle. No compare failed at 0.909 ns (the fetch-slot compare kept
+       +28.2 ps on release 1.3 and is the worst register path of release
+       1.4), so the compares stay combinational, and the rule stands in the
+       specification for a later change.
+     - The pipeline model with the match flops (*Protocol models*); ``make
+       upload-cases`` runs ``tb/cases/spc_upload_fetch_tb.sv``: 36 scenarios
+       of an upload start and a fetch allocation of X from five cycles
+       before to six after, on the RTL and the routed netlist; ``make
+       upload-cases-mutant`` (in CI) applies
+       ``tests/cases/match_flops/old_contents.patch``, which forms the fetch
+       slot's window match from the old contents, and the case fails on it.
+   * - SG-4
+     - The plan's path table came from the layouts of releases 1.0 and 1.1.
+       Each row lies below release 1.3's worst slack of +75.3 ps at 1.0 ns, so
+       none describes the layout that release 1.4 starts from, and the path
+       that sets its -16 ps at 0.909 ns was not named.
+     - High
+     - The first step timed the release 1.3 database at SS with the 1.1 GHz
+       constraints and sorted its misses by class. Each change of the
+       release was taken from that report.
+     - Sign-off's timing check of the release 1.3 build at 0.909 ns: -15.7 ps
+       at ``upl_req_addr[15]``, 3 of 20,136 endpoints, all upload address
+       inputs behind their hold cells; ``make setup-classes`` and ``make
+       port-windows`` on sign-off's parasitics give the class table, the
+       tag read path (+105.8 ps) and the window of each port class.
+   * - SG-5
+     - The plan put 39 to 50 ps of the worst compare's loss on clock
+       derates. With every sink sharing the trunk, the unshared clock paths
+       cost at most about 25 ps; the rest is the 5% late derate on the
+       compare's own logic. The port arithmetic also left out the capture
+       clock's early derate, and the input hold delay left out the FF derate
+       and the hold time.
+     - Low
+     - The derate arithmetic is corrected (specification, section Release
+       1.4), so sharing a branch wins at most about 20 ps, and a split
+       compare budgets its data derate in each part.
+     - Sign-off's timing at SS and FF on each grade; ``make setup-classes``
+       gives each class's derates on release 1.3 at 0.909 ns: 33.2 ps of
+       data derate on the upload-window compare's 698 ps, and 45.1 ps of
+       clock against it, of which the pessimism removal gives back the
+       shared trunk.

@@ -57,7 +57,7 @@ come from it. The layout stages keep their own quicker extraction, a star of
 each net without coupling, which is not handed off because the clock arrives
 22 to 25 ps earlier on it (run record *Hand-off constraints*).
 
-The views in ``handoff/`` are those of release 1.3. Its layout holds a pool
+The views in ``handoff/`` are those of release 1.4. Its layout holds a pool
 of 54 spare-cell groups for metal-only changes, as release 1.2 did. Their 108
 spare flops are scan flops on ``clk`` and in the scan chains, and the rest of
 each group is tied and has open outputs, so the pool changes none of the
@@ -66,31 +66,32 @@ ports, pins or views' conventions.
 Current views
 ~~~~~~~~~~~~~
 
-Release 1.3 is built on new base layers. It carries release 1.2.1's handling
-of stray AXI read beats in the RTL, with the same function and ``ID``, and
-gates the clock of every SRAM and of the reference counts to save power (run
-record *Power recovery*). Its footprint is that of release 1.2.1: the
-outline, the pins and their order, the ``clk`` entry, the M9 supply straps and
-the abstract are the same, and ``make check-footprint`` holds them so. Keep
-your floorplan and your routing to the block. Everything under the abstract is
-new, though, so take the whole view set of release 1.3 (GDS, netlist,
+Release 1.4 adds the 1.1 GHz speed grade on new base layers built for
+0.909 ns, with the RTL, function and ``ID`` of release 1.3 (run record *Speed
+grade 1.1 GHz*). Its footprint is still that of release 1.2.1: the outline,
+the pins and their order, the ``clk`` entry, the M9 supply straps and the
+abstract are the same, and ``make check-footprint`` holds them so. Keep your
+floorplan and your routing to the block. Everything under the abstract is
+new, though, so take the whole view set of release 1.4 (GDS, netlist,
 parasitics, SDC, LEF, Liberty and the clock arrivals in the constraints) and
-run your GDS merge, LVS, flat timing and clock balance again. The gated SRAM
-pins move the block's clock arrivals, so a top that kept the 1.2.1 GDS with the
-1.3 timing views would tape out the old layers and balance against the wrong
-arrivals.
+run your GDS merge, LVS, flat timing and clock balance again. The block's
+``clk`` arrives about 45 ps earlier than in release 1.3 at SS, so a top
+balanced to the 1.3 arrivals would be off by that much.
 
 ============================ =================== ==========================
 Release, grade               Committed views     Sign-off configuration
 ============================ =================== ==========================
-1.3, 900 MHz (current)       ``handoff/``        ``signoff/spc.toml``
-1.3, 1.0 GHz (current)       ``handoff/``,       ``signoff/spc_1g.toml``
+1.4, 900 MHz (current)       ``handoff/``        ``signoff/spc.toml``
+1.4, 1.0 GHz (current)       ``handoff/``,       ``signoff/spc_1g.toml``
                              constraints in
                              ``handoff/1g/``
+1.4, 1.1 GHz (current)       ``handoff/``,       ``signoff/spc_1g1.toml``
+                             constraints in
+                             ``handoff/1g1/``
 ============================ =================== ==========================
 
 The views of earlier releases are in their own commits (README, section
-Releases). The figures in the sections below are those of release 1.3 where
+Releases). The figures in the sections below are those of release 1.4 where
 they are not named otherwise.
 
 The constraints and the timing models are described in the sections
@@ -159,7 +160,7 @@ is the largest spacing in the kit's M4 and M5 spacing tables. A cut-out is
 0.168 um wide along the edge and 0.156 um deep. Your router reaches the pin
 from outside the outline on the pin's layer and along its track. Where the
 block has metal of another net inside a cut-out, that metal stays under the
-obstruction. On the layout that both speed grades ship, this happens once:
+obstruction. In the abstract, which releases 1.2.1 to 1.4 share, this happens once:
 ``scan_en`` runs on M5 0.024 um beside ``ring_out_data[10]``, which is the
 layer's minimum spacing, so a wire of the pin's width on its track still
 lands clear of it.
@@ -198,31 +199,33 @@ far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with the hand-off
 extraction, one corner at a time, with the 5% cell and net derates of the
-constraints (``make clock-entry``, run record *Power recovery*).
+constraints (``make clock-entry``, run record *Speed grade 1.1 GHz*).
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF
 ============================== ========== ========== ==========
-``clk`` at ``clock_trunk_0``   27.0 ps    19.4 ps    15.7 ps
-``clk`` at ``clock_trunk_1``   100.7 ps   84.5 ps    76.4 ps
-``clk`` insertion delay        319.3 ps   263.3 ps   235.4 ps
-``clk`` skew                   46.2 ps    44.7 ps    46.4 ps
-``ring_clk`` insertion delay   127.4 ps   100.7 ps   87.1 ps
-``ring_clk`` skew              6.2 ps     5.5 ps     5.4 ps
+``clk`` at ``clock_trunk_0``   26.8 ps    19.2 ps    15.6 ps
+``clk`` at ``clock_trunk_1``   90.1 ps    72.6 ps    64.0 ps
+``clk`` insertion delay        273.7 ps   216.1 ps   187.9 ps
+``clk`` skew                   52.2 ps    44.9 ps    42.8 ps
+``ring_clk`` insertion delay   129.4 ps   102.7 ps   88.7 ps
+``ring_clk`` skew              1.4 ps     1.8 ps     2.5 ps
 ============================== ========== ========== ==========
 
-Both speed grades ship this layout, which was built for 1.0 ns and holds a
-spare-cell pool whose 108 spare flops are sinks of ``clk`` like any register.
-Each SRAM clock pin sits behind a clock gate of its own, and the 13 gated pins
-arrive at 283.2 to 298.2 ps at SS, among the registers. The latest sink is a
-register of the miss engine. The layout of releases 1.2 and 1.2.1 took
+The three speed grades ship this layout, which was built for 0.909 ns and
+holds a spare-cell pool whose 108 spare flops are sinks of ``clk`` like any
+register. Each SRAM clock pin sits behind a clock gate of its own, and the 13
+gated pins arrive at 230.1 to 248.2 ps at SS, among the registers. The latest
+sink is a register of the upload window. The layout of release 1.3 took
+319.3 ps of insertion and 46.2 ps of skew at SS, so its latest sink arrives
+45.6 ps later than release 1.4's. The layout of releases 1.2 and 1.2.1 took
 295.2 ps of insertion and 36.8 ps of skew at SS on the same extraction, that
 of release 1.1 325.7 ps and 57.5 ps, and that of releases 1.0 and 1.0.1
 311.9 ps and 35.7 ps.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
-at SS. These figures are those of the layout that run record *Power recovery*
-signs off. Balance the parser, dispatcher,
+at SS. These figures are those of the layout that run record *Speed grade
+1.1 GHz* signs off. Balance the parser, dispatcher,
 AXI and upload neighbours against the block's insertion delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
@@ -230,7 +233,10 @@ that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
 insertion later. In the trial top level on the views of release 1.3 the
 neighbours so came up to 26.5 ps (SS) and 38.3 ps (FF) ahead of the block's
-mean register arrival, which a tree that balances to the mean must add.
+mean register arrival, which a tree that balances to the mean must add. On
+the views of release 1.4 the trial top level routes every pin with no router
+violation at the 900 MHz and the 1.1 GHz constraints, and its neighbour
+registers arrive from 8.2 ps before to 16.1 ps after the block's mean.
 
 Port budgets
 ------------
@@ -258,7 +264,7 @@ at that mean arrival, not at the pin. A neighbour clocked at the pin gains the
 mean arrival on its paths into the block and loses it on its paths out of the
 block. The table gives the arrival after the pin's edge, measured on the final
 layout with ``spc.spef`` and the 5% derates, one corner at a time (run record
-*Power recovery*, on the layout that both speed grades ship). The mean
+*Speed grade 1.1 GHz*, on the layout that the three grades ship). The mean
 is taken over every register of the clock, with SRAM clock pins and clock
 gates left out. The constraints use the early and late arrival of the register
 nearest the mean, which is the register that the sign-off run picks.
@@ -266,11 +272,11 @@ nearest the mean, which is the register that the sign-off run picks.
 =============================================== =============== =============== ===============
 Arrival after the pin's edge                    SS              TT              FF
 =============================================== =============== =============== ===============
-``clk``, mean over 9,278 registers              270.9 ps        217.4 ps        189.6 ps
-``clk``, register nearest the mean, early, late 250.2, 291.6 ps 201.1, 233.7 ps 176.0, 203.2 ps
-``clk``, earliest and latest register           234.7, 319.3 ps 188.8, 263.3 ps 163.7, 235.4 ps
-``ring_clk``, mean over 142 registers           117.3 ps        92.8 ps         80.2 ps
-``ring_clk``, register nearest the mean,        108.4, 126.3 ps 86.1, 99.6 ps   74.6, 85.9 ps
+``clk``, mean over 9,276 registers              223.5 ps        176.9 ps        152.9 ps
+``clk``, register nearest the mean, early, late 206.3, 240.6 ps 162.7, 191.1 ps 141.7, 164.1 ps
+``clk``, earliest and latest register           221.5, 273.7 ps 171.2, 216.1 ps 145.1, 187.9 ps
+``ring_clk``, mean over 142 registers           119.8 ps        95.0 ps         82.1 ps
+``ring_clk``, register nearest the mean,        110.6, 129.0 ps 88.0, 102.1 ps  76.1, 88.1 ps
 early, late
 =============================================== =============== =============== ===============
 
@@ -287,12 +293,14 @@ and every exception, each group under the comments that give its reason. They
 name only the block's ports, its two clocks and library cells, and source no
 other file. Times are in ps and capacitances in fF.
 
-Both speed grades ship the same layout, so they share the abstract, the timing
-models and the pin order. The 1.0 GHz grade has constraints of its own, under
-the same names in ``handoff/1g`` (``build/handoff/1g`` in a build). They
-differ from the 900 MHz files only in the ``clk`` period of 1000 ps, the scan
-ports' share of it and the one-period bounds on ``rst_n``, ``ring_rst_n`` and
-``ring_node_id``. The port budgets in ps are the same for both grades.
+The three speed grades ship the same layout, so they share the abstract, the
+timing models and the pin order. The 1.0 GHz and 1.1 GHz grades have
+constraints of their own, under the same names in ``handoff/1g`` and
+``handoff/1g1`` (``build/handoff/1g`` and ``build/handoff/1g1`` in a build).
+They differ from the 900 MHz files only in the ``clk`` period of 1000 ps or
+909 ps, the scan ports' share of it and the one-period bounds on ``rst_n``,
+``ring_rst_n`` and ``ring_node_id``. The port budgets in ps are the same for
+every grade.
 
 The block's own constraints count each budget from a register near the mean
 clock arrival, which a plain file cannot name. Each port delay in the hand-off
@@ -303,15 +311,15 @@ early, and a hold check does the reverse, so an input takes the late arrival
 into its maximum delay and the early arrival into its minimum delay, and an
 output takes the early arrival into its maximum delay and the late arrival into
 its minimum delay. At SS, for example, the handle inputs get a maximum input
-delay of 400 + 291.6002 = 691.6002 ps and the dispatch outputs a maximum output
-delay of 450 - 250.2079 = 199.7921 ps. The arrivals stand in a comment of each
+delay of 400 + 240.6456 = 640.6456 ps and the dispatch outputs a maximum output
+delay of 450 - 206.3196 = 243.6804 ps. The arrivals stand in a comment of each
 file, to 0.1 fs so that rounding does not move a slack.
 
 Note that the sign-off run times an output against the late arrival of its
 reference register for setup and against the early arrival for hold, with no
 reconvergence credit. Read with these files, every output therefore comes out
 worse than in sign-off by the early to late spread of that register, which is
-41.4 ps at SS, 32.6 ps at TT and 27.2 ps at FF, so your output paths are up to
+34.3 ps at SS, 28.4 ps at TT and 22.4 ps at FF, so your output paths are up to
 that spread more pessimistic than the block's sign-off. The inputs come out as
 in sign-off.
 
@@ -331,10 +339,9 @@ high, so the check reads copies of those libraries without that condition on
 the arc. If you time shift mode in OpenROAD with the kit's own libraries, the
 registers behind the clock gates lose their clock in the same way.
 
-On the layout that both grades ship the check passes for each grade's files
-(run record *Release 1.1*). The inputs read between 0.002 ps worse and
-0.004 ps better than in sign-off. The outputs read 11.3 to 38.9 ps worse, and
-none exceeds the spread of its corner by more than 0.001 ps. The check was
+On the layout of release 1.4 the check passes for each grade's files (run
+record *Speed grade 1.1 GHz*): 180 port slacks of each grade differ from
+sign-off's by -34.3 to +0.0 ps, none beyond the spread of its corner. The check was
 first made right on the layout of release 1.0 (run record *Hand-off
 constraints*).
 
@@ -491,16 +498,17 @@ A connection at a few points adds the drop along the thin M9 straps.
 The drops of the levels of the chip's hierarchy add, so the specification's
 static IR limit of 3% per rail is shared between the block and the levels
 above it (the GPU top's grid from the bumps to the block's pins, and any level
-between). In the sign-off runs of release 1.3 (run record *Power recovery*)
-the block's worst rail dropped 0.87% (6.1 mV) at 900 MHz and 0.95% (6.6 mV)
-at 1.0 GHz, of the 0.7 V supply at which sign-off computes the drop. At
-1.0 GHz that leaves 2.05% (14.4 mV) to the levels above, and on the
-specification's own basis of 3% of the 0.63 V SS supply (18.9 mV), 12.3 mV. Release 1.2.1
-dropped 1.57% and 1.74%, before the SRAM clock gates.
+between). In the sign-off runs of release 1.4 (run record *Speed grade
+1.1 GHz*) the block's worst rail dropped 0.87% (6.1 mV) at 900 MHz, 0.95%
+(6.6 mV) at 1.0 GHz and 1.02% (7.1 mV) at 1.1 GHz, of the 0.7 V supply at
+which sign-off computes the drop. At 1.1 GHz that leaves 1.98% (13.9 mV) to
+the levels above, and on the specification's own basis of 3% of the 0.63 V SS
+supply (18.9 mV), 11.8 mV. Release 1.2.1 dropped 1.57% and 1.74%, before the
+SRAM clock gates.
 
 The block's 13 macros draw about 23 mA at full rate and 0.63 V, and the block
-drew 37.7 mW on the testbench's workload at 900 MHz and 41.4 mW at 1.0 GHz
-(run record *Power recovery*). These figures rest on the SRAMs' Liberty power
+drew 37.2 mW on the testbench's workload at 900 MHz, 40.9 mW at 1.0 GHz and
+44.5 mW at 1.1 GHz (run record *Speed grade 1.1 GHz*). These figures rest on the SRAMs' Liberty power
 and the specified macro powers, so they are estimates. The SRAM clock gates'
 saving rests on the kit's SRAM model, which charges its clock energy on every
 edge that the pin sees, and a production memory's data sheet sets the real

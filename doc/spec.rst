@@ -195,11 +195,12 @@ Fetch-slot address compare into ``hold_q``      --       843.5 ps   +58.6 ps
 
 The three 40-bit address compares were left out of the hand estimate. In
 release 1.0 they were the five worst setup paths, all within 4 ps of +104 ps at
-1.111 ns, and they missed 1.0 ns by up to 7.2 ps. The layout that both grades
-ship meets 1.0 ns because every stage of the flow, from synthesis on, is
-constrained at the grade's period. Its worst setup paths are now the upload
-port inputs (+46.4 ps at 1.0 ns), where the 600 ps input budget and the hold
-delay cells at the port share the cycle.
+1.111 ns, and they missed 1.0 ns by up to 7.2 ps. The layout that all three grades
+ship meets 0.909 ns because every stage of the flow, from synthesis on, is
+constrained at that period. On it, at 0.909 ns, the worst setup path is the
+AXI read-valid input into its clock gate (+38.8 ps), the worst register path
+the upload-window compare (+49.4 ps) and the tag read path keeps +90.1 ps
+(section Release 1.4).
 
 Ordering rules
 --------------
@@ -300,13 +301,15 @@ Clocks, resets and modes
 Clock        Port         Period                    Notes
 ============ ============ ========================= ===========================================
 ``clk``      ``clk``      1.111 ns (900 MHz)        Enters at the southwest corner. 1.0 ns
-                                                    (1.0 GHz) in the speed grade
+                                                    (1.0 GHz) and 0.909 ns (1.1 GHz) in the
+                                                    speed grades
 ``ring_clk`` ``ring_clk`` 5.0 ns (200 MHz)          Asynchronous to ``clk``
 ============ ============ ========================= ===========================================
 
-The 1.0 GHz speed grade changes only the core clock period. Every other target
-stands, the port budgets in picoseconds included, and the macro powers for the
-IR analysis scale with the clock (section Power grid).
+The 1.0 GHz and 1.1 GHz speed grades change only the core clock period. Every
+other target stands, the port budgets in picoseconds included, and the macro
+powers for the IR analysis scale with the clock (section Power grid). One
+layout, built for 0.909 ns, ships all three grades.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` high. Setup uncertainty is 35 ps and hold uncertainty 8 ps in every
@@ -443,7 +446,11 @@ separate macro tree, because a macro tree of its own lands them far from the
 flops that they exchange data with and costs hold buffers. Since release 1.3
 each SRAM's sink on the tree is its clock gate. The gate takes the place of the
 last buffer of the macro's chain, and the chain is evened out at the macro pin
-against the registers' mean arrival, the gate's 48 ps counted in. Clock buffers
+against the middle of the registers' arrivals, the gate's 48 ps counted in.
+A chain hangs only on a leaf net of the tree, one that drives no other clock
+buffer, because its load on a net higher up slows the whole subtree below.
+The middle of the span, not the mean, is the aim, because the skew limit spans
+every sink (run record *Speed grade 1.1 GHz*). Clock buffers
 are SLVT, within the 28% share, and clock wires are estimated on M5 or above.
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps,
@@ -471,22 +478,24 @@ gates of the reference counts their own subtrees, so most sinks now sit
 behind one more buffer stage. Its layout takes 100.7 ps in the trunk and
 218.6 ps below it, and its latest sink is a register of the miss engine. The
 shares therefore move to 105 ps for the trunk and 225 ps for the tree, with
-20 ps of margin, which the layout keeps with 10.7 ps to spare. The table gives
-the split of that layout (``make clock-split`` on the hand-off extraction, run
-record *Power recovery*). The trunk is the late arrival at the output of its
-last buffer, ``clock_trunk_1``.
+20 ps of margin. Release 1.4 hangs the SRAM chains on leaf nets only, and its
+layout for 0.909 ns takes 90.1 ps in the trunk and 183.6 ps below it. The
+table gives the split of that layout (``make clock-split`` on the hand-off
+extraction, run record *Speed grade 1.1 GHz*). The trunk is the late arrival
+at the output of its last buffer, ``clock_trunk_1``.
 
 ============== ======= ============ ============
 Part           Budget  Final, SS    Final, FF
 ============== ======= ============ ============
-Trunk          105 ps  100.7 ps     76.4 ps
-Tree           225 ps  218.6 ps     159.0 ps
-Margin         20 ps   30.7 ps      114.6 ps
-Total          350 ps  319.3 ps     235.4 ps
+Trunk          105 ps  90.1 ps      64.0 ps
+Tree           225 ps  183.6 ps     123.9 ps
+Margin         20 ps   76.3 ps      162.1 ps
+Total          350 ps  273.7 ps     187.9 ps
 ============== ======= ============ ============
 
-Every part meets its share. Skew is 46.2 ps at SS and 46.4 ps at FF, against
-the 80 ps limit.
+Every part meets its share. Skew is 52.2 ps at SS and 42.8 ps at FF, against
+the 80 ps limit. Release 1.3 took 100.7 ps in the trunk and 218.6 ps below it,
+with 46.2 ps of skew.
 
 ``ring_clk`` drives only the ring node beside the south pins. It has no
 insertion cap of its own.
@@ -612,3 +621,88 @@ patches in ``tests/cases/stray_beat`` take the change out of the RTL again
 burst, and the testbench's stray-beat cases must fail on both. The metal-only
 ECO stage (``flow/metal_eco.tcl``) stays for the next metal change on the 1.3
 base layers. Run record *Power recovery* gives the measures and their savings.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the 1.1 GHz speed grade on new base layers built for
+0.909 ns, and ships one layout for all three grades. The function, the ports
+and their cycles, ``ID``, the register map, the outline, the pins, the pin
+order, the clock entry and the M9 straps are those of release 1.3, and the
+abstract is still that of release 1.2.1. No RTL changed: timed at 0.909 ns,
+the release 1.3 layout missed only at three upload address inputs, which go
+straight into their registers, and every register path kept at least
++24.5 ps (run record *Speed grade 1.1 GHz*). The layout of release 1.4 keeps
++38.8 ps at 0.909 ns and +6.1 ps of hold at FF.
+
+Port windows
+~~~~~~~~~~~~
+
+A port's budget counts from the mean clock arrival at the registers. An input
+with a budget of B at 0.909 ns leaves 909 ps - B - 35 ps of uncertainty for
+the path inside the block, less the early derate of its capture clock (about
+5% of a 230 to 250 ps arrival, 12 ps) and the gap between its capture
+register and the mean. A 600 ps input so keeps about 260 ps for its input
+buffer, wire and hold cells. At FF the same path must be at least as long as
+the capture clock's lateness over the mean arrival, plus the 8 ps of hold
+uncertainty, the FF late derate on the capture clock and the flop's hold
+time, which comes to 33 to 55 ps at FF on every input class. A hold cell gives
+about twice its FF delay at SS, so each input class has room between the two
+bounds, and a hold cell beyond the FF need costs setup. The routed ECO stage
+therefore takes out, or makes smaller, each hold cell on a path within 100 ps
+of setup that keeps 12 ps of hold at FF without it (``flow/eco.tcl``), and
+``make port-windows`` reports each class's window. Routing obstructions 0.2 um
+deep along each die edge, on the layers beside the edge's pin layer, keep
+other nets out of the pins' corridors, so that the abstract stays that of
+release 1.2.1.
+
+The compares
+~~~~~~~~~~~~
+
+Handles and window addresses carry bits [39:8], so each address compare is
+32 bits wide and takes 13 to 16 stages, about 670 to 720 ps at SS. They stay
+combinational in release 1.4. If a later change must take one out of the
+critical cycle, it does so only as match flops, which the pipeline model
+checked (*Protocol models*, run ``pipeline-match-flops``):
+
+* Each window entry keeps one match flop for each fetch slot. A slot is held,
+  with ``axi_arvalid`` not raised, while any of its flops is set in a valid
+  entry.
+* A flop is written only in the cycle in which its entry or its slot is
+  written, and is never registered again from the stored addresses. The
+  registered upload start (cycle U + 1) compares the new entry's address with
+  every busy slot, one whose burst is outstanding included. An allocation
+  compares the new slot's address with every valid entry. When an entry and a
+  slot are written in one cycle, their two addresses are compared with each
+  other. A freed entry's flops hold no slot.
+* A new entry's flops act only from U + 2, so no fetch raises ``axi_arvalid``
+  in the cycle of any upload start, whatever its address.
+* The compare at the entry's write also sets the refetch mark of a slot whose
+  ``axi_arvalid`` is high or whose burst is outstanding. The mark is kept in a
+  flop of its own until the burst drains, because the acknowledgement clears
+  the match flops.
+
+Each rule has a model run that breaks it and gives a counterexample, and
+``tests/cases/match_flops/old_contents.patch`` forms the fetch slot's match
+from the old contents in the RTL, which the upload-fetch case
+(``tb/cases/spc_upload_fetch_tb.sv``) catches.
+
+Derates
+~~~~~~~
+
+The 5% late derate on a compare's own 680 to 720 ps of cells and wires costs
+about 33 ps. The derates on the launch and capture clocks cost about 45 ps
+against a compare path at release 1.3's insertion, and the pessimism removal
+gives back the part that the two clock paths share, the trunk and the upper
+tree, so the unshared clock paths cost at most about 25 ps. Hanging the
+registers of one compare on one branch would therefore win at most about
+20 ps, and a compare split over two cycles must budget the data derate in
+each part.
+
+The tag path
+~~~~~~~~~~~~
+
+The tag read, 26-bit compare and hit-way select stay in one cycle. On the
+release 1.3 layout at 0.909 ns the worst of them kept +105.8 ps, and on the
+release 1.4 layout +90.1 ps, through an SRAM whose only timing view is
+typical, derated by 10%.

@@ -227,7 +227,10 @@ meet a replay, and for the first cycles after each reset.
        acknowledgement. The draw must get the new program. A later draw of X
        must hit when its way was allocated from U on. A way allocated before
        U may have been marked stale, so that draw may also miss and fetch
-       again.
+       again. The case drives draws of an uncached X only; hints and error
+       responses are not among its scenarios. A probe that took the waiting
+       upload lookup out of ``hdl_ready``'s wait term changed nothing that
+       either case sees, because the interface leaves those cycles free.
 
 Figures of the workload run
 ---------------------------
@@ -854,8 +857,11 @@ the sign-off timing already covers every path of the block.
        ``make upload-cases-netlist`` runs them on ``LAYOUT_DIR/spc.v`` with
        the kit's cell models and no cell delays
      - Pass on the RTL of commit ``39c5aaf`` at 0.909, 1.0 and 1.111 ns, and
-       on the routed netlist of release 1.3 at the same three periods. Each
-       run takes under 0.4 s on the RTL and 1.4 to 2.4 s on the netlist
+       on the routed netlist of release 1.3 at the same three periods. ``make
+       signoff`` runs both on the RTL and the routed netlist at each grade's
+       period, and they pass on release 1.4's (run record *Speed grade
+       1.1 GHz*). Each run takes under 0.4 s on the RTL and 1.4 to 2.4 s on
+       the netlist
    * - ``upload-cases-mutant``
      - The fetch case on a copy of the RTL with
        ``tests/cases/match_flops/old_contents.patch``, which registers each

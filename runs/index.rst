@@ -28,6 +28,11 @@ metal_only_eco      700aa13  SIGNOFF PASS        +0.064   0      +0.006   --    
 power_recovery      ce81036  sign-off            +0.075   0      +0.008   250        0     37,940
 release_1_3         c095b8f  SIGNOFF PASS        +0.075   0      +0.008   --         0     37,940
 tree_shrink_trial   c65868d  sign-off, --only    --       --     --       206        --    37,940
+speed_grade_1g1     39c5aaf  sign-off timing     -0.016   -0.034 +0.008   --         --    37,940
+speed_grade_1g1     a9e1c88  sign-off timing     +0.004   0      +0.005   --         --    37,940
+speed_grade_1g1     373329b  sign-off timing     +0.021   0      +0.005   --         --    37,940
+speed_grade_1g1     e4646c7  sign-off            +0.039   0      +0.006   151        0     37,940
+release_1_4         6e4a127  SIGNOFF PASS        +0.039   0      +0.006   --         0     37,940
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -113,3 +118,16 @@ no slack. It saved 0.07 mW at 900 MHz and lost 28 ps of setup on the layout
 tool's estimate, so the release keeps its tree (record *Power recovery*). Its
 overflow is that of the end of the repair stage's global route, with no edge
 short of tracks.
+speed_grade_1g1 holds the runs of release 1.4, whose slacks are those of the
+1.1 GHz grade at 0.909 ns (the other grades have more). The first row is
+sign-off's timing check of the release 1.3 build at 0.909 ns before any
+change. The next two are the first two layouts built for 0.909 ns, judged by
+sign-off's slack check alone, whose overflow was not noted. The first one's
+abstract broke the footprint, and the tree of both broke the skew limit, which
+the ``make signoff`` run of the second found. The fourth is the layout of the release, judged by a complete sign-off
+run of each grade: every check passed but the record, which still held
+release 1.3's figures, and the constraint check of ``spc_1g1``, whose scan
+ports' budget was then corrected (``6e4a127``). Its overflow is that of the
+end of the repair stage's global route, with no edge short of tracks.
+release_1_4 is ``make signoff`` with ``--record`` on a clean checkout of
+``6e4a127``, SIGNOFF PASS for the three grades on the same layout.

@@ -1,34 +1,49 @@
 name,figure,value
 spc,bench_hit_latency_cycles,6
 spc,bench_program_interval_cycles,4
-spc,cell_area_um2,8371.28
+spc,cell_area_um2,8097.56
 spc,core_area_um2,35907
 spc,die_area_um2,37940.1
 spc,excepted_endpoints,340
 spc,exceptions,9
-spc,hold_slack_ns,0.007738
+spc,hold_slack_ns,0.006054
 spc,max_delays_ns,11.111
 spc,period_ns,1.111
-spc,power_mw,37.7214
-spc,setup_slack_ns,0.186327
-spc,synth_cells,48376
-spc,timed_endpoints,41146
-spc,wire_length_um,622570
+spc,power_mw,37.2397
+spc,setup_slack_ns,0.240819
+spc,synth_cells,48081
+spc,timed_endpoints,41142
+spc,wire_length_um,612092
 spc_1g,bench_hit_latency_cycles,6
 spc_1g,bench_program_interval_cycles,4
-spc_1g,cell_area_um2,8371.28
+spc_1g,cell_area_um2,8097.56
 spc_1g,core_area_um2,35907
 spc_1g,die_area_um2,37940.1
 spc_1g,excepted_endpoints,340
 spc_1g,exceptions,9
-spc_1g,hold_slack_ns,0.007738
+spc_1g,hold_slack_ns,0.006054
 spc_1g,max_delays_ns,11
 spc_1g,period_ns,1
-spc_1g,power_mw,41.4254
-spc_1g,setup_slack_ns,0.075327
-spc_1g,synth_cells,48376
-spc_1g,timed_endpoints,41146
-spc_1g,wire_length_um,622570
+spc_1g,power_mw,40.8959
+spc_1g,setup_slack_ns,0.129819
+spc_1g,synth_cells,48081
+spc_1g,timed_endpoints,41142
+spc_1g,wire_length_um,612092
+spc_1g1,bench_hit_latency_cycles,6
+spc_1g1,bench_program_interval_cycles,4
+spc_1g1,cell_area_um2,8097.56
+spc_1g1,core_area_um2,35907
+spc_1g1,die_area_um2,37940.1
+spc_1g1,excepted_endpoints,340
+spc_1g1,exceptions,9
+spc_1g1,hold_slack_ns,0.006054
+spc_1g1,max_delays_ns,10.909
+spc_1g1,period_ns,0.909
+spc_1g1,power_mw,44.5493
+spc_1g1,setup_slack_ns,0.038819
+spc_1g1,synth_cells,48081
+spc_1g1,timed_endpoints,41142
+spc_1g1,wire_length_um,612092
 spc_1g_eco,bench_hit_latency_cycles,6
 spc_1g_eco,bench_program_interval_cycles,4
 spc_1g_eco,cell_area_um2,8189
