@@ -959,9 +959,10 @@ window are model-checked in Murphi. A message
 model lets every message between the units arrive in any order, and a pipeline
 model steps the lookup pipeline cycle by cycle with its forwarding and replay.
 Both run at the smallest size at which requests collide. ``make model`` runs
-them outside CI in about ten minutes. In the last run all thirteen runs gave
-the expected result. The three full runs pass every check, and each of the ten
-runs that breaks one rule stops on its counterexample. *Protocol models*
+them outside CI in about seven minutes. In the last run all 22 runs gave the
+expected result. The five full runs, the match-flop form of the fetch slot's
+hold among them, pass every check, and each of the 17 runs that breaks one
+rule stops on its counterexample, two of them on a lost liveness. *Protocol models*
 describes the models, their checks and results, the rules that they needed,
 the testbench case that stands for each counterexample, and what they leave
 out.
