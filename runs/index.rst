@@ -130,4 +130,6 @@ release 1.3's figures, and the constraint check of ``spc_1g1``, whose scan
 ports' budget was then corrected (``6e4a127``). Its overflow is that of the
 end of the repair stage's global route, with no edge short of tracks.
 release_1_4 is ``make signoff`` with ``--record`` on a clean checkout of
-``6e4a127``, SIGNOFF PASS for the three grades on the same layout.
+``6e4a127`` and the ``--release`` run of the three configurations in ``make
+signoff`` on a clean checkout of the tagged ``a30f84b``, all SIGNOFF PASS on
+the same layout.

@@ -364,6 +364,23 @@ it, so its lock item had nothing to compare; CI's run of the same commit, in a
 clone with the locked folder beside it, passed 20 of 20 checks, the lock
 among them.
 
+The release runs followed on the tagged commit ``a30f84b`` (``v1.4``), which
+adds this record, the README and the rest of the documents to ``6e4a127``:
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of it, with an
+empty build folder, rebuilt the block, ran every own check, the three
+sign-off runs as a release and the three read-backs, and ended with exit 0.
+Each run compared every figure with ``runs/signoff.csv``::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc_1g: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc_1g1: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 The hand-off files that stay build outputs, from the build of the record run:
 
 ============ ============ ================================
