@@ -12,12 +12,16 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 
 STAMP = $(PYTHON) scripts/stamp.py
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(MEMORY_DIR)/macro_lib_slow.list
+FLOW_SETTINGS ?=
+SETTINGS_FILES = flow/settings.tcl $(FLOW_SETTINGS)
+FLOW_COMMON = flow/load.tcl $(SETTINGS_FILES) $(MEMORY_DIR)/macro_lef.list $(MEMORY_DIR)/macro_lib_slow.list
 LAYOUT_SDC_FILES = $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard sdc/spc_common.sdc)) /opt/signoff/sdc.tcl
 
 # Every stage reads the platform, the memory lists and its predecessor's database. The core period of the layout
-# is named in the command, so that a stage is redone when it changes.
+# is named in the command, so that a stage is redone when it changes. A derivative adds its own settings file, and
+# the checksum that its floorplan holds the netlist to.
 PNR_ENV = env NUM_CORES=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) $(if $(NETLIST_MD5),NETLIST_MD5=$(NETLIST_MD5)) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	ADDITIONAL_LEFS="$$(cat $(MEMORY_DIR)/macro_lef.list)" ADDITIONAL_LIBS="$$(cat $(MEMORY_DIR)/macro_lib_slow.list)" \
 	NETLIST=$(NETLIST) SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
@@ -63,7 +67,7 @@ layout-groute: layout-place
 # The layout tool draws no picture, so openroad draws the placed DEF
 layout-image: layout-place
 	@$(STAMP) --stamp $(LAYOUT_DIR)/layout_image.stamp --log $(LAYOUT_DIR)/layout_image.log \
-		--inputs flow/image.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/7_place.def \
+		--inputs flow/image.tcl $(SETTINGS_FILES) $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/7_place.def \
 		--outputs $(LAYOUT_DIR)/layout.png -- \
 		$(PNR_ENV) IMAGE_DEF=$(LAYOUT_DIR)/7_place.def IMAGE_FILE=$(LAYOUT_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit flow/image.tcl
@@ -74,20 +78,20 @@ groute: layout-groute layout-image
 
 # Floorplan and scan targets on the floorplan and the placed design
 check-floorplan: layout-place
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS_FILES) $(OUTLINE_TARGET) --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
 		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/7_place.def \
 		--pin-order $(LAYOUT_DIR)/pin_order.csv --scan-chains $(LAYOUT_DIR)/scan_chains.csv
 
 # Scan targets on the final layout, with the chains that the clock tree stage stitched again
 check-floorplan-final: layout-eco
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS_FILES) $(OUTLINE_TARGET) --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
 		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(LAYOUT_DIR)/2_floorplan.def --placed $(LAYOUT_DIR)/7_place.def \
 		--pin-order $(LAYOUT_DIR)/pin_order.csv --scan-chains $(LAYOUT_DIR)/9_scan_chains.csv --scan-layout $(LAYOUT_DIR)/spc.def
 
 # Pictures of the final layout: the cells under the M9 straps, and the congested gcells of global routing
 layout-image-final: layout-eco
 	@$(STAMP) --stamp $(LAYOUT_DIR)/final_image.stamp --log $(LAYOUT_DIR)/final_image.log \
-		--inputs flow/image.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
+		--inputs flow/image.tcl $(SETTINGS_FILES) $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
 		--outputs $(LAYOUT_DIR)/final.png -- \
 		$(PNR_ENV) IMAGE_DEF=$(LAYOUT_DIR)/spc.def IMAGE_FILE=$(LAYOUT_DIR)/final.png IMAGE_VIEW=straps \
 		IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
@@ -257,7 +261,7 @@ VIEWS_STEP ?= layout-eco
 
 layout-extract: $(VIEWS_STEP)
 	@$(STAMP) --stamp $(LAYOUT_DIR)/16_extract.stamp --log $(LAYOUT_DIR)/16_extract.log \
-		--inputs flow/extract.tcl flow/settings.tcl $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
+		--inputs flow/extract.tcl $(SETTINGS_FILES) $(MEMORY_DIR)/macro_lef.list $(LAYOUT_DIR)/spc.def \
 		$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --outputs $(LAYOUT_DIR)/spc.spef -- \
 		$(PNR_ENV) EXTRACT_DEF=$(LAYOUT_DIR)/spc.def EXTRACT_SPEF=$(LAYOUT_DIR)/spc.spef $(OPENROAD) -exit flow/extract.tcl
 

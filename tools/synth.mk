@@ -33,13 +33,13 @@ $(SYNTH_DIR)/rtl.f: design.json $(RTL_FILES)
 # Keep the core period of the last synthesis, rewritten only when it changes, so that synthesis follows it
 $(SYNTH_DIR)/clk_period.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo "$(LAYOUT_PERIOD_PS)" | cmp -s - $@ || echo "$(LAYOUT_PERIOD_PS)" > $@
+	@echo "$(SYNTH_PERIOD_PS)" | cmp -s - $@ || echo "$(SYNTH_PERIOD_PS)" > $@
 
 FORCE:
 
 $(SYNTH_DIR)/spc.v: tools/synth.tcl $(wildcard sdc/*.sdc) $(SYNTH_DIR)/rtl.f $(MEMORY_DIR)/setup.json $(SYNTH_DIR)/clk_period.txt
 	@echo "synth: gatesyn into $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
-	env CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) gatesyn tools/synth.tcl top=spc files=$(SYNTH_DIR)/rtl.f sdc=sdc/spc_func.sdc \
+	env CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) gatesyn tools/synth.tcl top=spc files=$(SYNTH_DIR)/rtl.f sdc=sdc/spc_func.sdc \
 		memory=$(MEMORY_DIR) out=$(SYNTH_DIR) "vt=$(SYNTH_VT)" "parameters=$(SYNTH_PARAMETERS)" threads=$(SYNTH_THREADS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(SYNTH_DIR)/synth.log || true
