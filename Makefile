@@ -4,10 +4,15 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD
 
-# Core clock period in ps that synthesis and the layout are built for
-# One layout ships every grade, so it is built for the fastest, the 1.1 GHz grade; empty gives the 900 MHz part's
-# 1111. Each sign-off configuration and the hand-off constraints take their own grade's period.
+# Core clock periods in ps of synthesis and of the layout
+# One netlist and one layout ship every grade, so both are built for the fastest, the 1.1 GHz grade; an empty
+# layout period gives the 900 MHz part's 1111. Each sign-off configuration and the hand-off constraints take their
+# own grade's period. The square derivative lays out the same netlist at 1111.
+SYNTH_PERIOD_PS ?= 909
 LAYOUT_PERIOD_PS ?= 909
+
+# Outline that the floorplan check holds the layout to
+OUTLINE_TARGET ?= --aspect 1.5 --die 238.572 159.030
 
 .PHONY: all ci lint sim model synth place signoff signoff-early clean help eco-sources
 
@@ -64,7 +69,7 @@ signoff-early: place
 # Floorplan check on the placed layout, which must pass, and on each spare-pool case made from it, which must fail
 # with every line of its expect.txt
 SPARE_CASE_DIR ?= $(BUILD)/tests/spares
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS_FILES) $(OUTLINE_TARGET) \
 	--lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef $$(cat $(MEMORY_DIR)/macro_lef.list) \
 	--floorplan $(LAYOUT_DIR)/2_floorplan.def --pin-order $(LAYOUT_DIR)/pin_order.csv
 
@@ -164,3 +169,26 @@ test-power-split:
 	else \
 		echo "  FAIL  missing column: exit $$code, no failing line for leakage_w"; exit 1; \
 	fi
+
+# Product layout against the release whose layout it keeps
+# The GDS carries the date of its writing, so the final DEF stands for the layout.
+PRODUCT_CHECKSUMS = tests/cases/product/release_1_4.md5
+
+.PHONY: check-product signoff-sq sq-signoff-steps
+
+check-product:
+	cd $(BUILD) && md5sum -c $(abspath $(PRODUCT_CHECKSUMS))
+
+# Square derivative
+# The derivative lays out the product's netlist again, held to its checksum, in a square outline at 1.111 ns, with
+# its own settings, build folder and views. make sq-TARGET runs any layout, view or check target on it.
+SQ_DIR = $(BUILD)/sq
+SQ_NETLIST_MD5 = $(shell awk '$$2 == "synth/spc.v" { print $$1 }' $(PRODUCT_CHECKSUMS))
+SQ_VARIABLES = LAYOUT_DIR=$(SQ_DIR)/layout LAYOUT_PERIOD_PS=1111 FLOW_SETTINGS=flow/settings_sq.tcl \
+	NETLIST_MD5=$(SQ_NETLIST_MD5) OUTLINE_TARGET="--aspect 1 --die 193.860 193.860" SPEED_GRADES= \
+	HANDOFF_DIR=$(SQ_DIR)/handoff HANDOFF_CHECK_DIR=$(SQ_DIR)/handoff_timing INTAKE_DIR=$(SQ_DIR)/intake \
+	OWN_DIR=$(SQ_DIR)/own_checks SPARE_CASE_DIR=$(SQ_DIR)/tests/spares TRIAL_DIR=$(SQ_DIR)/trial \
+	SIGNOFF_TIMING_DIR=$(BUILD)/signoff/spc_sq
+
+sq-%:
+	@$(MAKE) --no-print-directory $(SQ_VARIABLES) $*

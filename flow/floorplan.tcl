@@ -4,6 +4,15 @@ source [file join [file dirname [info script]] load.tcl]
 read_verilog $::env(NETLIST)
 link_design spc
 
+# Hold a derivative to the product's netlist
+if {[info exists ::env(NETLIST_MD5)]} {
+  set checksum [lindex [exec md5sum $::env(NETLIST)] 0]
+  if {$checksum ne $::env(NETLIST_MD5)} {
+    error "floorplan: netlist $::env(NETLIST) has MD5 $checksum, not the product's $::env(NETLIST_MD5)"
+  }
+  puts "floorplan: netlist MD5 $checksum, the product's"
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -130,11 +139,17 @@ set bank_height 0
 # Align the data row under the fill strip
 set row_top [expr {$core_top - $FILL_STRIP_HEIGHT}]
 
-# Place the header macro at the west end of the row, pins to its channel
-set x [snap_up [expr {$core_left + $HEADER_CHANNEL_WIDTH}] $core_left $site_width]
-set y [snap_down [expr {$row_top - $header_height}] $core_bottom $macro_row_step]
-put_macro $header $x $y R0
-set x [snap_up [expr {$x + $header_width + $MACRO_BACK_GAP}] $core_left $site_width]
+# Place the header macro at the west end of the row, pins to its channel, or start the row at the west edge
+if {$HEADER_PLACEMENT eq "row"} {
+  set x [snap_up [expr {$core_left + $HEADER_CHANNEL_WIDTH}] $core_left $site_width]
+  set y [snap_down [expr {$row_top - $header_height}] $core_bottom $macro_row_step]
+  put_macro $header $x $y R0
+  set x [snap_up [expr {$x + $header_width + $MACRO_BACK_GAP}] $core_left $site_width]
+} elseif {$HEADER_PLACEMENT eq "south"} {
+  set x [snap_up [expr {$core_left + $MACRO_HALO}] $core_left $site_width]
+} else {
+  error "floorplan: HEADER_PLACEMENT is $HEADER_PLACEMENT, not row or south"
+}
 
 # Place the four bank tiles, pins facing each tile's own channel
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -155,6 +170,18 @@ puts [format "floorplan: output column %.3f um" $output_column]
 if {$output_column < $OUTPUT_COLUMN_WIDTH} {
   error [format "floorplan: output column of %.3f um is under %.1f um; the core is too narrow for the data row" \
     $output_column $OUTPUT_COLUMN_WIDTH]
+}
+
+# Place the header macro at the east end of the south band, pins east to its channel beside the dispatch port
+# The corridor between the row and the header carries the banks' merged read bus east to the output column.
+if {$HEADER_PLACEMENT eq "south"} {
+  set x [snap_down [expr {$core_right - $HEADER_CHANNEL_WIDTH - $header_width}] $core_left $site_width]
+  set y [snap_down [expr {$row_bottom - $HEADER_CORRIDOR - $header_height}] $core_bottom $macro_row_step]
+  if {$y < $core_bottom + $MACRO_HALO} {
+    error [format "floorplan: the south band of %.3f um cannot hold the header macro below a %.1f um corridor" \
+      [expr {$row_bottom - $core_bottom}] $HEADER_CORRIDOR]
+  }
+  put_macro $header $x $y MY
 }
 
 # Stack the tag macros in the south band, pins east toward the lookup logic

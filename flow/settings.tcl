@@ -15,6 +15,8 @@ set CORE_ROWS 573
 set CORE_SITES 4298
 set CORE_MARGIN 2.16
 set FILL_STRIP_HEIGHT 18
+# The header macro stands at the west end of the data row (row) or in the south band (south)
+set HEADER_PLACEMENT row
 set HEADER_CHANNEL_WIDTH 10
 set BANK_CHANNEL_WIDTH 10
 set OUTPUT_COLUMN_WIDTH 20
@@ -134,3 +136,9 @@ set SPARE_REACH 30
 # The stage places groups until every register lies this close, because placement still moves the registers
 set SPARE_PLACE_REACH 24
 set SPARE_MAX_GROUPS 80
+
+# Derivative
+# A derivative's own settings file, named by FLOW_SETTINGS, is read last and sets again only what differs.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

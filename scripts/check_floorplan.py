@@ -10,8 +10,8 @@ from pathlib import Path
 # Targets of the specification
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
-ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
+DIE_TOLERANCE_UM = 0.0005
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SCAN_CHAINS = 16
 RING_CHAIN = 15
@@ -200,7 +200,7 @@ def pin_side(cells, instance):
     return side
 
 
-def check_settings(settings):
+def check_settings(settings, aspect):
     print("settings")
     for name in ("CORE_UTILIZATION", "DIE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
                  "MIN_CLK_ROUTING_LAYER", "SCAN_CHAINS", "SCAN_RING_CHAIN", "MACRO_HALO_PIN_SIDE", "SPARE_CELLS",
@@ -210,8 +210,8 @@ def check_settings(settings):
             return
     report(float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
            f"settings: starting utilization {settings['CORE_UTILIZATION']}% (target {UTILIZATION_PCT:g}%)")
-    report(float(settings["DIE_ASPECT_RATIO"]) == ASPECT_RATIO,
-           f"settings: die aspect ratio {settings['DIE_ASPECT_RATIO']} (target {ASPECT_RATIO:g})")
+    report(float(settings["DIE_ASPECT_RATIO"]) == aspect,
+           f"settings: die aspect ratio {settings['DIE_ASPECT_RATIO']} (target {aspect:g})")
     for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER"):
         report(settings[name] in SIGNAL_LAYERS, f"settings: {name} {settings[name]} is a signal layer (M1 to M7)")
     report(settings["MAX_ROUTING_LAYER"] == SIGNAL_LAYERS[-1],
@@ -231,12 +231,20 @@ def check_settings(settings):
            f"settings: spare reach {settings['SPARE_REACH']} um (at most {SPARE_REACH_UM:g})")
 
 
-def check_outline(layout, cells):
-    print("outline")
+def check_die(layout, aspect, die, stage):
     x0, y0, x1, y1 = layout["die"]
-    ratio = (x1 - x0) / (y1 - y0)
-    report(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
-           f"outline: die {x1 - x0:.3f} x {y1 - y0:.3f} um, {ratio:.4f}:1 (target {ASPECT_RATIO:g}:1, wider than tall)")
+    width, height = x1 - x0, y1 - y0
+    ratio = width / height
+    report(abs(ratio - aspect) <= ASPECT_TOLERANCE * aspect,
+           f"outline ({stage}): die {width:.3f} x {height:.3f} um, {ratio:.4f}:1 (target {aspect:g}:1)")
+    if die:
+        report(abs(width - die[0]) <= DIE_TOLERANCE_UM and abs(height - die[1]) <= DIE_TOLERANCE_UM,
+               f"outline ({stage}): die {width:.3f} x {height:.3f} um (target {die[0]:.3f} x {die[1]:.3f} um)")
+
+
+def check_outline(layout, cells, aspect, die):
+    print("outline")
+    check_die(layout, aspect, die, "floorplan")
     if not layout["rows"]:
         report(False, "outline: the floorplan has no rows")
         return
@@ -528,15 +536,20 @@ def standard_cell_regions(layout, cells):
     row_height = min(cell["size"][1] for cell in cells.values() if cell["class"] == "CORE")
     core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + row_height)
-    data_row = [box for pair in banks for box in pair] + [header]
+    # The header macro stands at the west end of the row, or in the south band of a derivative
+    data_row = [box for pair in banks for box in pair]
+    in_row = header[3] > min(box[1] for box in data_row)
+    if in_row:
+        data_row.append(header)
     bottom = min(box[1] for box in data_row)
     top = max(box[3] for box in data_row)
     regions = [
         ("fill strip", (core[0], top, core[2], core[3]), []),
-        ("south band", (core[0], core[1], core[2], bottom), []),
+        ("south band", (core[0], core[1], core[2], bottom), [] if in_row else [header]),
         ("output column", (max(box[2] for pair in banks for box in pair), bottom, core[2], top), []),
-        ("west channel", (core[0], bottom, first[0], top), [header]),
     ]
+    if in_row:
+        regions.append(("west channel", (core[0], bottom, first[0], top), [header]))
     for bank, (west, east) in enumerate(banks):
         regions.append((f"bank channel {bank}", (west[2], bottom, east[0], top), []))
     return regions
@@ -753,7 +766,11 @@ def check_spares(layout, cells, settings, stage, chained=None, reference=None):
 def main():
     parser = argparse.ArgumentParser(description="Holds the floorplan, the placed design and the flow's settings to "
                                                  "the floorplan and scan targets.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings, then a derivative's, whose values replace the first ones")
+    parser.add_argument("--aspect", type=float, required=True, help="the configuration's die aspect ratio, width to height")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the configuration's die in um, held within 0.5 nm on every DEF")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written after macro and pin placement")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
@@ -762,24 +779,27 @@ def main():
     parser.add_argument("--scan-layout", help="final DEF whose chains are checked instead of the placed design's, "
                                                   "and whose spares are held to the placed ones")
     options = parser.parse_args()
-    for path in [options.settings, *options.lefs, options.floorplan, options.placed]:
+    for path in [*options.settings, *options.lefs, options.floorplan, options.placed]:
         if not Path(path).is_file():
             sys.exit(f"check: {path} is missing")
 
-    settings = read_settings(options.settings)
+    settings = {}
+    for path in options.settings:
+        settings.update(read_settings(path))
     cells, _ = read_lefs(options.lefs)
     print(f"check: {len(cells)} cells from {len(options.lefs)} LEF files")
-    check_settings(settings)
+    check_settings(settings, options.aspect)
 
     floorplan = read_def(options.floorplan, cells)
     print(f"check: floorplan {options.floorplan}, {len(floorplan['instances'])} instances")
-    check_outline(floorplan, cells)
+    check_outline(floorplan, cells, options.aspect, options.die)
     check_macros(floorplan, cells, settings, "floorplan")
 
     placed = read_def(options.placed, cells)
     print(f"check: placement {options.placed}, {len(placed['instances'])} instances")
     unplaced = [name for name, entry in placed["instances"].items() if entry["place"] is None]
     report(not unplaced, f"placement: {len(unplaced)} unplaced instances")
+    check_die(placed, options.aspect, options.die, "placement")
     keep_outs = check_macros(placed, cells, settings, "placement")
     check_keep_outs(placed, cells, keep_outs)
     check_pins(placed, options.pin_order)
@@ -788,6 +808,7 @@ def main():
             sys.exit(f"check: {options.scan_layout} is missing")
         scan_layout = read_def(options.scan_layout, cells)
         print(f"check: scan chains and spares of {options.scan_layout}, {len(scan_layout['instances'])} instances")
+        check_die(scan_layout, options.aspect, options.die, "final")
         chained = check_scan(scan_layout, cells, options.scan_chains)
         check_spares(placed, cells, settings, "placement")
         check_spares(scan_layout, cells, settings, "final", chained, placed)
