@@ -46,8 +46,9 @@ ECO_LAYOUT_DIR ?= $(ECO_DIR)/layout
 
 .PHONY: eco eco-synth eco-layout eco-gds
 
-# The patched files are listed when the recipe runs, since make eco-sources may have just made them
-eco-synth: $(ECO_DIR)/rtl.stamp
+# The patched files are listed when the recipe runs, since make eco-sources may have just made them. The target
+# depends on eco-sources, not on its stamp, because ECO_DIR is set in the Makefile after this file is read.
+eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$$(echo $(ECO_DIR)/rtl/*.sv)"
 
 eco-layout: layout-gds eco-synth
@@ -74,7 +75,6 @@ eco: eco-sources eco-gds
 ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
 ECO_HANDOFF = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	HANDOFF_LAYOUT_STEP= VIEWS_STEP= HANDOFF_STEP=
-ECO_TRIAL_1G_VIEWS = $(ECO_DIR)/trial_1g/views
 
 .PHONY: eco-handoff eco-handoff-views eco-check-handoff eco-own-checks eco-trial-top
 
@@ -97,14 +97,26 @@ eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(ECO_LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
 		VT_LAYOUT=$(ECO_LAYOUT_DIR)/spc.def LAYOUT_STEP= NETLIST=$(ECO_SYNTH_DIR)/spc.v OWN_DIR=$(ECO_DIR)/own_checks
 
-# Trial top level on the ECO's views of both grades; the 1.0 GHz grade's views differ only in the constraints
+# Trial top level on the ECO's views of every grade
+# The faster grades ship the same abstract and timing models, so each of them gets a folder with those views and its
+# own constraints. Every trial runs when one fails, and the target fails at the end.
+ECO_TRIAL_GRADES = $(foreach grade,$(SPEED_GRADES),$(firstword $(subst :, ,$(grade))))
+
 eco-trial-top: eco-handoff
-	rm -rf $(ECO_TRIAL_1G_VIEWS) && mkdir -p $(ECO_TRIAL_1G_VIEWS)
-	cp $(ECO_HANDOFF_DIR)/spc.lef $(ECO_HANDOFF_DIR)/spc_*.lib $(ECO_HANDOFF_DIR)/pin_order.csv $(ECO_HANDOFF_DIR)/1g/*.sdc \
-		$(ECO_TRIAL_1G_VIEWS)/
-	status=0; \
+	for grade in $(ECO_TRIAL_GRADES); do \
+		views=$(ECO_DIR)/trial_$$grade/views; \
+		rm -rf $$views && mkdir -p $$views && \
+		cp $(ECO_HANDOFF_DIR)/spc.lef $(ECO_HANDOFF_DIR)/spc_*.lib $(ECO_HANDOFF_DIR)/pin_order.csv \
+			$(ECO_HANDOFF_DIR)/$$grade/*.sdc $$views/ || exit 1; \
+	done
+	@status=0; \
+	echo "eco-trial-top: 900 MHz views in $(ECO_HANDOFF_DIR), trial in $(ECO_DIR)/trial"; \
 	$(MAKE) --no-print-directory trial-top TRIAL_VIEWS=$(ECO_HANDOFF_DIR) TRIAL_VIEWS_STEP= TRIAL_DIR=$(ECO_DIR)/trial \
 		|| status=1; \
-	$(MAKE) --no-print-directory trial-top TRIAL_VIEWS=$(ECO_TRIAL_1G_VIEWS) TRIAL_VIEWS_STEP= \
-		TRIAL_DIR=$(ECO_DIR)/trial_1g || status=1; \
+	for grade in $(ECO_TRIAL_GRADES); do \
+		echo "eco-trial-top: $$grade views in $(ECO_DIR)/trial_$$grade/views, trial in $(ECO_DIR)/trial_$$grade"; \
+		$(MAKE) --no-print-directory trial-top TRIAL_VIEWS=$(ECO_DIR)/trial_$$grade/views TRIAL_VIEWS_STEP= \
+			TRIAL_DIR=$(ECO_DIR)/trial_$$grade || status=1; \
+	done; \
+	[ $$status -eq 0 ] || echo "eco-trial-top: FAIL at least one grade's trial failed"; \
 	exit $$status
