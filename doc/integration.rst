@@ -49,13 +49,15 @@ SDC          ``spc_func_ss.sdc``    Plain constraints of each mode (``func``,
 ASAP7 has one set of RC rules, so one extraction serves all three corners and
 there is no separate minimum or maximum SPEF. ``spc.spef`` is extracted from
 the final layout's DEF with OpenROAD's extractor, the kit's rules
-(``rcx_patterns.rules``) and the via resistances of the platform's RC settings,
-and it holds 57,124 nets with 973,488 coupling capacitors. Apart from its date
-line it is the same file as the sign-off run's extraction of the layout. The
-timing models, the arrivals in the constraints and the read-back below all
-come from it. The layout stages keep their own quicker extraction, a star of
-each net without coupling, which is not handed off because the clock arrives
-22 to 25 ps earlier on it (run record *Hand-off constraints*).
+(``rcx_patterns.rules``) and the via resistances of the platform's RC settings.
+On the layout of release 1.4 it holds 56,053 nets with 983,993 coupling
+capacitors (run record *Speed grade 1.1 GHz* gives its size and checksum).
+Apart from its date line it is the same file as the sign-off run's extraction
+of the layout. The timing models, the arrivals in the constraints and the
+read-back below all come from it. The layout stages keep their own quicker
+extraction, a star of each net without coupling, which is not handed off
+because the clock arrives 22 to 25 ps earlier on it (run record *Hand-off
+constraints*).
 
 The views in ``handoff/`` are those of release 1.4. Its layout holds a pool
 of 54 spare-cell groups for metal-only changes, as release 1.2 did. Their 108
@@ -190,11 +192,11 @@ Pin                         south edge, second from the west   south edge, fourt
 Layer and centre            M5, (5.244, 0.042) um              M5, (7.260, 0.042) um
 First buffer                ``clock_trunk_0``                  ``clkbuf_0_ring_clk``
                             (``BUFx16f_ASAP7_75t_SL``), origin (``BUFx16f_ASAP7_75t_SL``), origin
-                            at (5.238, 2.160) um               at (11.178, 2.160) um
+                            at (5.238, 2.160) um               at (17.766, 2.430) um
 =========================== ================================== ==================================
 
 From ``clock_trunk_0`` a second trunk buffer, ``clock_trunk_1`` at
-(174.960, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
+(136.188, 52.110) um, carries ``clk`` on M6 and M7 toward the centroid of the
 far-half sinks, and the tree builder works below it. The insertion delay and
 skew below are taken over every sink of each clock, the 13 SRAM clock pins of
 ``clk`` included. They were measured on the final layout with the hand-off
@@ -218,10 +220,8 @@ register. Each SRAM clock pin sits behind a clock gate of its own, and the 13
 gated pins arrive at 230.1 to 248.2 ps at SS, among the registers. The latest
 sink is a register of the upload window. The layout of release 1.3 took
 319.3 ps of insertion and 46.2 ps of skew at SS, so its latest sink arrives
-45.6 ps later than release 1.4's. The layout of releases 1.2 and 1.2.1 took
-295.2 ps of insertion and 36.8 ps of skew at SS on the same extraction, that
-of release 1.1 325.7 ps and 57.5 ps, and that of releases 1.0 and 1.0.1
-311.9 ps and 35.7 ps.
+45.6 ps later than release 1.4's. The figures of earlier layouts stand in
+their own run records.
 
 The specification's limits of 350 ps insertion and 80 ps skew for ``clk`` apply
 at SS. These figures are those of the layout that run record *Speed grade
@@ -231,12 +231,12 @@ because the port budgets count from the mean clock arrival at the block's
 registers. The timing models carry clock tree arcs on ``clk`` and ``ring_clk``
 that give the block's insertion, so a tree builder that reads them (OpenROAD's
 does) taps the ``clk`` pin early and clocks the neighbours about one block
-insertion later. In the trial top level on the views of release 1.3 the
-neighbours so came up to 26.5 ps (SS) and 38.3 ps (FF) ahead of the block's
-mean register arrival, which a tree that balances to the mean must add. On
-the views of release 1.4 the trial top level routes every pin with no router
-violation at the 900 MHz and the 1.1 GHz constraints, and its neighbour
-registers arrive from 8.2 ps before to 16.1 ps after the block's mean.
+insertion later. On the views of release 1.4 the trial top level routes every
+pin with no router violation at the 900 MHz and the 1.1 GHz constraints (run
+record *Speed grade 1.1 GHz*). Its tree clocks the neighbour registers from
+16.3 ps before to 16.1 ps after the block's mean register arrival, over both
+instances, both grades and both corners, so a tree that balances to the mean
+must still correct that much.
 
 Port budgets
 ------------
@@ -363,9 +363,10 @@ These are the conventions of the hand-off constraints.
 
 The clock-to-output arcs are written without the 5% late and early derates.
 Put the derates of the hand-off constraints on the instance, as they stand
-there. With them, the models give the netlist's port slacks within a few ps at
-every corner. Without them, the outputs come out 20 to 25 ps better than the
-netlist at SS.
+there. On the views of release 1.0, where this was measured port by port (run
+record *Hand-off views*), the models with the derates gave the netlist's port
+slacks within -2.1 and +1.8 ps at every corner, and without them the SS
+model's outputs came out 20 to 25 ps better than the netlist.
 
 ``make check-handoff-models`` places each model alone in a top of one instance,
 reads it under its corner's functional hand-off constraints, and fails when a
@@ -457,17 +458,18 @@ south edge. Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` high.
 operation. ASAP7's scan flop has only an inverted output, so data inverts along
 a chain. The clock tree stage stitches the chains again along the tree's
 leaves, and the lengths below come from its record (``9_scan_chains.csv``)
-of the final layout of run record *Hold repair*.
+of the layout of release 1.4 (run record *Speed grade 1.1 GHz*). The 108
+spare flops are among them.
 
 ======= ============ ============ ==============
 Chains  Clock        Flops each   Flops in all
 ======= ============ ============ ==============
-0, 2,   ``clk``      611          5,499
+0, 2,   ``clk``      618          5,562
 4, 5,
 7, 9,
 10, 12,
 14
-1, 3,   ``clk``      610          3,660
+1, 3,   ``clk``      619          3,714
 6, 8,
 11, 13
 15      ``ring_clk`` 142          142
@@ -504,7 +506,7 @@ between). In the sign-off runs of release 1.4 (run record *Speed grade
 which sign-off computes the drop. At 1.1 GHz that leaves 1.98% (13.9 mV) to
 the levels above, and on the specification's own basis of 3% of the 0.63 V SS
 supply (18.9 mV), 11.8 mV. Release 1.2.1 dropped 1.57% and 1.74%, before the
-SRAM clock gates.
+SRAM clock gates (run record *Power recovery*).
 
 The block's 13 macros draw about 23 mA at full rate and 0.63 V, and the block
 drew 37.2 mW on the testbench's workload at 900 MHz, 40.9 mW at 1.0 GHz and
@@ -521,9 +523,9 @@ The SRAM macros have typical Liberty views only. Sign-off uses them at every
 corner with a 10% derate, so every figure that rests on them is an estimate.
 This covers the block's setup and hold slack on paths that start or end at an
 SRAM (the tag compare, the bank and header registers and the fill writes), the
-power and the IR drop. Note that hold at FF has 7.7 ps of margin (run record
-*Power recovery*), and on an SRAM path that margin rests on a typical view with
-a 10% early derate. The port arcs of the timing models start or end at the
+power and the IR drop. Note that hold at FF has 6.1 ps of margin (run record
+*Speed grade 1.1 GHz*), and on an SRAM path that margin rests on a typical view
+with a 10% early derate. The port arcs of the timing models start or end at the
 registers beside the pins, so no port arc passes through an SRAM.
 
 Intake check

@@ -133,3 +133,51 @@ release_1_4 is ``make signoff`` with ``--record`` on a clean checkout of
 ``6e4a127`` and the ``--release`` run of the three configurations in ``make
 signoff`` on a clean checkout of the tagged ``a30f84b``, all SIGNOFF PASS on
 the same layout.
+The record does not print two figures of this layout that the README gives.
+The complete sign-off runs of the fourth speed_grade_1g1 row give +5.613 ns of
+setup in shift mode at SS for every grade, and the project's floorplan check
+reads 53.04% starting utilization on it, where release 1.3's layout read
+53.01%.
+
+Closed items
+------------
+
+The history of each closed item stands in the records below.
+
+=================================================== ==========================================
+Item                                                Records
+=================================================== ==========================================
+1.1 GHz grade on new base layers, hold cells        *Speed grade 1.1 GHz*
+fitted to the port windows, SRAM chains on leaf
+nets, collision cases at every grade
+Power recovery: SRAM clock gates, reference-count   *Power recovery*
+row gates, stray-beat change in the RTL
+Footprint of release 1.2.1, and its check failing   *Power recovery*, *Speed grade 1.1 GHz*
+on a moved pin
+Spare-cell pool within 30 um of every register      *Spare cells*, *Speed grade 1.1 GHz*
+Metal-only ECO for stray read beats                 *Metal-only ECO*
+Surplus hold cells of the upload inputs             *Spare cells*, *Power recovery*
+Both speed grades on one layout                     *Release 1.1*, *Speed grade 1.0 GHz*
+Hand-off constraints at their cause                 *Hand-off constraints*
+Abstract pin access and supply corridors            *Release 1.0.1*, *Release 1.1*
+Trial top level of two instances                    *Trial top level*, *Power recovery*,
+                                                    *Speed grade 1.1 GHz*
+Hold repair at its cause                            *Hold repair*
+No judged DRC marker in any draw                    *DRC coverage* and each release's record
+Mutant share and the kept mutant proofs             *Power recovery*, *Speed grade 1.1 GHz*
+Planned size following the cell count               *Trial placement*
+=================================================== ==========================================
+
+Four closed items have no run record of their own:
+
+* The protocol models each run within five minutes. The pipeline model with
+  the match flops passes, and six shortcuts of it each give their own
+  counterexample (``dfd44d4``, *Shader program cache: protocol models*).
+* ``STATUS[8]`` is reserved and reads as 0 (*Shader program cache:
+  verification*).
+* The testbench cases of the design review and of closure, and coverage, run
+  in CI.
+* Releases 1.2 and 1.2.1 share ``fe41b70``. On that commit ``make signoff``
+  rebuilds the 1.2 layout, runs the metal-only ECO stage on it and signs off
+  all four configurations, and ``make signoff-eco`` signs off the ECO's two
+  alone.
