@@ -13,8 +13,12 @@ set block_width [expr {double([$master getWidth]) / $dbu}]
 set block_height [expr {double([$master getHeight]) / $dbu}]
 puts [format "trial floorplan: %s is %.3f x %.3f um" $BLOCK $block_width $block_height]
 
+# Step the second instance by whole M9 pitches, at least one channel beyond the first
+set step [expr {ceil(($block_width + $CHANNEL) / $M9_PITCH - 1e-9) * $M9_PITCH}]
+puts [format "trial floorplan: instances %.1f um apart" $step]
+
 # Size the die for both instances and a channel of registers around each
-set die_width [expr {2 * $CHANNEL + $INSTANCE_STEP + $block_width}]
+set die_width [expr {2 * $CHANNEL + $step + $block_width}]
 set die_height [expr {2 * $CHANNEL + $block_height}]
 initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$die_height - $CORE_MARGIN}]]
@@ -30,7 +34,7 @@ foreach name $INSTANCES {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($CHANNEL * $dbu)}]
   $inst setPlacementStatus FIRM
   puts [format "trial floorplan: %s R0 at (%.3f, %.3f) um" $name $x $CHANNEL]
-  set x [expr {$x + $INSTANCE_STEP}]
+  set x [expr {$x + $step}]
 }
 
 # Cut the rows under the instances and place taps in the channels

@@ -16,7 +16,26 @@ set core [$block getCoreArea]
 set first [$block findInst [lindex $INSTANCES 0]]
 set block_x [expr {double([lindex [$first getLocation] 0]) / $dbu}]
 set core_x [expr {double([$core xMin]) / $dbu}]
-set m9_offset [expr {fmod($block_x + $M9_GROUND_OFFSET - $core_x, $M9_PITCH)}]
+set ground_offset {}
+foreach mterm [[$first getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "GROUND"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {$ground_offset eq "" || $centre < $ground_offset} {
+          set ground_offset $centre
+        }
+      }
+    }
+  }
+}
+if {$ground_offset eq ""} {
+  error "trial grid: $BLOCK has no ground pin on M9"
+}
+set m9_offset [expr {fmod($block_x + $ground_offset - $core_x, $M9_PITCH)}]
 puts [format "trial grid: M9 strap centres from %.3f um in the core, VSS first, pitch %.1f um" $m9_offset $M9_PITCH]
 
 # Lay rails on M1 and M2 and straps on M7, M8 and M9

@@ -8,14 +8,13 @@ set CELL_VTS {R L SL}
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Floorplan
-# The instances sit side by side, R0, with the second one twelve M9 pitches east of the first, so that one top
-# grid lines up with the supply pins of both. Their origins stay on multiples of 0.432 um in x and 2.16 um in y,
+# The instances sit side by side, R0, with the second one a whole number of M9 pitches east of the first, so that
+# one top grid lines up with the supply pins of both. Their origins stay on multiples of 0.432 um in x and 2.16 um in y,
 # so that the block's pins sit on the top's M4 and M5 tracks and its edges on the site and row grid. Off the
 # tracks, the router finds no way into any pin.
 set BLOCK spc
 set INSTANCES {spc_0 spc_1}
 set CHANNEL 17.28
-set INSTANCE_STEP 259.2
 set CORE_MARGIN 1.08
 set ROW_HALO 1.08
 
@@ -23,8 +22,8 @@ set ROW_HALO 1.08
 set REGISTER_OFFSET 1.5
 
 # Power grid
-# The M9 straps take the pitch and offset of the block's supply pins: 1.6 um wide, VSS at 8.64 um and VDD at
-# 19.44 um from the block's west edge, each net every 21.6 um.
+# The M9 straps take the pitch of the block's supply pins, 1.6 um wide and each net every 21.6 um, and the offset
+# of its westmost ground pin.
 set RAIL_WIDTH 0.018
 set M7_WIDTH 0.544
 # At this M8 pitch each channel north and south of the instances holds straps of both nets.
@@ -33,7 +32,6 @@ set M8_PITCH 5.4
 set M8_OFFSET 1.35
 set M9_WIDTH 1.6
 set M9_PITCH 21.6
-set M9_GROUND_OFFSET 8.64
 
 # Routing
 set MIN_ROUTING_LAYER M2
