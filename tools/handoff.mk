@@ -14,7 +14,7 @@ INTAKE_THREADS ?= 2
 HANDOFF_STEP ?= handoff
 FINAL_STEP ?= layout-eco
 
-INTAKE_CHECK = $(PYTHON) scripts/check_handoff.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+INTAKE_CHECK = $(PYTHON) scripts/check_handoff.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --outline $(OUTLINE_DIE) \
 	--reader '$(LAYPNR) -threads $(INTAKE_THREADS) -exit {script}'
 
 .PHONY: check-handoff test-check-handoff clock-entry pin-table

@@ -298,7 +298,7 @@ handoff: $(HANDOFF_LAYOUT_STEP) layout-views
 			done; \
 		done; \
 	done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), and the faster grades' constraints in $(addprefix $(HANDOFF_DIR)/,$(foreach grade,$(SPEED_GRADES),$(firstword $(subst :, ,$(grade)))))"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)$(if $(SPEED_GRADES),; the faster grades' constraints in $(addprefix $(HANDOFF_DIR)/,$(foreach grade,$(SPEED_GRADES),$(firstword $(subst :, ,$(grade))))))"
 
 # The views that a release commits, which the sign-off command holds to the build
 COMMITTED_VIEWS = spc.lef spc_ss.lib spc_tt.lib spc_ff.lib $(HANDOFF_SDC_FILES) pin_order.csv
@@ -387,7 +387,7 @@ views: layout-views
 # one run with a python3 process of 8 GB. Two at a time at seven cores each keep 15 cores busy and about half that
 # memory. The three grades sign off the layout in $(LAYOUT_DIR). A metal-only ECO's configurations (spc_eco,
 # spc_1g_eco) sign off the ECO's layout, when an ECO release names them.
-SIGNOFF_CONFIGS ?= spc spc_1g spc_1g1
+SIGNOFF_CONFIGS ?= spc spc_1g spc_1g1 spc_sq
 
 # The collision cases run on the RTL and the routed netlist at each grade's period
 CASE_GRADE_PERIODS = 1.111 1.0 0.909
@@ -397,6 +397,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_BASE_STEPS = handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock \
 	check-clock-final clock-split hold-classes layout-image-final
 SIGNOFF_BASE = $(filter spc spc_1g spc_1g1,$(SIGNOFF_CONFIGS))
+SIGNOFF_SQ = $(filter spc_sq,$(SIGNOFF_CONFIGS))
 SIGNOFF_ECO = $(filter spc_eco spc_1g_eco,$(SIGNOFF_CONFIGS))
 
 # Read-back of each configuration's hand-off constraints against the port slacks of its own sign-off run
@@ -405,17 +406,19 @@ READBACK_spc_1g = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff/
 	HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g
 READBACK_spc_1g1 = HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SDC_DIR=$(BUILD)/handoff/1g1 \
 	HANDOFF_CHECK_DIR=$(BUILD)/handoff_timing_1g1
+READBACK_spc_sq = HANDOFF_DIR=$(SQ_DIR)/handoff HANDOFF_SDC_DIR=$(SQ_DIR)/handoff HANDOFF_CHECK_DIR=$(SQ_DIR)/handoff_timing
 READBACK_spc_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR) \
 	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing
 READBACK_spc_1g_eco = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SDC_DIR=$(ECO_HANDOFF_DIR)/1g \
 	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_timing_1g
 
-.PHONY: signoff-1g signoff-1g1
+.PHONY: signoff-1g signoff-1g1 signoff-sq
 
 # The own checks and the sign-off runs all go ahead when one of them fails, and the target fails at the end.
-signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-handoff)
+signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_SQ),sq-signoff-steps) $(if $(SIGNOFF_ECO),eco-handoff)
 	@status=0; \
 	if [ -n "$(SIGNOFF_BASE)" ]; then \
+		$(MAKE) --no-print-directory check-product || status=1; \
 		$(MAKE) --no-print-directory own-checks SCAN_LAYOUT=$(LAYOUT_DIR)/spc.odb SCAN_CHAINS=$(LAYOUT_DIR)/9_scan_chains.csv \
 			VT_LAYOUT=$(LAYOUT_DIR)/spc.def LAYOUT_STEP=layout-eco || status=1; \
 		$(MAKE) --no-print-directory -k stray-beat-base stray-beat-wrong gating-mutants upload-cases-mutant || status=1; \
@@ -424,6 +427,15 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 				CASE_DIR=$(BUILD)/cases/$$period || status=1; \
 		done; \
 		$(MAKE) --no-print-directory check-footprint FOOTPRINT_VIEWS=$(BUILD)/handoff || status=1; \
+	fi; \
+	if [ -n "$(SIGNOFF_SQ)" ]; then \
+		$(MAKE) --no-print-directory sq-own-checks SCAN_LAYOUT=$(SQ_DIR)/layout/spc.odb \
+			SCAN_CHAINS=$(SQ_DIR)/layout/9_scan_chains.csv VT_LAYOUT=$(SQ_DIR)/layout/spc.def LAYOUT_STEP=layout-eco \
+			X_NETLIST=$(SQ_DIR)/layout/spc.v X_CHAINS=$(SQ_DIR)/layout/9_scan_chains.csv || status=1; \
+		$(MAKE) --no-print-directory sq-upload-cases-netlist CASE_PERIOD_NS=1.111 CASE_DIR=$(SQ_DIR)/cases || status=1; \
+		$(MAKE) --no-print-directory check-footprint FOOTPRINT_REFERENCE=$(SQ_FOOTPRINT_REFERENCE) \
+			FOOTPRINT_VIEWS=$(SQ_DIR)/handoff || status=1; \
+		$(MAKE) --no-print-directory test-check-outline || status=1; \
 	fi; \
 	if [ -n "$(SIGNOFF_ECO)" ]; then \
 		$(MAKE) --no-print-directory -k eco-own-checks eco-check-handoff || status=1; \
@@ -447,18 +459,31 @@ signoff: $(if $(SIGNOFF_BASE),$(SIGNOFF_BASE_STEPS)) $(if $(SIGNOFF_ECO),eco-han
 		[ "$$(cat $(BUILD)/signoff/$$config.exit)" = 0 ] || status=1; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		echo "signoff: read-back of the hand-off constraints of $$config"; \
+		rm -f $(BUILD)/signoff/$$config.readback.exit $(BUILD)/signoff/$$config.readback.log; \
 		case $$config in \
 			spc) readback="$(READBACK_spc)";; spc_1g) readback="$(READBACK_spc_1g)";; \
-			spc_1g1) readback="$(READBACK_spc_1g1)";; \
+			spc_1g1) readback="$(READBACK_spc_1g1)";; spc_sq) readback="$(READBACK_spc_sq)";; \
 			spc_eco) readback="$(READBACK_spc_eco)";; spc_1g_eco) readback="$(READBACK_spc_1g_eco)";; \
 			*) echo "signoff: FAIL no read-back is defined for $$config"; status=1; continue;; \
 		esac; \
-		$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= $$readback \
-			SIGNOFF_TIMING_DIR=$(BUILD)/signoff/$$config || status=1; \
+		echo "signoff: read-back of the hand-off constraints of $$config, output in $(BUILD)/signoff/$$config.readback.log"; \
+		{ $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_STEP= $$readback \
+			SIGNOFF_TIMING_DIR=$(BUILD)/signoff/$$config > $(BUILD)/signoff/$$config.readback.log 2>&1; \
+			echo $$? > $(BUILD)/signoff/$$config.readback.exit; } & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		[ -f $(BUILD)/signoff/$$config.readback.log ] || continue; \
+		[ -s $(BUILD)/signoff/$$config.readback.exit ] || echo "no exit status" > $(BUILD)/signoff/$$config.readback.exit; \
+		echo "signoff: read-back of $$config ended with exit $$(cat $(BUILD)/signoff/$$config.readback.exit)"; \
+		grep -E '^(FAIL|pass  hand-off|handoff timing: [0-9]+ worst)' $(BUILD)/signoff/$$config.readback.log; \
+		[ "$$(cat $(BUILD)/signoff/$$config.readback.exit)" = 0 ] || status=1; \
 	done; \
 	if [ -n "$(SIGNOFF_BASE)" ]; then \
 		$(MAKE) --no-print-directory power-split POWER_SPLIT_CONFIGS="$(SIGNOFF_BASE)" || status=1; \
+	fi; \
+	if [ -n "$(SIGNOFF_SQ)" ]; then \
+		$(MAKE) --no-print-directory sq-power-split POWER_SPLIT_CONFIGS=spc_sq || status=1; \
 	fi; \
 	exit $$status
 
@@ -468,3 +493,7 @@ signoff-1g:
 
 signoff-1g1:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_1g1
+
+# The square derivative alone
+signoff-sq:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=spc_sq
