@@ -11,8 +11,10 @@ export BUILD
 SYNTH_PERIOD_PS ?= 909
 LAYOUT_PERIOD_PS ?= 909
 
-# Outline that the floorplan check holds the layout to
-OUTLINE_TARGET ?= --aspect 1.5 --die 238.572 159.030
+# Outline that the floorplan and intake checks hold the layout and its abstract to
+OUTLINE_ASPECT ?= 1.5
+OUTLINE_DIE ?= 238.572 159.030
+OUTLINE_TARGET = --aspect $(OUTLINE_ASPECT) --die $(OUTLINE_DIE)
 
 .PHONY: all ci lint sim model synth place signoff signoff-early clean help eco-sources
 
@@ -185,10 +187,40 @@ check-product:
 SQ_DIR = $(BUILD)/sq
 SQ_NETLIST_MD5 = $(shell awk '$$2 == "synth/spc.v" { print $$1 }' $(PRODUCT_CHECKSUMS))
 SQ_VARIABLES = LAYOUT_DIR=$(SQ_DIR)/layout LAYOUT_PERIOD_PS=1111 FLOW_SETTINGS=flow/settings_sq.tcl \
-	NETLIST_MD5=$(SQ_NETLIST_MD5) OUTLINE_TARGET="--aspect 1 --die 193.860 193.860" SPEED_GRADES= \
+	NETLIST_MD5=$(SQ_NETLIST_MD5) OUTLINE_ASPECT=1 OUTLINE_DIE="193.860 193.860" SPEED_GRADES= \
 	HANDOFF_DIR=$(SQ_DIR)/handoff HANDOFF_CHECK_DIR=$(SQ_DIR)/handoff_timing INTAKE_DIR=$(SQ_DIR)/intake \
 	OWN_DIR=$(SQ_DIR)/own_checks SPARE_CASE_DIR=$(SQ_DIR)/tests/spares TRIAL_DIR=$(SQ_DIR)/trial \
 	SIGNOFF_TIMING_DIR=$(BUILD)/signoff/spc_sq
 
 sq-%:
 	@$(MAKE) --no-print-directory $(SQ_VARIABLES) $*
+
+# The floorplan check on the derivative built one row short, where it must fail on the die's height
+OUTLINE_CASE_DIR = $(SQ_DIR)/tests/one_row_short
+
+.PHONY: test-check-outline
+
+test-check-outline:
+	@$(MAKE) --no-print-directory $(SQ_VARIABLES) LAYOUT_DIR=$(OUTLINE_CASE_DIR) \
+		FLOW_SETTINGS=tests/cases/outline/one_row_short.tcl layout-place > $(SQ_DIR)/tests/one_row_short.log 2>&1 \
+		|| { tail -20 $(SQ_DIR)/tests/one_row_short.log; echo "  FAIL  one row short: no layout"; exit 1; }
+	@output=$$($(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl flow/settings_sq.tcl tests/cases/outline/one_row_short.tcl \
+		--aspect 1 --die 193.860 193.860 --lefs $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef \
+		$$(cat $(MEMORY_DIR)/macro_lef.list) --floorplan $(OUTLINE_CASE_DIR)/2_floorplan.def \
+		--placed $(OUTLINE_CASE_DIR)/7_place.def --pin-order $(OUTLINE_CASE_DIR)/pin_order.csv \
+		--scan-chains $(OUTLINE_CASE_DIR)/scan_chains.csv 2>&1); \
+	code=$$?; \
+	printf '%s\n' "$$output" | grep '^FAIL'; \
+	if [ $$code -eq 1 ] && printf '%s\n' "$$output" | grep -q "FAIL  outline (floorplan): die 193.860 x 193.590 um (target 193.860 x 193.860 um)"; then \
+		echo "  pass  one row short: the check fails on the die's height"; \
+	else \
+		echo "  FAIL  one row short: exit $$code, no failing line for the die's height"; exit 1; \
+	fi
+
+# Own checks of the derivative ahead of its sign-off run, and its views' footprint, the baseline of its later releases
+SQ_SIGNOFF_STEPS = handoff check-handoff check-handoff-models check-floorplan check-floorplan-final check-clock \
+	check-clock-final clock-split hold-classes layout-image-final
+SQ_FOOTPRINT_REFERENCE = tests/cases/footprint/spc_sq_1_5
+
+sq-signoff-steps:
+	@$(MAKE) --no-print-directory $(SQ_VARIABLES) $(SQ_SIGNOFF_STEPS)

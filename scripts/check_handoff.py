@@ -11,7 +11,6 @@ import sys
 from pathlib import Path
 
 BLOCK = "spc"
-OUTLINE_UM = (238.572, 159.030)
 TOLERANCE_UM = 0.0005
 REQUIRED_CORNERS = ("ss", "ff")
 TOP_SIGNAL_LAYER = "M7"
@@ -282,13 +281,13 @@ def edge_of(box, width, height):
 
 # Checks
 
-def check_outline(size, faults):
+def check_outline(size, outline, faults):
     width, height = size
     print(f"check handoff: abstract size {width:.3f} x {height:.3f} um, frozen outline "
-          f"{OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um")
-    if abs(width - OUTLINE_UM[0]) > TOLERANCE_UM or abs(height - OUTLINE_UM[1]) > TOLERANCE_UM:
+          f"{outline[0]:.3f} x {outline[1]:.3f} um")
+    if abs(width - outline[0]) > TOLERANCE_UM or abs(height - outline[1]) > TOLERANCE_UM:
         faults.append(f"abstract size {width:.3f} x {height:.3f} um differs from the frozen outline "
-                      f"{OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um")
+                      f"{outline[0]:.3f} x {outline[1]:.3f} um")
 
 
 def check_ports(sources, faults):
@@ -541,6 +540,8 @@ def main():
                                                  "to the netlist, the pin plan and the frozen outline.")
     parser.add_argument("handoff", type=Path, help="hand-off folder with spc.lef, spc.v and spc_<corner>.lib")
     parser.add_argument("--tech-lef", type=Path, required=True, help="the kit's technology LEF")
+    parser.add_argument("--outline", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the configuration's frozen outline in um")
     parser.add_argument("--reader", required=True, help="layout tool command with {script}")
     parser.add_argument("--script", type=Path, default=Path(__file__).resolve().parent.parent / "flow/read_abstract.tcl")
     parser.add_argument("--work", type=Path, required=True, help="folder for the read-back table and its log")
@@ -569,7 +570,7 @@ def main():
                 raise CheckError(f"the technology has no layer {layer}")
         netlist = read_netlist_ports(netlist_path)
 
-        check_outline(size, faults)
+        check_outline(size, options.outline, faults)
 
         # Pins in the abstract, the netlist and each model
         sources = {"netlist": netlist,

@@ -192,6 +192,44 @@ def signoff_slacks(folder, ports):
     return {port: tuple(entry) for port, entry in found.items()}
 
 
+def signoff_pairs(folder):
+    """Sign-off's worst setup and hold path of each port, as (side, direction, port, pin at the other end)."""
+    found = {}
+    for fields in signoff_rows(folder):
+        side, _role, at_port, slack, end, start = fields[1:7]
+        if at_port == "1":
+            port, pin, direction = end, start, "output"
+        elif "/" not in start:
+            port, pin, direction = start, end, "input"
+        else:
+            continue
+        key = (side, port)
+        if key not in found or float(slack) < found[key][0]:
+            found[key] = (float(slack), direction, pin)
+    return [(side, direction, port, pin) for (side, port), (_slack, direction, pin) in sorted(found.items())]
+
+
+def read_pair_slacks(path, pairs):
+    """Slack of each sign-off path timed again, by port, in the form that read_slacks gives."""
+    timed = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            side, port, pin, slack = line.rstrip("\n").split("\t")
+            timed[(side, port, pin)] = None if slack == "none" else float(slack)
+    found = {}
+    untimed = []
+    for side, direction, port, pin in pairs:
+        if (side, port, pin) not in timed:
+            fail(f"{path}: the path from {port} to {pin} was not timed again")
+        if timed[(side, port, pin)] is None:
+            untimed.append(f"{'setup' if side == 'max' else 'hold'} between {port} and {pin}")
+            continue
+        entry = found.setdefault(port, [direction, None, None])
+        entry[1 if side == "max" else 2] = timed[(side, port, pin)]
+    return {port: tuple(entry) for port, entry in found.items()}, untimed
+
+
 def spreads(log):
     """Early and late arrival at the register nearest the mean of each clock, as the timing session measured them."""
     found = {}
@@ -271,6 +309,7 @@ def text_slack(value, digits=1):
 
 
 def compare(options):
+    missing_paths = 0
     rows = []
     bounds = {}
     libraries = {}
@@ -290,6 +329,12 @@ def compare(options):
                        "VIEW_LIB_DIR": str(libraries[corner])}
         if options.signoff is not None:
             environment["HANDOFF_HELPER"] = str(options.helper)
+            pairs = signoff_pairs(options.signoff / "timing" / mode / corner.upper())
+            pairs_path = options.work / name / "signoff_paths.tsv"
+            pairs_path.parent.mkdir(parents=True, exist_ok=True)
+            pairs_path.write_text("".join("\t".join(pair) + "\n" for pair in pairs))
+            environment["HANDOFF_PAIRS"] = str(pairs_path)
+            environment["HANDOFF_PAIR_SLACKS"] = str(options.work / name / "signoff_path_slacks.tsv")
         ours = run_session(options, sdc, options.work / name, environment)
         ports = {port: entry[0] for port, entry in ours.items()}
         if options.signoff is None:
@@ -308,11 +353,17 @@ def compare(options):
                   f"spread {late - early:.3f} ps")
         bounds[corner.upper()] = spread
 
+        # Compare sign-off's worst path of each port with the same path under the hand-off constraints
         theirs = signoff_slacks(options.signoff / "timing" / mode / corner.upper(), ports)
+        again, untimed = read_pair_slacks(Path(environment["HANDOFF_PAIR_SLACKS"]), pairs)
+        print(f"      {mode} {corner.upper()}: {len(pairs)} worst port paths of sign-off timed again")
+        for path in untimed:
+            print(f"FAIL  {mode} {corner.upper()}: the hand-off constraints time no {path}, which sign-off times")
+        missing_paths += len(untimed)
         for group, _prefixes in GROUPS:
             for direction in ("input", "output"):
                 for side, label in ((1, "setup"), (2, "hold")):
-                    mine = worst(ours, group, direction, side)
+                    mine = worst(again, group, direction, side)
                     reference = worst(theirs, group, direction, side)
                     if mine is None and reference is None:
                         continue
@@ -343,7 +394,7 @@ def compare(options):
     for row in ranked[:5]:
         print(f"      nearest: {' '.join(row[:5])}, difference {text_slack(row[7], 3)} ps, "
               f"margin {text_slack(row[9], 3)} ps")
-    if any(row[9] is None or row[9] < -ROUNDING for row in rows):
+    if missing_paths or any(row[9] is None or row[9] < -ROUNDING for row in rows):
         fail("hand-off constraints do not reproduce sign-off's port slacks")
     print("pass  hand-off constraints reproduce sign-off's port slacks")
     return 0

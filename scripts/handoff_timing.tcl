@@ -58,3 +58,38 @@ foreach port [get_ports *] {
 }
 close $handle
 puts "handoff-timing: wrote $::env(HANDOFF_SLACKS)"
+
+# Time each of sign-off's worst port paths again, from and to the same pins
+# Sign-off lists only the worst path of each endpoint, so a port's own worst path may be missing from its facts.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+if {[info exists ::env(HANDOFF_PAIRS)]} {
+  set pairs [open $::env(HANDOFF_PAIRS)]
+  set handle [open $::env(HANDOFF_PAIR_SLACKS) w]
+  puts $handle "side\tport\tpin\tslack"
+  set count 0
+  while {[gets $pairs line] >= 0} {
+    lassign [split $line \t] side direction port pin
+    set port_object [get_ports $port]
+    set pin_object [get_pins -quiet [escaped $pin]]
+    if {![llength $pin_object]} {
+      set pin_object [get_pins -quiet $pin]
+    }
+    if {![llength $pin_object]} {
+      error "handoff-timing: no pin $pin"
+    }
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -path_delay $side -from $port_object -to $pin_object]
+    } else {
+      set paths [find_timing_paths -path_delay $side -through $pin_object -to $port_object]
+    }
+    set slack [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $handle "$side\t$port\t$pin\t$slack"
+    incr count
+  }
+  close $pairs
+  close $handle
+  puts "handoff-timing: timed $count paths of sign-off again in $::env(HANDOFF_PAIR_SLACKS)"
+}

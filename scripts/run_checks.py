@@ -30,6 +30,12 @@ CHECKS = [
     ("upload-cases-mutant", "make BUILD={build} upload-cases-mutant", []),
     ("power-split-case", "make BUILD={build} test-power-split", []),
     ("footprint", "make BUILD={build} check-footprint test-check-footprint", []),
+    ("sq-placement", "make BUILD={build} sq-place", ["synthesis"]),
+    ("sq-floorplan-targets", "make BUILD={build} sq-check-floorplan", ["sq-placement"]),
+    ("sq-outline-case", "make BUILD={build} test-check-outline", ["synthesis"]),
+    ("sq-trial-top", "make BUILD={build} sq-trial-top TRIAL_VIEWS=handoff/sq", []),
+    ("sq-footprint", "make BUILD={build} check-footprint FOOTPRINT_REFERENCE=tests/cases/footprint/spc_sq_1_5 "
+                     "FOOTPRINT_VIEWS=handoff/sq", []),
 ]
 
 
