@@ -63,5 +63,10 @@ clock-entry: $(if $(FINAL_STEP),layout-extract) memory
 	exit $$status
 
 # Pin table of the final layout, committed under doc/
+PIN_TABLE ?= doc/pins.rst
+PIN_TABLE_TITLE ?= Shader program cache: pin table
+PIN_TABLE_TARGET ?= pin-table
+
 pin-table: $(FINAL_STEP)
-	$(PYTHON) scripts/pin_table.py $(LAYOUT_DIR)/spc.def --out doc/pins.rst
+	$(PYTHON) scripts/pin_table.py $(LAYOUT_DIR)/spc.def --out $(PIN_TABLE) --title "$(PIN_TABLE_TITLE)" \
+		--target $(PIN_TABLE_TARGET)
