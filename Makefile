@@ -224,3 +224,8 @@ SQ_FOOTPRINT_REFERENCE = tests/cases/footprint/spc_sq_1_5
 
 sq-signoff-steps:
 	@$(MAKE) --no-print-directory $(SQ_VARIABLES) $(SQ_SIGNOFF_STEPS)
+
+# The derivative's pin table, beside the product's
+sq-pin-table-doc:
+	@$(MAKE) --no-print-directory $(SQ_VARIABLES) pin-table FINAL_STEP= PIN_TABLE=doc/pins_sq.rst \
+		PIN_TABLE_TITLE="Shader program cache, square derivative: pin table" PIN_TABLE_TARGET=sq-pin-table-doc

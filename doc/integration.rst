@@ -90,7 +90,12 @@ Release, grade               Committed views     Sign-off configuration
 1.4, 1.1 GHz (current)       ``handoff/``,       ``signoff/spc_1g1.toml``
                              constraints in
                              ``handoff/1g1/``
+1.5, square derivative,      ``handoff/sq/``     ``signoff/spc_sq.toml``
+900 MHz (current)
 ============================ =================== ==========================
+
+The square derivative has views of its own, for a top level with a square
+slot. Its section at the end of these notes gives what differs.
 
 The views of earlier releases are in their own commits (README, section
 Releases). The figures in the sections below are those of release 1.4 where
@@ -535,7 +540,8 @@ Intake check
 a layout of the top. It reads the abstract with the kit's technology LEF and
 every timing model in the layout tool, and then checks the following:
 
-* The abstract's size is the frozen outline, 238.572 x 159.030 um.
+* The abstract's size is the configuration's frozen outline, 238.572 x
+  159.030 um for the product and 193.860 um square for the derivative.
 * The abstract, the final netlist and each timing model (SS and FF at least,
   and every other corner present) have the same pins, directions and bus
   widths.
@@ -557,3 +563,99 @@ edited copies, each of which must fail with its own message. The project's
 trial top level (``make trial-top``, run record *Trial top level*) places,
 routes and times two instances on the views. It is the project's own trial,
 and the top-level team has not accepted the abstract.
+
+Square derivative
+-----------------
+
+``spc_sq`` is the same netlist, with the same ports, clocks, modes, port
+budgets and function, laid out again in a square of 193.860 x 193.860 um
+(37,582 um2) for a top level with a square slot. It runs at 900 MHz only. Its
+views are in ``handoff/sq/`` and follow the conventions of the sections above,
+with the figures below in place of the product's. Everything that this
+section does not name is as for the product. Run record *Square derivative*
+holds every figure here.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Place the instances ``R0``, with each origin on a multiple of 0.432 um in x
+and 2.16 um in y, as for the product. Two instances that share one M9 grid
+must stand a multiple of 21.6 um apart in x. The project's trial top level
+places them at (17.28, 17.28) and (233.28, 17.28) um.
+
+Pins
+~~~~
+
+The pins keep the product's edges, layers and order along each edge, and the
+positions are new. *Shader program cache, square derivative: pin table*
+(``make sq-pin-table-doc``) lists every pin.
+
+======= ===== ============================= ============================
+Edge    Pins  Ports                         Span along the edge
+======= ===== ============================= ============================
+West    35    ``hdl_*``                     3.948 to 58.236 um
+North   390   ``upl_*``, ``axi_*``          3.420 to 190.476 um
+East    342   ``ret_*`` low, then ``dsp_*`` 3.708 to 190.428 um
+South   141   clocks, resets, scan, ring    from 3.180 um (``rst_n``)
+======= ===== ============================= ============================
+
+The supply pins are 9 ``VDD`` and 9 ``VSS`` straps on M9, 1.6 um wide, from
+y = 2.151 um to y = 191.709 um, the first ``VDD`` strap centred at
+x = 18.360 um.
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters on M5 at (4.140, 0.042) um and ``ring_clk`` at (6.156, 0.042)
+um. ``clock_trunk_0`` has its origin at (4.158, 2.160) um and
+``clock_trunk_1`` at (131.112, 78.300) um. The figures are over every sink,
+the 13 gated SRAM clock pins included, on the hand-off extraction with the
+constraints' derates (``make sq-clock-entry``).
+
+============================== ========== ========== ==========
+Figure                         SS         TT         FF
+============================== ========== ========== ==========
+``clk`` at ``clock_trunk_1``   97.2 ps    80.7 ps    72.3 ps
+``clk`` insertion delay        281.0 ps   222.5 ps   192.8 ps
+``clk`` skew                   40.2 ps    31.0 ps    29.0 ps
+``ring_clk`` insertion delay   104.7 ps   83.3 ps    73.2 ps
+``ring_clk`` skew              1.8 ps     1.8 ps     3.3 ps
+============================== ========== ========== ==========
+
+The SRAM clock pins arrive at 248.5 to 267.1 ps at SS. The trial top level on
+the derivative's views clocks the neighbour registers from 21.5 ps before to
+8.9 ps after the block's mean register arrival over both instances and both
+corners, so a tree that balances to the mean must still correct that much.
+
+IR drop
+~~~~~~~
+
+A new top level has not budgeted its own grid, so the derivative's locked
+limit gives the block half of the specification's 3%, 1.5%. Its sign-off run
+drops 0.84% (5.9 mV) on ``VDD`` and 0.73% (5.1 mV) on ``VSS`` at 900 MHz, of
+the 0.7 V supply at which sign-off computes the drop. That leaves 2.16%
+(15.1 mV) to the levels above, and on the specification's own basis of 3% of
+the 0.63 V SS supply (18.9 mV), 13.0 mV. Plan your grid for at least the 1.5%
+that the block's limit leaves, because a later layout of the derivative may
+use up to its limit.
+
+What differs from the product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ============================== ==============================
+Item                         Product                        Square derivative
+============================ ============================== ==============================
+Outline                      238.572 x 159.030 um           193.860 x 193.860 um
+Grades                       900 MHz, 1.0 GHz, 1.1 GHz      900 MHz
+Layout built for             0.909 ns                       1.111 ns
+Header macro                 west end of the data row       east end of the south band
+``clk`` insertion, skew, SS  273.7, 52.2 ps                 281.0, 40.2 ps
+IR drop limit, drop          3%, 0.87%                      1.5%, 0.84%
+Workload power at 900 MHz    37.2 mW                        37.3 mW
+Footprint baseline           release 1.2.1                  release 1.5
+============================ ============================== ==============================
+
+The derivative's abstract is the baseline of its own footprint check
+(``tests/cases/footprint/spc_sq_1_5``) for its later releases, so a later
+layout of it keeps its outline, pins and supply straps.
+

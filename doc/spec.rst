@@ -432,6 +432,80 @@ for a core narrower than about 221 um, or less than about 5,000 um2 of cells.
 * Macros are ``R0`` or ``MY`` only and sit on the placement grid. Signals route
   on M1 to M7.
 
+Square derivative
+~~~~~~~~~~~~~~~~~
+
+``spc_sq`` lays out the same synthesized netlist in a square outline of the
+same core area, for a top level with a square slot. Its settings file sets
+only what differs from the product: the outline, an aspect ratio of 1 and the
+header macro's place. The floorplan script is the product's and finds every
+macro by its cell and instance path. Because the script scales the west and
+east margins by the aspect ratio, the square gets 2.16 um on every side.
+
+=========================== ================================================= ===============
+Size                        Derivation                                        Value
+=========================== ================================================= ===============
+Core                        702 rows of 0.27 um, 3,510 sites of 0.054 um      189.54 x 189.54 um
+Core area                   189.54 x 189.54, the product's +0.05%             35,925 um2
+Utilization                 floorplan check, taps left out                    53.02%
+Die                         core plus 2.16 um on every side                   193.860 x 193.860 um
+Data row                    the product's row of four bank tiles              84.0 um tall
+Fill strip                  189.54 - 86.40 - 84.0                             19.14 um
+South band                  row's south edge above the core's, on the         86.40 um
+                            2.16 um macro grid
+Row start                   the 1 um back halo, snapped to sites              1.026 um
+Data row width              4 x 43.44, with 0.072 um gaps at the macro        174.10 um
+                            backs and snapping to sites
+Output column               189.54 - 1.026 - 174.10, at least 12 um           14.42 um
+Header macro                16.72 x 42.0 um, ``MY``, 10 um channel to the     x 164.970,
+                            east edge, 20 um below the row                    y 25.920 um
+Corridor                    row's south edge to the header's top              20.64 um
+Tag column                  four macros on a 6.48 um pitch, 10 um from the    14.63 x 25.44 um
+                            west edge, centred in the band
+=========================== ================================================= ===============
+
+Four tiles of 43.44 um need 174.1 um of the 189.5 um width. With the header
+macro and its 10 um channel the row would need 200.9 um, so the header leaves
+the row. Two rows of tiles would take 168 um of the 189.5 um height and leave
+no band for the logic, so the row stays one row. It starts at the west edge,
+and the 14.4 um left at the east end is the upper part of the output column.
+The floorplan script stops below 12 um there, because the header half and part
+of the data half of the output pipeline now sit in the south band.
+
+The header macro sits at the east end of the south band, pins east. Its read
+register and the ``dsp_header`` output registers share the 10 um channel
+beside the east edge, where the ``dsp_header`` pins lie (21.8 to 55.1 um), so
+the header register reaches the output register in cycle 5 within the
+channel. The miss engine's header writes come down the east end from the fill
+strip, about 110 um. The macro's top stays 20 um below the row, which leaves
+the corridor that the merged 256-bit read bus takes east to the output column.
+
+::
+
+   north: axi_*, upl_*  (390 pins over 189.5 um)
+   +-------------------------------------------------------------+
+   | fill strip: miss engine, R and AR registers       19.1 um   |
+   +----+--+----+----+--+----+----+--+----+----+--+----+---------+
+   | A0 |ch| B0 | A1 |ch| B1 | A2 |ch| B2 | A3 |ch| B3 | output  |
+   |    data row, 84 um, AND-OR merge along its south edge        |
+   +-------------------------------------------------------------+
+   |        corridor: merged read bus east, 20.6 um     |        |
+   | tags, lookup | window | reference counts | queue   |ch| HDR |
+   |                                                    |  |     |
+   | south band, 86.4 um                                +--+-----+
+   +-------------------------------------------------------------+
+   west: hdl_* (south end)              east: dsp_*, ret_* (342 pins)
+   south, from the west end: rst_n, clk, ring_rst_n, ring_clk, scan_*, ring_*
+
+* The tag column, the handle pins (3.9 to 58.2 um up the west edge) and the
+  handle registers keep the product's places in the south-west.
+* The pin sides, the order along each edge, the clock entry at the south-west
+  corner and ``rst_n`` at the west end of the south edge are the product's. The
+  north edge carries 390 pins at 0.48 um and the east edge 342 pins at about
+  0.52 um, each with its corridor to the edge, and the routing obstructions
+  along each die edge are kept.
+* The bank channels, halos, macro grid and back gaps are the product's.
+
 Clock tree
 ----------
 
@@ -500,6 +574,14 @@ with 46.2 ps of skew.
 ``ring_clk`` drives only the ring node beside the south pins. It has no
 insertion cap of its own.
 
+The square derivative keeps the clock entry, the trunk and the tree builder's
+settings. Its farthest sinks, the bank channels and the output column in the
+north-east, lie about 380 um from the clock pin by Manhattan distance, against
+387 um in the product, so the same budget holds. On its layout for 1.111 ns
+the clock takes 97.2 ps in the trunk and 183.8 ps below it at SS, 281.0 ps in
+all with 40.2 ps of skew over every sink (``make sq-clock-split``, run record
+*Square derivative*).
+
 Power grid
 ----------
 
@@ -539,6 +621,12 @@ levels add, so the block may use only part of it. The block's drop is
 measured from its M9 pins, and what it leaves of the 3% is the share of the
 GPU top's path from its bumps to those pins (*Shader program cache:
 integration notes*, section Power).
+
+The square derivative keeps the layers, widths and pitches, and at the M7
+pitch every tag macro has a strap of each net over it there too. A new top
+level has not yet budgeted its own grid, so the derivative's limit is half of
+the 3%, 1.5% of the supply, with the 900 MHz macro figures above. Its drop is
+0.84% on VDD and 0.73% on VSS (run record *Square derivative*).
 
 Scan, clock gating and threshold voltage
 ----------------------------------------

@@ -60,6 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the pin table of the final layout as a document.")
     parser.add_argument("def_file", type=Path, help="final DEF of the block")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
+    parser.add_argument("--title", default="Shader program cache: pin table", help="the document's title")
+    parser.add_argument("--target", default="pin-table", help="the make target that writes it")
     options = parser.parse_args()
 
     try:
@@ -86,10 +88,10 @@ def main():
         rows[edge].append((y if edge in ("west", "east") else x, name, pin["direction"], shape[0], x, y))
 
     lines = [
-        "Shader program cache: pin table",
-        "===============================",
+        options.title,
+        "=" * len(options.title),
         "",
-        "This document is generated from the final layout's DEF by ``make pin-table``",
+        f"This document is generated from the final layout's DEF by ``make {options.target}``",
         "(``scripts/pin_table.py``). Regenerate it after any change to the pins.",
         f"The die is {width:.3f} x {height:.3f} um with its origin at the southwest corner.",
         "Coordinates are the centres of the pin shapes in microns. The order counts",
