@@ -201,6 +201,7 @@ OUTLINE_CASE_DIR = $(SQ_DIR)/tests/one_row_short
 .PHONY: test-check-outline
 
 test-check-outline:
+	@mkdir -p $(SQ_DIR)/tests
 	@$(MAKE) --no-print-directory $(SQ_VARIABLES) LAYOUT_DIR=$(OUTLINE_CASE_DIR) \
 		FLOW_SETTINGS=tests/cases/outline/one_row_short.tcl layout-place > $(SQ_DIR)/tests/one_row_short.log 2>&1 \
 		|| { tail -20 $(SQ_DIR)/tests/one_row_short.log; echo "  FAIL  one row short: no layout"; exit 1; }
