@@ -1,4 +1,4 @@
-# Mutant proofs: a mutated copy of the RTL against the RTL (gatesyn, eqcheck)
+# Mutant proofs: a mutated copy of the RTL against the RTL (gatesyn, eqcheck; yosys and sby for the miters)
 
 MUTANT_DIR ?= $(BUILD)/mutants
 MUTANT_CASES ?= tests/cases/mutants
@@ -53,7 +53,8 @@ $(addprefix mutant-proof-,$(MUTANT_NAMES)): mutant-proof-%: $(MUTANT_CASES)/%.pa
 # while its proof ends with a difference or no answer, and a proof of it fails the target until the list is
 # brought up to date. A patch outside NUMBER_seedSEED, or without a row, fails at once.
 MUTANT_JOBS ?= 1
-MUTANT_PROVED = $(shell awk -F, 'NR > 1 && $$3 != "control" { print $$1 }' $(MUTANT_OUTCOMES))
+MUTANT_PROVED = $(shell awk -F, 'NR > 1 && $$3 != "control" && $$4 != "miter" { print $$1 }' $(MUTANT_OUTCOMES))
+MITER_PROVED = $(shell awk -F, 'NR > 1 && $$4 == "miter" { print $$1 }' $(MUTANT_OUTCOMES))
 
 mutant-proofs:
 	@status=0; \
@@ -83,6 +84,7 @@ mutant-proofs:
 		esac; \
 	done; \
 	echo "mutant-proofs: $$caught caught mutants not proved equal; undecided:$${undecided:- none}"; \
+	$(MAKE) --no-print-directory mutant-miters || status=1; \
 	exit $$status
 
 # The proof must pass on the rewrite, and end not equal or undecided on the caught mutant.
@@ -95,3 +97,54 @@ mutant-control:
 	echo "mutant-control: $(MUTANT_EQUAL) ended with eqcheck exit $$equal, $(MUTANT_CONTROL) with exit $$control"; \
 	if [ "$$equal" = 0 ] && { [ "$$control" = 1 ] || [ "$$control" = 2 ]; }; then echo "mutant-control: PASS"; \
 	else echo "mutant-control: FAIL"; exit 1; fi
+
+# Miter proofs with the open formal tools, for the mutants that the list gives to them
+# Both copies of the RTL are flattened to the scope that tests/cases/mutants/miter/proofs.json names for each, with
+# scan_en held at 0 and an initial reset sequence, and PDR and k-induction run side by side with a time limit.
+# The script exits 0 on a proof, 1 on a counterexample and 2 on no answer or a failed set-up.
+MITER_DIR ?= $(BUILD)/mutant_miter
+MITER_CONFIG ?= $(MUTANT_CASES)/miter/proofs.json
+MITER_CONTROL ?= 3_seed0
+MITER_NAMES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MITER_CONFIG)"))["mutants"]))')
+
+.PHONY: mutant-miters mutant-miter-control $(addprefix mutant-miter-,$(MITER_NAMES))
+
+$(addprefix mutant-miter-,$(MITER_NAMES)): mutant-miter-%: $(MUTANT_CASES)/%.patch $(MITER_CONFIG)
+	@mkdir -p $(MITER_DIR)
+	@$(PYTHON) scripts/mutant_miter.py $* --config $(MITER_CONFIG) --patches $(MUTANT_CASES) --out $(MITER_DIR) \
+		> $(MITER_DIR)/$*.log 2>&1; status=$$?; \
+	cat $(MITER_DIR)/$*.log; \
+	echo $$status > $(MITER_DIR)/$*.exit_status; \
+	exit $$status
+
+# The miter must find the control's difference; a proof or no answer fails the method
+mutant-miter-control:
+	@rm -f $(MITER_DIR)/$(MITER_CONTROL).exit_status; \
+	$(MAKE) --no-print-directory mutant-miter-$(MITER_CONTROL); \
+	result=$$(cat $(MITER_DIR)/$(MITER_CONTROL).exit_status 2>/dev/null || echo none); \
+	if [ "$$result" = 1 ]; then \
+		echo "mutant-miter-control: PASS, $(MITER_CONTROL) not equal as expected"; \
+	else \
+		echo "mutant-miter-control: FAIL, $(MITER_CONTROL) ended with exit $$result, not with a counterexample"; exit 1; \
+	fi
+
+# Each miter mutant against its row: equal must prove (exit 0), differs must give a counterexample (exit 1), and
+# undecided is reported as such while the proof gives no answer (exit 2). Any other ending fails the target.
+mutant-miters: mutant-miter-control
+	@status=0; \
+	for name in $(MITER_PROVED); do \
+		echo " $(MITER_NAMES) " | grep -q " $$name " || { echo "mutant-miters: FAIL $$name has no scope in $(MITER_CONFIG)"; status=1; continue; }; \
+		rm -f $(MITER_DIR)/$$name.exit_status; \
+		$(MAKE) --no-print-directory mutant-miter-$$name > /dev/null 2>&1; \
+		outcome=$$(awk -F, -v name=$$name '$$1 == name { print $$3 }' $(MUTANT_OUTCOMES)); \
+		listed=$$(awk -F, -v name=$$name '$$1 == name { print $$5 }' $(MUTANT_OUTCOMES)); \
+		result=$$(cat $(MITER_DIR)/$$name.exit_status 2>/dev/null || echo none); \
+		line=$$(grep -E "^mutant $$name: (PROVED|NOT EQUAL|UNDECIDED)|^mutant-miter: UNDECIDED" $(MITER_DIR)/$$name.log | tail -1); \
+		case $$outcome:$$result in \
+			equal:0|differs:1|undecided:2) echo "mutant-miters: $$name $$outcome as listed ($$listed)"; \
+				echo "    $$line" ;; \
+			*) echo "mutant-miters: FAIL $$name is listed $$outcome, but the miter ended with exit $$result"; \
+				echo "    $$line"; status=1 ;; \
+		esac; \
+	done; \
+	exit $$status
