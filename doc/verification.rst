@@ -402,6 +402,73 @@ mutant ``999_seed9``, the target failed with ``999_seed9 proved equal, but the
 list has it caught``, and with a patch named ``3_seed0_copy`` it failed at
 once.
 
+The equivalence checker compares the macros at their pins and takes every
+register as it finds it, so six survivors stayed undecided there. These were
+taken to a miter proof with the open formal tools.
+``make BUILD=DIR mutant-miter-NAME`` runs ``scripts/mutant_miter.py``, which
+copies the RTL twice, applies the patch to the second copy and flattens both to
+the scope that ``tests/cases/mutants/miter/proofs.json`` gives for the mutant.
+Parts that the patch does not touch can be shared. Their instances are cut out
+of both copies, their input pins are compared like the scope's outputs, and
+their output pins are fed from one free value in each step. This is sound
+because an unmutated part that sees the same inputs in both copies gives the
+same outputs, and a free value covers whatever those are. The SRAM macros are
+always shared, so the behavioural models are not needed. sby then runs PDR and
+a bounded base case side by side, or k-induction alone. A mutant whose proof
+gave a counterexample before gets two bounded searches instead (ABC's and an
+SMT one, to 60 steps), because only a counterexample can decide it, and a
+search that finds none leaves it undecided. Each proof has two threads and a
+limit of 1,500 s. The script exits with 0 on a proof, 1 on a counterexample
+and 2 on a time-out, an error or no answer, which are never a pass.
+
+The proofs rest on these assumptions:
+
+* Both copies start in one arbitrary state, the same in both. ``rst_n`` (or
+  the core reset of a scope below the top) and ``ring_rst_n`` are then low for
+  the first five rising edges of their clocks, and the checks start when that
+  sequence ends, unless the mutant's entry starts them in the first step.
+* ``scan_en`` is 0 and ``ring_node_id`` is constant. The RTL has the scan
+  ports, and its scan output is tied low.
+* In the formal model ``clk`` toggles in every step, so a cycle is two steps.
+  ``ring_clk`` runs free, at any phase and at any rate up to that of ``clk``.
+  Each input changes only at a rising edge of its own clock, as in
+  zero-delay simulation.
+* The AXI slave returns five beats for each open burst, with ``axi_rlast`` on
+  the fifth, as the interface requires. Beats without an open burst are free.
+* Undefined constants read as 0 in both copies, and the RTL's simulation
+  assertions are left out.
+
+A proof by k-induction can carry invariants. They are asserted with the
+outputs and so proven with them. A correspondence also asserts that every
+register pair of the two copies stays equal, except the registers that the
+entry names. ``make BUILD=DIR mutant-miter-control`` runs the proof on mutant
+0-3, which the testbench catches, and passes only when the proof ends with a
+counterexample there. The figures below come from these targets on the RTL of
+this release: the control, 0-7 and 0-24 from one run of ``mutant-miters``, and
+2-98 and 3-106 from ``mutant-miter-98_seed2`` and ``mutant-miter-106_seed3``
+run side by side. A step is half a ``clk`` cycle.
+
+========== ============== ============================ ================================ =======
+Mutant     Scope          Shared parts                 Result                           Time
+========== ============== ============================ ================================ =======
+0-3        ``spc_output`` SRAM macros                  Not equal, step 13, BMC          41 s
+0-7        ``spc_output`` SRAM macros                  Equal, k-induction, 12 steps     499 s
+0-24       ``spc``        SRAM macros, ``spc_output``, Equal, k-induction, 14 steps     470 s
+                          ``spc_ring``,
+                          ``spc_refcount``,
+                          ``spc_upload``, fetch slots
+2-98       ``spc_ring``   none                         Not equal, step 36, BMC          97 s
+3-106      ``spc_ring``   none                         Not equal, step 40, BMC          770 s
+========== ============== ============================ ================================ =======
+
+``tests/cases/mutants/outcomes.csv`` gives these mutants the proof ``miter``
+and the outcome ``equal`` or ``differs``. ``make BUILD=DIR mutant-proofs``
+leaves them out of the equivalence checker's loop and then runs
+``mutant-miters``, which runs the control first and holds each miter mutant to
+its row: an equal one must prove, one that differs must end with a
+counterexample, and an undecided one must end with no answer. Mutants 0-10 and
+3-2 keep their rows as undecided, and the miter was not run on them (note B).
+
 Each survivor was also run against the testbench of commit ``1a87010``, which
 adds the cases of *Cases at the limits and the reset edges*. It catches
 mutant 9 of seed 2 in its ``ring_reset`` run and none of the others. The tests
@@ -420,11 +487,13 @@ its mutants (table after the tests).
      - ``rtl/spc_clock_gate.sv:10``
      - ``clk`` inverted at the clock pin of the clock gate of output-buffer
        store entry 3
-     - Undecided (A), not equal in ``mutant-proof-7_seed0``
+     - Equal as logic, proved in ``mutant-miter-7_seed0``. Not equal in
+       ``mutant-proof-7_seed0`` (A)
    * - 0-10
      - ``rtl/spc_output.sv:137``
      - Bank 3 also written when a fill writes bank 2
-     - Undecided (B), not equal at bank 3's pins in ``mutant-proof-10_seed0``
+     - Undecided (B), not equal at bank 3's pins in ``mutant-proof-10_seed0``.
+       No miter proof
    * - 0-19
      - ``rtl/spc_lookup.sv:582``
      - Entry 98: an error fill's stale write sets the pending flag again
@@ -433,7 +502,8 @@ its mutants (table after the tests).
    * - 0-24
      - ``rtl/spc_lookup.sv:283``
      - Error stale write no longer held off during the reset walk
-     - Undecided (C), no answer in ``mutant-proof-24_seed0``
+     - Equal, proved in ``mutant-miter-24_seed0``. No answer in
+       ``mutant-proof-24_seed0`` (C)
    * - 0-91
      - ``rtl/spc_refcount.sv:70``
      - Entry 229: a raise and a retire in one cycle lower the count. New in
@@ -481,7 +551,7 @@ its mutants (table after the tests).
      - ``rtl/spc_ring_node.sv:106``
      - A core reset seen in the guard wait moves the node to the wait state
        first, so its ERROR code 2 answer leaves one ring cycle later
-     - Undecided (D)
+     - Not equal in ``mutant-miter-98_seed2``. No test can catch it (D)
    * - 2-102
      - ``rtl/spc_lookup.sv:585``
      - Set 45: allocation order never updated
@@ -493,7 +563,8 @@ its mutants (table after the tests).
    * - 3-2
      - ``rtl/spc_output.sv:137``
      - Bank 0 also written when a fill writes the header
-     - Undecided (B), not equal at bank 0's pins in ``mutant-proof-2_seed3``
+     - Undecided (B), not equal at bank 0's pins in ``mutant-proof-2_seed3``.
+       No miter proof
    * - 3-18
      - ``rtl/spc_lookup.sv:81``
      - Set 53: every allocation marks way 1 as older than way 2
@@ -520,7 +591,7 @@ its mutants (table after the tests).
      - ``rtl/spc_ring_regs.sv:219``
      - Response data reloaded in every ``clk`` cycle, not only when an
        access is taken
-     - Undecided (E)
+     - Not equal in ``mutant-miter-106_seed3``. No test can catch it (E)
 
 The tests below give the outcome that *Shader program cache: interface*
 requires, and the way each mutant breaks it.
@@ -734,50 +805,68 @@ patch.
      - At 55,316 ns, one of 256 retires of idle entries applied
      - The same, at 55,341 ns
 
-The undecided survivors are argued as follows. None of these arguments is a
-proof.
+The notes in the table's last column are these.
 
 A. The clock gate of store entry 3 opens on the falling edge of ``clk``, so
-   the entry takes its beat half a cycle early. Its data come from rising-edge
-   registers, and its enable from those registers and ``dsp_ready``, which
-   reaches the gate directly. An entry is never read in the cycle in which it
-   is written, because the credits keep the store from overwriting an
-   occupied entry and an empty store passes the beat around it. So in
-   zero-delay simulation the ports see no change, as long as ``dsp_ready``
-   settles within its 450 ps budget, before the falling edge. A testbench that
-   changed it later in the cycle would see the write of entry 3 decided on
-   the old value. What remains is timing: the entry's data path and the path
-   from ``dsp_ready`` to the gate get half a period. The equivalence checker
-   reports a difference at ``dsp_data[0]``, 1,131 frames into its trace. Its
-   report holds only part of the witness, which was not replayed, so it is
-   not known whether the trace needs ``dsp_ready`` to change after the
-   falling edge. Because the mutant moves a register to the other clock edge,
-   a proof could show at most that the entry takes the same values when every
-   input is held over the whole cycle. It cannot show that the half-cycle
-   paths meet timing, which only a static timing run of the mutated design
-   would judge, and none was run.
+   the entry takes its beat half a cycle early. ``mutant-miter-7_seed0``
+   proves that the ports see no change while every input holds its value
+   over the cycle. Four invariants are proven with it: entry 3 holds the same
+   word in both copies at each rising edge at which it is occupied, the
+   credits match the beats that the store, the output register and the
+   started programs hold, both store pointers are one-hot, and the occupied
+   entries run from the read pointer to the write pointer. The proof does not
+   cover timing. The entry's data path and the path from ``dsp_ready`` to its
+   gate get half a period, which only a static timing run of the mutated
+   design would judge, and none was run. The equivalence checker reports a
+   difference at ``dsp_data[0]``, 1,131 frames into a trace that was not
+   replayed.
 B. The equivalence checker compares the SRAM macros at their pins, and these
    mutants write a bank macro that the RTL leaves alone, so it reports a
    difference at that macro's enable pins and no proof is possible in that
-   form. The extra word is the fill's header or beat 2, at
-   the fill's own entry. The fill writes its own beat for that bank later, in
-   order, before the entry leaves pending, and no entry is read while it is
-   pending, so no read returns the extra word.
+   form. The miter shares the macros between the copies, which needs equal
+   pins, so it cannot take them either. The extra word is the fill's header or
+   beat 2, at the fill's own entry. The fill writes its own beat for that bank
+   later, in order, before the entry leaves pending, a marked burst leaves the
+   entry pending until its refetch writes every beat, and no entry is read
+   while it is pending. A proof would model the written bank in both copies at
+   one free address, with an invariant that ties a differing word to a busy
+   fetch slot of that entry whose beat for that bank is still to come, or to
+   an invalid tag after a core reset. That needs the tag memories in the model
+   too, and it was not written, so both mutants stay undecided.
 C. The mutant differs only while the walk runs with an error stale write
-   queued. A core reset clears the error queue, and no fill can complete
-   during the walk, because the fetch slots are cleared and ``axi_rready`` is
-   low until the walk ends. The equivalence checker finds no relation between
-   the registers that shows this: it gave no answer (exit 2) within 1,200 s as
-   the job stands, and within 900 s with ``rst_n`` and ``ring_rst_n`` named as
-   resets.
-D. The answer is the same ERROR code 2, one ring cycle later. The interface
-   does not fix the slot of that answer, which already moves by a cycle with
-   the phase between the clocks, so no test of the interface can fail it.
-E. The response holds the register's value at the ring's capture, up to about
-   three ring cycles after the access was taken, not at the access. For a
-   counter that changes meanwhile the value differs, but the interface lets a
-   read return the value at any time while the access is open, so no test of
-   the interface can fail it.
+   queued. ``mutant-miter-24_seed0`` proves it equal with one invariant:
+   while the walk runs, the error queue is empty, no fill completion is
+   registered, and the miss engine's R, write and skid registers and
+   ``axi_rready`` are idle. Its checks run from the first step, from a start
+   state that meets the invariant. Every register in the invariant is set by
+   the core reset, so no state after a reset sequence is left out. The
+   equivalence checker finds no such relation and gives no answer (exit 2)
+   within 1,200 s.
+D. In the counterexample of ``mutant-miter-98_seed2`` (step 36) the node sees
+   the core reset in its guard cycles. The RTL then sends ERROR code 2 in the next free
+   slot, and the mutant one ring cycle later. The interface does not fix the
+   slot of that answer, which already moves by a cycle with the phase between
+   the clocks, so no test of the interface can fail it, and the mutant stays
+   a listed miss. The core-reset status stays high for at least the 64
+   ``clk`` cycles of the walk, so at the specified ring clock the node sees it
+   for many ring cycles, and the mutant's wait state always moves on to the
+   abort. Only a ring clock below about 13 MHz could see the status for a
+   single ring cycle, and the mutant would then raise the request again after
+   the reset. At such a clock the RTL itself can also take an access after a
+   reset that fell between the request's slot and the raise of the request.
+   This was found by reading, no run checked it, and no case was written for
+   it.
+E. In the counterexample of ``mutant-miter-106_seed3`` (step 40) a READ of
+   ``HITS`` while hits are counted returns 2 where the RTL returns 1. The
+   mutant returns the count at the ring side's capture, up to about three
+   ring cycles after the core took the access, instead of the count at the
+   access. The interface lets a read return the register's value
+   at any time while the access is open, so no test of the interface can fail
+   it, and the mutant stays a listed miss. Note that the mutant also changes
+   the held response in every ``clk`` cycle while the ring side captures it,
+   which breaks the rule that data crossing to the ring is held while its
+   acknowledge is synchronized. Zero-delay simulation and the miter cannot
+   show that, and no check of the crossings was run on the mutant.
 
 Own checks
 ----------
