@@ -9,8 +9,9 @@ DR-1 to DR-11 come from the first review and rows R2-1 to R2-3 from a second
 reading after the first fixes, rows PR-1 to PR-5 from the review of the
 plan after release 1.0 (section Review after release 1.0), rows ER-1 to ER-4
 from the review after release 1.1, rows PW-1 to PW-5 from the review of
-the power recovery after release 1.2.1 and rows SG-1 to SG-5 from the review
-of the 1.1 GHz speed grade after release 1.3. Every fix is now part of
+the power recovery after release 1.2.1, rows SG-1 to SG-5 from the review
+of the 1.1 GHz speed grade after release 1.3 and rows SQ-1 to SQ-4 from the
+review of the square derivative after release 1.4. Every fix is now part of
 *Shader program cache: specification*, and no requirement was eased.
 
 The last column names the runs that cover each row. Model runs are those of
@@ -637,3 +638,73 @@ each of which goes straight into its register, so release 1.4 changed no RTL
        data derate on the upload-window compare's 698 ps, and 45.1 ps of
        clock against it, of which the pessimism removal gives back the
        shared trunk.
+
+Review after release 1.4
+------------------------
+
+The plan for the square derivative ``spc_sq`` of release 1.5 was read against
+the requirements, the released flow and the macro and technology views before
+the work began. Rows SQ-1 to SQ-4 came from that reading. Run record *Square
+derivative* holds every run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SQ-1
+     - One period variable set both synthesis and every layout stage. Built
+       at 1.111 ns in the shared build folder, the derivative would
+       synthesize again and overwrite the product's netlist, so the
+       product's layout would change. Built in a folder of its own, it would
+       get a 1.111 ns netlist that still passes equivalence, and nothing
+       would show that the two layouts hold different gates.
+     - High
+     - Synthesis has its own period, ``SYNTH_PERIOD_PS`` at 909 ps, apart
+       from ``LAYOUT_PERIOD_PS``. The derivative has its own build folder
+       and settings file, lays out the product's netlist, and its floorplan
+       stage stops unless the netlist's MD5 is release 1.4's. The product is
+       compared by its final DEF's checksum, not by its GDS, which carries a
+       date.
+     - The derivative's floorplan log (``netlist MD5 b52eaa70...,
+       the product's``), in CI and in ``make signoff``; ``make
+       check-product`` in ``make signoff`` compares the product's netlist
+       and final DEF with release 1.4's (``87761d54...``) and passed in the
+       record run after the shared settings and scripts changed.
+   * - SQ-2
+     - The first die-area bound, 37,400 to 37,800 um2, admits dies that are
+       not square, such as 236.412 x 159.030 um or 193.32 x 194.40 um.
+     - Medium
+     - The locked bound is 37,581 to 37,583 um2, and the floorplan check
+       holds the derivative's width and height to 193.860 um on its
+       floorplan, placed and final DEF, with the aspect ratio that each
+       configuration gives it.
+     - Sign-off's goals on ``spc_sq`` (37,582 um2); ``make sq-check-floorplan``
+       and ``make sq-check-floorplan-final``; ``make test-check-outline``
+       builds the derivative one row short (701 rows) and the check fails on
+       the die's height, 193.590 um, which the aspect ratio alone lets pass.
+   * - SQ-3
+     - The plan gave the product a 2.16 um margin on every side, but the
+       floorplan script scales the west and east margins by the aspect
+       ratio (3.24 um). Keeping the ratio at 1.5 gives the square a
+       196.020 um wide die, and changing the margins for both outlines
+       changes the product's DEF.
+     - Medium
+     - The derivative sets an aspect ratio of 1 in its own settings file,
+       which gives 2.16 um on every side; the product's settings are
+       unchanged, and the check takes each configuration's aspect.
+     - The floorplan check on both outlines; the product's final DEF
+       checksum in ``make check-product``.
+   * - SQ-4
+     - The plan let the derivative use the whole 3% of static IR drop, which
+       the specification shares between the block and the levels above it.
+     - Medium
+     - The derivative's locked limit is 1.5%, and its integration notes give
+       its drop and what remains for its top level.
+     - Sign-off's IR check on ``spc_sq``: 0.84% on ``VDD`` and 0.73% on
+       ``VSS``, against 1.5%.
+

@@ -33,6 +33,8 @@ speed_grade_1g1     a9e1c88  sign-off timing     +0.004   0      +0.005   --    
 speed_grade_1g1     373329b  sign-off timing     +0.021   0      +0.005   --         --    37,940
 speed_grade_1g1     e4646c7  sign-off            +0.039   0      +0.006   151        0     37,940
 release_1_4         6e4a127  SIGNOFF PASS        +0.039   0      +0.006   --         0     37,940
+square_derivative   896023d  sign-off            +0.109   0      +0.004   54         0     37,582
+release_1_5         738991d  SIGNOFF PASS        +0.109   0      +0.004   --         0     37,582
 =================== ======== =================== ======== ====== ======== ========== ===== ===========
 
 For trial_placement, WNS and TNS are after placement (after global route WNS
@@ -138,6 +140,16 @@ The complete sign-off runs of the fourth speed_grade_1g1 row give +5.613 ns of
 setup in shift mode at SS for every grade, and the project's floorplan check
 reads 53.04% starting utilization on it, where release 1.3's layout read
 53.01%.
+square_derivative is the first and only floorplan of ``spc_sq``, judged at
+placement and global route and then by a complete sign-off run of the
+derivative on the working build: every check passed but the record, which had
+no row for it yet. Its slacks are those of ``spc_sq`` at 1.111 ns, its overflow
+is that of the end of the repair stage's global route, with no edge short of
+tracks, and its area is the square die. release_1_5 is ``make signoff`` with
+``--record`` on a clean checkout of ``738991d`` and the ``--release`` run of
+the four configurations on the tagged commit, with the locked folder beside
+each clone; its slacks are those of ``spc_sq``, and the product's are release
+1.4's.
 
 Closed items
 ------------

@@ -74,3 +74,18 @@ spc_eco,setup_slack_ns,0.175081
 spc_eco,synth_cells,47867
 spc_eco,timed_endpoints,41066
 spc_eco,wire_length_um,607136
+spc_sq,bench_hit_latency_cycles,6
+spc_sq,bench_program_interval_cycles,4
+spc_sq,cell_area_um2,8172.4
+spc_sq,core_area_um2,35925.4
+spc_sq,die_area_um2,37581.7
+spc_sq,excepted_endpoints,340
+spc_sq,exceptions,9
+spc_sq,hold_slack_ns,0.004077
+spc_sq,max_delays_ns,11.111
+spc_sq,period_ns,1.111
+spc_sq,power_mw,37.3332
+spc_sq,setup_slack_ns,0.109035
+spc_sq,synth_cells,48081
+spc_sq,timed_endpoints,41142
+spc_sq,wire_length_um,570613
