@@ -674,7 +674,8 @@ derivative* holds every run named below.
        the product's``), in CI and in ``make signoff``; ``make
        check-product`` in ``make signoff`` compares the product's netlist
        and final DEF with release 1.4's (``87761d54...``) and passed in the
-       record run after the shared settings and scripts changed.
+       record and release runs after the shared settings and scripts
+       changed.
    * - SQ-2
      - The first die-area bound, 37,400 to 37,800 um2, admits dies that are
        not square, such as 236.412 x 159.030 um or 193.32 x 194.40 um.

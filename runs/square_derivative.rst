@@ -266,6 +266,27 @@ stopped when the machine's disk filled during its sign-off runs. Before that,
 its outline case had failed because a clean build folder had no folder for
 the case's log, which ``738991d`` fixes.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of the tagged
+``5e40e02`` (``v1.5``), with an empty build folder and the locked folder beside
+the clone, rebuilt both layouts, ran every own check, the four sign-off runs
+as a release and the four read-backs, and ended with exit 0. Each run passed
+its lock item and compared every figure with ``runs/signoff.csv``::
+
+   synth/spc.v: OK
+   layout/spc.def: OK
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS spc_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS spc_1g1: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS spc_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run`` on a clean clone of the same commit with an empty home and the
+locked folder beside it) passed 25 of 25 checks.
+
 What failed or was not done
 ---------------------------
 
