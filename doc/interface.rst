@@ -11,13 +11,15 @@ Conventions
 -----------
 
 Core ports are sampled at the rising edge of ``clk`` and ring ports at the
-rising edge of ``ring_clk``. A transfer takes place in every cycle in which a
-port's valid and ready are both high, and the block does not require you to
-hold an input payload steady while its ready is low. Every input goes into a
-register first and every output comes from a register, so no output depends on
-an input in the same cycle. Once ``dsp_valid`` or ``axi_arvalid`` is high, it
-stays high with a stable payload until the transfer. A payload output is
-undefined while its valid is low, except for the constant AXI fields. This
+rising edge of ``ring_clk``. Both clocks run continuously at their rated
+periods, given in *Shader program cache: specification* (section Clocks, resets
+and modes). Stopping either is not supported. A transfer takes place in every
+cycle in which a port's valid and ready are both high, and the block does not
+require you to hold an input payload steady while its ready is low. Every input
+goes into a register first and every output comes from a register, so no output
+depends on an input in the same cycle. Once ``dsp_valid`` or ``axi_arvalid`` is
+high, it stays high with a stable payload until the transfer. A payload output
+is undefined while its valid is low, except for the constant AXI fields. This
 includes ``ring_out_data``, which is not cleared in an empty slot.
 
 Ports
@@ -221,8 +223,12 @@ eight bursts are outstanding, at most one for each ID, and at most one read
 address is issued in any three cycles. Beats of different IDs may interleave.
 Every burst must return five beats, with ``axi_rlast`` on the fifth. The block
 does not check the count, and a burst of another length breaks the fill.
-``axi_rready`` is low in any cycle in which a fill write has to wait for the
-read sequencer. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat makes
+A beat that transfers in cycle L is written into its memory in cycle L + 2.
+A write that meets a read of the same memory by the read sequencer waits one
+cycle, with ``axi_rready`` high. A beat that transfers while an earlier write
+still waits in cycle L + 1 is held, ``axi_rready`` is low from cycle L + 2 for
+one to three cycles, and the held beat is written in cycle L + 3, L + 4 or
+L + 5. An ``axi_rresp[1]`` of 1 (SLVERR or DECERR) on any beat makes
 the fill an error fill. Each such beat sets ``STATUS.AXI_ERROR``, also a beat
 of a burst that is discarded for a refetch, whose errors do not carry into the
 refetched fill. EXOKAY counts as OKAY.
@@ -254,13 +260,14 @@ address in the order in which they started. Two addresses overlap when
 The transfer of ``upl_req`` in cycle U starts the upload. The block registers
 it at the pin, so the upload start that holds fetches, marks refetches and is
 counted in ``UPLOADS`` falls in cycle U + 1, and the upload's window entry is
-taken from cycle U + 2. ``upl_req_ready`` is low while all
-``UPLOAD_WINDOW_ENTRIES`` entries are taken. When an acknowledgement that
-transfers in cycle A frees an entry of a full window, ``upl_req_ready`` rises
-in cycle A + 3.
+taken from cycle U + 2. ``upl_req_ready`` is low from cycle U + 1 when the
+``upl_req`` of cycle U takes the last of the ``UPLOAD_WINDOW_ENTRIES``
+entries, until an acknowledgement that transfers in cycle A frees one. It
+rises in cycle A + 3. It is high in every other cycle after the walk.
 
 ``upl_ack_ready`` is low in the cycle after every ``upl_req`` transfer and
-while any upload lookup waits for the tag port, whatever its address. The
+while any upload lookup waits for the tag port, whatever its address, and high
+in every other cycle after the walk. The
 acknowledgement of an upload started in cycle U can therefore transfer in
 cycle U + 2 at the earliest. An acknowledgement that transfers frees one window
 entry with its address, and one that matches no entry is dropped and sets
@@ -330,11 +337,11 @@ testbench must accept either outcome.
        for X with the same ID is issued, and only it fills the entry.
        ``REFETCHES`` counts it.
    * - ``upl_req`` for X in cycle U, after the last R beat of the burst of X
-     - No second burst when the fill's last write fell in cycle U + 1 or
-       earlier, which is the case unless write back-pressure held it. The fill
-       then completes with the old program. Otherwise the burst is discarded
-       and issued again as above. The order is free, and either way the upload
-       lookup marks the way stale.
+     - No second burst when the last R beat transferred in cycle U - 4 or
+       earlier, or in U - 3 or U - 2 with ``axi_rready`` high two cycles after
+       it. The fill then completes with the old program. After a later last
+       beat the burst may be discarded and issued again as above. The order is
+       free, and either way the upload lookup marks the way stale.
    * - A draw for X accepted before cycle U
      - It is served the old or the new program. The order is free.
    * - The lookup of an upload of X starts while a draw is replayed (at a
@@ -432,9 +439,13 @@ Own READ or WRITE                 ERROR code 2                   lost
 
 The core logic enters reset at most four ``clk`` cycles after ``rst_n`` falls. A
 transfer in those cycles may be accepted and then lost. After ``rst_n`` rises,
-the walk writes every tag word invalid in 64 cycles, and the core ports become
-ready no earlier than 64 and no later than 72 ``clk`` cycles after the rise
-(67 in the four-state check of run *trial placement*).
+the walk writes every tag word invalid in 64 cycles. ``hdl_ready``,
+``ret_ready``, ``upl_req_ready`` and ``upl_ack_ready`` then rise together, no
+earlier than 64 and no later than 72 ``clk`` cycles after the rise, and
+``axi_rready`` rises one cycle after them. They rose after 67 cycles in the
+four-state check of run *trial placement*, whose ``rst_n`` rises half a cycle
+before a ``clk`` edge, and after 68 in the testbench's ``core_reset`` run,
+whose ``rst_n`` rises at an edge.
 
 **A core reset alone** clears every tag, count, pending flag, window entry,
 fetch slot, queue entry and output beat, and the registers return to their
@@ -443,9 +454,9 @@ transfers in the first cycle in which ``hdl_ready`` is high and misses, since
 every way is invalid. A retire or an acknowledgement after the reset finds no
 count or entry, so it is dropped and sets its sticky error. The reset closes
 every burst, so a read beat after it is stray. The core-reset status clears
-one ``clk`` cycle after the core ports become ready, and a READ or WRITE that
-the node samples 20 ns or more after they became ready gets a normal
-response.
+one ``clk`` cycle after ``hdl_ready``, ``ret_ready``, ``upl_req_ready`` and
+``upl_ack_ready`` rise, and a READ or WRITE that the node samples 20 ns or more
+after they rose gets a normal response.
 
 **A ring reset alone** clears the ring node only. It takes effect within four
 ``ring_clk`` edges after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the
@@ -457,8 +468,9 @@ second edge after the rise, is still handled as usual, but an access taken then
 is lost. The cache, the registers and the counters keep running. An access open
 at the ring reset gets no response, and its WRITE may or may not have been
 applied. The first access after the reset is taken at once. Its request is
-raised when the node sees the core's acknowledge low, so its response can come
-later than usual.
+raised when the node sees the core's acknowledge low, so at the rated clocks
+its response can come up to three ring cycles later than usual, at most 13
+ring cycles after its slot on a ring with empty slots.
 
 **A short core reset during a register access** does not hang the node. The
 open access gets exactly one answer: its normal response if the core had
@@ -486,13 +498,18 @@ Every packet that is not a READ or WRITE with ``node`` equal to
 this node is taken off the ring, and its slot goes out empty. Forwarded packets
 are never delayed or dropped.
 
-A response has ``node`` = ``ring_node_id`` and the request's ``addr``. RESPONSE
-carries the read data, or echoes the write data. It leaves in the first output
-slot whose input slot one cycle earlier was empty. On a ring with empty slots
-it leaves 8 or 9 ring cycles after the request's slot, depending on the phase
-between the two clocks. An access is open from its slot until its response has
-left. The next access is taken at once, and its request is raised when the
-node sees the core's acknowledge of the last one low.
+Every answer, RESPONSE or ERROR, has ``node`` = ``ring_node_id`` and the
+request's ``addr``. RESPONSE carries the read data, or echoes the write data.
+It leaves in the first output slot whose input slot one cycle earlier was
+empty. On a ring with empty slots it leaves 8 to 10 ring cycles after the
+request's slot at the rated clocks: 8 in simulation without delays, and later
+with the phase between the two clocks, crossing delays up to their bound of
+one ``clk`` period, and synchronizers that take one more edge. An access is
+open from its slot until its response has left. The next access is taken at
+once, and its request is raised when the node sees the core's acknowledge of
+the last one low. At the rated clocks that acknowledge is low before the next
+access can be taken, so only the first access after a ring reset waits for it
+(section Resets).
 
 =========== ==================================================================
 ERROR code  Cause
@@ -501,7 +518,7 @@ ERROR code  Cause
 2           The core is in reset or in its walk. Answered at once in the
             request's slot, ahead of code 1. An open access whose response has
             not left when the node sees a core reset is also answered with 2
-3           No register at this address
+3           No register at this address. Answered like a RESPONSE
 =========== ==================================================================
 
 Register map
@@ -530,7 +547,10 @@ Addr     Name           Access       Content
 0x12     ``HITS``       counter      Draws that hit, counted once when they pass
 0x13     ``MISSES``     counter      Draws that missed, counted once when they pass
 0x14     ``HINT_DROPS`` counter      Hints dropped
-0x15     ``REPLAYS``    counter      Replays started
+0x15     ``REPLAYS``    counter      Draws that reach cycle 2 and cannot finish, once for
+                                     each replay loop. A handle that is only moved into the
+                                     replay queue, by an upload lookup or behind a replayed
+                                     draw, is not counted
 0x16     ``FETCHES``    counter      AR transfers, refetches included
 0x17     ``REFETCHES``  counter      Refetch marks, counted when the discarded burst ends
 0x18     ``UPLOADS``    counter      Upload starts

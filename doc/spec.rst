@@ -269,8 +269,10 @@ Each fetch is one AXI burst of five 32-byte beats at the handle address. The
 AXI ID is the slot number. Beat 0 is the raw header, which the miss engine
 decodes and writes to the header macro. Beats 1 to 4 are written to banks 0 to
 3 at word = entry number. A fill write uses a bank in any cycle in which the
-read sequencer is not reading it, and ``axi_rready`` is lowered when a write has
-to wait. When the last write is done, the lookup clears the entry's pending flag.
+read sequencer is not reading it, and otherwise waits one cycle. A beat that
+arrives while an earlier write waits goes into a skid register, and
+``axi_rready`` is lowered until the skid register is empty again. When the last
+write is done, the lookup clears the entry's pending flag.
 An error fill first writes the entry's tag stale. A slot returns to the free
 count in the cycle in which its completion is sent to the lookup.
 
