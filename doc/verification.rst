@@ -248,11 +248,16 @@ Figure                            Measurement                                   
                                   with ``dsp_ready`` held high
 ================================= ============================================= ======= ========
 
-The measured values are those of the sign-off function run recorded with run
-*trial placement*, which reads them as ``bench_hit_latency_cycles`` and
-``bench_program_interval_cycles``. They were measured on the RTL. The same
-figures on the routed netlist, which the exit criteria ask for, have not been
-measured yet. The sign-off power check takes its activity from this run.
+The sign-off bench check runs the ``workload`` run on the RTL and reads the two
+figures as ``bench_hit_latency_cycles`` and ``bench_program_interval_cycles``.
+The measured values are those of that check in run *release_1_5* of the run
+index (*Runs*), the same for every configuration. Sign-off's gate-level check
+runs the same ``workload`` run on the synthesized and the routed netlist of
+each configuration, from three random starts and from all ones, and passed in
+that run.
+That run fails above either limit, so on the routed netlists both figures are
+within their limits, but their values there are not recorded. The sign-off
+power check takes its activity from this run.
 
 Running the testbench
 ---------------------
@@ -600,7 +605,7 @@ requires, and the way each mutant breaks it.
    ``ID``, and start a three-cycle ``rst_n`` pulse n ``clk`` cycles after the
    ring edge that samples the request, for every n from 0 to 59. After each,
    wait for the walk and READ ``ID`` again without a reset. Every access must
-   get exactly one answer, either RESPONSE ``32'h5350_4301`` or ERROR code 2,
+   get exactly one answer, either RESPONSE ``32'h5350_4302`` or ERROR code 2,
    and every second READ must get the RESPONSE. Mutant 0-107 answers RESPONSE
    with data 0 when the reset reaches the core in the ring cycle before the
    reply leaves. The ``core_reset`` run also fails if all 60 reads get the
@@ -982,8 +987,7 @@ What is not verified
   *Release 1.0*, commit ``cd47490``) every run of the testbench of commit
   ``7c91822``, the cases for the mutant survivors included, passed on the
   synthesized and the routed netlist of the final layout in the sign-off
-  gate-level check (24 of 24), from three random starts and from all ones,
-  with hit latency 6 and program interval 4.00.
+  gate-level check (24 of 24), from three random starts and from all ones.
 * The tag-port rule of design review DR-5 is asserted in ``spc_lookup``, at
   the four tag macro instances, not inside the macro model. The macro has one
   port, and the lookup gives a tag write the port ahead of a read, so a read
