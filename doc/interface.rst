@@ -469,14 +469,19 @@ is lost. The cache, the registers and the counters keep running. An access open
 at the ring reset gets no response, and its WRITE may or may not have been
 applied. The first access after the reset is taken at once. Its request is
 raised when the node sees the core's acknowledge low, so at the rated clocks
-its response can come up to three ring cycles later than usual, at most 13
-ring cycles after its slot on a ring with empty slots.
+its response can come up to three ring cycles later than usual, at most 14
+ring cycles after its slot on a ring with empty slots (counted as in section
+Register ring).
 
 **A short core reset during a register access** does not hang the node. The
 open access gets exactly one answer: its normal response if the core had
 acknowledged it before the reset reached the crossing, or else ERROR code 2.
-The core-reset status stays asserted until the walk has ended and the core sees
-the request low. Until then every own READ or WRITE gets ERROR code 2.
+At the rated clocks and on a ring with empty slots, that answer leaves at the
+latest 12 ring cycles after the request's slot (15 for the first access after
+a ring reset) or 7 after the slot in which ``rst_n`` falls, whichever is
+earlier. The core-reset status stays asserted until the walk has ended and the
+core sees the request low. Until then every own READ or WRITE gets ERROR
+code 2.
 
 Register ring
 -------------
@@ -501,15 +506,16 @@ are never delayed or dropped.
 Every answer, RESPONSE or ERROR, has ``node`` = ``ring_node_id`` and the
 request's ``addr``. RESPONSE carries the read data, or echoes the write data.
 It leaves in the first output slot whose input slot one cycle earlier was
-empty. On a ring with empty slots it leaves 8 to 10 ring cycles after the
-request's slot at the rated clocks: 8 in simulation without delays, and later
-with the phase between the two clocks, crossing delays up to their bound of
-one ``clk`` period, and synchronizers that take one more edge. An access is
-open from its slot until its response has left. The next access is taken at
-once, and its request is raised when the node sees the core's acknowledge of
-the last one low. At the rated clocks that acknowledge is low before the next
-access can be taken, so only the first access after a ring reset waits for it
-(section Resets).
+empty. Answer times count, as forwarding does, from the request's slot at the
+input to the answer's slot at the output. On a ring with empty slots it leaves
+9 to 11 ring cycles after the request's slot at the rated clocks: 9 in
+simulation without delays, and later with the phase between the two clocks,
+crossing delays up to their bound of one ``clk`` period, and synchronizers
+that take one more edge. An access is open from its slot until its response
+has left. The next access is taken at once, and its request is raised when
+the node sees the core's acknowledge of the last one low. At the rated clocks
+that acknowledge is low before the next access can be taken, so only the first
+access after a ring reset waits for it (section Resets).
 
 =========== ==================================================================
 ERROR code  Cause
